@@ -1,0 +1,424 @@
+=======================================
+Raiatea-TNR specification
+=======================================
+
+Raiatea-TNR is a temporal noise reducer for one camera stream. For every
+frame it builds a 25 x 17 motion mesh from matched features, turns each of
+the 24 x 16 mesh cells into a projective transform, and warps the previous
+output frame onto the current one. Each output sample is the current sample
+blended with the warped previous sample, with a weight looked up from their
+difference. The block is one flat level, ``tnr``, in ASAP7 at 1.5 GHz
+(666.7 ps) at SS, 0.63 V, 100 C, with 28 SRAM macros.
+
+The ports and registers are specified in the interface document
+(Raiatea-TNR interface). This document is the plan: function, arithmetic,
+pipeline, the tile cache and its protocol, configuration, clocking, scan
+and floorplan. Every number that verification needs is given here or in
+the interface document, once.
+
+Overview
+========
+
+A frame is processed in two overlapping phases. While frame N is warped,
+the features of frame N+1 are stored, accumulated onto the mesh, solved and
+converted into transforms in the second half of the transform buffer.
+Feature lists and frames carry a 4-bit frame number and are paired by it.
+
+.. table:: Units
+
+   =====================  ===================================================
+   module                 function
+   =====================  ===================================================
+   ``tnr_feat_in``        list slots, feature list store, frame pairing
+   ``tnr_feat_accum``     bilinear accumulation into the vertex store, then
+                          the conversion pass into data terms
+   ``tnr_mesh_solver``    Jacobi sweeps over the vertex store
+   ``tnr_homography``     closed-form square-to-quad transform per cell
+   ``tnr_xform_buf``      transform buffer and its read arbiter
+   ``tnr_pix_in``         input register, FIFO, frame decision, distributor
+   ``tnr_warp_lane``      front (position) and back (taps, blend), x LANES
+   ``tnr_warp_map``       position evaluation, shared by lanes and walker
+   ``tnr_tap_xbar``       bank arbitration, tile cache banks, return words
+   ``tnr_cache_ctrl``     tags, prefetch walker, read bursts, fill beats
+   ``tnr_pix_out``        beat assembly and the output stream
+   ``tnr_ring_node``      ring protocol and the ring register file
+   ``tnr_cfg_snap``       snapshot handshake and status crossing
+   ``tnr_clock_ctrl``     root clock gates and their enable registers
+   =====================  ===================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``tnr_sram_256x64``, ``tnr_sram_256x128``, ``tnr_clock_gate`` and
+``tnr_sync``.
+
+The sizing parameter ``LANES`` (2 to 5, default 4) sets the number of warp
+lanes. Sample s of a row, counted across beats, goes to lane s mod LANES.
+Each lane accepts one sample per cycle. The requirement is half of that,
+sustained over the 1024 x 32 workload, so the other half absorbs fills,
+conflicts and misses.
+
+Number formats
+==============
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift (floor
+towards minus infinity), ``/`` truncates towards zero unless floor is said,
+and ``sat16`` saturates to the signed 16-bit range. The reference model
+(``tb/tnr_model_pkg.sv``) computes exactly these expressions, and the RTL
+must give the same bits.
+
+Positions are luma-equivalent: a chroma sample (xc, yc) is evaluated at
+x = 2 xc, y = 2 yc, and the resulting position is halved (``>>> 1``) into
+chroma units.
+
+Cell of a position
+------------------
+
+``RCP_CW = round(2^16 x 24 / W)`` and ``RCP_CH = round(2^16 x 16 / H)`` are
+written by software, as are ``CELL_W = round(16 W / 24)`` and
+``CELL_H = H`` (both in 1/16 luma sample).
+
+For a luma-equivalent position (x, y)::
+
+   ux = x * RCP_CW            i = min(ux >> 16, 23)    u = min(ux - (i << 16), 65535)
+   vy = y * RCP_CH            j = min(vy >> 16, 15)    v = min(vy - (j << 16), 65535)
+
+u and v are the unsigned Q0.16 coordinates inside cell c = 24 j + i.
+
+Feature accumulation
+--------------------
+
+A feature gives x, y (luma), dx, dy (signed, 1/16 sample) and a weight w of
+0 to 63. With fu = (ux >> 8) & 255 and fv = (vy >> 8) & 255 (where the
+clamp of i to 23 applies, fu is 255, and likewise fv)::
+
+   w00 = (w * (256 - fu) * (256 - fv)) >> 8     vertex (i,   j)
+   w10 = (w * fu * (256 - fv)) >> 8             vertex (i+1, j)
+   w01 = (w * (256 - fu) * fv) >> 8             vertex (i,   j+1)
+   w11 = (w * fu * fv) >> 8                     vertex (i+1, j+1)
+
+For each of the four, ``Sx += wk * dx``, ``Sy += wk * dy`` (48-bit signed)
+and ``W += wk`` (32-bit unsigned). Sums start at zero for every list.
+Features are applied in list order; the sums do not depend on order.
+
+Vertex v = 25 j + i lives in vertex bank v mod 2 at address v div 2.
+Because 25 is odd, a vertex and its four neighbours are always in opposite
+banks. During accumulation a word holds ``Sx`` in [47:0], ``Sy`` in [95:48]
+and ``W`` in [127:96].
+
+Conversion pass
+---------------
+
+Each vertex's sums are turned into a data term and a gain. Let R be
+``RIGIDITY`` (16 bits). With ``k = max(0, bitlen(W) - 16)``::
+
+   if W == 0:   tx = 0, ty = 0, gain = 0
+   else:        tx = sat16((Sx >>> k) / (W >> k))
+                ty = sat16((Sy >>> k) / (W >> k))
+                T = W + R, m = max(0, bitlen(T) - 16)
+                gain = min(65535, ((W >> m) << 16) / (T >> m))
+
+The word then holds tx [15:0], ty [31:16], gain [47:32], zero [63:48], the
+solution copy A (x [79:64], y [95:80]) and copy B (x [111:96], y
+[127:112]). Both copies start as (tx, ty).
+
+Mesh solver
+-----------
+
+``SWEEPS`` (1 to 16; 0 counts as 1 and larger values as 16) Jacobi sweeps
+run over all 425 vertices. Sweep s reads copy A when s is even and copy B
+when s is odd, and writes the other copy. For vertex (i, j) with old value
+p, the four neighbours (i-1, j), (i+1, j), (i, j-1), (i, j+1) are read from
+the same copy, and a neighbour outside the mesh is replaced by p::
+
+   avg  = (n0 + n1 + n2 + n3) >>> 2
+   new  = sat16(avg + (((t - avg) * gain) >>> 16))
+
+for x and y separately. The solution is the copy written by the last sweep
+(copy B after an odd count, copy A after an even one).
+
+Homography
+----------
+
+The corners of cell (i, j) in the previous frame, in 1/16 luma sample, are
+vertex positions::
+
+   X(i', j') = i' * CELL_W + sx(i', j')        Y(i', j') = j' * CELL_H + sy(i', j')
+   p0 = (i, j)   p1 = (i+1, j)   p2 = (i+1, j+1)   p3 = (i, j+1)
+
+The square-to-quad transform maps (u, v) = (0,0), (1,0), (1,1), (0,1) to
+p0 to p3::
+
+   sx  = x0 - x1 + x2 - x3          sy  = y0 - y1 + y2 - y3
+   dx1 = x1 - x2    dx2 = x3 - x2   dy1 = y1 - y2    dy2 = y3 - y2
+   den = dx1 * dy2 - dx2 * dy1
+   gq  = ((sx * dy2 - dx2 * sy) << 24) / den        (Q.24)
+   hq  = ((dx1 * sy - sx * dy1) << 24) / den
+
+so that X = x0 + ((x1 - x0)(1 + g) u + (x3 - x0)(1 + h) v) / (1 + g u + h v).
+The stored coefficients are::
+
+   A = ((x1 - x0) * ((1 << 24) + gq)) >>> 12        B = ((x3 - x0) * ((1 << 24) + hq)) >>> 12
+   D = ((y1 - y0) * ((1 << 24) + gq)) >>> 12        E = ((y3 - y0) * ((1 << 24) + hq)) >>> 12
+   C = x0 << 12                                     F = y0 << 12
+   G = gq                                           H = hq
+
+A, B, C, D, E and F are signed 32-bit values in 1/65536 luma sample; G and H
+are signed 28-bit values in Q.24. A cell is flagged, and its samples are
+passed through, when den is zero, or |gq| or |hq| is 2^21 (1/8) or more, or
+any of A to F does not fit in 32 bits. A flagged cell stores zero in every
+field but the flag.
+
+Cell c of the frame's slot uses two 128-bit words at address 2 (c div 3)
+and 2 (c div 3) + 1 of transform macro c mod 3 of its half::
+
+   word 0: A [31:0]  B [63:32]  C [95:64]  D [127:96]
+   word 1: E [31:0]  F [63:32]  G [91:64]  H [123:96]  FLAG [127]
+
+Position of a sample
+--------------------
+
+For a sample of cell c with coordinates (u, v)::
+
+   P  = A * u + B * v               Q  = D * u + E * v           (Q.32 sample)
+   DN = G * u + H * v + (1 << 40)                               (Q.40)
+   dq = clamp(DN >>> 24, 32768, 131071)
+   r  = (1 << 34) / dq                                           (Q.18)
+   X  = (C >>> 11) + (((P >>> 21) * r) >>> 24)                   (Q.5 sample)
+   Y  = (F >>> 11) + (((Q >>> 21) * r) >>> 24)
+
+X and Y are luma positions with five fraction bits. For chroma, X and Y are
+shifted right by one more bit. The numerators carry only the offset from
+corner p0, so the truncation of r costs less than 1/64 sample.
+
+Footprint, taps and edges
+-------------------------
+
+With plane width Wp and height Hp (luma: W x H, chroma W/2 x H/2)::
+
+   x0 = X >>> 5   fx = X & 31      y0 = Y >>> 5   fy = Y & 31
+   xa = clamp(x0, 0, Wp-1)   xb = clamp(x0+1, 0, Wp-1)
+   ya = clamp(y0, 0, Hp-1)   yb = clamp(y0+1, 0, Hp-1)
+
+A position outside the plane therefore uses its nearest edge samples. The
+four taps are the words (xa div 6, ya), (xb div 6, ya), (xa div 6, yb) and
+(xb div 6, yb); identical taps are one request. The samples are::
+
+   top = s(xa, ya) * (32 - fx) + s(xb, ya) * fx
+   bot = s(xa, yb) * (32 - fx) + s(xb, yb) * fx
+   prev = (top * (32 - fy) + bot * fy + 512) >> 10
+
+Blend
+-----
+
+::
+
+   index = |cur - prev| >> 5                  (0 to 31)
+   w     = BLEND[index]                        (8 bits)
+   out   = (cur * (256 - w) + prev * w + 128) >> 8
+
+A passed-through sample leaves unchanged (out = cur).
+
+Frames, lists and slots
+=======================
+
+Lists and frames
+----------------
+
+A feature list is stored in one of two slots. Slot s owns half s of the
+feature lists (two 256x64 macros, entry k at address k mod 256 of macro
+2 s + k div 256), half s of the transform buffer (macros 3 s to 3 s + 2) and
+shadow copy s of the configuration. The vertex store is shared, since lists
+are processed one at a time.
+
+When the first word of a list (tuser[0]) is accepted, the list takes a free
+slot and the configuration snapshot of that slot is started. If no slot is
+free, ``s_axis_feat_tready`` is low. A list whose number n lies behind the
+last frame that started (``(last - n) mod 16`` from 0 to 7) is consumed and
+discarded. Features after the 512th are dropped and counted. At tlast the
+list is complete; the accumulator, solver and homography unit then process
+the slots in list order, and the slot becomes ready.
+
+A frame's first beat decides its mode. If a slot holds the list of the same
+number (in any state), the frame waits until that slot is ready and is then
+warped if its copy has ENABLE set and the block has history; otherwise it
+is passed through and its slot is freed. If no list of that number has been
+accepted, the frame is passed through and a list of that number that
+arrives later is discarded. Slots whose numbers lie behind the new frame
+are freed. The block has history when the previous frame since the core
+reset was paired with a list whose copy had ENABLE set.
+
+The prefetch walker may start on a frame before its first beat: when the
+oldest slot is ready, its copy has ENABLE set, the block has history and
+the previous frame's lanes are done, the slot is offered to the walker. If
+that slot is then freed without being warped, the walker is told to abort:
+it stops issuing, waits for its outstanding bursts, and clears the tags.
+
+Pipeline budget
+---------------
+
+For 512 features and 16 sweeps at 1.5 GHz: the vertex store clear takes
+about 215 cycles, accumulation about 2,100 (two read-modify-writes a bank
+for each feature), the conversion pass about 450, 16 sweeps of about 455
+cycles 7,300, and the homography unit about 800. That is about 10,900
+cycles, within the 12,288 cycles of the smallest frame (512 x 32 with
+chroma at two samples a cycle).
+
+Warp lanes
+==========
+
+A lane has a front and a back. The front follows the lane's positions in
+the frame (plane, row, sample s = LANE + k LANES), finds the cell of each
+sample, reloads the cell's coefficients from the transform buffer when the
+cell changes, and evaluates the position with ``tnr_warp_map``. It depends
+only on positions, so it runs ahead of the samples. The back holds the
+current samples in its delay line (a FIFO with valid bits), waits until the
+walker has made the sample's part ready, issues the four taps, collects the
+returned words in per-tap FIFOs, selects the samples, interpolates, looks up
+the weight and blends.
+
+The taps are four in-order channels to the crossbar with a valid and ready
+handshake. The lane's request registers and the crossbar's ready are
+registers, so a tap that loses arbitration is held at the crossbar centre
+and issued again in the next cycle, and no stall crosses the die in one
+cycle. Words return in request order on each channel.
+
+Groups and parts
+----------------
+
+Group k of a row holds samples k LANES to k LANES + LANES - 1. A group ends
+at every cell boundary, so it has one part, or two where a boundary falls
+inside it. Part numbers count through the frame (luma rows, then Cb, then
+Cr) as 2 q for the first part of the q-th group and 2 q + 1 for its second
+part, modulo 4096 (``PART_W`` = 12 bits). Each lane reports as its progress
+the part of its oldest sample whose taps are not all granted.
+
+Tile cache
+==========
+
+Organisation
+------------
+
+A tile word (wx, y) holds samples 6 wx to 6 wx + 5 of row y of a plane in
+bits [59:0] (sample k at [10k+9:10k]); bits [63:60] are spare. It lives in
+bank (wx mod 4) + 4 (y mod 4) at address bx[7:0]. A line is 4 words by 2
+rows with bx = wx div 4 and by = y div 2; the cache is direct-mapped over
+512 lines with index {by[0], bx[7:0]}. A footprint covers words wx and wx+1
+of rows y and y+1, so its taps never meet in one bank except when they are
+the same word. The tag of a line holds valid, the plane, by[11:1] and bx[8].
+
+In memory, row y of plane p starts at ``{BASE_p, 8'h00} + y * STRIDE_p``
+and word wx at byte 8 wx of the row. A line row is one burst of two 16-byte
+beats (ARLEN = 1) at ``row start + 32 bx``; beat k carries words 2 k and
+2 k + 1 in its low and high halves. STRIDE must be at least 32 ceil(Wp / 24)
+bytes.
+
+Walker
+------
+
+The walker steps the same transforms as the lanes, one part per cycle, at
+most 1,024 samples and 256 parts ahead of the slowest lane. For each part it
+evaluates the positions of its first and last sample with ``tnr_warp_map``.
+Within one cell the exact map is monotonic along a row, so these two
+positions, widened by 2/32 sample on each side for rounding, bound every
+footprint of the part. The walker clamps the box as the taps are clamped,
+and lists the lines that its footprints touch.
+
+A part whose lines include two lines of one index (by and by + 2 at the
+same bx) is passed through: its pass bit is set and nothing is fetched.
+Because an index holds two adjacent line rows, three consecutive input rows
+always fit, so such a part is one whose box spans more than three rows.
+Samples of a flagged cell are passed through as well.
+
+For each line of a part the walker looks up the tag. A hit renews the
+line's last use to this part. A miss on a line that is invalid, or whose
+last use the slowest lane has passed, sets the new tag and last use and
+issues its two bursts. A miss on a line still in use stops the walker until
+the lanes pass that use. At most 32 bursts are outstanding.
+
+The part becomes ready when every burst issued up to its confirmation has
+been written into the banks. ``part_ready`` is the newest ready part, and
+``walk_pass`` holds the pass bit of part p at index p mod 256. A lane issues
+the taps of a sample only once its part is ready; passed samples do not
+wait.
+
+At the end of a frame the walker waits until every lane has passed the last
+part, and then clears every valid bit before the first lookup of the next
+frame, so no line of one frame can hit in the next.
+
+Fills and arbitration
+---------------------
+
+RREADY is high outside reset. Each returned beat is queued in a four-beat
+buffer in the crossbar. Per bank and cycle the crossbar grants, in order: a
+forced fill write (the buffer is full), then taps in fixed lane order (lane
+0 first), then a waiting fill write. A beat is written in one cycle into its
+two banks. Taps asking one bank for one address are granted together. The
+grant drives the SRAM address in the same cycle. A response other than OKAY
+is written like data and sets the sticky ``AXI_ERROR`` status bit.
+
+Latency
+-------
+
+From the input handshake of a beat to the output handshake of the same beat
+there are at most 22 cycles when the walker is ahead and no tap loses
+arbitration. The current-sample delay line is sized to that.
+
+Configuration
+=============
+
+The ring register file lives in the ring domain. Frame-static registers can
+be written at any time. At each list start the core raises a snapshot
+request for the list's slot. The ring side waits while CTRL.HOLD is set, so
+software can make a group of writes atomic. It then freezes the registers
+(writes are refused with an error response) and acknowledges; the core
+copies them into the slot's shadow copy, drops the request, and the ring
+side drops the acknowledge and unfreezes. A write therefore applies to the
+next list whose copy is taken after it. STATUS is synchronized from the
+core to the ring domain.
+
+Resets
+======
+
+Each reset is synchronized in its own domain by ``tnr_sync`` and drives
+synchronous resets. While a domain is in reset its ports accept nothing,
+and the root clock gates are held open. The behaviour of each reset alone,
+and the minimum lengths, are given in the interface document.
+
+Clock gating and idle power
+===========================
+
+Three root gates sit beside the clock entry: the lanes, crossbar and sample
+path; the cache controller; and the mesh units. Their enables are registered
+one cycle ahead from activity anywhere in the block, are forced on during
+reset and for one cycle after it, and are woken by an arriving tvalid. The
+first beat is held in an ungated input register meanwhile. In ``shift``,
+``scan_en`` drives the test enable of every gate.
+
+Scan
+====
+
+All flip-flops become scan flip-flops after the floorplan and are stitched
+by location after global placement into 16 chains. Chains 0 to 14 hold the
+core domain, balanced within 2%, and chain 15 the ring domain. No chain ends
+on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle sized at 56% standard-cell utilization of the
+core area that the macros leave free. Macros stand in mirrored pairs along
+the north and south edges with their pin edges facing a shared channel.
+
+.. table:: Macro rows, west to east
+
+   ======  ==============================================================
+   edge    macros
+   ======  ==============================================================
+   north   vertex store, transform macros 0 and 1, feature lists 0 and 1,
+           tile cache banks 0 to 7
+   south   feature lists 2 and 3, tile cache banks 8 to 15, transform
+           macros 2 to 5
+   ======  ==============================================================
+
+Streams enter on the west edge and leave on the east, the AXI read port is
+on the north edge, and the ring, clocks, resets and scan on the south edge.
+Signals use M1 to M7; M8 and M9 carry power only.

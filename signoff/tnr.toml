@@ -1,0 +1,33 @@
+include = "signoff/tnr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/tnr.v"
+def = "build/flow/final/tnr.def"
+gds = "build/flow/final/tnr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tnr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tnr_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
