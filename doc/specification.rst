@@ -163,7 +163,7 @@ The stored coefficients are::
 
 A, B, C, D, E and F are signed 32-bit values in 1/65536 luma sample; G and H
 are signed 28-bit values in Q.24. A cell is flagged, and its samples are
-passed through, when den is zero, or |gq| or |hq| is 2^21 (1/8) or more, or
+passed through, when den is zero, or the magnitude of gq or hq is 2^21 (1/8) or more, or
 any of A to F does not fit in 32 bits. A flagged cell stores zero in every
 field but the flag.
 
