@@ -203,6 +203,11 @@ module tnr
   logic         accum_done_slot;
   logic         solve_done_valid;
   logic         solve_done_slot;
+  logic         accum_vs_req_valid [2];
+  logic         accum_vs_req_we [2];
+  logic [7:0]   accum_vs_req_addr [2];
+  logic [127:0] accum_vs_req_wdata [2];
+  logic [127:0] vs_rdata [2];
   logic         vx_rd_valid;
   logic [8:0]   vx_rd_index;
   logic [31:0]  vx_rd_data;
@@ -216,34 +221,26 @@ module tnr
   logic         homog_active;
 
   tnr_feat_accum u_feat_accum (
-    .clk              (gclk_mesh),
-    .rst              (rst),
-    .cfg_copy         (cfg_copy),
-    .list_valid       (list_valid),
-    .list_slot        (list_slot),
-    .list_count       (list_count),
-    .list_ready       (list_ready),
-    .flist_rd_valid   (flist_rd_valid),
-    .flist_rd_slot    (flist_rd_slot),
-    .flist_rd_index   (flist_rd_index),
-    .flist_rd_data    (flist_rd_data),
-    .vs_req_valid     (accum_vs_req_valid),
-    .vs_req_bank      (accum_vs_req_bank),
-    .vs_req_we        (accum_vs_req_we),
-    .vs_req_addr      (accum_vs_req_addr),
-    .vs_req_wdata     (accum_vs_req_wdata),
-    .vs_rdata         (vs_rdata),
-    .done_valid       (accum_done_valid),
-    .done_slot        (accum_done_slot),
-    .active           (accum_active)
+    .clk            (gclk_mesh),
+    .rst            (rst),
+    .cfg_copy       (cfg_copy),
+    .list_valid     (list_valid),
+    .list_slot      (list_slot),
+    .list_count     (list_count),
+    .list_ready     (list_ready),
+    .flist_rd_valid (flist_rd_valid),
+    .flist_rd_slot  (flist_rd_slot),
+    .flist_rd_index (flist_rd_index),
+    .flist_rd_data  (flist_rd_data),
+    .vs_req_valid   (accum_vs_req_valid),
+    .vs_req_we      (accum_vs_req_we),
+    .vs_req_addr    (accum_vs_req_addr),
+    .vs_req_wdata   (accum_vs_req_wdata),
+    .vs_rdata       (vs_rdata),
+    .done_valid     (accum_done_valid),
+    .done_slot      (accum_done_slot),
+    .active         (accum_active)
   );
-
-  logic        accum_vs_req_valid [2];
-  logic        accum_vs_req_bank;
-  logic        accum_vs_req_we [2];
-  logic [7:0]  accum_vs_req_addr [2];
-  logic [127:0] accum_vs_req_wdata [2];
-  logic [127:0] vs_rdata [2];
 
   tnr_mesh_solver u_mesh_solver (
     .clk              (gclk_mesh),
