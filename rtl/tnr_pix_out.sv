@@ -1,0 +1,189 @@
+module tnr_pix_out
+  import tnr_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        out_valid [LANES],
+  output logic        out_ready [LANES],
+  input  logic [9:0]  out_data [LANES],
+
+  input  logic        meta_valid,
+  output logic        meta_ready,
+  input  logic        meta_last,
+  input  logic [4:0]  meta_user,
+  input  logic        meta_frame_end,
+  input  logic        frm_slot,
+
+  output logic [39:0] m_axis_pix_tdata,
+  output logic        m_axis_pix_tvalid,
+  input  logic        m_axis_pix_tready,
+  output logic        m_axis_pix_tlast,
+  output logic [4:0]  m_axis_pix_tuser,
+
+  output logic        frame_done_valid,
+  output logic        frame_done_slot,
+  output logic [11:0] frame_count,
+  output logic        active
+);
+
+  localparam int LANE_W = LANES > 1 ? $clog2(LANES) : 1;
+  localparam int BEAT_W = 48;
+
+  function automatic logic [LANE_W-1:0] lane_of(logic [LANE_W-1:0] base, int offset);
+    int sum;
+    sum = int'(base) + offset;
+    for (int step = 0; step < 4; step++) begin
+      if (sum >= LANES) begin
+        sum = sum - LANES;
+      end
+    end
+    return LANE_W'(sum);
+  endfunction
+
+  // below four lanes a beat takes two samples from one lane
+  logic [9:0] stage [LANES][2];
+  logic [1:0] stage_count [LANES];
+  logic [1:0] take [LANES];
+  logic       fire;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    logic       push;
+    logic [1:0] kept;
+    logic [1:0] count_next;
+
+    assign push = out_valid[lane] && out_ready[lane];
+    assign kept = stage_count[lane] - (fire ? take[lane] : 2'd0);
+    assign count_next = kept + 2'(push);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_count[lane] <= '0;
+        out_ready[lane] <= 1'b0;
+      end else begin
+        stage_count[lane] <= count_next;
+        out_ready[lane] <= count_next != 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fire && take[lane] == 2'd1 && stage_count[lane] == 2'd2) begin
+        stage[lane][0] <= stage[lane][1];
+      end
+      if (push) begin
+        stage[lane][kept[0]] <= out_data[lane];
+      end
+    end
+  end
+
+  // after a cycle without meta_valid, meta_ready high means no beat is held here
+  logic [6:0] meta_stage [2];
+  logic [1:0] meta_count;
+  logic [1:0] meta_kept;
+  logic [1:0] meta_next;
+  logic       meta_push;
+
+  assign meta_push = meta_valid && meta_ready;
+  assign meta_kept = meta_count - 2'(fire);
+  assign meta_next = meta_kept + 2'(meta_push);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_count <= '0;
+      meta_ready <= 1'b0;
+    end else begin
+      meta_count <= meta_next;
+      meta_ready <= meta_valid ? meta_next != 2'd2 : meta_next == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && meta_count == 2'd2) begin
+      meta_stage[0] <= meta_stage[1];
+    end
+    if (meta_push) begin
+      meta_stage[meta_kept[0]] <= {meta_frame_end, meta_user, meta_last};
+    end
+  end
+
+  // beat assembly
+  logic [LANE_W-1:0] lane_ptr;
+  logic [39:0]       beat;
+  logic              samples_here;
+  logic [1:0]        out_count;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      take[lane] = '0;
+    end
+    beat = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [LANE_W-1:0] lane;
+      lane = lane_of(lane_ptr, k);
+      beat[10*k +: 10] = stage[lane][k >= LANES ? 1 : 0];
+      take[lane] = take[lane] + 2'd1;
+    end
+    samples_here = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      samples_here = samples_here && stage_count[lane] >= take[lane];
+    end
+  end
+
+  assign fire = meta_count != 2'd0 && samples_here && out_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_ptr <= '0;
+    end else if (fire) begin
+      lane_ptr <= meta_stage[0][0] ? '0 : lane_of(lane_ptr, 4);
+    end
+  end
+
+  // output buffer
+  logic [BEAT_W-1:0] out_head;
+  logic              out_pop;
+
+  assign out_pop = m_axis_pix_tvalid && m_axis_pix_tready;
+
+  tnr_lane_fifo #(.WIDTH(BEAT_W), .DEPTH(2)) u_out (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push       (fire),
+    .push_data  ({frm_slot, meta_stage[0], beat}),
+    .pop        (out_pop),
+    .head_valid (m_axis_pix_tvalid),
+    .head       (out_head),
+    .count      (out_count)
+  );
+
+  assign m_axis_pix_tdata = out_head[39:0];
+  assign m_axis_pix_tlast = out_head[40];
+  assign m_axis_pix_tuser = out_head[45:41];
+
+  // frame end and frame count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_done_valid <= 1'b0;
+      frame_count <= '0;
+    end else begin
+      frame_done_valid <= out_pop && out_head[46];
+      if (out_pop && out_head[41]) begin
+        frame_count <= frame_count + 12'd1;
+      end
+    end
+    if (out_pop && out_head[46]) begin
+      frame_done_slot <= out_head[47];
+    end
+  end
+
+  always_comb begin
+    active = meta_count != 2'd0 || m_axis_pix_tvalid || frame_done_valid;
+    for (int lane = 0; lane < LANES; lane++) begin
+      active = active || stage_count[lane] != 2'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+module tb;
+
+  logic clk;
+  logic done [4];
+  int   errors [4];
+
+  initial begin
+    clk = 1'b0;
+    forever #1 clk = ~clk;
+  end
+
+  pix_harness #(.LANES(2)) u_lanes2 (.clk(clk), .done(done[0]), .errors(errors[0]));
+  pix_harness #(.LANES(3)) u_lanes3 (.clk(clk), .done(done[1]), .errors(errors[1]));
+  pix_harness #(.LANES(4)) u_lanes4 (.clk(clk), .done(done[2]), .errors(errors[2]));
+  pix_harness #(.LANES(5)) u_lanes5 (.clk(clk), .done(done[3]), .errors(errors[3]));
+
+  initial begin
+    int total;
+    wait (done[0] && done[1] && done[2] && done[3]);
+    total = errors[0] + errors[1] + errors[2] + errors[3];
+    if (total != 0) begin
+      $error("pix unit: %0d errors", total);
+    end else begin
+      $display("pix unit: beats in order for 2 to 5 lanes");
+    end
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    if (errors[0] + errors[1] + errors[2] + errors[3] > 40) begin
+      $error("pix unit: stopped after %0d errors", errors[0] + errors[1] + errors[2] + errors[3]);
+      $finish;
+    end
+  end
+
+  initial begin
+    #8000000;
+    $error("pix unit: timeout");
+    $finish;
+  end
+
+endmodule
