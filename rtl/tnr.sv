@@ -501,7 +501,8 @@ module tnr
     end
   end
 
-  assign pix_active = pix_in_active | pix_out_active | xbar_active | any_lane_active;
+  // fill beats reach the crossbar while the walker prefetches ahead of a frame
+  assign pix_active = pix_in_active | pix_out_active | xbar_active | any_lane_active | cache_active;
   assign mesh_active = feat_active | accum_active | solver_active | homog_active;
 
   // status to the ring

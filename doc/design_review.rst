@@ -1,0 +1,183 @@
+=========================
+Raiatea-TNR design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below gives the failing case, its severity, the
+change made to the plan (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lanes at one sample every two cycles had no margin: cold misses on
+       row 0 and fill writes stealing bank cycles brought the 1024 x 32
+       workload to 0.47 to 0.49 samples per lane per cycle.
+     - serious
+     - Lanes pipelined for one sample per cycle, the configuration copied
+       at list start so the walker can start before the first beat, 32
+       outstanding bursts, fill beats buffered and written into free bank
+       cycles.
+     - ``workload`` with the goal on ``bench_samples_per_lane_cycle``
+   * - R2
+     - A cache reach of 1,536 samples could not carry 8K60: a 7680-wide
+       frame evicted every block before the next row reused it.
+     - serious
+     - Lines of 4 words by 2 rows, 512 lines, index {by[0], bx[7:0]}: a
+       reach of 6,144 samples and four rows.
+     - ``wide`` with its throughput figure
+   * - R3
+     - A 24-bit vertex sum overflowed for 40 features of weight 63 with
+       dx = 256 around one vertex (S_x = 10.3 M).
+     - serious
+     - Sums of 48 bits and weights of 32, then a conversion pass into the
+       data term, gain and two solution copies.
+     - ``dense``, compared with the reference model; mesh unit bench
+   * - R4
+     - Frame-static registers could not change while enabled, so every
+       frame read the base address being written.
+     - serious
+     - Registers writable at any time and copied into a shadow copy at
+       each list start.
+     - ``altbase``
+   * - R5
+     - The mesh pipeline was longer than the smallest frame.
+     - moderate
+     - Minimum frame 512 x 32 (12,288 cycles), SWEEPS at most 16, pipeline
+       about 10,900 cycles.
+     - ``b2b``; mesh unit bench cycle count
+   * - R6
+     - A ring reset changed registers that the core was using mid-frame.
+     - serious
+     - Shadow copies taken by a four-phase handshake; a ring reset leaves
+       the copies in use untouched.
+     - ``ring`` (ring reset mid-frame, checked against the model)
+   * - R7
+     - Lists lost their pairing with frames after a core reset.
+     - serious
+     - Frame numbers on both streams; lists pair with frames by number; a
+       frame without its list passes through.
+     - ``resets``
+   * - R8
+     - Root clock gates closed during reset, so gated registers never saw
+       it.
+     - serious
+     - Gate enables forced on during reset and for one cycle after it.
+     - ``resets`` from an uninitialised start; the four-state reset
+       simulation
+   * - R9
+     - A steep cell made one group need two lines of one index, and the
+       walker and lanes deadlocked.
+     - serious
+     - Degenerate cells are flagged by the homography unit, and the walker
+       passes every part whose lines include two lines of one index.
+     - Murphi cache model; ``extreme``
+   * - R10
+     - A frame-static write could be accepted while ENABLE was being
+       cleared.
+     - moderate
+     - The core reads only its shadow copy, and writes are refused while a
+       copy is taken.
+     - ``ring`` (writes in every phase of the handshake)
+   * - R11
+     - The first floorplan put 62,000 cells in one region at 80 to 87%
+       density.
+     - serious
+     - All macros in seven mirrored pairs along each of the north and
+       south edges and one middle logic band, with the tile banks facing
+       the lanes.
+     - first placement: region densities, congestion map, layout picture
+   * - R12
+     - A same-cycle stall across the die took about 680 ps against 666.7.
+     - serious
+     - Losses held at the crossbar centre and replayed, registered ready
+       on every tap channel, delay line as a FIFO with valid bits, tready
+       from a register.
+     - placed timing at the slow corner; ``conflicts``
+   * - R13
+     - The cell estimate left out the tags, the return crossbar and the
+       hold buffers of about 2,600 SRAM input pins.
+     - moderate
+     - Estimate raised, SRAM clock pins balanced early, LANES set after the
+       first synthesis.
+     - first synthesis and placement counts in the run table
+   * - R14
+     - Full-size frames do not fit the bench's time budget.
+     - moderate
+     - Full width by a 7680 x 32 frame in the bench, full height by a
+       512 x 4320 frame in a test of the project's own.
+     - ``wide``; ``tests/tall``
+
+Second review
+=============
+
+These cases were found by reading the plan after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A group whose footprints cover input rows 1 to 4 needs lines
+       by = 0 and by = 2, which share an index, although no more than four
+       rows are spanned. The walker cannot replace the first line before
+       the lanes pass the group, and the stream stops.
+     - serious
+     - The walker checks each part's own lines and passes a part that
+       needs two lines of one index. Three consecutive rows always fit.
+     - Murphi cache model, case (a); ``extreme``
+   * - S2
+     - A group that straddles two cells whose transforms disagree along
+       the shared edge can need two lines of one index with neither cell
+       flagged.
+     - serious
+     - Groups end at every cell boundary, and each part is checked on its
+       own.
+     - Murphi cache model, case (b); ``extreme``
+   * - S3
+     - The copy at list start can mix old and new values of a group of
+       registers that software writes one by one, and a write during frame
+       N may miss the list that was meant to carry it.
+     - serious
+     - CTRL.HOLD delays the copy while software writes a group. A write
+       applies to the next list whose copy is taken after it.
+     - ``ring``
+   * - S4
+     - Tags name no frame, so a line left resident by frame N can hit in
+       frame N+1 and return the frame before.
+     - serious
+     - At the end of a frame the walker waits until every lane is done,
+       then clears every valid bit before its first lookup of the next
+       frame.
+     - Murphi cache model, case (c); cache unit bench
+   * - S5
+     - A frame that arrives before its list could either wait or pass.
+     - moderate
+     - Decided at the frame's first beat: if the first word of its list
+       has been accepted the frame waits for its transforms, otherwise it
+       passes and its list is discarded when it arrives.
+     - ``resets`` (pairing cases)
+   * - S6
+     - The output was undefined where the warp leaves the previous plane,
+       about 28% of the workload's samples.
+     - moderate
+     - Every tap coordinate is clamped to its plane's edges, in the
+       walker, the lanes and the reference model alike.
+     - ``workload``; reference model self-test

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)"
+build="${BUILD_DIR:-build/h_cache}/unit_cache"
+mkdir -p "$build/obj"
+
+verilator --binary --timing -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module tb_cache -f tests/unit/cache/cache.f \
+  --Mdir "$build/obj" -o tb_cache > "$build/build.log" 2>&1 || {
+  cat "$build/build.log"
+  echo "cache: 0 passed, 1 failed"
+  exit 1
+}
+
+passed=0
+failed=0
+
+run() {
+  local name="$1"
+  shift
+  timeout 120 "$build/obj/tb_cache" "$@" > "$build/$name.log" 2>&1
+}
+
+# normal runs must pass
+for seed in 1 5; do
+  name="seed$seed"
+  if run "$name" +verilator+seed+$seed && grep -q "tb_cache: 1 passed" "$build/$name.log"; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+    grep -v '^-\|tb_cache: 1 passed' "$build/$name.log" | sed 's/^/      /'
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (see $build/$name.log)"
+    grep -m5 'Error' "$build/$name.log" || tail -n 10 "$build/$name.log"
+  fi
+done
+
+# each sabotage must be caught by the check named here
+for spec in "no_frame_clear:1:word [0-9a-f]+, expected|refill: frame did not finish" \
+            "every_line_free:2:parts ahead|still uses it" \
+            "no_pass_bit:3:pass 0|pass bit" \
+            "no_epoch_kill:4:wide: frame did not finish" \
+            "wrong_fill_data:5:expected [0-9a-f]+$"; do
+  IFS=: read -r name mode pattern <<< "$spec"
+  if run "$name" +sabotage=$mode +verilator+error+limit+100; then
+    failed=$((failed + 1))
+    echo "FAIL  $name passed although the walker is broken"
+  elif grep -Eq "Error.*($pattern)" "$build/$name.log"; then
+    passed=$((passed + 1))
+    echo "pass  $name caught: $(grep -Em1 "Error.*($pattern)" "$build/$name.log" | sed 's/.*fail: //')"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name failed for another reason (see $build/$name.log)"
+    grep -m5 'Error' "$build/$name.log" || true
+  fi
+done
+
+echo "cache: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
