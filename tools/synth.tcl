@@ -1,0 +1,53 @@
+# gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
+lassign $argv out_dir sdc
+set sources [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+set_thread_count 8
+
+# slow corner, RVT first for the time unit, then LVT and SLVT, macros last
+foreach vt {RVT LVT SLVT} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+flow_source $platform/setRC.tcl
+
+# the layout avoids the platform's hard-to-route cells, and every flip-flop must
+# have an SDFH twin for the scan swap, so only DFFHQN may be chosen
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# registers stay as written so that the sign-off rtl check can follow them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# the cache tags are an array of about 7,700 bits
+set_memory_limit 16384
+
+read_rtl -top tnr -parameter LANES=4 {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# the instantiated root clock gates stay as placed
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize
+
+file mkdir $out_dir
+write_netlist $out_dir/tnr.v
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+write_register_record -flat $out_dir/registers.tsv
