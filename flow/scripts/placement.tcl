@@ -1,0 +1,9 @@
+# setup repair on the placed wires at the real clock, then legal placement again;
+# this step does not bar the platform's cells by itself
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+utl::info FLW 931 "placement violations after repair: [check_placement -verbose]"
+estimate_parasitics -placement

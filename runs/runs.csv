@@ -1,0 +1,8 @@
+run,date,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,cells,record
+standin_flow,2026-12-23,stand-in top with stub units,place,-237.2,-11103.9,15.1,not run,not run,9978,66040,standin_flow.rst
+rtl_first_synthesis,2026-12-23,rtl of 22:35,synth,,,,,,47860,319867,rtl_first_synthesis.rst
+rtl_place_no_repair,2026-12-23,rtl of 22:37,place,-326.0,-201325.1,15.1,not run,not run,55404,349287,rtl_placement.rst
+rtl_place_repair,2026-12-23,rtl of 22:45,place,-17.9,-352.1,16.6,not run,not run,not kept,not kept,rtl_placement.rst
+rtl_place_repair_barred,2026-12-23,rtl of 22:53,place,7.6,0.0,19.3,not run,not run,52571,346269,rtl_placement.rst
+rtl_place_repair_final,2026-12-23,rtl of 22:53,place,-4.1,-17.7,15.2,not run,not run,55346,346972,rtl_placement.rst
+rtl_flow_ci,2026-12-23,rtl of 23:25,place,-73.6,-5080.9,14.0,not run,not run,54130,339003,rtl_placement.rst
