@@ -65,6 +65,13 @@
     "top": "tnr_tb",
     "files": [
       "tb/tnr_model_pkg.sv",
+      "tb/tnr_tb_pkg.sv",
+      "tb/tnr_tb_stream_source.sv",
+      "tb/tnr_tb_stream_sink.sv",
+      "tb/tnr_tb_axi_memory.sv",
+      "tb/tnr_tb_ring_master.sv",
+      "tb/tnr_tb_scoreboard.sv",
+      "tb/tnr_tb_port_checker.sv",
       "tb/tnr_tb.sv"
     ],
     "inc": [],
@@ -73,7 +80,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=conflicts",
+      "+test=misses",
+      "+test=resets",
+      "+test=ring",
+      "+test=wide",
+      "+test=b2b",
+      "+test=extreme",
+      "+test=altbase",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",
