@@ -7,6 +7,7 @@ module map_check
 );
 
   localparam int COUNT = 20000;
+  localparam int SWEEP = 32768;
   localparam int TAG_W = 5;
 
   logic             advance;
@@ -83,23 +84,89 @@ module map_check
     return {saturate(py), saturate(px)};
   endfunction
 
-  // random coefficients, full range or that of a valid cell
+  // dq of a sample, before the clamp
+  function automatic longint divisor(logic [255:0] k, logic [15:0] uu, logic [15:0] vv);
+    longint g = longint'($signed(k[219:192]));
+    longint h = longint'($signed(k[251:224]));
+    return (g * longint'(uu) + h * longint'(vv) + (longint'(1) <<< 40)) >>> 24;
+  endfunction
+
+  // limits and small values of a 32-bit field
+  function automatic logic [31:0] extreme32();
+    case ($urandom % 6)
+      0: return 32'h7fffffff;
+      1: return 32'h80000000;
+      2: return 32'hffffffff;
+      3: return 32'd1;
+      4: return 32'd0;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  // G and H of unflagged cells, |G|, |H| < 2^21, at their limits
+  function automatic logic [27:0] extreme_gh();
+    case ($urandom % 5)
+      0: return 28'(21'h1fffff);
+      1: return 28'(-32'sh1fffff);
+      2: return 28'd0;
+      3: return 28'($signed(22'($urandom)) >>> ($urandom % 22));
+      default: return 28'($signed(22'($urandom)));
+    endcase
+  endfunction
+
+  // G and H for dq = 49152 + step at u = v = 65535, each below 2^21 in magnitude
+  function automatic logic [55:0] sweep_gh(int step);
+    longint want;
+    longint sum;
+    longint g;
+    want = longint'(step) - 16384;
+    sum = (want <<< 24) / 65535;
+    while (((sum * 65535) >>> 24) < want) sum++;
+    while (((sum * 65535) >>> 24) > want) sum--;
+    while (sum < 0 && (((sum + 1) * 65535) >>> 24) == want) sum++;
+    g = sum >>> 1;
+    return {28'(sum - g), 28'(g)};
+  endfunction
+
+  function automatic logic [15:0] extreme16();
+    case ($urandom % 5)
+      0: return 16'd0;
+      1: return 16'hffff;
+      2: return 16'hfffe;
+      3: return 16'd1;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  // random coefficients: full range, a valid cell, a near-affine cell, or field limits;
+  // G and H stay below 2^21 in magnitude because larger ones are flagged
   function automatic logic [255:0] random_coeff(int kind);
     logic [255:0] k;
     for (int w = 0; w < 8; w++) begin
       k[32*w +: 32] = $urandom;
     end
+    k[219:192] = 28'($signed(22'($urandom)));
+    k[251:224] = 28'($signed(22'($urandom)));
     if (kind == 1) begin
       k[31:0] = 32'($signed(16'($urandom)) * 32);
       k[63:32] = 32'($signed(16'($urandom)) * 8);
       k[127:96] = 32'($signed(16'($urandom)) * 8);
       k[159:128] = 32'($signed(16'($urandom)) * 32);
-      k[219:192] = 28'($signed(22'($urandom)));
-      k[251:224] = 28'($signed(22'($urandom)));
     end
     if (kind == 2) begin
       k[219:192] = 28'($signed(12'($urandom)));
       k[251:224] = 28'($signed(12'($urandom)));
+    end
+    if (kind == 3) begin
+      for (int w = 0; w < 6; w++) begin
+        k[32*w +: 32] = extreme32();
+      end
+      k[219:192] = extreme_gh();
+      k[251:224] = extreme_gh();
+      // both ends of dq need equal signs of G and H at full u and v
+      if (($urandom % 4) == 0) begin
+        k[251:224] = k[219:192];
+      end
     end
     k[223:220] = 4'd0;
     k[255:252] = 4'd0;
@@ -113,6 +180,8 @@ module map_check
   int               checked;
   int               stalls;
   int               saturated;
+  int               low_end;
+  int               high_end;
   int               clamped;
 
   initial begin
@@ -136,26 +205,37 @@ module map_check
     errors = 0;
     stalls = 0;
     saturated = 0;
+    low_end = 0;
+    high_end = 0;
     clamped = 0;
-    while (checked < COUNT) begin
+    while (checked < COUNT + SWEEP) begin
       @(negedge clk);
       advance = ($urandom % 8) != 0;
       stalls += int'(!advance);
-      if (sent < COUNT && ($urandom % 4) != 0) begin
+      if (sent < COUNT + SWEEP && ($urandom % 4) != 0) begin
         int kind;
-        kind = $urandom % 3;
+        kind = $urandom % 4;
         in_valid = 1'b1;
         coeff = random_coeff(kind);
-        case ($urandom % 8)
-          0: u = 16'd0;
-          1: u = 16'hffff;
-          default: u = 16'($urandom);
-        endcase
-        case ($urandom % 8)
-          0: v = 16'd0;
-          1: v = 16'hffff;
-          default: v = 16'($urandom);
-        endcase
+        if (sent >= COUNT) begin
+          {coeff[251:224], coeff[219:192]} = sweep_gh(sent - COUNT);
+          u = 16'hffff;
+          v = 16'hffff;
+        end else if (kind == 3) begin
+          u = extreme16();
+          v = ($urandom % 2) == 0 ? u : extreme16();
+        end else begin
+          case ($urandom % 8)
+            0: u = 16'd0;
+            1: u = 16'hffff;
+            default: u = 16'($urandom);
+          endcase
+          case ($urandom % 8)
+            0: v = 16'd0;
+            1: v = 16'hffff;
+            default: v = 16'($urandom);
+          endcase
+        end
         chroma = 1'($urandom);
         in_tag = TAG_W'($urandom);
       end else begin
@@ -167,6 +247,15 @@ module map_check
       end
       @(posedge clk);
       if (advance && in_valid) begin
+        longint dq;
+        dq = divisor(coeff, u, v);
+        low_end += int'(dq == 49152);
+        high_end += int'(dq == 81919);
+        clamped += int'(dq < 32768 || dq > 131071);
+        if (sent >= COUNT && dq != longint'(49152 + sent - COUNT)) begin
+          $display("sweep step %0d gives dq %0d", sent - COUNT, dq);
+          errors++;
+        end
         queue_expected.push_back(expected(coeff, u, v, chroma, skew));
         queue_tag.push_back(in_tag);
         sent++;
@@ -211,8 +300,20 @@ module map_check
       @(negedge clk);
     end
 
-    $display("figures: %0d evaluations, %0d stalled cycles, %0d saturated x", checked, stalls,
-             saturated);
+    // the extremes must have been reached, and no input may need the clamp;
+    // with |G|, |H| < 2^21 dq stays within [49152, 81919]
+    if (low_end == 0 || high_end == 0) begin
+      $display("dq reached 49152 %0d times and 81919 %0d times", low_end, high_end);
+      errors++;
+    end
+    if (clamped != 0) begin
+      $display("%0d inputs have G or H out of range", clamped);
+      errors++;
+    end
+
+    $display("figures: %0d evaluations (%0d a sweep of dq), %0d stalled cycles, %0d saturated, %s",
+             checked, SWEEP, stalls, saturated,
+             $sformatf("dq at 49152 %0d and at 81919 %0d times", low_end, high_end));
     $display("warp_map: %0d mismatches in %0d evaluations", errors, checked);
     done = 1'b1;
   end
