@@ -141,7 +141,7 @@ package tnr_model_pkg;
 
   localparam wide_t FLAG_LIMIT = 128'sd2097152;
 
-  // integer helpers
+  // integer functions
   function automatic int clamp(int value, int low, int high);
     if (value < low) begin
       return low;
