@@ -25,6 +25,13 @@ module tnr_feat_accum
   output logic         active
 );
 
+  // at most 512 features of weight up to 16128 and displacement up to 2^15
+  // reach one vertex, so a sum of displacements fits in 39 bits and a sum of
+  // weights in 23. The store keeps them sign and zero extended to the word's
+  // 48 and 32 bits.
+  localparam int SUM_W = 39;
+  localparam int WEIGHT_W = 23;
+
   typedef enum logic [2:0] {
     S_IDLE,
     S_CLEAR,
@@ -41,31 +48,32 @@ module tnr_feat_accum
   logic [15:0] rcp_ch;
   logic [15:0] rigidity;
   logic [7:0]  clear_addr;
+  logic [1:0]  phase;
   logic [9:0]  fetch_index;
-  logic [1:0]  fetch_phase;
-  logic [8:0]  conv_vertex;
-  logic        conv_reading;
   logic        pipe_busy;
+  logic [9:0]  conv_time;
   logic        conv_last;
 
   assign list_ready = (state == S_IDLE);
 
   // sequencing
+  // a feature enters every four cycles: it is read in phase 2, scaled in
+  // phases 0 and 1 of the next slot and split into four vertex updates,
+  // which read their words in phases 0 to 3 of the slot after that
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
       done_valid <= 1'b0;
       flist_rd_valid <= 1'b0;
       flist_rd_index <= '0;
-      conv_reading <= 1'b0;
       clear_addr <= '0;
+      phase <= '0;
       fetch_index <= '0;
-      fetch_phase <= '0;
-      conv_vertex <= '0;
+      conv_time <= '0;
     end else begin
       done_valid <= 1'b0;
       flist_rd_valid <= 1'b0;
-      conv_reading <= 1'b0;
+      phase <= phase + 2'd1;
       case (state)
         S_IDLE: begin
           if (list_valid) begin
@@ -77,13 +85,12 @@ module tnr_feat_accum
           clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'((VERTICES - 1) / 2)) begin
             state <= S_ACCUM;
+            phase <= 2'd1;
             fetch_index <= '0;
-            fetch_phase <= '0;
           end
         end
         S_ACCUM: begin
-          fetch_phase <= fetch_phase + 2'd1;
-          if (fetch_phase == 2'd0) begin
+          if (phase == 2'd1) begin
             if (fetch_index == count) begin
               state <= S_DRAIN;
             end else begin
@@ -96,15 +103,11 @@ module tnr_feat_accum
         S_DRAIN: begin
           if (!pipe_busy) begin
             state <= S_CONVERT;
-            conv_vertex <= '0;
-            conv_reading <= 1'b1;
+            conv_time <= '0;
           end
         end
         S_CONVERT: begin
-          if (conv_reading) begin
-            conv_vertex <= conv_vertex + 9'd1;
-            conv_reading <= (conv_vertex != 9'(VERTICES - 1));
-          end
+          conv_time <= conv_time + 10'd1;
           if (conv_last) begin
             state <= S_FINISH;
           end
@@ -131,87 +134,67 @@ module tnr_feat_accum
   assign done_slot = slot;
   assign active = (state != S_IDLE) || done_valid;
 
-  // feature fields
-  logic        fetch_wait;
-  logic        f1_valid;
-  logic [12:0] f1_x;
-  logic [12:0] f1_y;
-  logic [15:0] f1_dx;
-  logic [15:0] f1_dy;
-  logic [5:0]  f1_w;
-  logic        f2_valid;
-  logic [15:0] f2_dx;
-  logic [15:0] f2_dy;
-  logic [5:0]  f2_w;
-  logic        f3_valid;
-  logic [15:0] f3_dx;
-  logic [15:0] f3_dy;
-  logic [5:0]  f3_w;
-  logic [30:0] ux_full;
-  logic [30:0] vy_full;
+  // feature fields and cell scaling
+  // one multiplier takes x in phase 0 and y in phase 1 from registered
+  // factors, and in phase 2 the two products sit in a two-stage shift that
+  // needs no enable
+  logic        read_seen;
+  logic        feature_valid;
+  logic [12:0] factor_a;
+  logic [15:0] factor_b;
+  logic [12:0] feature_y;
+  logic [15:0] feature_dx;
+  logic [15:0] feature_dy;
+  logic [5:0]  feature_w;
+  logic [20:0] scaled_x;
+  logic [20:0] scaled_y;
 
   always_ff @(posedge clk) begin
+    logic [28:0] scaled;
+    factor_a <= (phase == 2'd3) ? flist_rd_data[12:0] : feature_y;
+    factor_b <= (phase == 2'd3) ? rcp_cw : rcp_ch;
+    scaled = factor_a * factor_b;
     if (rst) begin
-      fetch_wait <= 1'b0;
-      f1_valid <= 1'b0;
-      f2_valid <= 1'b0;
-      f3_valid <= 1'b0;
+      read_seen <= 1'b0;
+      feature_valid <= 1'b0;
     end else begin
-      fetch_wait <= flist_rd_valid;
-      f1_valid <= fetch_wait;
-      f2_valid <= f1_valid;
-      f3_valid <= f2_valid;
+      read_seen <= flist_rd_valid;
+      if (phase == 2'd3) begin
+        feature_valid <= read_seen;
+      end
     end
-    if (fetch_wait) begin
-      f1_x <= flist_rd_data[12:0];
-      f1_y <= flist_rd_data[25:13];
-      f1_dx <= flist_rd_data[41:26];
-      f1_dy <= flist_rd_data[57:42];
-      f1_w <= flist_rd_data[63:58];
+    if (phase == 2'd3) begin
+      feature_y <= flist_rd_data[25:13];
+      feature_dx <= flist_rd_data[41:26];
+      feature_dy <= flist_rd_data[57:42];
+      feature_w <= flist_rd_data[63:58];
     end
-    f2_dx <= f1_dx;
-    f2_dy <= f1_dy;
-    f2_w <= f1_w;
-    f3_dx <= f2_dx;
-    f3_dy <= f2_dy;
-    f3_w <= f2_w;
+    scaled_y <= scaled[28:8];
+    scaled_x <= scaled_y;
   end
 
-  // cell scaling
-  tnr_mesh_mul #(.A_W(14), .B_W(17)) u_mul_ux (
-    .clk (clk),
-    .a   ({1'b0, f1_x}),
-    .b   ({1'b0, rcp_cw}),
-    .p   (ux_full)
-  );
+  // cell, fractions and the two edge weights, for the four updates
+  // update order: two vertices of bank 0, then two of bank 1
+  logic        set_valid;
+  logic        scaled_base_odd;
+  logic [8:0]  set_base;
+  logic [8:0]  set_fv;
+  logic [8:0]  set_fv_inv;
+  logic [14:0] set_near;
+  logic [14:0] set_far;
+  logic [15:0] set_dx;
+  logic [15:0] set_dy;
 
-  tnr_mesh_mul #(.A_W(14), .B_W(17)) u_mul_vy (
-    .clk (clk),
-    .a   ({1'b0, f1_y}),
-    .b   ({1'b0, rcp_ch}),
-    .p   (vy_full)
-  );
+  logic [12:0] cell_i;
+  logic [12:0] cell_j;
+  logic [7:0]  frac_u;
+  logic [7:0]  frac_v;
 
-  // cell and fractions
-  logic        f4_valid;
-  logic [8:0]  f4_base;
-  logic [8:0]  f4_fu;
-  logic [8:0]  f4_fu_inv;
-  logic [8:0]  f4_fv;
-  logic [8:0]  f4_fv_inv;
-  logic [15:0] f4_dx;
-  logic [15:0] f4_dy;
-  logic [5:0]  f4_w;
-
-  always_ff @(posedge clk) begin
-    logic [12:0] cell_i;
-    logic [12:0] cell_j;
-    logic [7:0]  frac_u;
-    logic [7:0]  frac_v;
-    cell_i = ux_full[28:16];
-    cell_j = vy_full[28:16];
-    frac_u = ux_full[15:8];
-    frac_v = vy_full[15:8];
+  always_comb begin
+    cell_i = scaled_x[20:8];
+    cell_j = scaled_y[20:8];
+    frac_u = scaled_x[7:0];
+    frac_v = scaled_y[7:0];
     if (cell_i > 13'(CELLS_X - 1)) begin
       cell_i = 13'(CELLS_X - 1);
       frac_u = 8'hff;
@@ -220,443 +203,396 @@ module tnr_feat_accum
       cell_j = 13'(CELLS_Y - 1);
       frac_v = 8'hff;
     end
-    if (rst) begin
-      f4_valid <= 1'b0;
-    end else begin
-      f4_valid <= f3_valid;
-    end
-    if (f3_valid) begin
-      f4_base <= 9'(cell_j * MESH_X) + 9'(cell_i);
-      f4_fu <= {1'b0, frac_u};
-      f4_fu_inv <= 9'd256 - {1'b0, frac_u};
-      f4_fv <= {1'b0, frac_v};
-      f4_fv_inv <= 9'd256 - {1'b0, frac_v};
-      f4_dx <= f3_dx;
-      f4_dy <= f3_dy;
-      f4_w <= f3_w;
-    end
   end
 
-  // four vertex updates a feature, banks 0, 1, 0, 1
-  // a feature enters every fourth cycle and an update writes three cycles
-  // after its read, so each bank reads in cycles of one parity and writes in
-  // the other, and the two never collide on the single port
-  logic [1:0]  op_count;
-  logic        op_run;
+  assign scaled_base_odd = cell_j[0] ^ cell_i[0];
+
+  // w (256 - fu) as 256 w - w fu
+  logic [14:0] far;
+
+  assign far = 15'(feature_w * frac_u);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      op_run <= 1'b0;
-      op_count <= '0;
-    end else if (f4_valid && !op_run) begin
-      op_run <= 1'b1;
-      op_count <= 2'd1;
-    end else if (op_run) begin
-      op_count <= op_count + 2'd1;
-      op_run <= (op_count != 2'd3);
+      set_valid <= 1'b0;
+    end else if (phase == 2'd2) begin
+      set_valid <= feature_valid;
+    end
+    if (phase == 2'd2) begin
+      set_base <= 9'(cell_j * MESH_X) + 9'(cell_i);
+      set_fv <= {1'b0, frac_v};
+      set_fv_inv <= 9'd256 - {1'b0, frac_v};
+      set_far <= far;
+      set_near <= {feature_w, 8'd0} - far;
+      set_dx <= feature_dx;
+      set_dy <= feature_dy;
     end
   end
 
+  // update n of the set: weight in the cycle of phase 3 + n, with the
+  // choice of fractions registered a cycle ahead. The weight is held twice,
+  // one copy for each displacement multiplier, to halve its load.
+  logic        far_u;
+  logic        far_v;
   logic        op_valid;
-  logic [1:0]  op_slot;
-
-  assign op_valid = (f4_valid && !op_run) || op_run;
-  assign op_slot = op_run ? op_count : 2'd0;
-
-  logic        s1_valid;
-  logic        s1_bank;
-  logic [7:0]  s1_addr;
-  logic [16:0] s1_frac;
-  logic [15:0] s1_dx;
-  logic [15:0] s1_dy;
-  logic [5:0]  s1_w;
+  logic [8:0]  op_vertex;
+  logic [13:0] op_weight;
+  logic [13:0] op_weight_y;
+  logic [15:0] op_dx;
+  logic [15:0] op_dy;
 
   always_ff @(posedge clk) begin
-    logic       step_i;
-    logic       step_j;
-    logic [8:0] vertex;
-    logic [8:0] frac_a;
-    logic [8:0] frac_b;
-    if (f4_base[0]) begin
-      step_i = (op_slot == 2'd0) || (op_slot == 2'd3);
-      step_j = op_slot[1];
-    end else begin
-      step_i = (op_slot == 2'd1) || (op_slot == 2'd2);
-      step_j = op_slot[1];
-    end
-    vertex = f4_base + (step_i ? 9'd1 : 9'd0) + (step_j ? 9'(MESH_X) : 9'd0);
-    frac_a = step_i ? f4_fu : f4_fu_inv;
-    frac_b = step_j ? f4_fv : f4_fv_inv;
-    if (rst) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= op_valid;
-    end
-    s1_bank <= vertex[0];
-    s1_addr <= vertex[8:1];
-    s1_frac <= 17'(frac_a * frac_b);
-    s1_dx <= f4_dx;
-    s1_dy <= f4_dy;
-    s1_w <= f4_w;
+    logic [1:0] update;
+    logic       odd;
+    update = phase + 2'd2;
+    odd = (phase == 2'd2) ? scaled_base_odd : set_base[0];
+    case (update)
+      2'd0: begin
+        far_u <= odd;
+        far_v <= 1'b0;
+      end
+      2'd1: begin
+        far_u <= !odd;
+        far_v <= 1'b1;
+      end
+      2'd2: begin
+        far_u <= !odd;
+        far_v <= 1'b0;
+      end
+      default: begin
+        far_u <= odd;
+        far_v <= 1'b1;
+      end
+    endcase
   end
-
-  // weight
-  logic        s2_valid;
-  logic        s2_bank;
-  logic [7:0]  s2_addr;
-  logic [13:0] s2_weight;
-  logic [15:0] s2_dx;
-  logic [15:0] s2_dy;
 
   always_ff @(posedge clk) begin
-    logic [22:0] product;
-    product = 23'(s1_w) * 23'(s1_frac);
+    logic [8:0]  step;
+    logic [8:0]  frac_b;
+    logic [23:0] product;
+    step = (far_u ? 9'd1 : 9'd0) + (far_v ? 9'(MESH_X) : 9'd0);
+    frac_b = far_v ? set_fv : set_fv_inv;
+    product = 24'(far_u ? set_far : set_near) * 24'(frac_b);
     if (rst) begin
-      s2_valid <= 1'b0;
+      op_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      op_valid <= set_valid;
     end
-    s2_bank <= s1_bank;
-    s2_addr <= s1_addr;
-    s2_weight <= product[21:8];
-    s2_dx <= s1_dx;
-    s2_dy <= s1_dy;
+    op_vertex <= set_base + step;
+    op_weight <= product[21:8];
+    op_weight_y <= product[21:8];
+    op_dx <= set_dx;
+    op_dy <= set_dy;
   end
 
-  // weighted displacements, two cycles
-  logic signed [30:0] delta_x;
-  logic signed [30:0] delta_y;
+  // weighted displacements, in the cycle of the word read
+  logic                      delta_valid;
+  logic [8:0]                delta_vertex;
+  logic [13:0]               delta_weight;
+  logic signed [29:0]        delta_x;
+  logic signed [29:0]        delta_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delta_valid <= 1'b0;
+    end else begin
+      delta_valid <= op_valid;
+    end
+    delta_vertex <= op_vertex;
+    delta_weight <= op_weight;
+  end
+
+  logic signed [30:0] product_x;
+  logic signed [30:0] product_y;
 
   tnr_mesh_mul #(.A_W(16), .B_W(15)) u_mul_dx (
     .clk (clk),
-    .a   (s2_dx),
-    .b   ({1'b0, s2_weight}),
-    .p   (delta_x)
+    .a   (op_dx),
+    .b   ({1'b0, op_weight}),
+    .p   (product_x)
   );
 
   tnr_mesh_mul #(.A_W(16), .B_W(15)) u_mul_dy (
     .clk (clk),
-    .a   (s2_dy),
-    .b   ({1'b0, s2_weight}),
-    .p   (delta_y)
+    .a   (op_dy),
+    .b   ({1'b0, op_weight_y}),
+    .p   (product_y)
   );
 
-  // read-modify-write with forwarding
-  logic         s3_valid;
-  logic         s3_bank;
-  logic [7:0]   s3_addr;
-  logic [13:0]  s3_weight;
-  logic         s4_valid;
-  logic         s4_bank;
-  logic [7:0]   s4_addr;
-  logic [13:0]  s4_weight;
-  logic [127:0] s4_base;
-  logic         wr_valid;
-  logic         wr_bank;
-  logic [7:0]   wr_addr;
-  logic [127:0] wr_word;
+  assign delta_x = product_x[29:0];
+  assign delta_y = product_y[29:0];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      wr_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-      wr_valid <= s4_valid;
-    end
-    s3_bank <= s2_bank;
-    s3_addr <= s2_addr;
-    s3_weight <= s2_weight;
-    s4_bank <= s3_bank;
-    s4_addr <= s3_addr;
-    s4_weight <= s3_weight;
-    if (wr_valid && wr_bank == s3_bank && wr_addr == s3_addr) begin
-      s4_base <= wr_word;
-    end else begin
-      s4_base <= vs_rdata[s3_bank];
-    end
-    wr_bank <= s4_bank;
-    wr_addr <= s4_addr;
-    wr_word[47:0] <= s4_base[47:0] + 48'(delta_x);
-    wr_word[95:48] <= s4_base[95:48] + 48'(delta_y);
-    wr_word[127:96] <= s4_base[127:96] + 32'(s4_weight);
-  end
+  // the sums take the word straight from the macro, so their adders are
+  // split and the upper half is added for both carries: synthesis otherwise
+  // builds them as a ripple that misses the clock
+  function automatic logic [SUM_W-1:0] add_sum(logic [SUM_W-1:0] a, logic [SUM_W-1:0] b);
+    logic [20:0]        low;
+    logic [SUM_W-21:0]  high_0;
+    logic [SUM_W-21:0]  high_1;
+    low = {1'b0, a[19:0]} + {1'b0, b[19:0]};
+    high_0 = a[SUM_W-1:20] + b[SUM_W-1:20];
+    high_1 = a[SUM_W-1:20] + b[SUM_W-1:20] + 1'b1;
+    return {low[20] ? high_1 : high_0, low[19:0]};
+  endfunction
 
-  assign pipe_busy = flist_rd_valid || fetch_wait || f1_valid || f2_valid || f3_valid
-                   || f4_valid || op_run || s1_valid || s2_valid || s3_valid || s4_valid
-                   || wr_valid;
+  function automatic logic [WEIGHT_W-1:0] add_weight(logic [WEIGHT_W-1:0] a, logic [WEIGHT_W-1:0] b);
+    logic [12:0]          low;
+    logic [WEIGHT_W-13:0] high_0;
+    logic [WEIGHT_W-13:0] high_1;
+    low = {1'b0, a[11:0]} + {1'b0, b[11:0]};
+    high_0 = a[WEIGHT_W-1:12] + b[WEIGHT_W-1:12];
+    high_1 = a[WEIGHT_W-1:12] + b[WEIGHT_W-1:12] + 1'b1;
+    return {low[12] ? high_1 : high_0, low[11:0]};
+  endfunction
 
-  // conversion into data terms
-  // a vertex is written fifteen cycles after its read, an odd distance, so
-  // the write always goes to the bank that is not being read
-  logic         c0_valid;
-  logic [8:0]   c0_vertex;
-  logic [8:0]   conv_out_vertex;
-  logic         conv_out_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      conv_out_valid <= 1'b0;
-    end else begin
-      conv_out_valid <= conv_reading;
-    end
-    conv_out_vertex <= conv_vertex;
-  end
-
-  logic signed [47:0] c0_sx;
-  logic signed [47:0] c0_sy;
-  logic [31:0]        c0_w;
+  // read-modify-write: bank 0 reads in phases 0 and 1 and writes in 2 and
+  // 3, bank 1 the other way round, so each update is written before the
+  // next feature reads its bank and no forwarding is needed
+  logic                       sum_valid;
+  logic [8:0]                 sum_vertex;
+  logic signed [SUM_W-1:0]    sum_x;
+  logic signed [SUM_W-1:0]    sum_y;
+  logic [WEIGHT_W-1:0]        sum_w;
 
   always_ff @(posedge clk) begin
     logic [127:0] word;
-    word = vs_rdata[conv_out_vertex[0]];
+    word = vs_rdata[delta_vertex[0]];
     if (rst) begin
-      c0_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      c0_valid <= conv_out_valid;
+      sum_valid <= delta_valid;
     end
-    c0_vertex <= conv_out_vertex;
-    c0_sx <= word[47:0];
-    c0_sy <= word[95:48];
-    c0_w <= word[127:96];
+    sum_vertex <= delta_vertex;
+    sum_x <= add_sum(word[SUM_W-1:0], SUM_W'(delta_x));
+    sum_y <= add_sum(word[48+SUM_W-1:48], SUM_W'(delta_y));
+    sum_w <= add_weight(word[96+WEIGHT_W-1:96], WEIGHT_W'(delta_weight));
   end
 
-  function automatic logic [5:0] bit_length(logic [32:0] value);
-    logic [5:0] length;
+  assign pipe_busy = flist_rd_valid || read_seen || feature_valid || set_valid || op_valid
+                   || delta_valid || sum_valid;
+
+  // conversion into data terms, one vertex every two cycles
+  // vertex n is read in cycle 2n, its x then its y are normalised in cycles
+  // 2n + 2 and 2n + 3, and it enters the divider ring in cycle 2n + 3. The
+  // ring returns it 18 cycles later and its term is written in cycle
+  // 2n + 22, together with the read of vertex n + 11 in the other bank.
+  logic               conv_read;
+  logic [8:0]         conv_vertex;
+  logic [8:0]         term_vertex;
+  logic               seen_valid;
+  logic               x_valid;
+  logic               y_valid;
+  logic signed [SUM_W-1:0] seen_x;
+  logic signed [SUM_W-1:0] seen_y;
+  logic [WEIGHT_W-1:0] seen_w;
+  logic [WEIGHT_W:0]  seen_t;
+  logic [2:0]         seen_k;
+  logic [3:0]         seen_m;
+
+  assign conv_read = state == S_CONVERT && !conv_time[0] && conv_time <= 10'(2 * (VERTICES - 1));
+  assign conv_vertex = conv_time[9:1];
+
+  function automatic logic [4:0] bit_length(logic [WEIGHT_W:0] value);
+    logic [4:0] length;
     length = '0;
-    for (int b = 0; b < 33; b++) begin
+    for (int b = 0; b <= WEIGHT_W; b++) begin
       if (value[b]) begin
-        length = 6'(b + 1);
+        length = 5'(b + 1);
       end
     end
     return length;
   endfunction
 
-  // shifts k and the gain sum
-  logic               c1_valid;
-  logic [8:0]         c1_vertex;
-  logic signed [47:0] c1_sx;
-  logic signed [47:0] c1_sy;
-  logic [31:0]        c1_w;
-  logic [32:0]        c1_t;
-  logic [4:0]         c1_k;
-  logic               c1_zero;
-
+  // shifts k and m
   always_ff @(posedge clk) begin
-    logic [5:0] length;
-    length = bit_length({1'b0, c0_w});
+    logic [127:0]      word;
+    logic [WEIGHT_W:0] total;
+    logic [4:0]        length_w;
+    logic [4:0]        length_t;
+    word = vs_rdata[conv_vertex[0]];
+    total = {1'b0, word[96+WEIGHT_W-1:96]} + {8'd0, rigidity};
+    length_w = bit_length({1'b0, word[96+WEIGHT_W-1:96]});
+    length_t = bit_length(total);
     if (rst) begin
-      c1_valid <= 1'b0;
+      seen_valid <= 1'b0;
+      x_valid <= 1'b0;
+      y_valid <= 1'b0;
     end else begin
-      c1_valid <= c0_valid;
+      seen_valid <= conv_read;
+      x_valid <= seen_valid;
+      y_valid <= x_valid;
     end
-    c1_vertex <= c0_vertex;
-    c1_sx <= c0_sx;
-    c1_sy <= c0_sy;
-    c1_w <= c0_w;
-    c1_t <= {1'b0, c0_w} + {17'd0, rigidity};
-    c1_k <= (length > 6'd16) ? 5'(length - 6'd16) : 5'd0;
-    c1_zero <= (c0_w == '0);
+    if (seen_valid) begin
+      seen_x <= word[SUM_W-1:0];
+      seen_y <= word[48+SUM_W-1:48];
+      seen_w <= word[96+WEIGHT_W-1:96];
+      seen_t <= total;
+      seen_k <= (length_w > 5'd16) ? 3'(length_w - 5'd16) : 3'd0;
+      seen_m <= (length_t > 5'd16) ? 4'(length_t - 5'd16) : 4'd0;
+    end
   end
 
-  // normalised operands
-  logic               c2_valid;
-  logic [8:0]         c2_vertex;
-  logic signed [47:0] c2_nx;
-  logic signed [47:0] c2_ny;
-  logic [15:0]        c2_dw;
-  logic [31:0]        c2_w;
-  logic [32:0]        c2_t;
-  logic [4:0]         c2_m;
-  logic               c2_zero;
+  // x in the first cycle, y in the second, through one shifter
+  logic        norm_sign;
+  logic [15:0] norm_rem;
+  logic [15:0] norm_bits;
+  logic        half_sign;
+  logic [15:0] half_rem;
+  logic [15:0] half_bits;
 
-  always_ff @(posedge clk) begin
-    logic [5:0]  length;
-    logic [31:0] shifted;
-    length = bit_length(c1_t);
-    shifted = c1_w >> c1_k;
-    if (rst) begin
-      c2_valid <= 1'b0;
+  always_comb begin
+    logic signed [SUM_W-1:0] value;
+    logic [SUM_W-1:0]        size;
+    value = (y_valid ? seen_y : seen_x) >>> seen_k;
+    norm_sign = value[SUM_W-1];
+    size = norm_sign ? SUM_W'(-value) : value;
+    if (size[SUM_W-1:31] != '0) begin
+      norm_rem = '1;
+      norm_bits = '1;
     end else begin
-      c2_valid <= c1_valid;
+      norm_rem = size[30:15];
+      norm_bits = {size[14:0], 1'b0};
     end
-    c2_vertex <= c1_vertex;
-    c2_nx <= c1_sx >>> c1_k;
-    c2_ny <= c1_sy >>> c1_k;
-    c2_dw <= shifted[15:0];
-    c2_w <= c1_w;
-    c2_t <= c1_t;
-    c2_m <= (length > 6'd16) ? 5'(length - 6'd16) : 5'd0;
-    c2_zero <= c1_zero;
   end
 
-  // magnitudes
-  logic         c3_valid;
-  logic [8:0]   c3_vertex;
-  logic [47:0]  c3_ax;
-  logic [47:0]  c3_ay;
-  logic         c3_neg_x;
-  logic         c3_neg_y;
-  logic [15:0]  c3_dw;
-  logic [15:0]  c3_wm;
-  logic [15:0]  c3_tm;
-  logic         c3_zero;
-
   always_ff @(posedge clk) begin
-    logic [32:0] w_shifted;
-    logic [32:0] t_shifted;
-    w_shifted = {1'b0, c2_w} >> c2_m;
-    t_shifted = c2_t >> c2_m;
-    if (rst) begin
-      c3_valid <= 1'b0;
-    end else begin
-      c3_valid <= c2_valid;
-    end
-    c3_vertex <= c2_vertex;
-    c3_ax <= c2_nx[47] ? 48'(-c2_nx) : 48'(c2_nx);
-    c3_ay <= c2_ny[47] ? 48'(-c2_ny) : 48'(c2_ny);
-    c3_neg_x <= c2_nx[47];
-    c3_neg_y <= c2_ny[47];
-    c3_dw <= c2_dw;
-    c3_wm <= w_shifted[15:0];
-    c3_tm <= t_shifted[15:0];
-    c3_zero <= c2_zero;
+    half_sign <= norm_sign;
+    half_rem <= norm_rem;
+    half_bits <= norm_bits;
   end
 
-  // overflow tests and divider operands
-  logic              c4_valid;
-  logic [1:0][15:0]  c4_rem;
-  logic [1:0][14:0]  c4_bits;
-  logic [15:0]       c4_dw;
-  logic [15:0]       c4_gain_rem;
-  logic [15:0]       c4_tm;
-  logic [14:0]       c4_tag;
+  // divider ring: tx and ty over W >> k, the gain over (W + R) >> m
+  logic             ring_in;
+  logic [2:0][15:0] ring_rem;
+  logic [2:0][15:0] ring_bits;
+  logic [1:0][15:0] ring_den;
+  logic [2:0]       ring_tag;
+  logic             ring_out;
+  logic [2:0][16:0] ring_quot;
+  logic [2:0]       ring_out_tag;
 
-  always_ff @(posedge clk) begin
-    logic over_x;
-    logic over_y;
-    logic gain_full;
-    over_x = (c3_ax[47:31] != '0) || (c3_ax[30:15] >= c3_dw);
-    over_y = (c3_ay[47:31] != '0) || (c3_ay[30:15] >= c3_dw);
-    gain_full = (c3_wm >= c3_tm);
-    if (rst) begin
-      c4_valid <= 1'b0;
-    end else begin
-      c4_valid <= c3_valid;
-    end
-    c4_rem[0] <= c3_ax[30:15];
-    c4_rem[1] <= c3_ay[30:15];
-    c4_bits[0] <= c3_ax[14:0];
-    c4_bits[1] <= c3_ay[14:0];
-    c4_dw <= c3_dw;
-    c4_gain_rem <= c3_wm;
-    c4_tm <= c3_tm;
-    c4_tag <= {c3_vertex, c3_zero, gain_full, over_y, over_x, c3_neg_y, c3_neg_x};
+  always_comb begin
+    logic [WEIGHT_W-1:0] shifted_w;
+    logic [WEIGHT_W-1:0] scaled_w;
+    logic [WEIGHT_W:0]   scaled_t;
+    shifted_w = seen_w >> seen_k;
+    scaled_w = seen_w >> seen_m;
+    scaled_t = seen_t >> seen_m;
+    ring_in = y_valid;
+    ring_rem[0] = half_rem;
+    ring_bits[0] = half_bits;
+    ring_rem[1] = norm_rem;
+    ring_bits[1] = norm_bits;
+    ring_rem[2] = scaled_w[15:0];
+    ring_bits[2] = '0;
+    ring_den[0] = shifted_w[15:0];
+    ring_den[1] = scaled_t[15:0];
+    ring_tag = {seen_w == '0, norm_sign, half_sign};
   end
 
-  logic             d_valid;
-  logic [1:0][14:0] d_quot;
-  logic [14:0]      d_tag;
-  logic [0:0][15:0] d_gain;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic             d_gain_valid;
-  logic [0:0]       d_gain_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  tnr_div_pipe #(.DEN_W(16), .Q_W(15), .COUNT(2), .STEPS(2), .TAG_W(15)) u_div_term (
+  /* verilator lint_off PINCONNECTEMPTY */
+  tnr_div_pipe #(
+    .DEN_W  (16),
+    .Q_W    (17),
+    .COUNT  (3),
+    .DENS   (2),
+    .STAGES (9),
+    .ROUNDS (2),
+    .EXIT   (8),
+    .SPLIT  (12),
+    .PERIOD (2),
+    .TAG_W  (3)
+  ) u_div (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (c4_valid),
-    .in_rem    (c4_rem),
-    .in_bits   (c4_bits),
-    .in_den    (c4_dw),
-    .in_tag    (c4_tag),
-    .out_valid (d_valid),
-    .out_quot  (d_quot),
-    .out_tag   (d_tag)
+    .in_valid  (ring_in),
+    .in_ready  (),
+    .in_rem    (ring_rem),
+    .in_bits   (ring_bits),
+    .in_den    (ring_den),
+    .in_tag    (ring_tag),
+    .out_valid (ring_out),
+    .out_quot  (ring_quot),
+    .out_tag   (ring_out_tag)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  tnr_div_pipe #(.DEN_W(16), .Q_W(16), .COUNT(1), .STEPS(2), .TAG_W(1)) u_div_gain (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (c4_valid),
-    .in_rem    (c4_gain_rem),
-    .in_bits   (16'd0),
-    .in_den    (c4_tm),
-    .in_tag    (1'b0),
-    .out_valid (d_gain_valid),
-    .out_quot  (d_gain),
-    .out_tag   (d_gain_tag)
-  );
-
-  // data term word
-  logic         cw_valid;
-  logic [8:0]   cw_vertex;
-  logic [127:0] cw_word;
-
-  function automatic logic [15:0] term(logic [14:0] quot, logic negative, logic over);
-    if (over) begin
+  // data term word, registered and written in the even cycle after the
+  // ring, when the read goes to the other bank
+  function automatic logic [15:0] term(logic [16:0] quot, logic negative);
+    if (quot[16]) begin
       return negative ? 16'h8000 : 16'h7fff;
     end
-    return negative ? 16'(-{1'b0, quot}) : {1'b0, quot};
+    return negative ? 16'(-{1'b0, quot[15:1]}) : {1'b0, quot[15:1]};
   endfunction
 
+  logic        term_valid;
+  logic [15:0] term_x;
+  logic [15:0] term_y;
+  logic [15:0] term_gain;
+  logic [127:0] term_word;
+
   always_ff @(posedge clk) begin
-    logic [15:0] tx;
-    logic [15:0] ty;
-    logic [15:0] gain;
-    tx = term(d_quot[0], d_tag[0], d_tag[2]);
-    ty = term(d_quot[1], d_tag[1], d_tag[3]);
-    gain = d_tag[4] ? 16'hffff : d_gain[0];
-    if (d_tag[5]) begin
-      tx = '0;
-      ty = '0;
-      gain = '0;
-    end
     if (rst) begin
-      cw_valid <= 1'b0;
+      term_valid <= 1'b0;
     end else begin
-      cw_valid <= d_valid;
+      term_valid <= ring_out;
     end
-    cw_vertex <= d_tag[14:6];
-    cw_word <= {ty, tx, ty, tx, 16'h0000, gain, ty, tx};
+    if (ring_out_tag[2]) begin
+      term_x <= '0;
+      term_y <= '0;
+      term_gain <= '0;
+    end else begin
+      term_x <= term(ring_quot[0], ring_out_tag[0]);
+      term_y <= term(ring_quot[1], ring_out_tag[1]);
+      term_gain <= ring_quot[2][16] ? 16'hffff : ring_quot[2][15:0];
+    end
+    if (state != S_CONVERT) begin
+      term_vertex <= '0;
+    end else if (term_valid) begin
+      term_vertex <= term_vertex + 9'd1;
+    end
   end
 
-  assign conv_last = cw_valid && cw_vertex == 9'(VERTICES - 1);
+  assign term_word = {term_y, term_x, term_y, term_x, 16'h0000, term_gain, term_y, term_x};
+  assign conv_last = term_valid && term_vertex == 9'(VERTICES - 1);
 
-  // vertex store requests
+  // vertex store requests, one data bus for both banks
+  logic [127:0] sum_word;
+
+  assign sum_word = {9'd0, sum_w, {(48 - SUM_W){sum_y[SUM_W-1]}}, sum_y,
+                     {(48 - SUM_W){sum_x[SUM_W-1]}}, sum_x};
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       vs_req_valid[b] = 1'b0;
       vs_req_we[b] = 1'b0;
       vs_req_addr[b] = '0;
-      vs_req_wdata[b] = wr_word;
+      vs_req_wdata[b] = '0;
       case (state)
         S_CLEAR: begin
           vs_req_valid[b] = 1'b1;
           vs_req_we[b] = 1'b1;
           vs_req_addr[b] = clear_addr;
-          vs_req_wdata[b] = '0;
         end
         S_ACCUM, S_DRAIN: begin
-          if (wr_valid && wr_bank == 1'(b)) begin
+          vs_req_wdata[b] = sum_word;
+          if (sum_valid && sum_vertex[0] == 1'(b)) begin
             vs_req_valid[b] = 1'b1;
             vs_req_we[b] = 1'b1;
-            vs_req_addr[b] = wr_addr;
-          end else if (s2_valid && s2_bank == 1'(b)) begin
+            vs_req_addr[b] = sum_vertex[8:1];
+          end else if (op_valid && op_vertex[0] == 1'(b)) begin
             vs_req_valid[b] = 1'b1;
-            vs_req_addr[b] = s2_addr;
+            vs_req_addr[b] = op_vertex[8:1];
           end
         end
         S_CONVERT: begin
-          if (cw_valid && cw_vertex[0] == 1'(b)) begin
+          vs_req_wdata[b] = term_word;
+          if (term_valid && term_vertex[0] == 1'(b)) begin
             vs_req_valid[b] = 1'b1;
             vs_req_we[b] = 1'b1;
-            vs_req_addr[b] = cw_vertex[8:1];
-            vs_req_wdata[b] = cw_word;
-          end else if (conv_reading && conv_vertex[0] == 1'(b)) begin
+            vs_req_addr[b] = term_vertex[8:1];
+          end else if (conv_read && conv_vertex[0] == 1'(b)) begin
             vs_req_valid[b] = 1'b1;
             vs_req_addr[b] = conv_vertex[8:1];
           end

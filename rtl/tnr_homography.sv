@@ -27,157 +27,157 @@ module tnr_homography
   output logic         active
 );
 
-  // vertex reads, two a column, column by column along each cell row
+  // one cell every five cycles, in slots of phases 0 to 4. Slot s reads the
+  // corners of cell s and starts cell s - 1, whose corners were complete at
+  // the end of slot s - 1. The two multipliers take the three products of
+  // the new cell in phases 0 to 2 and the four coefficient products of cell
+  // s - 6 in phases 3 and 4. The divider ring returns a cell's quotients
+  // exactly 23 cycles after its entry in phase 0 of the next slot, and that
+  // cell's corners s1 and s3 are read again in the free phases 4 and 0 just
+  // before.
+  localparam int SLOTS = CELLS + 6;
+  localparam int RING = 6;
+
   logic        running;
-  logic        issuing;
   logic        slot;
   logic [15:0] cell_w;
   logic [15:0] cell_h;
-  logic [3:0]  row;
-  logic [4:0]  col;
-  logic        lower;
-  logic [8:0]  row_base;
-  logic [4:0]  read_col;
-  logic        read_lower;
-  logic [8:0]  written;
-  logic        last_write;
-  logic [3:0]  finish;
+  logic [8:0]  slot_count;
+  logic [2:0]  phase;
+  logic [4:0]  read_i;
+  logic [8:0]  read_base;
+  logic [8:0]  again_vertex;
+  logic [4:0]  again_i;
+  logic        starting;
+
+  assign starting = !running && solve_done_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      issuing <= 1'b0;
-      vx_rd_valid <= 1'b0;
-      done_valid <= 1'b0;
-    end else begin
-      done_valid <= 1'b0;
-      vx_rd_valid <= 1'b0;
-      if (!running) begin
-        if (solve_done_valid) begin
-          running <= 1'b1;
-          issuing <= 1'b1;
-          row <= '0;
-          col <= '0;
-          lower <= 1'b0;
-          row_base <= '0;
+    end else if (starting) begin
+      running <= 1'b1;
+    end else if (running && phase == 3'd4 && slot_count == 9'(SLOTS - 1)) begin
+      running <= 1'b0;
+    end
+    if (starting) begin
+      slot_count <= '0;
+      read_i <= '0;
+      read_base <= '0;
+      again_vertex <= '0;
+      again_i <= '0;
+    end else if (running) begin
+      if (phase == 3'd4) begin
+        slot_count <= slot_count + 9'd1;
+        if (read_i == 5'(CELLS_X - 1)) begin
+          read_i <= '0;
+          read_base <= read_base + 9'(MESH_X);
+        end else begin
+          read_i <= read_i + 5'd1;
         end
-      end else begin
-        if (issuing) begin
-          vx_rd_valid <= 1'b1;
-          vx_rd_index <= row_base + (lower ? 9'(MESH_X) : 9'd0) + 9'(col);
-          read_col <= col;
-          read_lower <= lower;
-          lower <= !lower;
-          if (lower) begin
-            if (col == 5'(MESH_X - 1)) begin
-              col <= '0;
-              row <= row + 4'd1;
-              row_base <= row_base + 9'(MESH_X);
-              if (row == 4'(CELLS_Y - 1)) begin
-                issuing <= 1'b0;
-              end
-            end else begin
-              col <= col + 5'd1;
-            end
-          end
-        end
-        if (finish[3]) begin
-          running <= 1'b0;
-          done_valid <= 1'b1;
+      end
+      if (phase == 3'd0 && slot_count >= 9'd6) begin
+        if (again_i == 5'(CELLS_X - 1)) begin
+          again_i <= '0;
+          again_vertex <= again_vertex + 9'd2;
+        end else begin
+          again_i <= again_i + 5'd1;
+          again_vertex <= again_vertex + 9'd1;
         end
       end
     end
-    if (!running && solve_done_valid) begin
+    // the phase runs on until the last cell has left the divider
+    phase <= (starting || phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    if (starting) begin
       slot <= solve_done_slot;
       cell_w <= cfg_copy[solve_done_slot].cell_w;
       cell_h <= cfg_copy[solve_done_slot].cell_h;
     end
   end
 
-  assign done_slot = slot;
-  assign active = running || done_valid;
+  // vertex reads, registered one cycle ahead
+  //   phase 0: vertex (0, 0) in slot 0, else s1 of cell slot - 6
+  //   phase 1: the new lower left vertex at the start of a row
+  //   phase 2 and 3: the right column of cell slot
+  //   phase 4: s3 of cell slot - 5
+  always_ff @(posedge clk) begin
+    logic [2:0] next_phase;
+    logic [8:0] next_slot;
+    next_phase = (starting || phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    next_slot = starting ? 9'd0 : (phase == 3'd4 ? slot_count + 9'd1 : slot_count);
+    if (rst) begin
+      vx_rd_valid <= 1'b0;
+    end else if (!running && !starting) begin
+      vx_rd_valid <= 1'b0;
+    end else begin
+      case (next_phase)
+        3'd0: vx_rd_valid <= next_slot == '0 || (next_slot >= 9'd6 && next_slot < 9'(SLOTS));
+        3'd1: vx_rd_valid <= next_slot < 9'(CELLS) && read_i == '0;
+        3'd2, 3'd3: vx_rd_valid <= next_slot < 9'(CELLS);
+        default: vx_rd_valid <= next_slot >= 9'd5 && next_slot < 9'(SLOTS - 1);
+      endcase
+    end
+    case (next_phase)
+      3'd0: vx_rd_index <= starting ? 9'd0 : again_vertex + 9'd1;
+      3'd1: vx_rd_index <= read_base + 9'(MESH_X);
+      3'd2: vx_rd_index <= read_base + 9'(read_i) + 9'd1;
+      3'd3: vx_rd_index <= read_base + 9'(read_i) + 9'(MESH_X + 1);
+      default: vx_rd_index <= again_vertex + 9'(MESH_X);
+    endcase
+  end
 
-  // columns of corners
-  logic [4:0]  ret_col;
-  logic        ret_lower;
-  logic [31:0] upper_value;
+  // corners: s0 (i, j), s1 (i+1, j), s2 (i+1, j+1), s3 (i, j+1)
+  logic [31:0] row_corner;
   logic [31:0] left_upper;
   logic [31:0] left_lower;
-  logic [20:0] x_base;
-  logic [19:0] y_base;
-
-  logic        h0_valid;
-  logic        h0_half;
-  logic [31:0] h0_s0;
-  logic [31:0] h0_s1;
-  logic [31:0] h0_s2;
-  logic [31:0] h0_s3;
-  logic [20:0] h0_x_base;
-  logic [19:0] h0_y_base;
+  logic [31:0] right_upper;
+  logic [31:0] right_lower;
+  logic [31:0] again_s1;
+  logic [31:0] again_s3;
 
   always_ff @(posedge clk) begin
-    ret_col <= read_col;
-    ret_lower <= read_lower;
-    if (rst) begin
-      h0_valid <= 1'b0;
-      h0_half <= 1'b0;
-    end else begin
-      h0_half <= h0_valid && !h0_half;
-      h0_valid <= (h0_valid && !h0_half)
-                || (vx_rd_data_valid && ret_lower && ret_col != '0);
+    if (vx_rd_data_valid) begin
+      case (phase)
+        3'd1: begin
+          if (slot_count == '0) begin
+            row_corner <= vx_rd_data;
+          end else begin
+            again_s1 <= vx_rd_data;
+          end
+        end
+        3'd3: right_upper <= vx_rd_data;
+        3'd4: right_lower <= vx_rd_data;
+        3'd0: again_s3 <= vx_rd_data;
+        default: ;
+      endcase
     end
-    if (!running) begin
-      x_base <= '0;
-      y_base <= '0;
-    end else if (vx_rd_data_valid) begin
-      if (!ret_lower) begin
-        upper_value <= vx_rd_data;
-      end else begin
-        left_upper <= upper_value;
+    if (running && phase == 3'd2) begin
+      if (vx_rd_data_valid) begin
+        left_upper <= row_corner;
         left_lower <= vx_rd_data;
-        if (ret_col != '0) begin
-          h0_s0 <= left_upper;
-          h0_s1 <= upper_value;
-          h0_s2 <= vx_rd_data;
-          h0_s3 <= left_lower;
-          h0_x_base <= x_base;
-          h0_y_base <= y_base;
-        end
-        if (ret_col == 5'(MESH_X - 1)) begin
-          x_base <= '0;
-          y_base <= y_base + 20'(cell_h);
-        end else if (ret_col != '0) begin
-          x_base <= x_base + 21'(cell_w);
-        end
+        row_corner <= vx_rd_data;
+      end else begin
+        left_upper <= right_upper;
+        left_lower <= right_lower;
       end
     end
   end
 
-  // corner differences, one half of the cell a cycle
+  // corner differences of the new cell
   typedef logic signed [17:0] op_t;
 
-  logic        t1_valid;
-  logic        t1_half;
-  op_t         t1_num_a [2];
-  op_t         t1_num_b [2];
-  op_t         t1_den_a [2];
-  op_t         t1_den_b [2];
-  op_t         t1_m1;
-  op_t         t1_m2;
-  logic [21:0] t1_z;
+  op_t dx1, dx2, dy1, dy2, sx, sy;
 
-  always_ff @(posedge clk) begin
-    logic signed [17:0] s0x, s0y, s1x, s1y, s2x, s2y, s3x, s3y;
-    logic signed [17:0] cw, ch;
-    op_t dx1, dx2, dy1, dy2, sx, sy, ax, bx, ay, by;
-    s0x = 18'($signed(h0_s0[15:0]));
-    s0y = 18'($signed(h0_s0[31:16]));
-    s1x = 18'($signed(h0_s1[15:0]));
-    s1y = 18'($signed(h0_s1[31:16]));
-    s2x = 18'($signed(h0_s2[15:0]));
-    s2y = 18'($signed(h0_s2[31:16]));
-    s3x = 18'($signed(h0_s3[15:0]));
-    s3y = 18'($signed(h0_s3[31:16]));
+  always_comb begin
+    op_t s0x, s0y, s1x, s1y, s2x, s2y, s3x, s3y, cw, ch;
+    s0x = 18'($signed(left_upper[15:0]));
+    s0y = 18'($signed(left_upper[31:16]));
+    s1x = 18'($signed(right_upper[15:0]));
+    s1y = 18'($signed(right_upper[31:16]));
+    s2x = 18'($signed(right_lower[15:0]));
+    s2y = 18'($signed(right_lower[31:16]));
+    s3x = 18'($signed(left_lower[15:0]));
+    s3y = 18'($signed(left_lower[31:16]));
     cw = $signed({2'b00, cell_w});
     ch = $signed({2'b00, cell_h});
     dx1 = s1x - s2x;
@@ -186,303 +186,286 @@ module tnr_homography
     dy2 = s3y - s2y;
     sx = s0x - s1x + s2x - s3x;
     sy = s0y - s1y + s2y - s3y;
-    ax = cw + s1x - s0x;
-    bx = s3x - s0x;
-    ay = s1y - s0y;
-    by = ch + s3y - s0y;
-    if (rst) begin
-      t1_valid <= 1'b0;
-    end else begin
-      t1_valid <= h0_valid;
-    end
-    t1_half <= h0_half;
-    t1_den_a[0] <= dx1;
-    t1_den_b[0] <= dy2;
-    t1_den_a[1] <= dx2;
-    t1_den_b[1] <= dy1;
-    if (!h0_half) begin
-      t1_num_a[0] <= sx;
-      t1_num_b[0] <= dy2;
-      t1_num_a[1] <= dx2;
-      t1_num_b[1] <= sy;
-      t1_m1 <= ax;
-      t1_m2 <= ay;
-      t1_z <= 22'($signed({1'b0, h0_x_base})) + 22'(s0x);
-    end else begin
-      t1_num_a[0] <= dx1;
-      t1_num_b[0] <= sy;
-      t1_num_a[1] <= sx;
-      t1_num_b[1] <= dy1;
-      t1_m1 <= bx;
-      t1_m2 <= by;
-      t1_z <= 22'($signed({2'b00, h0_y_base})) + 22'(s0y);
+  end
+
+  // the first corner rides on a ring of six registers until the cell leaves
+  // the divider. Entries come every five cycles and six is prime to five, so
+  // a returning entry never meets a new one. Odd stages hold the complement,
+  // so that each flip-flop drives the next one directly.
+  logic        corner_valid [RING];
+  logic [2:0]  corner_round [RING];
+  logic [31:0] corner_held [RING];
+  logic [31:0] corner [RING];
+  logic        corner_returning;
+
+  always_comb begin
+    for (int s = 0; s < RING; s++) begin
+      corner[s] = (s % 2 == 1) ? ~corner_held[s] : corner_held[s];
     end
   end
 
-  // products of the numerator and the denominator
-  logic signed [35:0] num_p [2];
-  logic signed [35:0] den_p [2];
-
-  for (genvar k = 0; k < 2; k++) begin : g_num_mul
-    tnr_mesh_mul #(.A_W(18), .B_W(18)) u_num_mul (
-      .clk (clk),
-      .a   (t1_num_a[k]),
-      .b   (t1_num_b[k]),
-      .p   (num_p[k])
-    );
-    tnr_mesh_mul #(.A_W(18), .B_W(18)) u_den_mul (
-      .clk (clk),
-      .a   (t1_den_a[k]),
-      .b   (t1_den_b[k]),
-      .p   (den_p[k])
-    );
-  end
-
-  typedef struct packed {
-    logic        half;
-    op_t         m1;
-    op_t         m2;
-    logic [21:0] z;
-  } side_t;
-
-  logic  t2_valid;
-  logic  t3_valid;
-  side_t t2_side;
-  side_t t3_side;
+  assign corner_returning = corner_valid[RING-1] && corner_round[RING-1] != 3'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      t2_valid <= 1'b0;
-      t3_valid <= 1'b0;
+      for (int s = 0; s < RING; s++) begin
+        corner_valid[s] <= 1'b0;
+      end
     end else begin
-      t2_valid <= t1_valid;
-      t3_valid <= t2_valid;
+      corner_valid[0] <= corner_returning
+                      || (running && phase == 3'd0 && slot_count != '0 && slot_count <= 9'(CELLS));
+      for (int s = 1; s < RING; s++) begin
+        corner_valid[s] <= corner_valid[s-1];
+      end
     end
-    t2_side <= '{half: t1_half, m1: t1_m1, m2: t1_m2, z: t1_z};
-    t3_side <= t2_side;
+    if (corner_returning) begin
+      corner_held[0] <= corner[RING-1];
+      corner_round[0] <= corner_round[RING-1] + 3'd1;
+    end else begin
+      corner_held[0] <= left_upper;
+      corner_round[0] <= '0;
+    end
+    for (int s = 1; s < RING; s++) begin
+      corner_held[s] <= ~corner_held[s-1];
+      corner_round[s] <= corner_round[s-1];
+    end
   end
 
-  // numerator and denominator
-  logic               t4_valid;
-  side_t              t4_side;
-  logic signed [36:0] t4_num;
-  logic signed [36:0] t4_den;
+  // magnitudes of den, gnum and hnum, in a three-deep shift
+  logic signed [43:0] product [2];
+  logic [2:0][35:0]   magnitude;
+
+  always_ff @(posedge clk) begin
+    logic signed [36:0] difference;
+    difference = 37'(product[0]) - 37'(product[1]);
+    magnitude[0] <= {difference[36], difference[36] ? 35'(-difference) : difference[34:0]};
+    magnitude[1] <= magnitude[0];
+    magnitude[2] <= magnitude[1];
+  end
+
+  // divider ring, entered in phase 0 after the products
+  logic [1:0][34:0] dividend;
+  logic [4:0]       entry_delay;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [34:0] value;
+      value = magnitude[1 - n][34:0];
+      dividend[n] = (value[34:32] != '0) ? '1 : {value[31:0], 3'b000};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      t4_valid <= 1'b0;
+      entry_delay <= '0;
     end else begin
-      t4_valid <= t3_valid;
+      entry_delay <= {entry_delay[3:0],
+                      running && phase == 3'd0 && slot_count != '0 && slot_count <= 9'(CELLS)};
     end
-    t4_side <= t3_side;
-    t4_num <= 37'(num_p[0]) - 37'(num_p[1]);
-    t4_den <= 37'(den_p[0]) - 37'(den_p[1]);
-  end
-
-  // magnitudes
-  logic        t5_valid;
-  side_t       t5_side;
-  logic [35:0] t5_num;
-  logic [34:0] t5_den;
-  logic        t5_negative;
-  logic        t5_den_zero;
-
-  always_ff @(posedge clk) begin
-    logic [36:0] num_abs;
-    logic [36:0] den_abs;
-    num_abs = t4_num[36] ? 37'(-t4_num) : 37'(t4_num);
-    den_abs = t4_den[36] ? 37'(-t4_den) : 37'(t4_den);
-    if (rst) begin
-      t5_valid <= 1'b0;
-    end else begin
-      t5_valid <= t4_valid;
-    end
-    t5_side <= t4_side;
-    t5_num <= num_abs[35:0];
-    t5_den <= den_abs[34:0];
-    t5_negative <= t4_num[36] ^ t4_den[36];
-    t5_den_zero <= (t4_den == '0);
-  end
-
-  // range test, then the quotient in Q.24
-  logic              t6_valid;
-  logic [0:0][34:0]  t6_rem;
-  logic [34:0]       t6_den;
-  logic [61:0]       t6_tag;
-
-  always_ff @(posedge clk) begin
-    logic [38:0] scaled;
-    logic        over;
-    scaled = {t5_num, 3'b000};
-    over = (scaled >= {4'b0000, t5_den});
-    if (rst) begin
-      t6_valid <= 1'b0;
-    end else begin
-      t6_valid <= t5_valid;
-    end
-    t6_rem[0] <= scaled[34:0];
-    t6_den <= t5_den;
-    t6_tag <= {t5_side, t5_negative, over, t5_den_zero};
   end
 
   logic             q_valid;
-  logic [0:0][20:0] q_abs;
-  logic [61:0]      q_tag;
+  logic [1:0][21:0] q_bits;
+  logic [1:0]       q_sign;
 
-  tnr_div_pipe #(.DEN_W(35), .Q_W(21), .COUNT(1), .STEPS(1), .TAG_W(62)) u_div (
+  /* verilator lint_off PINCONNECTEMPTY */
+  tnr_div_pipe #(
+    .DEN_W  (35),
+    .Q_W    (22),
+    .COUNT  (2),
+    .DENS   (1),
+    .STAGES (RING),
+    .ROUNDS (4),
+    .EXIT   (4),
+    .PERIOD (5),
+    .TAG_W  (2)
+  ) u_div (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (t6_valid),
-    .in_rem    (t6_rem),
-    .in_bits   (21'd0),
-    .in_den    (t6_den),
-    .in_tag    (t6_tag),
+    .in_valid  (entry_delay[4]),
+    .in_ready  (),
+    .in_rem    (dividend),
+    .in_bits   ('0),
+    .in_den    (magnitude[2][34:0]),
+    .in_tag    ({magnitude[0][35] ^ magnitude[2][35], magnitude[1][35] ^ magnitude[2][35]}),
     .out_valid (q_valid),
-    .out_quot  (q_abs),
-    .out_tag   (q_tag)
+    .out_quot  (q_bits),
+    .out_tag   (q_sign)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // scaled edge vectors
-  logic               t7_valid;
-  side_t              t7_side;
-  logic               t7_bad;
-  logic signed [27:0] t7_q;
-  logic signed [25:0] t7_scale;
+  // the cell leaving the divider: flag, quotients and corner offsets
+  logic signed [21:0] g_value;
+  logic signed [21:0] h_value;
+  logic signed [21:0] x0;
+  logic signed [21:0] y0;
+  logic               flag;
+  logic [20:0]        x_base;
+  logic [19:0]        y_base;
+  logic [4:0]         out_i;
 
-  always_ff @(posedge clk) begin
-    side_t              side;
-    logic signed [27:0] q;
-    side = q_tag[61:3];
-    q = q_tag[2] ? -28'(q_abs[0]) : 28'(q_abs[0]);
-    if (rst) begin
-      t7_valid <= 1'b0;
-    end else begin
-      t7_valid <= q_valid;
-    end
-    t7_side <= side;
-    t7_bad <= q_tag[1] || q_tag[0];
-    t7_q <= q;
-    t7_scale <= 26'(q) + 26'sd16777216;
+  always_comb begin
+    logic [21:0] size;
+    size = {1'b0, q_bits[0][20:0]};
+    g_value = q_sign[0] ? -$signed(size) : $signed(size);
+    size = {1'b0, q_bits[1][20:0]};
+    h_value = q_sign[1] ? -$signed(size) : $signed(size);
+    x0 = $signed({1'b0, x_base}) + 22'($signed(corner[3][15:0]));
+    y0 = $signed({2'b00, y_base}) + 22'($signed(corner[3][31:16]));
+    flag = q_bits[0][21] || q_bits[1][21]
+        || !(x0[21:19] == 3'b000 || x0[21:19] == 3'b111)
+        || !(y0[21:19] == 3'b000 || y0[21:19] == 3'b111);
   end
 
-  logic signed [43:0] edge_p [2];
-
-  tnr_mesh_mul #(.A_W(18), .B_W(26)) u_edge_mul_1 (
-    .clk (clk),
-    .a   (t7_side.m1),
-    .b   (t7_scale),
-    .p   (edge_p[0])
-  );
-
-  tnr_mesh_mul #(.A_W(18), .B_W(26)) u_edge_mul_2 (
-    .clk (clk),
-    .a   (t7_side.m2),
-    .b   (t7_scale),
-    .p   (edge_p[1])
-  );
-
-  logic               t8_valid;
-  logic               t9_valid;
-  logic               t8_half;
-  logic               t9_half;
-  logic               t8_bad;
-  logic               t9_bad;
-  logic [21:0]        t8_z;
-  logic [21:0]        t9_z;
-  logic signed [27:0] t8_q;
-  logic signed [27:0] t9_q;
+  logic               flag_kept;
+  logic signed [21:0] g_kept;
+  logic signed [21:0] h_kept;
+  logic [19:0]        c_kept;
+  logic [19:0]        f_kept;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      t8_valid <= 1'b0;
-      t9_valid <= 1'b0;
-    end else begin
-      t8_valid <= t7_valid;
-      t9_valid <= t8_valid;
+    if (q_valid) begin
+      flag_kept <= flag;
+      g_kept <= flag ? '0 : g_value;
+      h_kept <= flag ? '0 : h_value;
+      c_kept <= flag ? '0 : x0[19:0];
+      f_kept <= flag ? '0 : y0[19:0];
     end
-    t8_half <= t7_side.half;
-    t8_bad <= t7_bad;
-    t8_z <= t7_side.z;
-    t8_q <= t7_q;
-    t9_half <= t8_half;
-    t9_bad <= t8_bad;
-    t9_z <= t8_z;
-    t9_q <= t8_q;
+    if (starting) begin
+      out_i <= '0;
+      x_base <= '0;
+      y_base <= '0;
+    end else if (q_valid) begin
+      if (out_i == 5'(CELLS_X - 1)) begin
+        out_i <= '0;
+        x_base <= '0;
+        y_base <= y_base + 20'(cell_h);
+      end else begin
+        out_i <= out_i + 5'd1;
+        x_base <= x_base + 21'(cell_w);
+      end
+    end
   end
 
-  // coefficients of one half
-  // only C and F get the 32-bit test, because A, B, D and E come from an
-  // 18-bit edge vector and a 26-bit scale and always fit
-  logic        h_valid;
-  logic        h_half;
-  logic        h_flag;
-  logic [31:0] h_first;
-  logic [31:0] h_second;
-  logic [31:0] h_offset;
-  logic [27:0] h_q;
+  function automatic logic signed [25:0] scale_of(logic signed [21:0] value);
+    return {1'b0, ~value[21], {3{value[21]}}, value[20:0]};
+  endfunction
+
+  // multiplier operands: den, gnum and hnum of the new cell, then A and D,
+  // then B and E of the cell leaving the divider. A flagged cell multiplies
+  // by zero, so its coefficients come out zero.
+  logic signed [17:0] mul_a [2];
+  logic signed [25:0] mul_b [2];
 
   always_ff @(posedge clk) begin
-    logic fits;
-    fits = (t9_z[21:19] == 3'b000) || (t9_z[21:19] == 3'b111);
-    if (rst) begin
-      h_valid <= 1'b0;
-    end else begin
-      h_valid <= t9_valid;
-    end
-    h_half <= t9_half;
-    h_flag <= t9_bad || !fits;
-    h_first <= edge_p[0][43:12];
-    h_second <= edge_p[1][43:12];
-    h_offset <= {t9_z[19:0], 12'h000};
-    h_q <= t9_q;
+    op_t s0x, s0y, s1x, s1y, s3x, s3y, cw, ch;
+    s0x = 18'($signed(corner[phase == 3'd3 ? 3 : 4][15:0]));
+    s0y = 18'($signed(corner[phase == 3'd3 ? 3 : 4][31:16]));
+    s1x = 18'($signed(again_s1[15:0]));
+    s1y = 18'($signed(again_s1[31:16]));
+    s3x = 18'($signed(again_s3[15:0]));
+    s3y = 18'($signed(again_s3[31:16]));
+    cw = $signed({2'b00, cell_w});
+    ch = $signed({2'b00, cell_h});
+    case (phase)
+      3'd0: begin
+        mul_a[0] <= dx1;
+        mul_b[0] <= 26'(dy2);
+        mul_a[1] <= dx2;
+        mul_b[1] <= 26'(dy1);
+      end
+      3'd1: begin
+        mul_a[0] <= sx;
+        mul_b[0] <= 26'(dy2);
+        mul_a[1] <= dx2;
+        mul_b[1] <= 26'(sy);
+      end
+      3'd2: begin
+        mul_a[0] <= dx1;
+        mul_b[0] <= 26'(sy);
+        mul_a[1] <= sx;
+        mul_b[1] <= 26'(dy1);
+      end
+      3'd3: begin
+        mul_a[0] <= flag ? '0 : cw + s1x - s0x;
+        mul_b[0] <= scale_of(g_value);
+        mul_a[1] <= flag ? '0 : s1y - s0y;
+        mul_b[1] <= scale_of(g_value);
+      end
+      default: begin
+        mul_a[0] <= flag_kept ? '0 : s3x - s0x;
+        mul_b[0] <= scale_of(h_kept);
+        mul_a[1] <= flag_kept ? '0 : ch + s3y - s0y;
+        mul_b[1] <= scale_of(h_kept);
+      end
+    endcase
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_mul
+    tnr_mesh_mul #(.A_W(18), .B_W(26)) u_mul (
+      .clk (clk),
+      .a   (mul_a[k]),
+      .b   (mul_b[k]),
+      .p   (product[k])
+    );
   end
 
   // cell words
-  logic        g_flag;
-  logic [31:0] g_a;
-  logic [31:0] g_c;
-  logic [31:0] g_d;
-  logic [27:0] g_g;
+  logic        c_valid;
+  logic        d_valid;
+  logic [31:0] a_value;
+  logic [31:0] d_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
       xf_wr_valid <= 1'b0;
-      written <= '0;
+      xf_wr_cell <= '0;
     end else begin
-      xf_wr_valid <= h_valid && h_half;
+      c_valid <= q_valid;
+      d_valid <= c_valid;
+      xf_wr_valid <= d_valid;
       if (xf_wr_valid) begin
-        written <= (written == 9'(CELLS - 1)) ? 9'd0 : written + 9'd1;
+        xf_wr_cell <= (xf_wr_cell == 9'(CELLS - 1)) ? 9'd0 : xf_wr_cell + 9'd1;
       end
     end
-    if (h_valid && !h_half) begin
-      g_flag <= h_flag;
-      g_a <= h_first;
-      g_d <= h_second;
-      g_c <= h_offset;
-      g_g <= h_q;
-    end
-    if (h_valid && h_half) begin
-      if (g_flag || h_flag) begin
-        xf_wr_data <= {1'b1, 255'd0};
-      end else begin
-        xf_wr_data <= {1'b0, 3'b000, h_q, 4'h0, g_g, h_offset, h_second,
-                       g_d, g_c, h_first, g_a};
-      end
-    end
+    a_value <= 32'(product[0] >>> 12);
+    d_value <= 32'(product[1] >>> 12);
   end
 
   assign xf_wr_slot = slot;
-  assign xf_wr_cell = written;
-  assign last_write = xf_wr_valid && written == 9'(CELLS - 1);
+  assign xf_wr_data = {flag_kept, 3'b000, 28'(h_kept), 4'h0, 28'(g_kept), f_kept, 12'h000,
+                       32'(product[1] >>> 12), d_value, c_kept, 12'h000,
+                       32'(product[0] >>> 12), a_value};
 
-  // done waits four cycles after the last write, because the transform
-  // buffer commits a cell three cycles after its request
+  // done two cycles after the last write, once the transform buffer has
+  // written its second word
+  logic written_last;
+  logic finish;
+
+  assign written_last = xf_wr_valid && xf_wr_cell == 9'(CELLS - 1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      finish <= '0;
+      finish <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
-      finish <= {finish[2:0], last_write};
+      finish <= written_last;
+      done_valid <= finish;
     end
   end
+
+  logic in_flight;
+
+  always_comb begin
+    in_flight = entry_delay != '0;
+    for (int s = 0; s < RING; s++) begin
+      in_flight = in_flight || corner_valid[s];
+    end
+  end
+
+  assign done_slot = slot;
+  assign active = running || in_flight || c_valid || d_valid || xf_wr_valid || finish || done_valid;
 
 endmodule

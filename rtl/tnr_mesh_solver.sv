@@ -24,9 +24,14 @@ module tnr_mesh_solver
   output logic         active
 );
 
-  localparam int LINE = MESH_X;
-  localparam int POSITIONS = VERTICES + LINE;
-  localparam int LAST_POS = POSITIONS + 5;
+  // vertices are visited column by column, position 17 i + j for vertex
+  // (i, j), so a neighbour is at most one column (17 positions) away. Because
+  // 17 and 25 are both odd, bit 0 of the position is the bank of the vertex.
+  localparam int COLUMN = MESH_Y;
+  localparam int PERIOD = VERTICES + 1;
+  localparam int CENTRE_LAG = COLUMN + 2;
+  localparam int COPY_TAPS = 2 * COLUMN + 1;
+  localparam int TERM_TAPS = COLUMN + 5;
 
   // vertex store
   logic         ram_ce [2];
@@ -56,36 +61,57 @@ module tnr_mesh_solver
   assign vs_rdata = ram_rdata;
 
   // sweep sequencing
+  // a sweep reads one vertex a cycle and leaves one idle cycle before the
+  // next, which keeps the write of the previous sweep's last column in the
+  // other bank (the write lag is odd, the period even)
   logic       sweeping;
+  logic       reading;
   logic       slot;
   logic [4:0] sweep_total;
-  logic [3:0] sweep;
+  logic [4:0] sweep;
   logic [8:0] pos;
+  logic [4:0] read_i;
+  logic [4:0] read_j;
+  logic [8:0] read_vertex;
   logic       solution_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweeping <= 1'b0;
-      done_valid <= 1'b0;
+      reading <= 1'b0;
       solution_b <= 1'b0;
-    end else begin
-      done_valid <= 1'b0;
-      if (!sweeping) begin
-        if (accum_done_valid) begin
-          sweeping <= 1'b1;
-          sweep <= '0;
-          pos <= '0;
-        end
-      end else if (pos == 9'(LAST_POS)) begin
+    end else if (!sweeping) begin
+      if (accum_done_valid) begin
+        reading <= 1'b1;
+        sweep <= '0;
         pos <= '0;
-        sweep <= sweep + 4'd1;
-        if (5'(sweep) + 5'd1 == sweep_total) begin
-          sweeping <= 1'b0;
-          done_valid <= 1'b1;
-          solution_b <= sweep_total[0];
-        end
+        read_i <= '0;
+        read_j <= '0;
+        read_vertex <= '0;
+      end
+    end else if (reading) begin
+      if (pos == 9'(PERIOD - 1)) begin
+        pos <= '0;
+        sweep <= sweep + 5'd1;
       end else begin
         pos <= pos + 9'd1;
+      end
+      if (pos == 9'(VERTICES - 1)) begin
+        read_i <= '0;
+        read_j <= '0;
+        read_vertex <= '0;
+        if (sweep + 5'd1 == sweep_total) begin
+          reading <= 1'b0;
+          solution_b <= sweep_total[0];
+        end
+      end else if (pos < 9'(VERTICES - 1)) begin
+        if (read_j == 5'(MESH_Y - 1)) begin
+          read_j <= '0;
+          read_i <= read_i + 5'd1;
+          read_vertex <= 9'(read_i) + 9'd1;
+        end else begin
+          read_j <= read_j + 5'd1;
+          read_vertex <= read_vertex + 9'(MESH_X);
+        end
       end
     end
     if (!sweeping && accum_done_valid) begin
@@ -102,112 +128,143 @@ module tnr_mesh_solver
     end
   end
 
-  assign done_slot = slot;
-  assign active = sweeping || done_valid;
-
   logic read_now;
-  logic read_b;
 
-  assign read_now = sweeping && pos < 9'(VERTICES);
-  assign read_b = sweep[0];
+  assign read_now = reading && pos < 9'(VERTICES);
 
-  // line buffer
-  // entries 0 to LINE keep the whole term of the vertices still to be
-  // written, the entries above only the copy that is read
-  typedef struct packed {
-    logic [15:0] tx;
-    logic [15:0] ty;
-    logic [15:0] gain;
-    logic [15:0] px;
-    logic [15:0] py;
-  } entry_t;
-
-  // the buffer shifts every cycle without an enable, because entries left
-  // from the last sweep or shifted in after the last read are only ever
-  // neighbours that the edge rule replaces
-  logic        out_shift;
+  // line buffers
+  // every sweep writes its new value into both copies, so the store always
+  // holds the latest value in copy A as well. The old value of a vertex is
+  // never read back, because the line buffer keeps every old value that the
+  // sweep still needs.
+  // the buffers shift every cycle without an enable, because entries from
+  // another sweep or from idle cycles are only ever neighbours that the edge
+  // rule replaces. Odd entries hold the complement, so that the inverted
+  // output of each flip-flop drives the next one directly.
   logic        out_bank;
-  logic        out_centre;
-  entry_t      line_full [LINE+1];
-  logic [31:0] line_copy [LINE+1:2*LINE];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_shift <= 1'b0;
-    end else begin
-      out_shift <= sweeping && pos < 9'(POSITIONS);
-    end
-    out_bank <= pos[0];
-    out_centre <= pos >= 9'(LINE);
-  end
+  logic [31:0] copy_line [COPY_TAPS];
+  logic [47:0] term_line [TERM_TAPS];
 
   always_ff @(posedge clk) begin
     logic [127:0] word;
     word = ram_rdata[out_bank];
-    line_full[0].tx <= word[15:0];
-    line_full[0].ty <= word[31:16];
-    line_full[0].gain <= word[47:32];
-    {line_full[0].py, line_full[0].px} <= read_b ? word[127:96] : word[95:64];
-    for (int e = 1; e <= LINE; e++) begin
-      line_full[e] <= line_full[e-1];
+    out_bank <= pos[0];
+    copy_line[0] <= word[95:64];
+    term_line[0] <= word[47:0];
+    for (int e = 1; e < COPY_TAPS; e++) begin
+      copy_line[e] <= ~copy_line[e-1];
     end
-    line_copy[LINE+1] <= {line_full[LINE].py, line_full[LINE].px};
-    for (int e = LINE + 2; e <= 2 * LINE; e++) begin
-      line_copy[e] <= line_copy[e-1];
+    for (int e = 1; e < TERM_TAPS; e++) begin
+      term_line[e] <= ~term_line[e-1];
     end
   end
 
-  // centre position
-  logic       s1_valid;
+  function automatic logic [31:0] copy_at(int tap);
+    return (tap % 2 == 1) ? ~copy_line[tap] : copy_line[tap];
+  endfunction
+
+  function automatic logic [47:0] term_at(int tap);
+    return (tap % 2 == 1) ? ~term_line[tap] : term_line[tap];
+  endfunction
+
+  // centre position, CENTRE_LAG cycles behind the reads
+  logic       centring;
+  logic       centre_valid;
+  logic [4:0] centre_sweep;
+  logic [8:0] centre_pos;
   logic [4:0] centre_i;
   logic [4:0] centre_j;
-  logic [8:0] centre;
+  logic [8:0] centre_vertex;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= out_shift && out_centre;
-    end
-    if (!sweeping || pos == 9'(LAST_POS)) begin
+      centring <= 1'b0;
+    end else if (reading && sweep == '0 && pos == 9'(CENTRE_LAG - 1)) begin
+      centring <= 1'b1;
+      centre_sweep <= '0;
+      centre_pos <= '0;
       centre_i <= '0;
       centre_j <= '0;
-      centre <= '0;
-    end else if (s1_valid) begin
-      centre <= centre + 9'd1;
-      if (centre_i == 5'(MESH_X - 1)) begin
-        centre_i <= '0;
-        centre_j <= centre_j + 5'd1;
+      centre_vertex <= '0;
+    end else if (centring) begin
+      if (centre_pos == 9'(PERIOD - 1)) begin
+        centre_pos <= '0;
+        centre_sweep <= centre_sweep + 5'd1;
       end else begin
-        centre_i <= centre_i + 5'd1;
+        centre_pos <= centre_pos + 9'd1;
+      end
+      if (centre_pos == 9'(VERTICES - 1)) begin
+        centre_i <= '0;
+        centre_j <= '0;
+        centre_vertex <= '0;
+        if (centre_sweep + 5'd1 == sweep_total) begin
+          centring <= 1'b0;
+        end
+      end else if (centre_pos < 9'(VERTICES - 1)) begin
+        if (centre_j == 5'(MESH_Y - 1)) begin
+          centre_j <= '0;
+          centre_i <= centre_i + 5'd1;
+          centre_vertex <= 9'(centre_i) + 9'd1;
+        end else begin
+          centre_j <= centre_j + 5'd1;
+          centre_vertex <= centre_vertex + 9'(MESH_X);
+        end
       end
     end
+  end
+
+  assign centre_valid = centring && centre_pos < 9'(VERTICES);
+
+  // edges of the centre, registered to keep the counters out of the sums
+  logic edge_left;
+  logic edge_right;
+  logic edge_top;
+  logic edge_bottom;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] next_i;
+    logic [4:0] next_j;
+    next_i = centre_i;
+    next_j = centre_j + 5'd1;
+    if (reading && sweep == '0 && pos == 9'(CENTRE_LAG - 1)) begin
+      next_i = '0;
+      next_j = '0;
+    end else if (centre_pos >= 9'(VERTICES - 1)) begin
+      next_i = '0;
+      next_j = '0;
+    end else if (centre_j == 5'(MESH_Y - 1)) begin
+      next_i = centre_i + 5'd1;
+      next_j = '0;
+    end
+    edge_left <= next_i == '0;
+    edge_right <= next_i == 5'(MESH_X - 1);
+    edge_top <= next_j == '0;
+    edge_bottom <= next_j == 5'(MESH_Y - 1);
   end
 
   // neighbour average
   logic        s2_valid;
   logic [8:0]  s2_vertex;
-  entry_t      s2_term;
   logic [15:0] s2_avg_x;
   logic [15:0] s2_avg_y;
 
   always_ff @(posedge clk) begin
-    entry_t      mid;
+    logic [31:0] mid;
     logic [31:0] left;
     logic [31:0] right;
     logic [31:0] up;
     logic [31:0] down;
     logic [17:0] sum_x;
     logic [17:0] sum_y;
-    mid = line_full[LINE];
-    left = line_copy[LINE+1];
-    right = {line_full[LINE-1].py, line_full[LINE-1].px};
-    up = line_copy[2*LINE];
-    down = {line_full[0].py, line_full[0].px};
-    if (centre_i == '0) left = {mid.py, mid.px};
-    if (centre_i == 5'(MESH_X - 1)) right = {mid.py, mid.px};
-    if (centre_j == '0) up = {mid.py, mid.px};
-    if (centre_j == 5'(MESH_Y - 1)) down = {mid.py, mid.px};
+    mid = copy_at(COLUMN);
+    left = copy_at(2 * COLUMN);
+    right = copy_at(0);
+    up = copy_at(COLUMN + 1);
+    down = copy_at(COLUMN - 1);
+    if (edge_left) left = mid;
+    if (edge_right) right = mid;
+    if (edge_top) up = mid;
+    if (edge_bottom) down = mid;
     sum_x = 18'($signed(left[15:0])) + 18'($signed(right[15:0]))
           + 18'($signed(up[15:0])) + 18'($signed(down[15:0]));
     sum_y = 18'($signed(left[31:16])) + 18'($signed(right[31:16]))
@@ -215,46 +272,50 @@ module tnr_mesh_solver
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= centre_valid;
     end
-    s2_vertex <= centre;
-    s2_term <= mid;
+    s2_vertex <= centre_vertex;
     s2_avg_x <= sum_x[17:2];
     s2_avg_y <= sum_y[17:2];
   end
 
   // pull towards the data term
+  // the average and the vertex pass this stage inverted, like the line buffers
   logic        s3_valid;
-  logic [8:0]  s3_vertex;
-  entry_t      s3_term;
-  logic [15:0] s3_avg_x;
-  logic [15:0] s3_avg_y;
+  logic [8:0]  s3_vertex_n;
+  logic [15:0] s3_avg_x_n;
+  logic [15:0] s3_avg_y_n;
   logic [16:0] s3_diff_x;
   logic [16:0] s3_diff_y;
 
   always_ff @(posedge clk) begin
+    logic [47:0] term;
+    term = term_at(COLUMN + 1);
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
     end
-    s3_vertex <= s2_vertex;
-    s3_term <= s2_term;
-    s3_avg_x <= s2_avg_x;
-    s3_avg_y <= s2_avg_y;
-    s3_diff_x <= 17'($signed(s2_term.tx)) - 17'($signed(s2_avg_x));
-    s3_diff_y <= 17'($signed(s2_term.ty)) - 17'($signed(s2_avg_y));
+    s3_vertex_n <= ~s2_vertex;
+    s3_avg_x_n <= ~s2_avg_x;
+    s3_avg_y_n <= ~s2_avg_y;
+    s3_diff_x <= 17'($signed(term[15:0])) - 17'($signed(s2_avg_x));
+    s3_diff_y <= 17'($signed(term[31:16])) - 17'($signed(s2_avg_y));
   end
 
   logic               s4_valid;
   logic [8:0]         s4_vertex;
-  entry_t             s4_term;
   logic [15:0]        s4_avg_x;
   logic [15:0]        s4_avg_y;
-  logic signed [25:0] s4_lo_x;
-  logic signed [25:0] s4_hi_x;
-  logic signed [25:0] s4_lo_y;
-  logic signed [25:0] s4_hi_y;
+  logic [16:0]        s3_gain;
+  logic signed [33:0] s4_prod_x;
+  logic signed [33:0] s4_prod_y;
+
+  always_comb begin
+    logic [47:0] term;
+    term = term_at(COLUMN + 2);
+    s3_gain = {1'b0, term[47:32]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,22 +323,28 @@ module tnr_mesh_solver
     end else begin
       s4_valid <= s3_valid;
     end
-    s4_vertex <= s3_vertex;
-    s4_term <= s3_term;
-    s4_avg_x <= s3_avg_x;
-    s4_avg_y <= s3_avg_y;
-    s4_lo_x <= $signed(s3_diff_x) * $signed({1'b0, s3_term.gain[7:0]});
-    s4_hi_x <= $signed(s3_diff_x) * $signed({1'b0, s3_term.gain[15:8]});
-    s4_lo_y <= $signed(s3_diff_y) * $signed({1'b0, s3_term.gain[7:0]});
-    s4_hi_y <= $signed(s3_diff_y) * $signed({1'b0, s3_term.gain[15:8]});
+    s4_vertex <= ~s3_vertex_n;
+    s4_avg_x <= ~s3_avg_x_n;
+    s4_avg_y <= ~s3_avg_y_n;
   end
 
-  function automatic logic [15:0] relax(logic signed [25:0] low, logic signed [25:0] high,
-                                        logic [15:0] avg);
-    logic signed [34:0] total;
+  tnr_mesh_mul #(.A_W(17), .B_W(17)) u_mul_x (
+    .clk (clk),
+    .a   (s3_diff_x),
+    .b   (s3_gain),
+    .p   (s4_prod_x)
+  );
+
+  tnr_mesh_mul #(.A_W(17), .B_W(17)) u_mul_y (
+    .clk (clk),
+    .a   (s3_diff_y),
+    .b   (s3_gain),
+    .p   (s4_prod_y)
+  );
+
+  function automatic logic [15:0] relax(logic signed [33:0] product, logic [15:0] avg);
     logic signed [18:0] value;
-    total = 35'(low) + (35'(high) <<< 8) + (35'($signed(avg)) <<< 16);
-    value = total[34:16];
+    value = 19'($signed(product[32:16])) + 19'($signed(avg));
     if (value > 19'sd32767) begin
       return 16'h7fff;
     end
@@ -288,16 +355,12 @@ module tnr_mesh_solver
   endfunction
 
   // new solution word
-  logic         wr_valid;
-  logic         wr_bank;
-  logic [7:0]   wr_addr;
-  logic [127:0] wr_word;
+  logic        wr_valid;
+  logic        wr_bank;
+  logic [7:0]  wr_addr;
+  logic [31:0] wr_solution;
 
   always_ff @(posedge clk) begin
-    logic [15:0] new_x;
-    logic [15:0] new_y;
-    new_x = relax(s4_lo_x, s4_hi_x, s4_avg_x);
-    new_y = relax(s4_lo_y, s4_hi_y, s4_avg_y);
     if (rst) begin
       wr_valid <= 1'b0;
     end else begin
@@ -305,14 +368,29 @@ module tnr_mesh_solver
     end
     wr_bank <= s4_vertex[0];
     wr_addr <= s4_vertex[8:1];
-    if (read_b) begin
-      wr_word <= {s4_term.py, s4_term.px, new_y, new_x, 16'h0000, s4_term.gain,
-                  s4_term.ty, s4_term.tx};
+    wr_solution <= {relax(s4_prod_y, s4_avg_y), relax(s4_prod_x, s4_avg_x)};
+  end
+
+  logic [127:0] wr_word;
+
+  assign wr_word = {wr_solution, wr_solution, 16'h0000, term_at(TERM_TAPS - 1)};
+
+  // the solver owns the ports from the first read to the last write
+  logic last_write;
+
+  assign last_write = wr_valid && !s4_valid && !centring;
+  assign sweeping = reading || centring || s2_valid || s3_valid || s4_valid || wr_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
     end else begin
-      wr_word <= {new_y, new_x, s4_term.py, s4_term.px, 16'h0000, s4_term.gain,
-                  s4_term.ty, s4_term.tx};
+      done_valid <= last_write;
     end
   end
+
+  assign done_slot = slot;
+  assign active = sweeping || done_valid;
 
   // solution reads
   logic vx_bank;
@@ -334,7 +412,7 @@ module tnr_mesh_solver
       if (sweeping) begin
         ram_ce[b] = (read_now && pos[0] == 1'(b)) || (wr_valid && wr_bank == 1'(b));
         ram_we[b] = wr_valid && wr_bank == 1'(b);
-        ram_addr[b] = (wr_valid && wr_bank == 1'(b)) ? wr_addr : pos[8:1];
+        ram_addr[b] = (wr_valid && wr_bank == 1'(b)) ? wr_addr : read_vertex[8:1];
         ram_wdata[b] = wr_word;
       end else if (vx_rd_valid) begin
         ram_ce[b] = vx_rd_index[0] == 1'(b);

@@ -92,47 +92,29 @@ module tnr_xform_buf #(
     .rdata (ram_rdata[5])
   );
 
-  // write stages
-  // stage A blocks new reads of its macro for a cycle before word 0 is
-  // written, so a read granted just before the write has finished its
-  // second word, and stage B writes word 1 in the cycle after
-  logic         wa_valid;
-  logic         wa_phase;
-  logic [2:0]   wa_macro;
-  logic [6:0]   wa_row;
-  logic [255:0] wa_data;
+  // write stage
+  // word 0 is written from wr_data in the cycle of wr_valid and word 1 from
+  // wb_data in the next one. New reads of the written half wait in the
+  // wr_valid cycle, which keeps the cell number out of the grant path. A read
+  // of the same macro that is in its second cycle loses its word 1, so it is
+  // cancelled and its clients wait for a new grant.
+  logic [2:0]   wr_macro;
   logic         wb_valid;
   logic [2:0]   wb_macro;
   logic [6:0]   wb_row;
   logic [127:0] wb_data;
 
+  assign wr_macro = macro_of(wr_slot, wr_cell);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wa_valid <= 1'b0;
-      wa_phase <= 1'b0;
       wb_valid <= 1'b0;
     end else begin
-      if (wr_valid) begin
-        wa_valid <= 1'b1;
-        wa_phase <= 1'b0;
-      end else if (wa_valid && !wa_phase) begin
-        wa_phase <= 1'b1;
-      end else begin
-        wa_valid <= 1'b0;
-        wa_phase <= 1'b0;
-      end
-      wb_valid <= wa_valid && wa_phase;
+      wb_valid <= wr_valid;
     end
-    if (wr_valid) begin
-      wa_macro <= macro_of(wr_slot, wr_cell);
-      wa_row <= row_of(wr_cell);
-      wa_data <= wr_data;
-    end
-    if (wa_valid && wa_phase) begin
-      wb_macro <= wa_macro;
-      wb_row <= wa_row;
-      wb_data <= wa_data[255:128];
-    end
+    wb_macro <= wr_macro;
+    wb_row <= row_of(wr_cell);
+    wb_data <= wr_data[255:128];
   end
 
   // client requests
@@ -140,7 +122,6 @@ module tnr_xform_buf #(
   logic                waiting [CLIENTS];
   logic                ready_q [CLIENTS];
   logic [9:0]          key [CLIENTS];
-  logic [2:0]          key_macro [CLIENTS];
   logic [MACROS-1:0]   key_select [CLIENTS];
   logic [6:0]          key_row [CLIENTS];
   logic [CLIENTS-1:0]  same [CLIENTS];
@@ -159,15 +140,17 @@ module tnr_xform_buf #(
     end
   end
 
-  // arbitration per macro, round robin after the last winner
+  // one grant every other cycle for the shared response bus, round robin
+  // after the last winner
   logic [MACROS-1:0]  macro_free;
-  logic [MACROS-1:0]  macro_grant;
-  logic [CLIENTS-1:0] eligible [MACROS];
-  logic [CLIENTS-1:0] winner [MACROS];
-  logic [CLIENTS-1:0] last_winner [MACROS];
-  logic [6:0]         grant_row [MACROS];
+  logic [CLIENTS-1:0] eligible;
+  logic [CLIENTS-1:0] winner;
+  logic [CLIENTS-1:0] last_winner;
+  logic               grant;
+  logic [MACROS-1:0]  grant_select;
+  logic [6:0]         grant_row;
   logic [CLIENTS-1:0] grant_mask [MACROS];
-  logic [CLIENTS-1:0] granted;
+  logic [CLIENTS-1:0] joined;
 
   function automatic logic [CLIENTS-1:0] first_one(logic [CLIENTS-1:0] request);
     logic [CLIENTS-1:0] pick;
@@ -181,146 +164,158 @@ module tnr_xform_buf #(
     return pick;
   endfunction
 
-  // read pipeline per macro: word 0 read, word 1 read, word 1 out
-  logic               rd1_valid [MACROS];
-  logic [6:0]         rd1_row [MACROS];
-  logic [CLIENTS-1:0] rd1_mask [MACROS];
-  logic               rd2_valid [MACROS];
-  logic [CLIENTS-1:0] rd2_mask [MACROS];
+  // read pipeline: word 0 read, word 1 read, word 1 out
+  logic               rd1_valid;
+  logic [6:0]         rd1_row;
+  logic [CLIENTS-1:0] rd1_mask;
+  logic               rd2_valid;
+  logic [CLIENTS-1:0] rd2_mask;
+  logic [MACROS-1:0]  rd_select;
+  logic               cancel;
+
+  assign cancel = rd1_valid && wr_valid && rd_select[wr_macro];
 
   always_comb begin
+    logic [CLIENTS-1:0] after_last;
+    logic [CLIENTS-1:0] pick;
     for (int m = 0; m < MACROS; m++) begin
-      logic [CLIENTS-1:0] after_last;
-      logic [CLIENTS-1:0] pick;
-      macro_free[m] = !rd1_valid[m]
-                    && !(wa_valid && wa_macro == 3'(m))
-                    && !(wb_valid && wb_macro == 3'(m));
-      for (int c = 0; c < CLIENTS; c++) begin
-        eligible[m][c] = waiting[c] && key_select[c][m];
-      end
-      after_last = '0;
-      for (int c = 1; c < CLIENTS; c++) begin
-        after_last[c] = after_last[c-1] | last_winner[m][c-1];
-      end
-      pick = first_one(eligible[m] & after_last);
-      if (pick == '0) begin
-        pick = first_one(eligible[m]);
-      end
-      winner[m] = pick;
-      macro_grant[m] = macro_free[m] && (pick != '0);
-      grant_row[m] = '0;
-      for (int c = 0; c < CLIENTS; c++) begin
-        grant_row[m] = grant_row[m] | (pick[c] ? key_row[c] : 7'd0);
-      end
-      for (int c = 0; c < CLIENTS; c++) begin
-        logic joins;
-        joins = 1'b0;
-        for (int d = 0; d < CLIENTS; d++) begin
-          joins = joins | (pick[d] && same[d][c]);
-        end
-        grant_mask[m][c] = macro_free[m] && eligible[m][c] && joins;
-      end
+      macro_free[m] = !(wr_valid && wr_slot == (m >= 3)) && !(wb_valid && wb_macro == 3'(m));
     end
     for (int c = 0; c < CLIENTS; c++) begin
-      granted[c] = 1'b0;
-      for (int m = 0; m < MACROS; m++) begin
-        granted[c] = granted[c] | grant_mask[m][c];
+      eligible[c] = waiting[c] && (key_select[c] & macro_free) != '0 && !rd1_valid;
+    end
+    after_last = '0;
+    for (int c = 1; c < CLIENTS; c++) begin
+      after_last[c] = after_last[c-1] | last_winner[c-1];
+    end
+    pick = first_one(eligible & after_last);
+    if (pick == '0) begin
+      pick = first_one(eligible);
+    end
+    winner = pick;
+    grant = (pick != '0);
+    grant_select = '0;
+    grant_row = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      grant_select = grant_select | (pick[c] ? key_select[c] : '0);
+      grant_row = grant_row | (pick[c] ? key_row[c] : 7'd0);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic joins;
+      joins = 1'b0;
+      for (int d = 0; d < CLIENTS; d++) begin
+        joins = joins | (pick[d] && same[d][c]);
       end
+      joined[c] = waiting[c] && joins;
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      grant_mask[m] = grant_select[m] ? joined : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < MACROS; m++) begin
-      if (rst) begin
-        rd1_valid[m] <= 1'b0;
-        rd2_valid[m] <= 1'b0;
-        last_winner[m] <= '0;
-        last_winner[m][CLIENTS-1] <= 1'b1;
-      end else begin
-        rd1_valid[m] <= macro_grant[m];
-        rd2_valid[m] <= rd1_valid[m];
-        if (macro_grant[m]) begin
-          last_winner[m] <= winner[m];
-        end
+    if (rst) begin
+      rd1_valid <= 1'b0;
+      rd2_valid <= 1'b0;
+      last_winner <= '0;
+      last_winner[CLIENTS-1] <= 1'b1;
+    end else begin
+      rd1_valid <= grant;
+      rd2_valid <= rd1_valid && !cancel;
+      if (grant) begin
+        last_winner <= winner;
       end
-      rd1_row[m] <= grant_row[m];
-      rd1_mask[m] <= grant_mask[m];
-      rd2_mask[m] <= rd1_mask[m];
     end
+    if (grant) begin
+      rd_select <= grant_select;
+    end
+    rd1_row <= grant_row;
+    rd1_mask <= joined;
+    rd2_mask <= rd1_mask;
   end
 
-  // macro ports
+  // macro ports, one data bus for every write
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       ram_ce[m] = 1'b0;
       ram_we[m] = 1'b0;
-      ram_addr[m] = {grant_row[m], 1'b0};
-      ram_wdata[m] = wa_data[127:0];
-      if (wa_valid && wa_phase && wa_macro == 3'(m)) begin
+      ram_addr[m] = {grant_row, 1'b0};
+      ram_wdata[m] = wb_valid ? wb_data : wr_data[127:0];
+      if (wr_valid && wr_macro == 3'(m)) begin
         ram_ce[m] = 1'b1;
         ram_we[m] = 1'b1;
-        ram_addr[m] = {wa_row, 1'b0};
+        ram_addr[m] = {row_of(wr_cell), 1'b0};
       end else if (wb_valid && wb_macro == 3'(m)) begin
         ram_ce[m] = 1'b1;
         ram_we[m] = 1'b1;
         ram_addr[m] = {wb_row, 1'b1};
-        ram_wdata[m] = wb_data;
-      end else if (rd1_valid[m]) begin
+      end else if (rd1_valid && rd_select[m]) begin
         ram_ce[m] = 1'b1;
-        ram_addr[m] = {rd1_row[m], 1'b1};
-      end else if (macro_grant[m]) begin
+        ram_addr[m] = {rd1_row, 1'b1};
+      end else if (grant_mask[m] != '0) begin
         ram_ce[m] = 1'b1;
       end
     end
+  end
+
+  // shared response bus
+  // word 0 passes through the upper half on its way to the lower one, so
+  // neither half needs a load enable. The lower half is held inverted, which
+  // lets the inverted output of each upper flip-flop drive it directly.
+  logic [127:0] read_word;
+  logic [127:0] bus_high;
+  logic [127:0] bus_low_n;
+
+  always_comb begin
+    read_word = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      read_word = read_word | (rd_select[m] ? ram_rdata[m] : 128'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_high <= read_word;
+    bus_low_n <= ~bus_high;
   end
 
   // client state and responses
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       logic take;
-      logic first;
-      logic second;
       take = req_valid[c] && ready_q[c];
-      first = 1'b0;
-      second = 1'b0;
-      for (int m = 0; m < MACROS; m++) begin
-        first = first | (rd1_valid[m] && rd1_mask[m][c]);
-        second = second | (rd2_valid[m] && rd2_mask[m][c]);
-      end
-
       if (rst) begin
         busy[c] <= 1'b0;
         waiting[c] <= 1'b0;
         ready_q[c] <= 1'b0;
         rsp_valid[c] <= 1'b0;
       end else begin
-        rsp_valid[c] <= second;
+        rsp_valid[c] <= rd2_valid && rd2_mask[c];
         if (take) begin
           busy[c] <= 1'b1;
           waiting[c] <= 1'b1;
         end else begin
-          if (granted[c]) begin
+          if (cancel && rd1_mask[c]) begin
+            waiting[c] <= 1'b1;
+          end else if (joined[c]) begin
             waiting[c] <= 1'b0;
           end
-          if (second) begin
+          if (rd2_valid && rd2_mask[c]) begin
             busy[c] <= 1'b0;
           end
         end
-        ready_q[c] <= !(take || (busy[c] && !second));
+        ready_q[c] <= !(take || (busy[c] && !(rd2_valid && rd2_mask[c])));
       end
-
       if (take) begin
         key[c] <= {req_slot[c], req_cell[c]};
-        key_macro[c] <= macro_of(req_slot[c], req_cell[c]);
         key_select[c] <= MACROS'(1) << macro_of(req_slot[c], req_cell[c]);
         key_row[c] <= row_of(req_cell[c]);
       end
-      if (first) begin
-        rsp_data[c][127:0] <= ram_rdata[key_macro[c]];
-      end
-      if (second) begin
-        rsp_data[c][255:128] <= ram_rdata[key_macro[c]];
-      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      rsp_data[c] = {bus_high, ~bus_low_n};
     end
   end
 
