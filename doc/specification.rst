@@ -264,12 +264,19 @@ it stops issuing, waits for its outstanding bursts, and clears the tags.
 Pipeline budget
 ---------------
 
-For 512 features and 16 sweeps at 1.5 GHz: the vertex store clear takes
-about 215 cycles, accumulation about 2,100 (two read-modify-writes a bank
-for each feature), the conversion pass about 450, 16 sweeps of about 455
-cycles 7,300, and the homography unit about 800. That is about 10,900
-cycles, within the 12,288 cycles of the smallest frame (512 x 32 with
-chroma at two samples a cycle).
+For 512 features and 16 sweeps at 1.5 GHz the vertex store clear takes 214
+cycles, accumulation 2,058 (two read-modify-writes a bank for each
+feature, the two banks in opposite order so that no forwarding is needed),
+the conversion pass 872 (two cycles a vertex through a shared ring
+divider), 16 sweeps of 426 cycles 6,839 (consecutive sweeps overlap), and
+the homography unit 1,954 (five cycles a cell). That is 11,937 cycles,
+measured in the mesh unit bench, within the 12,288 cycles of the smallest
+frame (512 x 32 with chroma at two samples a cycle). The schedules do not
+depend on the data.
+
+Every sweep writes its result into both solution copies and the next
+sweep reads copy A; the solution is the same as with the alternating
+copies described above.
 
 Warp lanes
 ==========
