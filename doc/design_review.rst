@@ -56,7 +56,7 @@ First review
      - The mesh pipeline was longer than the smallest frame.
      - moderate
      - Minimum frame 512 x 32 (12,288 cycles), SWEEPS at most 16, pipeline
-       about 10,900 cycles.
+       11,937 cycles measured.
      - ``b2b``; mesh unit bench cycle count
    * - R6
      - A ring reset changed registers that the core was using mid-frame.
