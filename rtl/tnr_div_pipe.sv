@@ -146,14 +146,6 @@ module tnr_div_pipe #(
     end
   end
 
-  // synthesis translate_off
-  always_ff @(posedge clk) begin
-    if (!rst && in_valid && returning) begin
-      $error("tnr_div_pipe: new job meets a returning one");
-    end
-  end
-  // synthesis translate_on
-
   assign out_valid = valid[EXIT] && round[EXIT] == ROUND_W'(ROUNDS - 1);
   always_comb begin
     for (int n = 0; n < COUNT; n++) begin

@@ -1,36 +1,36 @@
 rtl/tnr_pkg.sv
-rtl/tnr_sync.sv
 rtl/tnr_clock_gate.sv
-rtl/tnr_sram_256x64.sv
-rtl/tnr_sram_256x128.sv
-rtl/tnr_clock_ctrl.sv
-rtl/tnr_ring_node.sv
-rtl/tnr_cfg_snap.sv
-rtl/tnr_feat_in.sv
-rtl/tnr_mesh_mul.sv
 rtl/tnr_div_pipe.sv
-rtl/tnr_feat_accum.sv
-rtl/tnr_mesh_solver.sv
-rtl/tnr_homography.sv
-rtl/tnr_xform_buf.sv
 rtl/tnr_lane_csa.sv
-rtl/tnr_warp_map.sv
 rtl/tnr_lane_fifo.sv
-rtl/tnr_warp_lane.sv
+rtl/tnr_mesh_mul.sv
+rtl/tnr_sram_256x128.sv
+rtl/tnr_sram_256x64.sv
+rtl/tnr_sync.sv
+rtl/tnr_walk_box.sv
+rtl/tnr_walk_coeff.sv
+rtl/tnr_walk_fetch.sv
+rtl/tnr_walk_fifo.sv
+rtl/tnr_walk_lookup.sv
+rtl/tnr_walk_parts.sv
+rtl/tnr_walk_ready.sv
+rtl/tnr_walk_slowest.sv
+rtl/tnr_xbar_fill.sv
+rtl/tnr_xbar_queue.sv
+rtl/tnr_cache_ctrl.sv
+rtl/tnr_cfg_snap.sv
+rtl/tnr_clock_ctrl.sv
+rtl/tnr_feat_accum.sv
+rtl/tnr_feat_in.sv
+rtl/tnr_homography.sv
+rtl/tnr_mesh_solver.sv
 rtl/tnr_pix_in.sv
 rtl/tnr_pix_out.sv
-rtl/tnr_xbar_queue.sv
-rtl/tnr_xbar_fill.sv
+rtl/tnr_ring_node.sv
 rtl/tnr_tap_xbar.sv
-rtl/tnr_walk_fifo.sv
-rtl/tnr_walk_slowest.sv
-rtl/tnr_walk_parts.sv
-rtl/tnr_walk_box.sv
-rtl/tnr_walk_lookup.sv
-rtl/tnr_walk_fetch.sv
-rtl/tnr_walk_ready.sv
-rtl/tnr_walk_coeff.sv
-rtl/tnr_cache_ctrl.sv
+rtl/tnr_warp_lane.sv
+rtl/tnr_warp_map.sv
+rtl/tnr_xform_buf.sv
 rtl/tnr.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram_256x128.sv

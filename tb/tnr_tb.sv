@@ -23,6 +23,7 @@ module tnr_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    void'($value$plusargs("lanes=%d", lanes));
     clk_high_ps = $rtoi(period_ns * 500.0);
     clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
     cycle = 0;
@@ -246,9 +247,17 @@ module tnr_tb;
   bit [3:0] number;
   int       last_store;
 
+  // runs split over processes hand their state on here
+  frame_record frames [10];
+  list_record  lists [10];
+  bit [31:0]   handover;
+  int          phase;
+
   initial begin
     number = 4'd1;
     last_store = 1;
+    handover = 32'd0;
+    phase = 0;
   end
 
   // resets at exactly their minimum lengths
@@ -285,13 +294,6 @@ module tnr_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  task automatic both_resets();
-    fork
-      core_reset();
-      ring_reset();
-    join
-  endtask
-
   task automatic start_clean();
     repeat (64) @(negedge clk);
     while (ring_cycle < 12) begin
@@ -312,16 +314,7 @@ module tnr_tb;
   endfunction
 
   task automatic configure(config_t c, bit hold = 1'b0);
-    for (int k = 1; k < 17; k++) begin
-      bit [11:0] address = config_register(k);
-      bit [31:0] value = register_value(c, address);
-      if (u_ring.regs[address[4:0]] != value) begin
-        u_ring.write_retry(address, value);
-      end
-    end
-    if (u_ring.regs[REG_CTRL[4:0]] != register_value(c, REG_CTRL, hold)) begin
-      u_ring.write_retry(REG_CTRL, register_value(c, REG_CTRL, hold));
-    end
+    u_ring.configure(c, hold);
   endtask
 
   task automatic read_status(output status_t status);
@@ -359,17 +352,11 @@ module tnr_tb;
   // streams
   function automatic list_record send_list(bit [3:0] list_number, feature_list_t features);
     list_record list = new();
-    stream_beat_t beat;
     list.number = list_number;
     list.features = features;
     list.copy = image_config(u_ring.regs);
     u_scoreboard.push_list(list);
-    foreach (features[k]) begin
-      beat.data = 64'(features[k]);
-      beat.last = k == features.size() - 1;
-      beat.user = k == 0 ? {list_number, 1'b1} : 5'd0;
-      u_feat.push(beat);
-    end
+    list_stream(features, list_number, u_feat.beats);
     return list;
   endfunction
 
@@ -379,21 +366,15 @@ module tnr_tb;
     frame.name = name;
     frame.number = frame_number;
     frame.geometry = region_config(width, height, store);
-    pattern_frame(frame.geometry, seed, frame.current);
+    frame.current = picture(frame.geometry, seed);
     return frame;
   endfunction
 
   function automatic void queue_frame(frame_record frame, bit record = 1'b1);
-    stream_beat_t beat;
     if (record) begin
       u_scoreboard.push_frame(frame);
     end
-    for (int b = 0; b < frame.beats(); b++) begin
-      beat.data = 64'(beat_data(frame.current, b));
-      beat.last = beat_last(frame.geometry, b);
-      beat.user = beat_user(b, frame.number);
-      u_pix.push(beat);
-    end
+    frame_stream(frame.geometry, frame.current, frame.number, u_pix.beats);
   endfunction
 
   // frames alternate between regions 0 and 1
@@ -461,7 +442,7 @@ module tnr_tb;
   endtask
 
   function automatic real lane_rate(frame_record frame);
-    return real'(frame.samples()) / real'(LANES) /
+    return real'(frame.samples()) / real'(lanes) /
            real'(frame.last_out_cycle - frame.in_cycles[0]);
   endfunction
 
@@ -511,7 +492,7 @@ module tnr_tb;
     start_clean();
     history(1024, 32, first, first_list);
     c = list_config(1024, 32);
-    warped("rotated", c, rotation_features(c, 2.0), 2, first_list, measured, list);
+    warped("rotated", c, rotated(c, 2.0), 2, first_list, measured, list);
     wait_frame(measured, 200000);
 
     rate = lane_rate(measured);
@@ -558,15 +539,15 @@ module tnr_tb;
     c = list_config(512, 32);
     wait_copy(first_list);
     configure(c);
-    list = send_list(number, translation_features(c, 8, 8));
+    list = send_list(number, shifted(c, 8, 8));
     wait_prefetch();
     measured = make_frame("shifted", number, 512, 32, 2, 1 - last_store);
     last_store = 1 - last_store;
     measured.expect_warp = 1;
     measured.check_latency = 1'b1;
 
-    // a beat every third cycle keeps the input FIFO empty
-    u_pix.gap = 2;
+    // a third of a sample per lane and cycle keeps the input FIFO empty
+    u_pix.gap = 12 / lanes - 1;
     queue_frame(measured);
     number++;
     wait_frame(measured, 60000);
@@ -583,13 +564,13 @@ module tnr_tb;
       int wp = plane_width(c, plane);
       int hp = plane_height(c, plane);
       for (int y = 0; y < hp; y++) begin
-        for (int start = 0; start < wp; start += LANES) begin
+        for (int start = 0; start < wp; start += lanes) begin
           int address [16];
           bit clash = 1'b0;
           foreach (address[b]) begin
             address[b] = -1;
           end
-          for (int s = start; s < start + LANES && s < wp; s++) begin
+          for (int s = start; s < start + lanes && s < wp; s++) begin
             footprint_t f = footprint(sample_position(c, frame.transforms, plane, s, y), wp, hp);
             bit [3:0] used = tap_channels(f);
             for (int channel = 0; channel < 4; channel++) begin
@@ -626,7 +607,7 @@ module tnr_tb;
     wait_frame(measured, 200000);
     begin
       int clashes = conflict_groups(measured);
-      int groups = frame_groups(measured.list.copy, LANES);
+      int groups = frame_groups(measured.list.copy, lanes);
       $display("conflicts: %0d of %0d groups ask one bank for two addresses, %0.4f samples per lane cycle",
                clashes, groups, lane_rate(measured));
       if (clashes < groups / 4) begin
@@ -654,7 +635,7 @@ module tnr_tb;
 
     history(512, 32, first, first_list);
     c = list_config(512, 32);
-    warped("rotated", c, rotation_features(c, 3.0), 2, first_list, measured, list);
+    warped("rotated", c, rotated(c, 3.0), 2, first_list, measured, list);
     wait_frame(measured, 300000);
     $display("misses: %0d bursts, %0d error beats, %0.4f samples per lane cycle", u_memory.burst_count,
              u_memory.error_beats, lane_rate(measured));
@@ -672,17 +653,29 @@ module tnr_tb;
     list_record folded_list;
     list_record sheared_list;
     config_t c;
+    feature_list_t features;
 
     start_clean();
     history(512, 32, first, first_list);
+
+    // folded cells on the left half of the mesh, still ones on the right
     c = list_config(512, 32);
-    warped("folded", c, extreme_features(c), 2, first_list, folded, folded_list);
+    features = extreme_features(c);
+    foreach (features[k]) begin
+      if (k % MESH_X >= 12) begin
+        features[k] = make_feature(int'(features[k].x), int'(features[k].y), 0, 0, 63);
+      end
+    end
+    warped("folded", c, features, 2, first_list, folded, folded_list);
     c = list_config(512, 32);
     c.rigidity = 16'd16;
     warped("sheared", c, read_features("tests/cases/shear_512x32.txt"), 3, folded_list, sheared,
            sheared_list);
     wait_frame(sheared, 200000);
     check_warp_stats(folded, 1, 1);
+    if (folded.stats.flagged >= folded.samples()) begin
+      fail("bench: every cell of the folded mesh is flagged, so no sample is warped");
+    end
     check_warp_stats(sheared, sheared.stats.flagged + 1, 0);
   endtask
 
@@ -690,7 +683,6 @@ module tnr_tb;
     frame_record frames [4];
     list_record lists [4];
     config_t c;
-    longint hits [2];
 
     start_clean();
     history(512, 32, frames[0], lists[0]);
@@ -701,18 +693,14 @@ module tnr_tb;
       if (k > 1) begin
         wait_output_started(frames[k - 1], 60000);
       end
-      warped($sformatf("base %0d", last_store), c, rotation_features(c, k % 2 == 0 ? -1.5 : 1.5), k + 1,
+      warped($sformatf("base %0d", last_store), c, rotated(c, k % 2 == 0 ? -1.5 : 1.5), k + 1,
              lists[k - 1], frames[k], lists[k]);
     end
     wait_frame(frames[3], 200000);
-    hits = '{0, 0};
-    for (int k = 1; k < 4; k++) begin
-      if (frames[k].list.copy.base_y == frames[k - 1].geometry.base_y) begin
-        hits[k % 2]++;
-      end
-    end
-    if (hits[0] == 0 || hits[1] == 0) begin
-      fail("altbase: the frames did not alternate between both bases");
+    $display("altbase: %0d bursts at base %h, %0d at base %h", u_memory.region_bursts[0],
+             REGION_BASE[0], u_memory.region_bursts[1], REGION_BASE[1]);
+    if (u_memory.region_bursts[0] == 0 || u_memory.region_bursts[1] == 0) begin
+      fail("altbase: the frames did not read from both bases");
     end
   endtask
 
@@ -736,7 +724,7 @@ module tnr_tb;
 
     // list of 513 features
     c = list_config(512, 32);
-    features = translation_features(c, 40, -24, 27, 19);
+    features = shifted(c, 40, -24, 27, 19);
     warped("long list", c, features, 3, dense_list, long_frame, long_list);
     while (!long_list.complete) begin
       @(posedge clk);
@@ -748,7 +736,7 @@ module tnr_tb;
     c = list_config(512, 32);
     wait_copy(long_list);
     configure(c);
-    saturated = send_list(number, translation_features(c, 4, 4, 40, 20));
+    saturated = send_list(number, shifted(c, 4, 4, 40, 20));
     while (!saturated.complete) begin
       @(posedge clk);
     end
@@ -766,13 +754,14 @@ module tnr_tb;
     feature_list_t features;
     longint limit;
 
+    // half a sample per lane and cycle, two samples a cycle at four lanes
     start_clean();
-    u_pix.gap = 1;
+    u_pix.gap = 8 / lanes - 1;
     history(512, 32, frames[0], lists[0]);
     for (int k = 1; k < 3; k++) begin
       c = list_config(512, 32);
       c.sweeps = 5'd16;
-      features = rotation_features(c, k == 1 ? 1.0 : -1.0, 32, 16);
+      features = rotated(c, k == 1 ? 1.0 : -1.0, 32, 16);
       if (k > 1) begin
         wait_output_started(frames[k - 1], 60000);
       end
@@ -783,9 +772,17 @@ module tnr_tb;
     // only the walker restart may stall the input
     limit = 256;
     for (int k = 1; k < 3; k++) begin
-      $display("b2b: frame %0d stalled the input for %0d cycles, first output %0d cycles after its first beat",
-               frames[k].number, frames[k].stall_cycles,
+      $display("b2b: frame %0d stalled the input for %0d cycles (Y %0d, Cb %0d, Cr %0d), first output %0d cycles after its first beat",
+               frames[k].number, frames[k].stall_cycles, frames[k].plane_stalls[0],
+               frames[k].plane_stalls[1], frames[k].plane_stalls[2],
                frames[k].first_out_cycle - frames[k].in_cycles[0]);
+      $display("FIGURE b2b_stall_cycles_%0d %0d", k, frames[k].stall_cycles);
+    end
+    for (int k = 1; k < 3; k++) begin
+      if (frames[k].first_out_cycle - frames[k].in_cycles[0] > longint'(limit)) begin
+        fail($sformatf("b2b: frame %0d waited %0d cycles at its first beat, so its list was late",
+                       frames[k].number, frames[k].first_out_cycle - frames[k].in_cycles[0]));
+      end
       if (frames[k].stall_cycles > limit) begin
         fail($sformatf("b2b: frame %0d stalled the input for %0d cycles, more than %0d",
                        frames[k].number, frames[k].stall_cycles, limit));
@@ -819,7 +816,7 @@ module tnr_tb;
     c = region_config(7680, 32, 0);
     wait_copy(first_list);
     configure(c);
-    list = send_list(number, rotation_features(c, 0.1));
+    list = send_list(number, rotated(c, 0.1));
     measured = make_frame("wide", number, 7680, 32, 2, 1);
     measured.expect_warp = 1;
     measured.own_previous = 1'b1;
@@ -856,7 +853,7 @@ module tnr_tb;
     c = region_config(512, 4320, 0);
     wait_copy(first_list);
     configure(c);
-    list = send_list(number, rotation_features(c, 1.0));
+    list = send_list(number, rotated(c, 1.0));
     measured = make_frame("tall", number, 512, 4320, 2, 1);
     measured.expect_warp = 1;
     measured.own_previous = 1'b1;
@@ -867,7 +864,7 @@ module tnr_tb;
     $display("FIGURE tall_samples_per_lane_cycle %0.4f", lane_rate(measured));
   endtask
 
-    task automatic register_checks();
+  task automatic register_checks();
     bit [31:0] value;
     bit error;
     bit refused;
@@ -977,8 +974,9 @@ module tnr_tb;
       end
     end
     if (first_refused <= 0) begin
-      fail($sformatf("ring: snapshot of list %0d refused no write of the stream (first %0d)",
-                     list.number, first_refused));
+      fail($sformatf("ring: the snapshot of list %0d (start at cycle %0d) %s", list.number,
+                     list.start_cycle, first_refused < 0 ? "refused no write of the stream"
+                                                          : "began before the stream"));
       final_value = values[$];
       return;
     end
@@ -1000,49 +998,54 @@ module tnr_tb;
     final_value = values[$];
   endtask
 
+  // a list whose start falls inside a stream of writes to BLEND0
+  task automatic streamed_list(string name, config_t c, int gap, int seed, list_record previous_list,
+                               output list_record list, output frame_record frame,
+                               output bit [31:0] final_value);
+    wait_copy(previous_list);
+    configure(c);
+    list = new();
+    list.number = number;
+    list.features = rotated(c, gap == 0 ? -2.0 : 1.0);
+    list.copy = image_config(u_ring.regs);
+    u_scoreboard.push_list(list);
+    stream_across_snapshot(list, 9, gap, 32'h1020_3040 + 32'h0001_0001 * seed, final_value);
+    frame = send_frame(name, number, 512, 32, seed, 1);
+    number++;
+    if (u_ring.regs[REG_BLEND0[4:0]] != final_value) begin
+      fail("ring: the last write of the stream did not land after the freeze");
+    end
+  endtask
+
   task automatic test_ring();
-    frame_record frames [8];
-    list_record lists [8];
+    start_clean();
+    register_checks();
+    phase = 1;
+  endtask
+
+  task automatic test_ring_snapshots();
     config_t c;
     bit [31:0] final_value;
     bit refused;
-    bit [31:0] value;
-    bit error;
 
-    start_clean();
-    register_checks();
+    wait (phase == 1);
+
     history(512, 32, frames[0], lists[0]);
 
-    // writes during two snapshots
-    for (int k = 1; k < 3; k++) begin
-      c = list_config(512, 32);
-      wait_copy(lists[k - 1]);
-
-      // wait for a free slot so that the list starts inside the stream
-      if (k > 1) begin
-        wait_output_started(frames[k - 2], 60000);
-      end
-      configure(c);
-      lists[k] = new();
-      lists[k].number = number;
-      lists[k].features = rotation_features(c, k == 1 ? 1.0 : -2.0);
-      lists[k].copy = image_config(u_ring.regs);
-      u_scoreboard.push_list(lists[k]);
-      stream_across_snapshot(lists[k], 8 + k, k - 1, 32'h1020_3040 + 32'h0001_0001 * k, final_value);
-      frames[k] = send_frame($sformatf("stream %0d", k), number, 512, 32, k + 1, 1);
-      number++;
-      if (u_ring.regs[REG_BLEND0[4:0]] != final_value) begin
-        fail("ring: the last write of the stream did not land after the freeze");
-      end
-    end
-
-    // group of writes under HOLD
+    // writes across a snapshot, one idle cycle between packets
     c = list_config(512, 32);
-    wait_copy(lists[2]);
+    streamed_list("gapped", c, 1, 2, lists[0], lists[1], frames[1], final_value);
+
+    // group of writes under HOLD, after the last write of the stream
+    c = list_config(512, 32);
+    for (int m = 0; m < 4; m++) begin
+      c.blend[m] = final_value[8 * m +: 8];
+    end
+    wait_copy(lists[1]);
     configure(c);
     u_ring.write_retry(REG_CTRL, 32'h3);
-    lists[3] = send_list(number, rotation_features(c, 1.0));
-    wait_started(lists[3]);
+    lists[2] = send_list(number, rotated(c, 1.0));
+    wait_started(lists[2]);
     u_ring.idle_cycles(20);
     for (int k = 1; k < 8; k++) begin
       u_ring.write(REG_BLEND0 + 12'(k), 32'h0810_1820 + 32'h0404_0404 * k, refused);
@@ -1054,21 +1057,30 @@ module tnr_tb;
     if (refused) begin
       fail("ring: write of SOLVER refused while HOLD is set");
     end
-    lists[3].copy = image_config(u_ring.regs);
-    lists[3].copy.enable = 1'b1;
+    lists[2].copy = image_config(u_ring.regs);
     u_ring.write_retry(REG_CTRL, 32'h1);
-    frames[3] = send_frame("hold", number, 512, 32, 4, 1);
+    frames[2] = send_frame("hold", number, 512, 32, 3, 1);
     number++;
+    phase = 2;
+  endtask
+
+  task automatic test_ring_after();
+    config_t c;
+    bit [31:0] final_value;
+    bit [31:0] value;
+    bit error;
+
+    wait (phase == 2);
 
     // ring reset mid-frame
     c = list_config(512, 32);
-    wait_copy(lists[3]);
+    wait_copy(lists[2]);
     configure(c);
-    lists[4] = send_list(number, rotation_features(c, 2.0));
-    frames[4] = send_frame("ring reset", number, 512, 32, 5, 1);
+    lists[3] = send_list(number, rotated(c, 2.0));
+    frames[3] = send_frame("ring reset", number, 512, 32, 4, 1);
     number++;
-    wait_output_started(frames[4], 60000);
-    while (frames[4].out_beats == 0 && u_scoreboard.out_beat < 2000) begin
+    wait_output_started(frames[3], 60000);
+    while (u_scoreboard.out_frame != frames[3] || u_scoreboard.out_beat < 2000) begin
       @(posedge clk);
     end
     ring_reset();
@@ -1077,20 +1089,25 @@ module tnr_tb;
     if (value != 32'd0) begin
       fail($sformatf("ring: CTRL reads %h after a ring reset", value));
     end
-    wait_frame(frames[4], 100000);
-    lists[5] = send_list(number, rotation_features(c, 1.0));
-    frames[5] = send_frame("defaults", number, 512, 32, 6, 0);
+    wait_frame(frames[3], 100000);
+    lists[4] = send_list(number, rotated(c, 1.0));
+    frames[4] = send_frame("defaults", number, 512, 32, 5, 0);
     number++;
-    wait_copy(lists[5]);
+    wait_copy(lists[4]);
 
     // programmed again
     c = list_config(512, 32);
     configure(c);
-    lists[6] = send_list(number, empty_list());
-    frames[6] = send_frame("again", number, 512, 32, 7, 0);
+    lists[5] = send_list(number, empty_list());
+    frames[5] = send_frame("again", number, 512, 32, 6, 0);
     number++;
     c = list_config(512, 32);
-    warped("warped again", c, rotation_features(c, -1.0), 8, lists[6], frames[7], lists[7]);
+    warped("warped again", c, rotated(c, -1.0), 7, lists[5], frames[6], lists[6]);
+
+    // writes across a snapshot, packets back to back
+    wait_output_started(frames[5], 60000);
+    c = list_config(512, 32);
+    streamed_list("in a row", c, 0, 8, lists[6], lists[7], frames[7], final_value);
     wait_frame(frames[7], 200000);
   endtask
 
@@ -1109,7 +1126,7 @@ module tnr_tb;
     configure(c);
     lonely = send_frame("no list", number, 512, 32, 11, 0);
     wait_output_started(lonely, 60000);
-    late = send_list(number, translation_features(c, 16, 0));
+    late = send_list(number, shifted(c, 16, 0));
     number++;
     start = cycle;
     while (!(late.complete && u_feat.idle()) && cycle - start < 4000) begin
@@ -1122,21 +1139,14 @@ module tnr_tb;
 
     history(512, 32, first, first_list);
     c = list_config(512, 32);
-    warped("recovered", c, rotation_features(c, 1.0), 12, first_list, measured, list);
+    warped("recovered", c, rotated(c, 1.0), 12, first_list, measured, list);
     wait_frame(measured, 200000);
   endtask
 
   task automatic test_resets();
-    frame_record frames [8];
-    list_record lists [8];
-    frame_record dropped;
     config_t c;
     bit [31:0] value;
     bit error;
-    bit [31:0] reply_header;
-    bit [31:0] reply_data;
-    bit lost;
-    feature_list_t features;
 
     // uninitialised start
     cycles(40);
@@ -1175,16 +1185,25 @@ module tnr_tb;
     // history and a warped frame
     history(512, 32, frames[1], lists[1]);
     c = list_config(512, 32);
-    warped("after both", c, rotation_features(c, 2.0), 2, lists[1], frames[2], lists[2]);
+    warped("after both", c, rotated(c, 2.0), 2, lists[1], frames[2], lists[2]);
     wait_frame(frames[2], 200000);
     expect_status(-1, 0, 0, 0, 3);
+    phase = 1;
+  endtask
+
+  task automatic test_resets_core();
+    frame_record dropped;
+    config_t c;
+    feature_list_t features;
+
+    wait (phase == 1);
 
     // core reset alone, mid-frame and mid-list
     c = list_config(512, 32);
-    warped("cut", c, rotation_features(c, 1.0), 3, lists[2], frames[3], lists[3]);
+    warped("cut", c, rotated(c, 1.0), 3, lists[2], frames[3], lists[3]);
     wait_output_started(frames[3], 60000);
     c = list_config(512, 32);
-    features = translation_features(c, 24, 8, 32, 16);
+    features = shifted(c, 24, 8, 32, 16);
     wait_copy(lists[3]);
     configure(c);
     lists[4] = send_list(number, features);
@@ -1215,7 +1234,18 @@ module tnr_tb;
     expect_status(-1, 0, 0, 0, 0);
     history(512, 32, frames[4], lists[4]);
     c = list_config(512, 32);
-    warped("after core", c, rotation_features(c, -2.0), 4, lists[4], frames[5], lists[5]);
+    warped("after core", c, rotated(c, -2.0), 4, lists[4], frames[5], lists[5]);
+    phase = 2;
+  endtask
+
+  task automatic test_resets_ring();
+    bit [31:0] value;
+    bit error;
+    bit [31:0] reply_header;
+    bit [31:0] reply_data;
+    bit lost;
+
+    wait (phase == 2);
 
     // ring reset alone, mid-packet
     wait_output_started(frames[5], 60000);
@@ -1236,9 +1266,34 @@ module tnr_tb;
     if (value != 32'h1111_2222) begin
       fail("reset: the repeated write did not land");
     end
+
+    // a packet inside a ring reset is ignored
+    fork
+      ring_reset();
+      begin
+        u_ring.idle_cycles(5);
+        u_ring.packet(ring_header(OP_WRITE, 8'd0, REG_BLEND0), 32'h3333_4444, 0, reply_header,
+                      reply_data, lost);
+      end
+    join
+    u_ring.read(REG_BLEND0, value, error);
+    if (!lost || value != 32'd0) begin
+      fail($sformatf("reset: a write inside the ring reset came out (lost %b, BLEND0 %h)", lost, value));
+    end
+    u_ring.write_retry(REG_BLEND0, 32'h1111_2222);
     wait_frame(frames[5], 100000);
+    phase = 3;
+  endtask
+
+  task automatic test_resets_sweep();
+    bit [31:0] value;
+    bit error;
+    longint refusals;
+
+    wait (phase == 3);
 
     // core reset across the snapshot
+    refusals = u_ring.refused_writes;
     for (int k = 0; k < 96; k++) begin
       list_record list = send_list(number, empty_list());
       number++;
@@ -1248,8 +1303,12 @@ module tnr_tb;
       u_ring.write_retry(REG_BLEND0 + 12'd1, 32'(k), 24);
     end
 
+    $display("resets: core reset at 96 points of the snapshot, %0d writes refused after them",
+             u_ring.refused_writes - refusals);
+
     // ring reset across the snapshot
     // the list keeps its slot, so a core reset frees it after each step
+    refusals = u_ring.refused_writes;
     for (int k = 0; k < 96; k += 2) begin
       list_record list = send_list(number, empty_list());
       number++;
@@ -1263,6 +1322,8 @@ module tnr_tb;
       u_ring.write_retry(REG_BLEND0 + 12'd1, 32'(k), 24);
       core_reset();
     end
+    $display("resets: ring reset at 48 points of the snapshot, %0d writes refused after them",
+             u_ring.refused_writes - refusals);
     expect_status(0, 0, 0, 0, 0);
 
     // pairing and recovery
@@ -1284,24 +1345,7 @@ module tnr_tb;
   end
   // verilator lint_on ZERODLY
 
-  initial begin
-    #(1ns);
-    $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, LANES);
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "conflicts": test_conflicts();
-      "misses": test_misses();
-      "resets": test_resets();
-      "ring": test_ring();
-      "wide": test_wide();
-      "b2b": test_b2b();
-      "extreme": test_extreme();
-      "altbase": test_altbase();
-      "dense": test_dense();
-      "tall": test_tall();
-      default: fail($sformatf("no run is named %s", test));
-    endcase
+  task automatic finish_run();
     cycles(32);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1309,6 +1353,149 @@ module tnr_tb;
       $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
+  endtask
+
+  initial begin
+    string runs [$];
+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall"};
+    #(1ns);
+    $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
+    if (runs.find(name) with (name == test) .size() == 0) begin
+      fail($sformatf("no run is named %s", test));
+      $finish;
+    end
+  end
+
+  // one process for each run keeps the code of every process small
+  initial begin
+    #(1ns);
+    if (test == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "conflicts") begin
+      test_conflicts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "misses") begin
+      test_misses();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "resets") begin
+      test_resets();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "resets") begin
+      test_resets_core();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "resets") begin
+      test_resets_ring();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "resets") begin
+      test_resets_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "ring") begin
+      test_ring();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "ring") begin
+      test_ring_snapshots();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "ring") begin
+      test_ring_after();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "wide") begin
+      test_wide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "b2b") begin
+      test_b2b();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "extreme") begin
+      test_extreme();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "altbase") begin
+      test_altbase();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "dense") begin
+      test_dense();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "tall") begin
+      test_tall();
+      finish_run();
+    end
   end
 
 endmodule

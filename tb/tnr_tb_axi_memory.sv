@@ -39,6 +39,7 @@ module tnr_tb_axi_memory
   longint  error_beats;
   int      most_outstanding;
   longint  last_request_cycle;
+  longint  region_bursts [3];
 
   initial begin
     latency = 100;
@@ -53,6 +54,7 @@ module tnr_tb_axi_memory
     error_beats = 0;
     most_outstanding = 0;
     last_request_cycle = 0;
+    region_bursts = '{0, 0, 0};
     arready = 1'b0;
     rvalid = 1'b0;
     rdata = '0;
@@ -120,6 +122,9 @@ module tnr_tb_axi_memory
         end
         bursts.push_back(burst);
         burst_count++;
+        if (region_of(araddr) >= 0) begin
+          region_bursts[region_of(araddr)]++;
+        end
         last_request_cycle = cycle;
         if (bursts.size() > most_outstanding) begin
           most_outstanding = bursts.size();

@@ -3,8 +3,8 @@ package tnr_tb_pkg;
   import tnr_pkg::*;
   import tnr_model_pkg::*;
 
-  // must match the default of tnr, which the bench never overrides
-  localparam int LANES = 4;
+  // lanes of tnr at its default, or +lanes=N
+  int lanes = 2;
   localparam int LATENCY_BOUND = 22;
 
   localparam bit [9:0] ERROR_PATTERN = 10'h2a5;
@@ -88,9 +88,21 @@ package tnr_tb_pkg;
   endfunction
 
   // regions 0 and 1 alternate, region 2 is scratch
+  localparam bit [31:0] REGION_BASE [3] = '{32'h0010_0000, 32'h0023_4500, 32'h0040_0000};
+
+  function automatic int region_of(bit [39:0] address);
+    for (int region = 2; region >= 0; region--) begin
+      if (address >= {REGION_BASE[region], 8'h00}) begin
+        return region;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the helpers below are called from many places, and stay out of line to keep the code small
   function automatic config_t region_config(int width, int height, int region);
-    bit [31:0] base [3] = '{32'h0010_0000, 32'h0023_4500, 32'h0040_0000};
-    config_t c = config_for(width, height, 1'b1, base[region]);
+    /* verilator no_inline_task */
+    config_t c = config_for(width, height, 1'b1, REGION_BASE[region]);
     longint plane_bytes;
 
     // wider strides in region 1
@@ -130,6 +142,7 @@ package tnr_tb_pkg;
   endfunction
 
   function automatic config_t image_config(register_image_t regs);
+    /* verilator no_inline_task */
     config_t c = '0;
     c.enable = regs[REG_CTRL[4:0]][0];
     c.width = regs[REG_FRAME_SIZE[4:0]][12:0];
@@ -189,11 +202,94 @@ package tnr_tb_pkg;
     return list;
   endfunction
 
+  function automatic frame_t picture(config_t c, int seed);
+    /* verilator no_inline_task */
+    frame_t frame;
+    pattern_frame(c, seed, frame);
+    return frame;
+  endfunction
+
+  function automatic feature_list_t rotated(config_t c, real degrees, int columns = 24, int rows = 16);
+    /* verilator no_inline_task */
+    return rotation_features(c, degrees, columns, rows);
+  endfunction
+
+  function automatic feature_list_t shifted(config_t c, int dx, int dy, int columns = 24, int rows = 16);
+    /* verilator no_inline_task */
+    return translation_features(c, dx, dy, columns, rows);
+  endfunction
+
+  function automatic void frame_stream(config_t c, const ref frame_t frame, input bit [3:0] number,
+                                       ref stream_beat_t beats [$]);
+    /* verilator no_inline_task */
+    stream_beat_t beat;
+    for (int b = 0; b < frame_beats(c); b++) begin
+      beat.data = 64'(beat_data(frame, b));
+      beat.last = beat_last(c, b);
+      beat.user = beat_user(b, number);
+      beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void list_stream(const ref feature_list_t features, input bit [3:0] number,
+                                      ref stream_beat_t beats [$]);
+    /* verilator no_inline_task */
+    stream_beat_t beat;
+    foreach (features[k]) begin
+      beat.data = 64'(features[k]);
+      beat.last = k == features.size() - 1;
+      beat.user = k == 0 ? {number, 1'b1} : 5'd0;
+      beats.push_back(beat);
+    end
+  endfunction
+
   function automatic feature_list_t empty_list();
     feature_list_t list = new[1];
     list[0] = make_feature(0, 0, 0, 0, 0);
     return list;
   endfunction
+
+  typedef enum int {
+    RING_PACKET,
+    RING_READ,
+    RING_WRITE,
+    RING_WRITE_RETRY,
+    RING_STREAM,
+    RING_CONFIGURE
+  } ring_kind_t;
+
+  // one job for the ring master
+  class ring_request;
+    ring_kind_t kind;
+    bit [31:0]  header;
+    bit [31:0]  data;
+    bit [11:0]  address;
+    int         gap;
+    int         tries;
+    bit [31:0]  values [$];
+    config_t    setting;
+    bit         hold;
+    bit [31:0]  reply_header;
+    bit [31:0]  reply_data;
+    bit         lost;
+    bit         refused [$];
+    bit         done;
+
+    function new(ring_kind_t job);
+      kind = job;
+      header = 32'd0;
+      data = 32'd0;
+      address = 12'd0;
+      gap = 0;
+      tries = 64;
+      setting = '0;
+      hold = 1'b0;
+      reply_header = 32'd0;
+      reply_data = 32'd0;
+      lost = 1'b0;
+      done = 1'b0;
+    endfunction
+  endclass
 
   // list as sent, with its expected copy
   class list_record;
@@ -237,6 +333,7 @@ package tnr_tb_pkg;
     longint     last_out_cycle;
     real        last_out_ns;
     longint     stall_cycles;
+    longint     plane_stalls [PLANES];
     int         out_beats;
     int         mismatches;
     int         max_latency;
@@ -266,6 +363,7 @@ package tnr_tb_pkg;
       last_out_cycle = 0;
       last_out_ns = 0.0;
       stall_cycles = 0;
+      plane_stalls = '{0, 0, 0};
       out_beats = 0;
       mismatches = 0;
       max_latency = 0;

@@ -1,5 +1,6 @@
 module tnr_tb_ring_master
   import tnr_pkg::*;
+  import tnr_model_pkg::*;
   import tnr_tb_pkg::*;
 (
   input  logic        ring_clk,
@@ -83,7 +84,7 @@ module tnr_tb_ring_master
       return regs[address[4:0]];
     end
     if (address == REG_ID) begin
-      return tnr_model_pkg::ID_VALUE;
+      return ID_VALUE;
     end
     return 32'd0;
   endfunction
@@ -222,9 +223,9 @@ module tnr_tb_ring_master
   endtask
 
   // one packet
-  task automatic packet(input bit [31:0] header, input bit [31:0] data, input int gap,
-                        output bit [31:0] reply_header, output bit [31:0] reply_data,
-                        output bit lost);
+  task automatic send_packet(input bit [31:0] header, input bit [31:0] data, input int gap,
+                             output bit [31:0] reply_header, output bit [31:0] reply_data,
+                             output bit lost);
     result_t first_result;
     result_t data_result;
     int header_id = queue_flit(1'b1, 1'b1, header);
@@ -241,11 +242,11 @@ module tnr_tb_ring_master
   endtask
 
   // repeated when lost in a ring reset
-  task automatic access(input bit [1:0] opcode, input bit [11:0] address, input bit [31:0] data,
-                        output bit [31:0] reply_header, output bit [31:0] reply_data);
+  task automatic send_access(input bit [1:0] opcode, input bit [11:0] address, input bit [31:0] data,
+                             output bit [31:0] reply_header, output bit [31:0] reply_data);
     bit lost = 1'b1;
     for (int attempt = 0; attempt < 8 && lost; attempt++) begin
-      packet(ring_header(opcode, 8'd0, address), data, 0, reply_header, reply_data, lost);
+      send_packet(ring_header(opcode, 8'd0, address), data, 0, reply_header, reply_data, lost);
       if (lost) begin
         repeat (4) @(posedge ring_clk);
       end
@@ -255,54 +256,148 @@ module tnr_tb_ring_master
     end
   endtask
 
-  task automatic read(input bit [11:0] address, output bit [31:0] value, output bit error);
-    bit [31:0] reply_header;
-    access(OP_READ, address, 32'd0, reply_header, value);
-    error = reply_header[29];
-  endtask
-
-  task automatic write(input bit [11:0] address, input bit [31:0] value, output bit refused);
-    bit [31:0] reply_header;
-    bit [31:0] reply_data;
-    access(OP_WRITE, address, value, reply_header, reply_data);
-    refused = reply_header[29];
-  endtask
-
   // repeated while refused
-  task automatic write_retry(input bit [11:0] address, input bit [31:0] value, input int tries = 64);
-    bit refused = 1'b1;
-    for (int attempt = 0; attempt < tries && refused; attempt++) begin
-      write(address, value, refused);
-      if (refused) begin
+  task automatic send_write(input bit [11:0] address, input bit [31:0] value, input int tries);
+    bit [31:0] reply_header = 32'h2000_0000;
+    bit [31:0] reply_data;
+    for (int attempt = 0; attempt < tries && reply_header[29]; attempt++) begin
+      send_access(OP_WRITE, address, value, reply_header, reply_data);
+      if (reply_header[29]) begin
         repeat (2) @(posedge ring_clk);
       end
     end
-    if (refused) begin
+    if (reply_header[29]) begin
       fail($sformatf("ring: write of %h to %h refused %0d times", value, address, tries));
     end
   endtask
 
-  // write packets in a row
-  task automatic write_stream(input bit [11:0] address, input bit [31:0] values [$], input int gap,
-                              output bit refused [$], output bit lost);
+  task automatic send_stream(ring_request request);
     int ids [$];
     result_t result;
-    lost = 1'b0;
-    refused.delete();
-    foreach (values[k]) begin
-      ids.push_back(queue_flit(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, address)));
-      ids.push_back(queue_flit(1'b1, 1'b0, values[k]));
-      for (int g = 0; g < gap; g++) begin
+    foreach (request.values[k]) begin
+      ids.push_back(queue_flit(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, request.address)));
+      ids.push_back(queue_flit(1'b1, 1'b0, request.values[k]));
+      for (int g = 0; g < request.gap; g++) begin
         void'(queue_flit(1'b0, 1'b0, 32'd0));
       end
     end
     foreach (ids[k]) begin
       wait_result(ids[k], result);
-      lost |= result.lost;
+      request.lost |= result.lost;
       if (k % 2 == 0) begin
-        refused.push_back(result.data[29]);
+        request.refused.push_back(result.data[29]);
       end
     end
+  endtask
+
+  // frame-static registers that differ, then CTRL
+  function automatic void configuration_writes(config_t setting, bit hold, ref bit [11:0] addresses [$],
+                                               ref bit [31:0] values [$]);
+    for (int k = 1; k < 18; k++) begin
+      bit [11:0] address = config_register(k % 17);
+      bit [31:0] value = register_value(setting, address, hold);
+      if (regs[address[4:0]] != value) begin
+        addresses.push_back(address);
+        values.push_back(value);
+      end
+    end
+  endfunction
+
+  // every access runs in this one process, so that its code exists once
+  ring_request requests [$];
+
+  initial begin
+    ring_request request;
+    bit [11:0] addresses [$];
+    bit [31:0] values [$];
+    forever begin
+      while (requests.size() == 0) begin
+        @(posedge ring_clk);
+      end
+      request = requests.pop_front();
+      addresses.delete();
+      values.delete();
+      case (request.kind)
+        RING_PACKET: send_packet(request.header, request.data, request.gap, request.reply_header,
+                                 request.reply_data, request.lost);
+        RING_READ, RING_WRITE: send_access(request.kind == RING_READ ? OP_READ : OP_WRITE,
+                                           request.address, request.data, request.reply_header,
+                                           request.reply_data);
+        RING_STREAM: send_stream(request);
+        RING_CONFIGURE: configuration_writes(request.setting, request.hold, addresses, values);
+        default: begin
+          addresses.push_back(request.address);
+          values.push_back(request.data);
+        end
+      endcase
+      foreach (addresses[k]) begin
+        send_write(addresses[k], values[k], request.tries);
+      end
+      request.done = 1'b1;
+    end
+  end
+
+  task automatic submit(ring_request request);
+    requests.push_back(request);
+    while (!request.done) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic packet(input bit [31:0] header, input bit [31:0] data, input int gap,
+                        output bit [31:0] reply_header, output bit [31:0] reply_data,
+                        output bit lost);
+    ring_request request = new(RING_PACKET);
+    request.header = header;
+    request.data = data;
+    request.gap = gap;
+    submit(request);
+    reply_header = request.reply_header;
+    reply_data = request.reply_data;
+    lost = request.lost;
+  endtask
+
+  task automatic read(input bit [11:0] address, output bit [31:0] value, output bit error);
+    ring_request request = new(RING_READ);
+    request.address = address;
+    submit(request);
+    value = request.reply_data;
+    error = request.reply_header[29];
+  endtask
+
+  task automatic write(input bit [11:0] address, input bit [31:0] value, output bit refused);
+    ring_request request = new(RING_WRITE);
+    request.address = address;
+    request.data = value;
+    submit(request);
+    refused = request.reply_header[29];
+  endtask
+
+  task automatic write_retry(input bit [11:0] address, input bit [31:0] value, input int tries = 64);
+    ring_request request = new(RING_WRITE_RETRY);
+    request.address = address;
+    request.data = value;
+    request.tries = tries;
+    submit(request);
+  endtask
+
+  // write packets in a row
+  task automatic write_stream(input bit [11:0] address, input bit [31:0] values [$], input int gap,
+                              output bit refused [$], output bit lost);
+    ring_request request = new(RING_STREAM);
+    request.address = address;
+    request.values = values;
+    request.gap = gap;
+    submit(request);
+    refused = request.refused;
+    lost = request.lost;
+  endtask
+
+  task automatic configure(config_t setting, bit hold);
+    ring_request request = new(RING_CONFIGURE);
+    request.setting = setting;
+    request.hold = hold;
+    submit(request);
   endtask
 
   task automatic idle_cycles(int count);

@@ -85,7 +85,8 @@ module tnr_tb_scoreboard
     first_beat_stalls = 0;
   endfunction
 
-  function automatic void release_behind(bit [3:0] number);
+  // lists that the pairing rules have freed
+  function automatic void release_freed();
     for (int n = 0; n < 16; n++) begin
       if (!pairing.held[n]) begin
         held[n] = null;
@@ -154,7 +155,7 @@ module tnr_tb_scoreboard
       end
       in_frame.list = held[in_frame.number];
       in_frame.warp = pair_frame_start(pairing, in_frame.number);
-      release_behind(in_frame.number);
+      release_freed();
       if (in_frame.expect_warp >= 0 && in_frame.warp != in_frame.expect_warp[0]) begin
         fail($sformatf("bench: frame %0d (%s) is %s by the pairing rules, the test expects %s",
                        in_frame.number, in_frame.name, in_frame.warp ? "warped" : "passed",
@@ -211,7 +212,7 @@ module tnr_tb_scoreboard
     features = frame.list.features;
     current = frame.current;
     build_transforms(copy, features, transforms);
-    warp_frame(copy, transforms, LANES, previous, current, expected, stats);
+    warp_frame(copy, transforms, lanes, previous, current, expected, stats);
     frame.expected = expected;
     frame.stats = stats;
     frame.transforms = transforms;
@@ -231,6 +232,10 @@ module tnr_tb_scoreboard
       store_sample(word_address(plane_base(c, plane), plane_stride(c, plane), y, x / WORD_SAMPLES),
                    x % WORD_SAMPLES, data[10 * k +: 10]);
     end
+  endfunction
+
+  function automatic int beat_plane(config_t c, int beat);
+    return 4 * beat >= plane_offset(c, 2) ? 2 : (4 * beat >= plane_offset(c, 1) ? 1 : 0);
   endfunction
 
   // model terms of one sample
@@ -372,8 +377,9 @@ module tnr_tb_scoreboard
       end else if (pix_tvalid === 1'b1) begin
         if (pix_tuser[0]) begin
           first_beat_stalls++;
-        end else if (in_frame != null) begin
+        end else if (in_frame != null && in_beat < in_frame.beats()) begin
           in_frame.stall_cycles++;
+          in_frame.plane_stalls[beat_plane(in_frame.geometry, in_beat)]++;
         end
       end
       if (out_tvalid === 1'b1 && out_tready === 1'b1) begin

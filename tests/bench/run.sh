@@ -15,7 +15,7 @@ sources=$(grep -v '^\s*$' tb/bench.f)
 if [ ! -x "$binary" ] || [ -n "$(find $sources tb/bench.f tests/bench/run.sh -newer "$binary" 2>/dev/null)" ]; then
   echo "building $binary"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique \
-      -j 2 --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module tnr_tb --Mdir "$build/obj" -o tnr_tb \
+      -j 4 --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module tnr_tb --Mdir "$build/obj" -o tnr_tb \
       -f tb/bench.f > "$build/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/build.log"
     echo "bench build failed, see $build/build.log"
@@ -39,9 +39,10 @@ for name in "${list[@]}"; do
   if [ "$name" = resets ]; then
     extra=(+verilator+rand+reset+2)
   fi
+  start=$(date +%s.%N)
   "$binary" +verilator+seed+1 "${extra[@]}" +test="$name" "$@" +period_ns=0.6667 > "$log" 2>&1
   code=$?
-  seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+  seconds=$(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.3f')
   verdict=$(grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
@@ -50,12 +51,12 @@ for name in "${list[@]}"; do
     failed=$((failed + 1))
     result=FAIL
   fi
-  total=$(echo "$total + ${seconds:-0}" | bc)
-  printf '%-10s %s  %8s s  %s\n' "$name" "$result" "${seconds:-?}" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  total=$(echo "$total + $seconds" | bc)
+  printf '%-10s %s  %8s s  %s\n' "$name" "$result" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   if [ $result = FAIL ]; then
     grep -m 3 -e '%Error' -e 'BENCH FAIL' "$log" | cut -c 1-300
   fi
 done
-echo "total $total s of simulation"
+echo "total $total s"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -26,33 +26,33 @@ def write(name, comment, features):
     path.write_text("\n".join(lines) + "\n")
 
 
-# every second vertex column maps to x = 8, the others eight cells wide further on,
-# so each cell is a zoom by 8 (mirrored in every other cell) into the same strip
+# every second vertex column maps to x = 8, the others 23 cells wide further on,
+# so each cell is a zoom by 23 (mirrored in every other cell) across the plane
 def zigzag():
     cell = WIDTH / CELLS_X
     features = []
     for j in range(CELLS_Y + 1):
         for i in range(CELLS_X + 1):
-            target = 8.0 if i % 2 == 0 else 8.0 + 8.0 * cell
+            target = 8.0 if i % 2 == 0 else 8.0 + 23.0 * cell
             features.append((vertex_x(i), vertex_y(j), round(16 * (target - vertex_x(i))), 0, 63))
     return features
 
 
-# one row down per sample across the width, so groups near the centre span more than three rows
+# 2.5 rows down per sample across the width, so parts near the centre span more than three rows
 def shear():
     centre = (WIDTH - 1) / 2
     features = []
     for j in range(CELLS_Y + 1):
         for i in range(CELLS_X + 1):
-            features.append((vertex_x(i), vertex_y(j), 0, round(16 * (vertex_x(i) - centre)), 63))
+            features.append((vertex_x(i), vertex_y(j), 0, round(40 * (vertex_x(i) - centre)), 63))
     return features
 
 
 write("zigzag_512x32.txt",
-      ["512 x 32, zoom by 8 folded into one strip: bank conflicts between lanes",
+      ["512 x 32, zoom by 23 folded across the plane: bank conflicts between lanes",
        "x y dx dy weight, dx and dy in 1/16 sample"],
       zigzag())
 write("shear_512x32.txt",
-      ["512 x 32, vertical shear of one row per sample: parts that need two lines of one index",
+      ["512 x 32, vertical shear of 2.5 rows per sample: parts that need two lines of one index",
        "x y dx dy weight, dx and dy in 1/16 sample"],
       shear())
