@@ -1,6 +1,6 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
-lassign $argv out_dir sdc
-set sources [lrange $argv 2 end]
+# gatesyn tools/synth.tcl OUT_DIR SDC LANES SOURCES..
+lassign $argv out_dir sdc lanes
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -27,7 +27,7 @@ flow_source $platform/setRC.tcl
 
 # the layout avoids the platform's hard-to-route cells, and every flip-flop must
 # have an SDFH twin for the scan swap, so only DFFHQN may be chosen
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # registers stay as written so that the sign-off rtl check can follow them
 set_register_policy keep
@@ -37,11 +37,14 @@ set_design_rules -same_polarity
 # the cache tags are an array of about 7,700 bits
 set_memory_limit 16384
 
-read_rtl -top tnr -parameter LANES=4 {*}$sources
+read_rtl -top tnr -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # the instantiated root clock gates stay as placed
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# leaf gates for enabled register banks, the same cell as the root gates
+set_clock_gating -cells ICGx2_ASAP7_75t_R
 
 synthesize
 

@@ -3,19 +3,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# synthesis of the whole design at the slow corner, eight threads
+# synthesis of the whole design at the slow corner on eight threads, given the folder, the lanes and the sources
 define synthesize
 	mkdir -p $(1)
-	gatesyn tools/synth.tcl $(1) constraints/tnr_func.sdc $(2) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	gatesyn tools/synth.tcl $(1) constraints/tnr_func.sdc $(2) $(3) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-9]' $(1)/synth.log > $(1)/summary.txt || true
 endef
 
 # layout: the stock flow with its steps run by laypnr
 LAYOUT_EXE := $(shell command -v laypnr)
+LAYOUT_SETTINGS = tools/repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
+	TNR_REPAIR_SETTINGS=$(CURDIR)/$(LAYOUT_SETTINGS) \
 	TNR_NETLIST=$(abspath $(TNR_NETLIST)) \
 	TNR_OUTLINE=$(abspath $(TNR_OUTLINE))
