@@ -15,13 +15,21 @@ ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULT
 stage_start = @mkdir -p $(FLOW_BUILD) && date +%s > $(FLOW_BUILD)/.start_$(1)
 stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(FLOW_BUILD)/.start_$(1)) )) s" >> $(FLOW_BUILD)/times.txt
 
-.PHONY: synth floorplan place early pictures check-floorplan check-floorplan-fault flow-ci
+.PHONY: synth floorplan place early pictures check-floorplan check-floorplan-fault flow-ci FORCE
 
 synth: $(TNR_NETLIST)
 
-$(TNR_NETLIST): $(RTL_SOURCES) constraints/tnr_func.sdc tools/synth.tcl
+# number of warp lanes for synthesis, kept in a file that changes only with the value
+LANES ?= 2
+TNR_LANES = $(FLOW_BUILD)/lanes.txt
+
+$(TNR_LANES): FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+$(TNR_NETLIST): $(RTL_SOURCES) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
 	$(call stage_start,synth)
-	$(call synthesize,$(@D),$(RTL_SOURCES))
+	$(call synthesize,$(@D),$(LANES),$(RTL_SOURCES))
 	$(call stage_end,synth)
 
 # outline from the synthesized area, provisional until the RTL is frozen
@@ -43,7 +51,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(TNR_OUTLINE) $(FLOW_SCRIPTS)
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl
+$(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(LAYOUT_SETTINGS)
 	$(call stage_start,place)
 	mkdir -p $(@D)
 	$(ORFS) clean_place > /dev/null
@@ -64,7 +72,7 @@ pictures: $(PLACED_DEF)
 	done
 
 early: $(PLACED_DEF)
-	signoff run signoff/tnr.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run signoff/tnr.toml -j 8 --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --outline $(TNR_OUTLINE)
 
@@ -73,7 +81,7 @@ check-floorplan: $(PLACED_DEF)
 
 # each broken copy must fail the check with the expected message
 check-floorplan-fault: $(PLACED_DEF)
-	@set -e; for fault in pin_side orientation chain; do \
+	@set -e; for fault in pin_side orientation chain gate_enable; do \
 	  python3 scripts/check_floorplan.py --break $$fault $(PLACED_DEF) $(FLOW_BUILD)/place/broken_$$fault.def; \
 	  if $(CHECK_FLOORPLAN) $(FLOW_BUILD)/place/broken_$$fault.def > $(FLOW_BUILD)/place/broken_$$fault.log 2>&1; then \
 	    echo "check-floorplan passed a DEF with a broken $$fault"; exit 1; \

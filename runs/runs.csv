@@ -6,3 +6,12 @@ rtl_place_repair,2026-12-23,rtl of 22:45,place,-17.9,-352.1,16.6,not run,not run
 rtl_place_repair_barred,2026-12-23,rtl of 22:53,place,7.6,0.0,19.3,not run,not run,52571,346269,rtl_placement.rst
 rtl_place_repair_final,2026-12-23,rtl of 22:53,place,-4.1,-17.7,15.2,not run,not run,55346,346972,rtl_placement.rst
 rtl_flow_ci,2026-12-23,rtl of 23:25,place,-73.6,-5080.9,14.0,not run,not run,54130,339003,rtl_placement.rst
+lanes2_synthesis,2026-12-23,rtl of 23:55,synth,,,,,,27172,185551,lanes2_clock_gating.rst
+lanes2_gated_synthesis,2026-12-23,rtl of 23:55,synth,,,,,,23493,140239,lanes2_clock_gating.rst
+gated_place_first,2026-12-23,rtl of 23:39,place,-69.3,-26365.5,12.7,not run,not run,27755,155642,lanes2_clock_gating.rst
+lanes2_place,2026-12-23,rtl of 23:55,place,-51.3,-7501.2,14.2,not run,not run,31580,202842,lanes2_clock_gating.rst
+lanes2_gated_place,2026-12-23,rtl of 23:55,place,-47.8,-10117.7,14.8,not run,not run,27708,155229,lanes2_clock_gating.rst
+repair_reach_place,2026-12-23,rtl of 23:55,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
+reach_flow_ci,2026-12-24,rtl of 23:55,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
+reach_flow_ci_8_cores,2026-12-24,commit 9e9fc00,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
+reach_pictures,2026-12-24,rtl of 00:27,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst

@@ -389,6 +389,7 @@ def check_chains(report, design, pins_of, loads, driver, port_of):
                   + (f"; chains {ends} do" if ends else ""))
 
     # scan_en: every SE is reached from the port through buffers that drive nothing else
+    gates = {n for n, c in design["components"].items() if c["master"].startswith("ICG")}
     tree_fault = []
     root = port_net.get("scan_en")
     stack = [root]
@@ -398,10 +399,8 @@ def check_chains(report, design, pins_of, loads, driver, port_of):
         net = stack.pop()
         for inst, pin in loads.get(net, []):
             master = design["components"][inst]["master"]
-            if inst in flops and pin == "SE":
+            if (inst in flops or inst in gates) and pin == "SE":
                 reached.add(inst)
-            elif master.startswith("ICG") and pin == "SE":
-                continue
             elif REPEATER.match(master):
                 buffers += 1
                 stack.append(pins_of[inst].get("Y"))
@@ -409,8 +408,14 @@ def check_chains(report, design, pins_of, loads, driver, port_of):
                 tree_fault.append(f"{inst} {pin} hangs on the scan_en tree")
     unreached = len(flops - reached)
     report.result("scan_enable", not tree_fault and unreached == 0,
-                  f"{len(reached)} SE pins on a tree of {buffers} buffers, {unreached} elsewhere"
+                  f"{len(flops & reached)} flip-flop SE pins on a tree of {buffers} buffers, {unreached} elsewhere"
                   + ("; " + "; ".join(tree_fault[:3]) if tree_fault else ""))
+
+    # a clock gate whose test enable is off the tree leaves its flip-flops unclocked in shift
+    off_tree = sorted(gates - reached)
+    report.result("gate_enable", bool(gates) and not off_tree,
+                  f"{len(gates & reached)} of {len(gates)} clock gates take SE from the scan_en tree"
+                  + (f"; not {', '.join(off_tree[:4])}" if off_tree else ""))
 
 
 def check_layers(report, design, settings):
@@ -454,6 +459,14 @@ def break_copy(kind, source, target):
     elif kind == "orientation":
         pattern = re.compile(r"(- u_tap_xbar\S*bank\\\[0\\\]\S* fakeram_256x64 .*?\( -?\d+ -?\d+ \) )FN", re.S)
         text, count = pattern.subn(lambda m: m.group(1) + "N", text, count=1)
+    elif kind == "gate_enable":
+        gate = re.search(r"^\s*- (\S+) ICG\S+ ", text, re.M)
+        nets = text.index("\nNETS ")
+        pattern = re.compile(r" \( " + re.escape(gate.group(1)) + r" SE \)") if gate else None
+        match = pattern.search(text, nets) if gate else None
+        if match:
+            text = text[:match.start()] + text[match.end():]
+        count = 1 if match else 0
     elif kind == "chain":
         nets = text.index("\nNETS ")
         pattern = re.compile(r" \( [^ ]+ SI \)")
@@ -475,7 +488,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--outline", default="build/flow/outline.mk")
-    parser.add_argument("--break", dest="fault", help="write a copy with this fault: pin_side, orientation, chain")
+    parser.add_argument("--break", dest="fault", help="write a copy with this fault: pin_side, orientation, chain, gate_enable")
     parser.add_argument("def_file")
     parser.add_argument("target", nargs="?")
     arguments = parser.parse_args()

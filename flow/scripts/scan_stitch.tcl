@@ -172,20 +172,56 @@ foreach chain $chains {
   incr k
 }
 
-# scan_en: a tree of its own, leaves along the chains, every buffer kept as built
+# scan_en: a tree of its own over the SE pins of every flip-flop and clock gate,
+# leaves along the strips, every buffer kept as built
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [concat [list $inst] [centre $inst]]
+  }
+}
+set gates [lsort -integer -index 1 $gates]
+
+# each gate joins the strip of flip-flops it stands in
+set order {}
+set next 0
+for {set k 0} {$k < $strips} {incr k} {
+  set first [expr {$k * $total / $strips}]
+  set last [expr {($k + 1) * $total / $strips - 1}]
+  set members [lrange $core_flops $first $last]
+  while {$next < [llength $gates]
+         && ($k == $strips - 1 || [lindex $gates $next 1] < [lindex $core_flops [expr {$last + 1}] 1])} {
+    lappend members [lindex $gates $next]
+    incr next
+  }
+  lappend order {*}[strip_order $members]
+}
+lappend order {*}[lindex $chains end]
+
+# the gates from synthesis come with their test enable tied low, and those ties go
 set scan_en [[port_net scan_en] getNet]
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
 set node_master [$db findMaster BUFx8_ASAP7_75t_R]
 set loads {}
-foreach chain $chains {
-  foreach inst $chain {
-    set se [$inst findITerm SE]
-    if {[$se getNet] ne "NULL"} {
-      $se disconnect
+set old_nets {}
+foreach inst $order {
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net ne "NULL"} {
+    if {$net ne $scan_en} {
+      lappend old_nets [$net getName]
     }
-    lappend loads [concat [list $se] [centre $inst]]
+    $se disconnect
+  }
+  lappend loads [concat [list $se] [centre $inst]]
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_dead $net
   }
 }
+
 set tree {}
 set level 0
 set group 24
@@ -226,4 +262,4 @@ foreach {buffer net} $tree {
   $net setDoNotTouch 1
 }
 global_connect
-utl::info FLW 924 "scan_en tree of $level levels over [llength [lindex $chains 0]] flip-flops a chain"
+utl::info FLW 924 "scan_en tree of $level levels over [llength [lindex $chains 0]] flip-flops a chain and [llength $gates] clock gates"
