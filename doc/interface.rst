@@ -230,17 +230,22 @@ Snapshots
 When a list starts, the core takes a snapshot of the frame-static registers
 into the shadow copy of the list's slot, and the list is processed with
 that copy. The snapshot is a four-phase handshake. The core raises a
-request, and the ring side freezes the registers once ``CTRL.HOLD`` is
-clear and no accepted write waits for its data flit. It then raises the
-acknowledge. The core copies the registers one ``clk`` cycle after it sees
-the synchronized acknowledge, and keeps the copy if the acknowledge is
-still high four ``clk`` cycles after the copy. It then drops the request,
-and the ring side drops the acknowledge and unfreezes when it sees the
-request low. A snapshot takes 36 ``clk`` cycles from the list start at the
-nominal clocks when HOLD is clear, and the registers stay frozen for about
-5 ``ring_clk`` cycles. Snapshots are taken in the order of the lists. The
-core asks for at most one snapshot per slot at a time, that is, a slot is
-not requested again before its snapshot has completed.
+request, and the ring side freezes the registers at the first packet
+boundary after it sees the request with ``CTRL.HOLD`` clear. A write
+accepted at its header always completes, and the freeze starts in the cycle
+its data flit is written, so the next header is already refused. The write
+that clears HOLD ends the wait in the same way. With HOLD clear the freeze
+therefore starts one or two ``ring_clk`` cycles after the synchronized
+request, even under back-to-back write packets. The ring side then raises
+the acknowledge one cycle later. The core copies the registers one ``clk``
+cycle after it sees the synchronized acknowledge, and keeps the copy if the
+acknowledge is still high four ``clk`` cycles after the copy. It then drops
+the request, and the ring side drops the acknowledge and unfreezes when it
+sees the request low. A snapshot takes 36 ``clk`` cycles from the list
+start at the nominal clocks when HOLD is clear, and the registers stay
+frozen for about 5 ``ring_clk`` cycles. Snapshots are taken in the order of
+the lists. The core asks for at most one snapshot per slot at a time, that
+is, a slot is not requested again before its snapshot has completed.
 
 .. table:: A ring write during the snapshot handshake
 
@@ -249,8 +254,8 @@ not requested again before its snapshot has completed.
    ===============================================  ==============================================
    before the ring side sees the request            accepted, applies to this copy
    while HOLD is set                                accepted, applies to this copy
-   just before the freeze, data flit still to come  accepted, the freeze waits until it is
-                                                    written, applies to this copy
+   just before the freeze, data flit still to come  accepted, the freeze starts as its data flit
+                                                    is written, applies to this copy
    while frozen                                     refused with error = 1, register unchanged
    after the ring side has unfrozen                 accepted, applies to the next list's copy
    ===============================================  ==============================================

@@ -145,16 +145,16 @@ module tnr_cfg_snap
   end
 
   // snapshot handshake, ring side
+  // ring_hold is the node's state after this edge, and while frozen no write
+  // is accepted, so the freeze holds until the request falls
   always_ff @(posedge ring_clk) begin
     if (ring_rst || !snap_req_sync) begin
       ring_freeze <= 1'b0;
       snap_ack <= 1'b0;
     end else if (!ring_freeze) begin
       ring_freeze <= !ring_hold;
-    end else if (!snap_ack) begin
-      // let go and retry when an open write or a new HOLD shows after freezing
-      ring_freeze <= !ring_hold;
-      snap_ack <= !ring_hold;
+    end else begin
+      snap_ack <= 1'b1;
     end
   end
 

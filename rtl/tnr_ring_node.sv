@@ -50,6 +50,13 @@ module tnr_ring_node
   logic        read_open;
   logic        write_open;
   logic [11:0] open_addr;
+  logic        write_land;
+  logic        write_open_next;
+  logic        ctrl_hold_next;
+
+  assign write_land = ring_in_valid && !ring_in_first && write_open;
+  assign write_open_next = ring_in_valid ? ring_in_first && in_write && !write_refused : write_open;
+  assign ctrl_hold_next = write_land && open_addr == REG_CTRL ? ring_in_data[1] : ctrl_hold;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -57,45 +64,40 @@ module tnr_ring_node
       ctrl_hold <= 1'b0;
       read_open <= 1'b0;
       write_open <= 1'b0;
-    end else if (ring_in_valid) begin
-      if (ring_in_first) begin
-        read_open <= in_read;
-        write_open <= in_write && !write_refused;
-      end else begin
-        read_open <= 1'b0;
-        write_open <= 1'b0;
-        if (write_open) begin
-          case (open_addr)
-            REG_CTRL: begin
-              regs.enable <= ring_in_data[0];
-              ctrl_hold <= ring_in_data[1];
-            end
-            REG_FRAME_SIZE: begin
-              regs.width <= ring_in_data[12:0];
-              regs.height <= ring_in_data[28:16];
-            end
-            REG_CELL_RCP: begin
-              regs.rcp_cw <= ring_in_data[15:0];
-              regs.rcp_ch <= ring_in_data[31:16];
-            end
-            REG_CELL_SIZE: begin
-              regs.cell_w <= ring_in_data[15:0];
-              regs.cell_h <= ring_in_data[31:16];
-            end
-            REG_BASE_Y: regs.base_y <= ring_in_data;
-            REG_BASE_CB: regs.base_cb <= ring_in_data;
-            REG_BASE_CR: regs.base_cr <= ring_in_data;
-            REG_STRIDE: begin
-              regs.stride_y <= ring_in_data[15:0];
-              regs.stride_c <= ring_in_data[31:16];
-            end
-            REG_SOLVER: begin
-              regs.sweeps <= ring_in_data[4:0];
-              regs.rigidity <= ring_in_data[31:16];
-            end
-            default: regs.blend[32 * open_addr[2:0] +: 32] <= ring_in_data;
-          endcase
-        end
+    end else begin
+      ctrl_hold <= ctrl_hold_next;
+      write_open <= write_open_next;
+      if (ring_in_valid) begin
+        read_open <= ring_in_first && in_read;
+      end
+      if (write_land) begin
+        case (open_addr)
+          REG_CTRL: regs.enable <= ring_in_data[0];
+          REG_FRAME_SIZE: begin
+            regs.width <= ring_in_data[12:0];
+            regs.height <= ring_in_data[28:16];
+          end
+          REG_CELL_RCP: begin
+            regs.rcp_cw <= ring_in_data[15:0];
+            regs.rcp_ch <= ring_in_data[31:16];
+          end
+          REG_CELL_SIZE: begin
+            regs.cell_w <= ring_in_data[15:0];
+            regs.cell_h <= ring_in_data[31:16];
+          end
+          REG_BASE_Y: regs.base_y <= ring_in_data;
+          REG_BASE_CB: regs.base_cb <= ring_in_data;
+          REG_BASE_CR: regs.base_cr <= ring_in_data;
+          REG_STRIDE: begin
+            regs.stride_y <= ring_in_data[15:0];
+            regs.stride_c <= ring_in_data[31:16];
+          end
+          REG_SOLVER: begin
+            regs.sweeps <= ring_in_data[4:0];
+            regs.rigidity <= ring_in_data[31:16];
+          end
+          default: regs.blend[32 * open_addr[2:0] +: 32] <= ring_in_data;
+        endcase
       end
     end
   end
@@ -174,8 +176,10 @@ module tnr_ring_node
     ring_out_data <= out_data;
   end
 
-  // the snapshot must not start while a write waits for its data flit
-  assign hold = ctrl_hold || write_open;
+  // hold looks at the state after this edge, so the freeze can start with
+  // the data flit of the last accepted write and the next header is refused.
+  // a back-to-back write stream would otherwise keep the freeze off forever
+  assign hold = ctrl_hold_next || write_open_next;
   assign cfg = regs;
 
 endmodule

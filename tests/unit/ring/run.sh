@@ -37,6 +37,7 @@ runs=(
   "fault2|differs from the frozen registers|+fault=2 +only=ring_sweep +seed=3 +ring_half=450"
   "fault3|STATUS .* stale|+fault=3 +only=status"
   "fault4|gated clock|+fault=4 +only=gates"
+  "fault5|frozen while an accepted write|+fault=5 +only=stream"
 )
 
 run_one() {

@@ -170,6 +170,13 @@ module tb;
     end
   end
 
+  // the node's hold one cycle late, as the registers show it
+  always @(negedge ring_clk) begin
+    if (fault == 5) begin
+      force u_ring_node.hold = u_ring_node.ctrl_hold || u_ring_node.write_open;
+    end
+  end
+
   // register map
   function automatic logic [31:0] reg_mask(int addr);
     if (addr == 'h000) return 32'h0000_0003;
@@ -296,6 +303,9 @@ module tb;
   int          freeze_rises = 0;
   int          freeze_cycles = 0;
   logic        freeze_seen = 1'b0;
+  logic        request_seen = 1'b0;
+  int          request_edge = 0;
+  int          freeze_delay = -1;
 
   function automatic void model_ring_reset();
     for (int a = 0; a < 24; a++) begin
@@ -376,8 +386,16 @@ module tb;
       if (ring_cfg !== model_cfg()) begin
         fail("cfg differs from the registers written");
       end
+      if (u_cfg_snap.snap_req_sync === 1'b1 && !request_seen) begin
+        request_edge = ring_edges;
+      end
+      request_seen = u_cfg_snap.snap_req_sync === 1'b1;
       if (ring_freeze === 1'b1 && !freeze_seen) begin
         freeze_rises++;
+        freeze_delay = ring_edges - request_edge;
+      end
+      if (ring_freeze === 1'b1 && open_kind == 2) begin
+        fail("frozen while an accepted write waits for its data flit");
       end
       if (ring_freeze === 1'b1) begin
         freeze_cycles++;
@@ -1060,27 +1078,125 @@ module tb;
 
     // a write whose data flit is late keeps the freeze off until it lands
     wait_idle();
-    expect_write(REG_CTRL, 32'h3, 1'b0);
-    ring_sync();
+    rises = freeze_rises;
+    post(STEP_WRITE, REG_BASE_Y, 32'h0, value_d + 1, 0, 24, 1'b0, 1'b0, '0, 1'b0, '0, 1'b1,
+         1'b0);
+    while (open_kind != 2) begin
+      @(posedge ring_clk);
+    end
     snap_request(1'b0);
     while (u_cfg_snap.snap_req_sync !== 1'b1) begin
       @(posedge ring_clk);
     end
-    rises = freeze_rises;
-    post(STEP_WRITE, REG_CTRL, 32'h0, 32'h1, 0, 0, 1'b1, 1'b0, '0, 1'b0, '0, 1'b0, 1'b0);
-    post(STEP_WRITE, REG_BASE_Y, 32'h0, value_d + 1, 0, 12, 1'b0, 1'b0, '0, 1'b0, '0, 1'b1,
-         1'b0);
+    if (open_kind != 2) begin
+      fail("request seen only after the late data flit");
+    end
     wait_done(count + 3);
     ring_sync();
     if (cfg_copy[0].base_y !== value_d + 1) begin
       fail("copy taken before an accepted write had landed");
     end
-    if (freeze_rises - rises != 2) begin
-      fail($sformatf("freeze rose %0d times, expected a retry", freeze_rises - rises));
+    if (freeze_rises - rises != 1) begin
+      fail($sformatf("freeze rose %0d times for one snapshot", freeze_rises - rises));
     end
     wait_idle();
     $display("  writes refused while frozen: %0d", writes_frozen);
     end_check("HOLD and writes around the freeze");
+  endtask
+
+  // back-to-back write packets around a snapshot
+  int stream_delay_min = 1 << 30;
+  int stream_delay_max = 0;
+
+  task automatic stream_round(input bit with_hold, input logic slot);
+    int          packets;
+    int          first_seq;
+    int          seq;
+    int          count;
+    int          first_refused;
+    int          last_refused;
+    int          clear_packet;
+    logic [11:0] addr;
+    packets = 120;
+    first_refused = -1;
+    last_refused = -1;
+    clear_packet = with_hold ? 20 + below(20) : -1;
+    count = done_count;
+    if (with_hold) begin
+      expect_write(REG_CTRL, 32'h3, 1'b0);
+      ring_sync();
+      snap_request(slot);
+      while (u_cfg_snap.snap_req_sync !== 1'b1) begin
+        @(posedge ring_clk);
+      end
+    end
+
+    first_seq = tx_next_seq;
+    for (int i = 0; i < packets; i++) begin
+      if (i == clear_packet) begin
+        void'(send_packet(OP_WRITE, 8'd0, REG_CTRL, 32'h1, 0, 0));
+      end else begin
+        addr = below(2) == 0 ? 12'(1 + below(8)) : REG_BLEND0 + 12'(below(8));
+        void'(send_packet(OP_WRITE, 8'd0, addr, rand32(), 0, 0));
+      end
+    end
+    if (!with_hold) begin
+      repeat (4 + below(8)) @(posedge ring_clk);
+      repeat (below(4)) @(negedge clk);
+      snap_request(slot);
+    end
+    while (done_count == count && tx_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    if (done_count == count) begin
+      fail("snapshot held back until the back-to-back writes ended");
+    end
+    ring_quiet();
+    wait_done(count + 1);
+    wait_idle();
+    if (!with_hold) begin
+      stream_delay_min = freeze_delay < stream_delay_min ? freeze_delay : stream_delay_min;
+      stream_delay_max = freeze_delay > stream_delay_max ? freeze_delay : stream_delay_max;
+    end
+
+    // one run of refused headers, starting at the first packet boundary
+    for (int i = 0; i < packets; i++) begin
+      seq = first_seq + 2 * i;
+      if (!rx_flit.exists(seq) || !rx_flit.exists(seq + 1)) begin
+        fail($sformatf("stream packet %0d lost", i));
+      end else if (rx_flit[seq][29]) begin
+        if (last_refused >= 0 && last_refused != i - 1) begin
+          fail($sformatf("stream packet %0d accepted inside the freeze", i - 1));
+        end
+        first_refused = first_refused < 0 ? i : first_refused;
+        last_refused = i;
+      end
+    end
+    if (first_refused < 0) begin
+      fail("no write of the stream was refused");
+    end else if (with_hold && first_refused != clear_packet + 1) begin
+      fail($sformatf("freeze began at stream packet %0d, HOLD was cleared by packet %0d",
+                     first_refused, clear_packet));
+    end else if (first_refused == 0 || last_refused == packets - 1) begin
+      fail($sformatf("freeze covered stream packets %0d to %0d of %0d", first_refused,
+                     last_refused, packets));
+    end
+  endtask
+
+  task automatic check_stream();
+    begin_check("back-to-back writes around a snapshot");
+    wait_idle();
+    expect_write(REG_CTRL, 32'h1, 1'b0);
+    ring_quiet();
+    for (int round = 0; round < 12; round++) begin
+      stream_round(round % 4 == 3, 1'(round));
+    end
+    // 2 when the request is seen at an accepted header, 1 at any other edge
+    if (stream_delay_min != 1 || stream_delay_max != 2) begin
+      fail($sformatf("freeze started %0d to %0d ring_clk cycles after the request, expected 1 to 2",
+                     stream_delay_min, stream_delay_max));
+    end
+    end_check("back-to-back writes around a snapshot");
   endtask
 
   // queued requests with traffic, and the handshake time
@@ -1326,6 +1442,7 @@ module tb;
     if (selected("registers")) check_registers();
     if (selected("packets")) check_packets();
     if (selected("freeze")) check_freeze();
+    if (selected("stream")) check_stream();
     if (selected("queue")) check_queue();
     if (selected("core_sweep")) sweep_resets(1'b0);
     if (selected("ring_sweep")) sweep_resets(1'b1);
@@ -1356,6 +1473,8 @@ module tb;
              snap_cycles_max);
     $display("  registers frozen for %0d to %0d ring_clk cycles a snapshot", frozen_min,
              frozen_max);
+    $display("  freeze starts %0d to %0d ring_clk cycles after the request in a write stream",
+             stream_delay_min, stream_delay_max);
     $display("  STATUS latency: at most %0.2f ring_clk cycles",
              real'(status_latency_max) / real'(2 * ring_half));
     $display("  STATUS holds the new word from ring_clk edge %0d after rst_n rises",
