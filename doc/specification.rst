@@ -480,8 +480,38 @@ Streams enter on the west edge and leave on the east, the AXI read port is
 on the north edge, and the ring, clocks, resets and scan on the south edge.
 Signals use M1 to M7; M8 and M9 carry power only.
 
+Model-checked rules
+===================
+
+The tile-cache protocol and the arbitration pipeline are model-checked as
+described in the model checking document (Raiatea-TNR model checking).
+The models settle these rules, which the RTL follows unless the Known
+limits below say otherwise:
+
+- A line is free once the slowest lane has reached or passed the part of
+  its last use block; a rule that waits for every lane to wait at the part
+  deadlocks when a split group's second part needs a line of the same
+  block.
+- The walker stays fewer than 256 parts ahead, since 256 pass bits would
+  otherwise let part m + 256 overwrite the bit of part m.
+- The slowest lane is found modulo 4,096 relative to an anchor past the
+  walker, since an unsigned minimum across the wrap would free a line that
+  a lane still needs.
+- A lane that has finished its frame does not hold back the walker's lead.
+- Flagged samples wait for their part like other samples, an aborted walk
+  does not count as a walked frame, and tags are cleared after every lane
+  has finished a frame and before the next offer.
+
 Known limits
 ============
+
+The model also shows two holes that no rule closes yet. A lane can start
+frame N+1 before the walker drops ``part_ready_any`` and use frame N's
+watermark and pass bits; the proposed cure is a walker frame bit that a
+lane compares with its own frame toggle. And when a walker's take is in
+flight while its slot is freed and the next frame is paired at once, the
+walker can walk the dead slot; the proposed cure is that the feature input
+completes the take or abort before it answers the frame.
 
 The cell reciprocals (``RCP_CW``, ``RCP_CH``) and the cell sizes
 (``CELL_W``, ``CELL_H``) are rounded independently, so an identity mesh is
