@@ -22,7 +22,8 @@ module tnr_lane_fifo #(
     $error("tnr_lane_fifo: DEPTH must be 2 or one more than a power of two");
   end
 
-  logic [WIDTH-1:0]   ring [TAIL];
+  // 2^PTR_W entries, so no index passes the end (one entry stays unused at DEPTH 2)
+  logic [WIDTH-1:0]   ring [1 << PTR_W];
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] tail_count;

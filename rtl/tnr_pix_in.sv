@@ -211,16 +211,24 @@ module tnr_pix_in
 
   always_comb begin
     logic chain;
+    logic open_slot;
     chain = send;
     taken = '0;
     sent = '0;
     for (int k = 0; k < 4; k++) begin
       target[k] = lane_of(lane_ptr, k);
       go[k] = 1'b0;
+      // lanes by constant index, since lane_ptr is not known to stay below LANES
+      open_slot = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (target[k] == LANE_W'(lane)) open_slot = slot_free[lane] && !taken[lane];
+      end
       if (k >= int'(sub) && chain) begin
-        if (k - int'(sub) < LANES && slot_free[target[k]] && !taken[target[k]]) begin
+        if (k - int'(sub) < LANES && open_slot) begin
           go[k] = 1'b1;
-          taken[target[k]] = 1'b1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (target[k] == LANE_W'(lane)) taken[lane] = 1'b1;
+          end
           sent = sent + 3'd1;
         end else begin
           chain = 1'b0;

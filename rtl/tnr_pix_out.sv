@@ -119,11 +119,14 @@ module tnr_pix_out
       take[lane] = '0;
     end
     beat = '0;
+    // lanes by constant index, since lane_ptr is not known to stay below LANES
     for (int k = 0; k < 4; k++) begin
-      logic [LANE_W-1:0] lane;
-      lane = lane_of(lane_ptr, k);
-      beat[10*k +: 10] = stage[lane][k >= LANES ? 1 : 0];
-      take[lane] = take[lane] + 2'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_of(lane_ptr, k) == LANE_W'(lane)) begin
+          beat[10*k +: 10] = stage[lane][k >= LANES ? 1 : 0];
+          take[lane] = take[lane] + 2'd1;
+        end
+      end
     end
     samples_here = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin

@@ -96,7 +96,15 @@ module tnr_ring_node
             regs.sweeps <= ring_in_data[4:0];
             regs.rigidity <= ring_in_data[31:16];
           end
-          default: regs.blend[32 * open_addr[2:0] +: 32] <= ring_in_data;
+          default: begin
+            // each word has a constant offset, because a variable one can reach the
+            // netlist as a shift by a negative amount, which Verilator gets wrong
+            for (int word = 0; word < 8; word++) begin
+              if (open_addr[2:0] == 3'(word)) begin
+                regs.blend[32 * word +: 32] <= ring_in_data;
+              end
+            end
+          end
         endcase
       end
     end

@@ -152,7 +152,6 @@ module tnr_walk_lookup #(
       entry_t candidate [3];
       logic   candidate_hit [3];
       logic   candidate_free [3];
-      logic [1:0] pick;
       // read data, then the two writes it has not seen, each judged before the choice
       candidate[0] = t1_data[h];
       candidate[1] = '{valid: 1'b1, line: w2_line[h], last_use: w2_use};
@@ -163,10 +162,22 @@ module tnr_walk_lookup #(
         candidate_hit[k] = candidate[k].valid && candidate[k].line == t1_want[h];
         candidate_free[k] = !candidate[k].valid || (distance != 6'd0 && !distance[5]);
       end
-      pick = t1_match_w && w_we[h] ? 2'd2 : t1_match_w2 && w2_we[h] ? 2'd1 : 2'd0;
-      current[h] = candidate[pick];
-      hit[h] = t1_present[h] && candidate_hit[pick];
-      free[h] = candidate_free[pick] || lanes_done || t1_reached;
+      // the newest write wins
+      current[h] = candidate[0];
+      hit[h] = candidate_hit[0];
+      free[h] = candidate_free[0];
+      if (t1_match_w2 && w2_we[h]) begin
+        current[h] = candidate[1];
+        hit[h] = candidate_hit[1];
+        free[h] = candidate_free[1];
+      end
+      if (t1_match_w && w_we[h]) begin
+        current[h] = candidate[2];
+        hit[h] = candidate_hit[2];
+        free[h] = candidate_free[2];
+      end
+      hit[h] = t1_present[h] && hit[h];
+      free[h] = free[h] || lanes_done || t1_reached;
       alloc[h] = t1_present[h] && !hit[h] && free[h];
       block[h] = t1_present[h] && !hit[h] && !free[h];
     end

@@ -187,8 +187,10 @@ module tnr_walk_parts #(
   // split at the cell boundary, at most one inside a group
   logic [LANES-1:0] crosses;
   logic             crossing;
-  int               boundary;
   logic [15:0]      u [LANES];
+  logic [15:0]      u_boundary;
+  logic [15:0]      u_before;
+  logic [15:0]      u_end;
 
   always_comb begin
     crosses = '0;
@@ -197,12 +199,22 @@ module tnr_walk_parts #(
                    group_high < 14'd23;
     end
     crossing = |crosses;
-    boundary = 0;
-    for (int k = LANES - 1; k >= 1; k--) begin
-      if (crosses[k]) boundary = k;
-    end
     for (int k = 0; k < LANES; k++) begin
       u[k] = group_ux[k][29:16] > 14'd23 ? 16'hffff : group_ux[k][15:0];
+    end
+
+    // samples at the boundary and at the group end, by constant index only
+    u_boundary = u[0];
+    u_before = u[0];
+    for (int k = LANES - 1; k >= 1; k--) begin
+      if (crosses[k]) begin
+        u_boundary = u[k];
+        u_before = u[k - 1];
+      end
+    end
+    u_end = u[0];
+    for (int k = 1; k < LANES; k++) begin
+      if (group_count == COUNT_W'(k + 1)) u_end = u[k];
     end
   end
 
@@ -215,9 +227,9 @@ module tnr_walk_parts #(
       split_number <= group_number;
       split_last <= group_last;
       first_u[0] <= u[0];
-      last_u[0] <= crossing ? u[boundary - 1] : u[int'(group_count) - 1];
-      first_u[1] <= u[boundary];
-      last_u[1] <= u[int'(group_count) - 1];
+      last_u[0] <= crossing ? u_before : u_end;
+      first_u[1] <= u_boundary;
+      last_u[1] <= u_end;
     end
   end
 

@@ -173,7 +173,7 @@ module tnr_xform_buf #(
   logic [MACROS-1:0]  rd_select;
   logic               cancel;
 
-  assign cancel = rd1_valid && wr_valid && rd_select[wr_macro];
+  assign cancel = rd1_valid && wr_valid && |(rd_select & (MACROS'(1) << wr_macro));
 
   always_comb begin
     logic [CLIENTS-1:0] after_last;
