@@ -260,6 +260,9 @@ oldest slot is ready, its copy has ENABLE set, the block has history and
 the previous frame's lanes are done, the slot is offered to the walker. If
 that slot is then freed without being warped, the walker is told to abort:
 it stops issuing, waits for its outstanding bursts, and clears the tags.
+No slot is offered while a frame that was passed through but gave the block
+history has not yet left the output port, because the walker would read
+the previous-frame buffer before that frame is written into it.
 
 Pipeline budget
 ---------------

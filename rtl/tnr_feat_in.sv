@@ -33,6 +33,9 @@ module tnr_feat_in
   output logic         frame_resp_slot,
   input  logic         frame_done_valid,
   input  logic         frame_done_slot,
+  input  logic         output_beat,
+  input  logic         output_first,
+  input  logic         output_last,
 
   output logic         walk_offer_valid,
   output logic         walk_offer_slot,
@@ -251,6 +254,49 @@ module tnr_feat_in
     next_list = (state[oldest] == COMPLETE && snap_ok[oldest]) ? oldest : !oldest;
   end
 
+  // the next walk reads a frame passed with history back from memory, so the
+  // offer waits until its last row has left the output port
+  logic        history_pass;
+  logic        output_start;
+  logic        counted;
+  logic [4:0]  starts_due;
+  logic        leaving;
+  logic        leaving_open;
+  logic [4:0]  leaving_skip;
+  logic [13:0] leaving_rows;
+
+  assign history_pass = respond && respond_paired && !respond_warp && cfg_copy[respond_slot].enable;
+  assign output_start = output_beat && output_first;
+  assign counted = leaving_open || (output_start && leaving_skip == 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starts_due <= '0;
+      leaving <= 1'b0;
+      leaving_open <= 1'b0;
+    end else begin
+      starts_due <= starts_due + 5'(respond) - 5'(output_start);
+      if (history_pass) begin
+        leaving <= 1'b1;
+        leaving_open <= 1'b0;
+        leaving_skip <= starts_due - 5'(output_start);
+        leaving_rows <= {1'b0, cfg_copy[respond_slot].height}
+                      + {1'b0, cfg_copy[respond_slot].height[12:1], 1'b0};
+      end else if (leaving && output_beat) begin
+        if (leaving_open && output_first) begin
+          leaving <= 1'b0;
+        end else if (counted && output_last) begin
+          if (leaving_rows <= 14'd1) leaving <= 1'b0;
+          leaving_rows <= leaving_rows - 14'd1;
+        end
+        if (output_start && !leaving_open) begin
+          if (leaving_skip == 5'd0) leaving_open <= 1'b1;
+          else leaving_skip <= leaving_skip - 5'd1;
+        end
+      end
+    end
+  end
+
   // walker offer
   logic take_now;
   logic take_slot;
@@ -444,7 +490,7 @@ module tnr_feat_in
         walk_abort <= 1'b1;
         walk_busy <= 1'b0;
       end
-      walk_offer_valid <= !walk_busy && !take_now && !walk_offer_take
+      walk_offer_valid <= !walk_busy && !take_now && !walk_offer_take && !leaving
                         && state[oldest] == READY && !freed[oldest]
                         && cfg_copy[oldest].enable && history;
       walk_offer_slot <= oldest;

@@ -29,7 +29,8 @@ done
 
 # every check must catch a corrupted expectation in its own bench
 for check in corrupt_mesh=1:tb_mesh corrupt_mesh=2:tb_mesh corrupt_mesh=3:tb_mesh \
-             corrupt_feat=1:tb_feat_in corrupt_xform=1:tb_xform_buf; do
+             corrupt_feat=1:tb_feat_in corrupt_feat=2:tb_feat_in \
+             corrupt_xform=1:tb_xform_buf; do
   option=${check%%:*}
   bench=${check##*:}
   log="$build/${option/=/_}.log"

@@ -39,6 +39,9 @@ module tb_feat_in
   logic        frame_resp_slot;
   logic        frame_done_valid = 1'b0;
   logic        frame_done_slot = 1'b0;
+  logic        output_beat = 1'b0;
+  logic        output_first = 1'b0;
+  logic        output_last = 1'b0;
   logic        walk_offer_valid;
   logic        walk_offer_slot;
   logic        walk_offer_take = 1'b0;
@@ -76,6 +79,9 @@ module tb_feat_in
     .frame_resp_slot    (frame_resp_slot),
     .frame_done_valid   (frame_done_valid),
     .frame_done_slot    (frame_done_slot),
+    .output_beat        (output_beat),
+    .output_first       (output_first),
+    .output_last        (output_last),
     .walk_offer_valid   (walk_offer_valid),
     .walk_offer_slot    (walk_offer_slot),
     .walk_offer_take    (walk_offer_take),
@@ -107,10 +113,15 @@ module tb_feat_in
   int      snap_delay = 10;
   int      snap_done_cycle = 0;
 
+  // every copy describes frames of 2 x 4 rows of two beats
+  localparam int HEIGHT = 4;
+
   // snapshot responder
   initial begin
     cfg_copy[0] = '0;
     cfg_copy[1] = '0;
+    cfg_copy[0].height = 13'(HEIGHT);
+    cfg_copy[1].height = 13'(HEIGHT);
     forever begin
       @(negedge clk);
       if (!rst && snap_valid) begin
@@ -206,6 +217,33 @@ module tb_feat_in
         walk_offer_take = 1'b0;
         offer_seen = walk_offer_valid;
         if (walk_abort) aborts++;
+      end
+    end
+  end
+
+  // output port stand-in, answered frames leave in order
+  logic output_hold = 1'b0;
+  int   frames_due = 0;
+  int   beats_out = 0;
+
+  always @(negedge clk) begin
+    output_beat = 1'b0;
+    output_first = 1'b0;
+    output_last = 1'b0;
+    if (rst) begin
+      frames_due = 0;
+      beats_out = 0;
+    end else begin
+      if (frame_resp_valid) frames_due++;
+      if (frames_due > 0 && !output_hold && $urandom % 2 == 0) begin
+        output_beat = 1'b1;
+        output_first = beats_out == 0;
+        output_last = beats_out % 2 == 1;
+        beats_out++;
+        if (beats_out == 4 * HEIGHT) begin
+          beats_out = 0;
+          frames_due--;
+        end
       end
     end
   end
@@ -329,13 +367,20 @@ module tb_feat_in
     wait_done(1);
     repeat (20) @(negedge clk);
     if (offers != 0) fail("offer without history");
+    output_hold = corrupt != 2;
     frame(1, 1'b0, slot);
 
-    // warped frame with the walker on its slot
+    // no offer until the frame that gave history has left
     expect_list(2, 5, 1'b1);
     send_list(2, 5);
     wait_done(2);
     repeat (30) @(negedge clk);
+    if (offers != 0) fail("offer while the frame that gave history is still leaving");
+    output_hold = 1'b0;
+    repeat (4 * 4 * HEIGHT) @(negedge clk);
+    if (frames_due != 0) fail("frame 1 did not leave");
+
+    // warped frame with the walker on its slot
     if (takes != 1) fail($sformatf("%0d takes for list 2", takes));
     frame(2, 1'b1, slot);
     frame_end(slot);
