@@ -90,7 +90,8 @@
       "+test=b2b",
       "+test=extreme",
       "+test=altbase",
-      "+test=dense"
+      "+test=dense",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

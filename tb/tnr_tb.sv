@@ -680,23 +680,27 @@ module tnr_tb;
   endtask
 
   task automatic test_altbase();
-    frame_record frames [4];
-    list_record lists [4];
+    frame_record frames [6];
+    list_record lists [6];
     config_t c;
+    feature_list_t features;
 
     start_clean();
     history(512, 32, frames[0], lists[0]);
 
     // bases change while ENABLE is set
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 6; k++) begin
       c = list_config(512, 32);
       if (k > 1) begin
         wait_output_started(frames[k - 1], 60000);
       end
-      warped($sformatf("base %0d", last_store), c, rotated(c, k % 2 == 0 ? -1.5 : 1.5), k + 1,
+
+      // the last two read 28 rows down, so both start on the bottom lines
+      features = k < 4 ? rotated(c, k % 2 == 0 ? -1.5 : 1.5) : shifted(c, 0, 28 * 16);
+      warped($sformatf("%s %0d", k < 4 ? "base" : "down 28", last_store), c, features, k + 1,
              lists[k - 1], frames[k], lists[k]);
     end
-    wait_frame(frames[3], 200000);
+    wait_frame(frames[5], 200000);
     $display("altbase: %0d bursts at base %h, %0d at base %h", u_memory.region_bursts[0],
              REGION_BASE[0], u_memory.region_bursts[1], REGION_BASE[1]);
     if (u_memory.region_bursts[0] == 0 || u_memory.region_bursts[1] == 0) begin
@@ -817,6 +821,17 @@ module tnr_tb;
     wait_copy(first_list);
     configure(c);
     list = send_list(number, rotated(c, 0.1));
+
+    // part numbers wrap inside the frame, and lines bx and bx + 256 of a row share an index
+    begin
+      int last_part = sample_part(c, lanes, 2, plane_height(c, 2) - 1, plane_width(c, 2) - 1);
+      int reuse = sample_part(c, lanes, 0, 0, 256 * 4 * WORD_SAMPLES) - sample_part(c, lanes, 0, 0, 0);
+      $display("wide: parts run to %0d, and an index is used again %0d parts later within a luma row",
+               last_part, reuse);
+      if (last_part < 2 * (1 << PART_W) || reuse < (1 << (PART_W - 1))) begin
+        fail("bench: the wide frame no longer wraps the part numbers or reuses an index half a range later");
+      end
+    end
     measured = make_frame("wide", number, 7680, 32, 2, 1);
     measured.expect_warp = 1;
     measured.own_previous = 1'b1;
@@ -862,6 +877,113 @@ module tnr_tb;
     number++;
     wait_frame(measured, 8000000);
     $display("FIGURE tall_samples_per_lane_cycle %0.4f", lane_rate(measured));
+  endtask
+
+  // frames that follow one another without a gap
+  task automatic test_handover();
+    frame_record first;
+    frame_record marked;
+    frame_record next;
+    list_record first_list;
+    list_record marked_list;
+    list_record next_list;
+    config_t c;
+    int last_part;
+
+    start_clean();
+    history(512, 34, first, first_list);
+
+    // the first warped frame leaves part_ready in the lower half of the part range
+    c = list_config(512, 34);
+    last_part = sample_part(c, lanes, 2, plane_height(c, 2) - 1, plane_width(c, 2) - 1);
+    $display("handover: a %0d x %0d frame ends at part %0d, %0d modulo %0d", c.width, c.height, last_part,
+             last_part % (1 << PART_W), 1 << PART_W);
+    if (last_part % (1 << PART_W) >= (1 << (PART_W - 1))) begin
+      fail($sformatf("bench: the watermark case ends at part %0d, which is not in the lower half",
+                     last_part % (1 << PART_W)));
+    end
+    warped("marked", c, rotated(c, 2.0), 2, first_list, marked, marked_list);
+    c = list_config(512, 34);
+    warped("next", c, shifted(c, 40, -24), 3, marked_list, next, next_list);
+    if (marked.in_cycles.size() >= marked.beats()) begin
+      fail($sformatf("bench: frame %0d was queued after the input of frame %0d had ended",
+                     next.number, marked.number));
+    end
+    wait_frame(next, 200000);
+    phase = 1;
+  endtask
+
+  // a walk of a list that a later frame frees, at several arrival times of that frame
+  task automatic test_handover_aborts();
+    int before_read [9] = '{4, 5, 6, 7, 8, 9, 10, 11, 12};
+    frame_record first;
+    frame_record measured;
+    list_record first_list;
+    list_record dead;
+    list_record list;
+    config_t c;
+    longint reference;
+    longint lead;
+    longint bursts;
+    int wait_cycles;
+    longint delay;
+    longint first_delay;
+    longint shortest;
+
+    wait (phase == 1);
+
+    lead = 0;
+    first_delay = 0;
+    shortest = 0;
+    for (int k = 0; k <= $size(before_read); k++) begin
+      core_reset();
+      history(512, 32, first, first_list);
+      c = list_config(512, 32);
+      wait_copy(first_list);
+      configure(c);
+      dead = send_list(number, rotated(c, 1.5));
+      number++;
+      list = send_list(number, rotated(c, -1.0));
+      wait_copy(list);
+
+      // the walker is offered the dead list once the history frame has left
+      while (first.in_cycles.size() < first.beats()) begin
+        @(posedge clk);
+      end
+      reference = cycle;
+      bursts = u_memory.burst_count;
+      if (k == 0) begin
+        while (u_memory.burst_count == bursts && cycle - reference < 20000) begin
+          @(posedge clk);
+        end
+        if (u_memory.burst_count == bursts) begin
+          fail("abort: the walker did not start on the offered list");
+        end
+        lead = cycle - reference;
+        wait_cycles = int'(lead);
+      end else begin
+        wait_cycles = int'(lead) - before_read[k - 1];
+        wait_cycles = wait_cycles < 1 ? 1 : wait_cycles;
+        cycles(wait_cycles);
+      end
+      if (!list.complete || !dead.started) begin
+        fail("bench: the lists of the abort case were not both taken before its frame");
+      end
+      measured = send_frame("abort", number, 512, 32, 20 + k, 1);
+      number++;
+      wait_frame(measured, 100000);
+      delay = measured.first_out_cycle - measured.in_cycles[0];
+      $display("abort: frame %0d sent %0d cycles after the last beat of the history frame (first read at %0d), first output after %0d cycles",
+               measured.number, wait_cycles, lead, delay);
+      first_delay = k == 0 ? delay : first_delay;
+      shortest = k == 0 || delay < shortest ? delay : shortest;
+    end
+
+    // a walk that had started delays the frame, so the sweep must cover both sides of the take
+    if (shortest >= first_delay) begin
+      fail($sformatf("bench: every abort frame waited at least %0d cycles, so no arrival came before the walker's take",
+                     shortest));
+    end
   endtask
 
   task automatic register_checks();
@@ -1357,7 +1479,7 @@ module tnr_tb;
 
   initial begin
     string runs [$];
-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall"};
+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover"};
     #(1ns);
     $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
     if (runs.find(name) with (name == test) .size() == 0) begin
@@ -1486,6 +1608,21 @@ module tnr_tb;
     #(1ns);
     if (test == "dense") begin
       test_dense();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "handover") begin
+      test_handover();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "handover") begin
+      test_handover_aborts();
       finish_run();
     end
   end
