@@ -12,7 +12,7 @@ bench:
 	bash tests/bench/run.sh all
 
 signoff-function:
-	signoff run signoff/tnr.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/tnr.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
 
 -include flow.mk
 -include model/model.mk

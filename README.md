@@ -73,6 +73,6 @@ rumur, which it installs.
     make ci
 
 runs the unit benches, `signoff run signoff/tnr.toml --only
-lock,design,bench`, the flow at full size through placement, the early
+lock,design,bench,mutants`, the flow at full size through placement, the early
 sign-off on the placed layout and the floorplan check with its fault
 cases. `.ci/run` calls it.
