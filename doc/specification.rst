@@ -259,7 +259,12 @@ The prefetch walker may start on a frame before its first beat: when the
 oldest slot is ready, its copy has ENABLE set, the block has history and
 the previous frame's lanes are done, the slot is offered to the walker. If
 that slot is then freed without being warped, the walker is told to abort:
-it stops issuing, waits for its outstanding bursts, and clears the tags.
+it stops issuing, waits for its outstanding bursts, and clears the tags. A
+take that arrives after the offer was withdrawn counts as a take of the
+withdrawn slot and is answered with an abort. A frame whose decision frees
+the offered or walked slot is answered only after that handshake is
+complete, that is once the walker has taken the slot and been told to abort,
+or has not taken it and no longer sees the offer.
 No slot is offered while a frame that was passed through but gave the block
 history has not yet left the output port, because the walker would read
 the previous-frame buffer before that frame is written into it.
@@ -364,6 +369,13 @@ part, and then clears every valid bit before the first lookup of the next
 frame, so no line of one frame can hit in the next. ``part_ready_any``
 falls as soon as every lane has finished the frame, and the sample path
 starts a new frame in the lanes only after the previous one has left them.
+
+The walker also drives ``walk_frame``, its count of taken walks modulo 2. It
+toggles when the walker takes an offer and toggles back when that walk is
+aborted. A lane uses ``part_ready``, ``part_ready_any`` and ``walk_pass``
+only while ``walk_frame`` differs from its own ``frame_toggle``. A lane that
+starts a frame before the walker has taken it therefore waits, instead of
+testing its parts against the previous frame's watermark and pass bits.
 
 A lane counts a tap as passed only once its word has returned, since a
 transferred tap can wait at the crossbar centre. Last use is held per line
@@ -488,8 +500,7 @@ Model-checked rules
 
 The tile-cache protocol and the arbitration pipeline are model-checked as
 described in the model checking document (Raiatea-TNR model checking).
-The models settle these rules, which the RTL follows unless the Known
-limits below say otherwise:
+The models settle these rules, which the RTL follows:
 
 - A line is free once the slowest lane has reached or passed the part of
   its last use block; a rule that waits for every lane to wait at the part
@@ -504,17 +515,17 @@ limits below say otherwise:
 - Flagged samples wait for their part like other samples, an aborted walk
   does not count as a walked frame, and tags are cleared after every lane
   has finished a frame and before the next offer.
+- A lane trusts the walker's readiness and pass bits only while
+  ``walk_frame`` differs from its ``frame_toggle``, since ``part_ready_any``
+  falls a few cycles after the last lane finishes a frame and a lane can
+  start the next frame in between.
+- The feature input answers a frame that frees the offered or walked slot
+  only after the take or abort handshake is complete. Otherwise a take in
+  flight could leave the walker on the freed slot while the lanes of the
+  next frame use its parts and pass bits.
 
 Known limits
 ============
-
-The model also shows two holes that no rule closes yet. A lane can start
-frame N+1 before the walker drops ``part_ready_any`` and use frame N's
-watermark and pass bits; the proposed cure is a walker frame bit that a
-lane compares with its own frame toggle. And when a walker's take is in
-flight while its slot is freed and the next frame is paired at once, the
-walker can walk the dead slot; the proposed cure is that the feature input
-completes the take or abort before it answers the frame.
 
 The cell reciprocals (``RCP_CW``, ``RCP_CH``) and the cell sizes
 (``CELL_W``, ``CELL_H``) are rounded independently, so an identity mesh is
@@ -525,9 +536,3 @@ bits) and at 4320 high by 155/32 row. A static scene is then blended
 against a shifted previous frame. The remedy is more fraction bits in the
 reciprocals (24, with ux = (x RCP_CW) >> 8) and in the cell sizes; it is
 not built yet.
-
-Between the last lane's end of a frame and the fall of ``part_ready_any``
-there are a few cycles in which a lane could test the next frame's first
-part against the previous frame's watermark. The sample path's drain
-before a new frame covers that window in every run so far, but no
-handshake closes it.

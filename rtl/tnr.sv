@@ -371,6 +371,7 @@ module tnr
   logic [PART_W-1:0] part_ready;
   logic             part_ready_any;
   logic [PASS_DEPTH-1:0] walk_pass;
+  logic             walk_frame;
   logic             lane_active [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -399,6 +400,7 @@ module tnr
       .part_ready     (part_ready),
       .part_ready_any (part_ready_any),
       .walk_pass      (walk_pass),
+      .walk_frame     (walk_frame),
       .progress       (lane_progress[lane]),
       .frame_toggle   (lane_frame_toggle[lane]),
       .out_valid      (out_valid[lane]),
@@ -465,6 +467,7 @@ module tnr
     .walk_offer_slot  (walk_offer_slot),
     .walk_offer_take  (walk_offer_take),
     .walk_abort       (walk_abort),
+    .walk_frame       (walk_frame),
     .xf_req_valid     (xf_req_valid[LANES]),
     .xf_req_ready     (xf_req_ready[LANES]),
     .xf_req_slot      (xf_req_slot[LANES]),

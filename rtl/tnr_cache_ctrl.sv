@@ -11,6 +11,7 @@ module tnr_cache_ctrl
   input  logic                  walk_offer_slot,
   output logic                  walk_offer_take,
   input  logic                  walk_abort,
+  output logic                  walk_frame,
 
   output logic                  xf_req_valid,
   input  logic                  xf_req_ready,
@@ -562,6 +563,16 @@ module tnr_cache_ctrl
       latch <= take;
       start <= latch;
       walk_offer_take <= take;
+    end
+  end
+
+  // walk_frame counts taken walks, and an abort takes its walk back at once so
+  // that no lane trusts part_ready while the aborted walk drains
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_frame <= 1'b0;
+    end else if (take || (walk_abort && (state == WALK || state == FINISH))) begin
+      walk_frame <= !walk_frame;
     end
   end
 

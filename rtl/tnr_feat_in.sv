@@ -85,6 +85,7 @@ module tnr_feat_in
   logic        walk_slot;
   logic        offer_prev;
   logic        offer_prev_slot;
+  logic        resp_held;
 
   // input register
   // tready is a register set one cycle ahead, and a word is decoded a cycle
@@ -202,7 +203,7 @@ module tnr_feat_in
   logic       pass_free [2];
 
   always_comb begin
-    start_now = start_held && !is_start && !decision_pending;
+    start_now = start_held && !is_start && !decision_pending && !resp_held;
     match_any = 1'b0;
     match_slot = 1'b0;
     for (int s = 0; s < 2; s++) begin
@@ -326,6 +327,12 @@ module tnr_feat_in
     end
   end
 
+  // hold a frame answer while the walker can still take or walk a freed slot,
+  // so that no lane starts on the walk of a dead slot
+  logic walk_unsettled;
+
+  assign walk_unsettled = abort_now || (walk_offer_valid && freed[walk_offer_slot]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 2; s++) begin
@@ -345,6 +352,7 @@ module tnr_feat_in
       decision_pending <= 1'b0;
       start_held <= 1'b0;
       frame_resp_valid <= 1'b0;
+      resp_held <= 1'b0;
       walk_busy <= 1'b0;
       walk_offer_valid <= 1'b0;
       offer_prev <= 1'b0;
@@ -443,9 +451,14 @@ module tnr_feat_in
           decision_slot <= match_slot;
         end
       end
+      if (resp_held && !walk_unsettled) begin
+        resp_held <= 1'b0;
+        frame_resp_valid <= 1'b1;
+      end
       if (respond) begin
         decision_pending <= 1'b0;
-        frame_resp_valid <= 1'b1;
+        resp_held <= walk_unsettled;
+        frame_resp_valid <= !walk_unsettled;
         frame_resp_warp <= respond_warp;
         frame_resp_slot <= respond_slot;
         history <= respond_paired && cfg_copy[respond_slot].enable;

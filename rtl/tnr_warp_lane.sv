@@ -33,6 +33,7 @@ module tnr_warp_lane
   input  logic [PART_W-1:0]     part_ready,
   input  logic                  part_ready_any,
   input  logic [PASS_DEPTH-1:0] walk_pass,
+  input  logic                  walk_frame,
   output logic [PART_W-1:0]     progress,
   output logic                  frame_toggle,
 
@@ -648,20 +649,25 @@ module tnr_warp_lane
   // part readiness
   logic [PART_W-1:0] ready_part;
   logic              ready_any;
+  logic              ready_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_any <= 1'b0;
+      ready_frame <= 1'b0;
     end else begin
       ready_any <= part_ready_any;
+      ready_frame <= walk_frame;
     end
     ready_part <= part_ready;
   end
 
+  // the watermark and pass bits belong to this lane's frame only while the
+  // walker's frame bit differs from the lane's own toggle
   function automatic logic part_is_ready(logic [PART_W-1:0] part);
     logic [PART_W-1:0] lead;
     lead = ready_part - part;
-    return ready_any && !lead[PART_W-1];
+    return ready_any && ready_frame != frame_toggle && !lead[PART_W-1];
   endfunction
 
   logic         ck_valid;

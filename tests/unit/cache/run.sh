@@ -41,7 +41,8 @@ for spec in "no_frame_clear:1:word [0-9a-f]+, expected|refill: frame did not fin
             "every_line_free:2:parts ahead|still uses it" \
             "no_pass_bit:3:pass 0|pass bit" \
             "no_epoch_kill:4:wide: frame did not finish" \
-            "wrong_fill_data:5:expected [0-9a-f]+$"; do
+            "wrong_fill_data:5:expected [0-9a-f]+$" \
+            "frame_bit_at_end:6:walk_frame is"; do
   IFS=: read -r name mode pattern <<< "$spec"
   if run "$name" +sabotage=$mode +verilator+error+limit+100; then
     failed=$((failed + 1))

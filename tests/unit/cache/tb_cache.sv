@@ -208,6 +208,7 @@ module tb_cache;
   logic             walk_offer_slot = 1'b0;
   logic             walk_offer_take;
   logic             walk_abort = 1'b0;
+  logic             walk_frame;
   logic             xf_req_valid;
   logic             xf_req_ready;
   logic             xf_req_slot;
@@ -251,6 +252,7 @@ module tb_cache;
     .walk_offer_slot   (walk_offer_slot),
     .walk_offer_take   (walk_offer_take),
     .walk_abort        (walk_abort),
+    .walk_frame        (walk_frame),
     .xf_req_valid      (xf_req_valid),
     .xf_req_ready      (xf_req_ready),
     .xf_req_slot       (xf_req_slot),
@@ -703,6 +705,27 @@ module tb_cache;
     end
   end
 
+  // walk_frame counts takes, and an abort takes its walk back
+  int takes_seen;
+  int aborts_sent;
+
+  always @(posedge clk) begin
+    if (rst) aborts_sent = 0;
+    else if (walk_abort) aborts_sent++;
+  end
+
+  always @(negedge clk) begin
+    if (rst) begin
+      takes_seen = 0;
+    end else begin
+      if (walk_offer_take) takes_seen++;
+      if (walk_frame !== 1'(takes_seen - aborts_sent)) begin
+        fail($sformatf("walk_frame is %b after %0d takes and %0d aborts", walk_frame, takes_seen,
+                       aborts_sent));
+      end
+    end
+  end
+
   // test sequence
   task automatic configure(int slot);
     cfg_copy[slot] = '0;
@@ -771,6 +794,7 @@ module tb_cache;
     if (sabotage == 2) force u_dut.u_lookup.lanes_done = 1'b1;
     if (sabotage == 3) force u_dut.u_box.out_pass = 1'b0;
     if (sabotage == 4) force u_dut.u_lookup.kill = 1'b0;
+    if (sabotage == 6) force u_dut.walk_frame = u_dut.walked;
     configure(0);
     configure(1);
     repeat (5) @(negedge clk);

@@ -58,7 +58,8 @@ for name in nominal wide; do
   fi
 done
 
-# the checks must catch a wrong reciprocal and a wrong blend weight
+# the checks must catch a wrong reciprocal, a wrong blend weight and a walker
+# that shows its frame bit before it drops the last frame's watermark
 launch bad_reciprocal +skew=1
 launch bad_weight +mutate=1
 for name in bad_reciprocal bad_weight; do
@@ -70,6 +71,18 @@ for name in bad_reciprocal bad_weight; do
     echo "pass  $name is caught"
   fi
 done
+
+launch early_frame +early_frame=1
+if finished early_frame; then
+  failed=$((failed + 1))
+  echo "FAIL  early_frame passed, the check is blind"
+elif grep -q 'error: tap [0-3] issued before the walker took the frame' "$build/early_frame.log"; then
+  passed=$((passed + 1))
+  echo "pass  early_frame is caught"
+else
+  failed=$((failed + 1))
+  echo "FAIL  early_frame failed for another reason (see $build/early_frame.log)"
+fi
 
 echo "lane: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -35,6 +35,7 @@ module lane_harness
   logic [PART_W-1:0]     part_ready;
   logic                  part_ready_any;
   logic [PASS_DEPTH-1:0] walk_pass;
+  logic                  walk_frame;
   logic [PART_W-1:0]     progress;
   logic                  frame_toggle;
   logic                  out_valid;
@@ -319,14 +320,43 @@ module lane_harness
 
   // stand-in walker ahead of the lane
   bit         walking;
+  bit         taken;
   int         walk_start;
   logic [255:0] pass_bits;
 
+  // a warped frame may start while the walker still shows the last frame's
+  // watermark (part 1535) and has not yet taken the new one
+  bit stale_hold;
+  int stale_until;
+  int stale_cycles;
+  int early_frame;
+
   always @(posedge clk) begin
-    if (rst || !walking) begin
+    if (rst) begin
+      walk_frame <= 1'b0;
+      taken = 1'b0;
+    end
+    if (rst || (!walking && !stale_hold)) begin
       part_ready_any <= 1'b0;
       part_ready <= '0;
       walk_start <= cycle + 20 + walker_lag;
+      taken = 1'b0;
+    end else if (stale_hold) begin
+      part_ready_any <= 1'b1;
+      part_ready <= PART_W'(1535);
+      walk_start <= cycle + 20 + walker_lag;
+      if (early_frame != 0 && !taken) begin
+        walk_frame <= !walk_frame;
+        taken = 1'b1;
+      end
+      if (cycle >= stale_until) begin
+        stale_hold = 1'b0;
+        part_ready_any <= 1'b0;
+        part_ready <= '0;
+      end
+    end else if (!taken) begin
+      walk_frame <= !walk_frame;
+      taken = 1'b1;
     end else if (cycle >= walk_start && ($urandom % 100) >= walker_lag) begin
       logic [PART_W-1:0] offer;
       logic [PART_W-1:0] lead;
@@ -340,6 +370,18 @@ module lane_harness
   end
 
   assign walk_pass = pass_bits;
+
+  // no tap against a stale watermark
+  always @(posedge clk) begin
+    if (!rst && stale_hold) begin
+      for (int c = 0; c < 4; c++) begin
+        if (tap_valid[c]) begin
+          $display("error: tap %0d issued before the walker took the frame", c);
+          errors++;
+        end
+      end
+    end
+  end
 
   // progress only moves forward within a frame
   logic [PART_W-1:0] last_progress;
@@ -411,6 +453,11 @@ module lane_harness
     end
     total = current_samples.size();
     toggle_before = frame_toggle;
+    if (warp && stale_cycles != 0) begin
+      stale_until = cycle + stale_cycles;
+      stale_hold = 1'b1;
+      taken = 1'b0;
+    end
     @(negedge clk);
     frm_valid = 1'b1;
     frm_warp = warp;
@@ -494,6 +541,8 @@ module lane_harness
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 20;
     if (!$value$plusargs("width=%d", width)) width = 148;
     if (!$value$plusargs("height=%d", height)) height = 24;
+    if (!$value$plusargs("stale=%d", stale_cycles)) stale_cycles = 150;
+    if (!$value$plusargs("early_frame=%d", early_frame)) early_frame = 0;
     done = 1'b0;
     errors = 0;
     received = 0;
@@ -502,6 +551,7 @@ module lane_harness
     lost = 0;
     cycle = 0;
     walking = 1'b0;
+    stale_hold = 1'b0;
     unfinished = 1'b0;
     expected_taps = 0;
     expected_passed = 0;

@@ -556,7 +556,91 @@ module tb_feat_in
     wait_done(16);
     frame(22, 1'b0, slot);
 
-    if (answers != 17) fail($sformatf("%0d answers to 17 frame starts", answers));
+    // take in flight while the frame of the next list frees the offered slot
+    take_offers = 1'b0;
+    expect_list(23, 2, 1'b1);
+    send_list(23, 2);
+    expect_list(24, 2, 1'b1);
+    send_list(24, 2);
+    wait_done(18);
+    begin
+      int limit;
+      int abort_cycle;
+      int answer_cycle;
+      logic offered;
+      limit = cycle + 2000;
+      while (!walk_offer_valid && cycle < limit) @(negedge clk);
+      if (!walk_offer_valid) fail("list 23 not offered");
+      offered = walk_offer_slot;
+      frame_start_num = 4'(24);
+      frame_start_valid = 1'b1;
+      @(negedge clk);
+      frame_start_valid = 1'b0;
+      @(negedge clk);
+      walk_offer_take = 1'b1;
+      abort_cycle = 0;
+      answer_cycle = 0;
+      limit = cycle + 200;
+      while ((abort_cycle == 0 || answer_cycle == 0) && cycle < limit) begin
+        if (walk_abort && abort_cycle == 0) abort_cycle = cycle;
+        if (frame_resp_valid && answer_cycle == 0) begin
+          answer_cycle = cycle;
+          slot = frame_resp_slot;
+          if (!frame_resp_warp) fail("frame 24 not warped");
+          if (frame_resp_slot == offered) fail("frame 24 answered with the freed slot");
+        end
+        @(negedge clk);
+        walk_offer_take = 1'b0;
+      end
+      if (abort_cycle == 0) fail("take of the freed slot 23 not aborted");
+      if (answer_cycle == 0) fail("frame 24 got no answer");
+      if (answer_cycle != 0 && answer_cycle <= abort_cycle) begin
+        fail($sformatf("frame 24 answered in cycle %0d before the walker was told to abort in cycle %0d",
+                       answer_cycle, abort_cycle));
+      end
+    end
+    frame_end(slot);
+
+    // the same without a take: the answer waits until the offer is gone
+    expect_list(25, 2, 1'b1);
+    send_list(25, 2);
+    expect_list(26, 2, 1'b1);
+    send_list(26, 2);
+    wait_done(20);
+    begin
+      int limit;
+      int aborts_before;
+      logic offered;
+      logic offer_before;
+      logic answered;
+      aborts_before = aborts;
+      limit = cycle + 2000;
+      while (!walk_offer_valid && cycle < limit) @(negedge clk);
+      if (!walk_offer_valid) fail("list 25 not offered");
+      offered = walk_offer_slot;
+      frame_start_num = 4'(26);
+      frame_start_valid = 1'b1;
+      offer_before = 1'b1;
+      @(negedge clk);
+      frame_start_valid = 1'b0;
+      answered = 1'b0;
+      limit = cycle + 200;
+      while (!answered && cycle < limit) begin
+        if (frame_resp_valid) begin
+          answered = 1'b1;
+          slot = frame_resp_slot;
+          if (!frame_resp_warp || frame_resp_slot == offered) fail("frame 26 answered wrongly");
+          if (offer_before) fail("frame 26 answered while the walker could still take the freed slot");
+        end
+        offer_before = walk_offer_valid && walk_offer_slot == offered;
+        @(negedge clk);
+      end
+      if (!answered) fail("frame 26 got no answer");
+      if (aborts != aborts_before) fail("abort for an offer that was never taken");
+    end
+    frame_end(slot);
+
+    if (answers != 19) fail($sformatf("%0d answers to 19 frame starts", answers));
     $display("%0d lists handed over, %0d snapshots, %0d offers, %0d takes, %0d aborts, %0d dropped",
              lists_done, snaps, offers, takes, aborts, dropped);
     finished = 1'b1;
