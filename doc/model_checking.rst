@@ -398,8 +398,9 @@ tnr_warp_lane holds part_ready_any = 1 and part_ready = 1535, finishes a
 frame and starts a warped one, and requires tap_valid to stay low until the
 walker has started the new frame.
 
-The proposed fix adds walk_frame, the walker's count of walked frames
-modulo 2, which toggles when it takes an offer. A lane uses part_ready and
+The fix, now in the RTL, adds walk_frame, the walker's count of walked
+frames modulo 2, which toggles when it takes an offer and back when the
+walk is aborted. A lane uses part_ready and
 walk_pass only while walk_frame differs from its own frame_toggle. This
 closes the window with a level and adds one port from tnr_cache_ctrl to
 every lane.
@@ -428,13 +429,15 @@ later than the lanes' first tap of frame 2. The abort takes a few cycles and
 the lanes first load their transforms, so without the fix the design rests
 on a timing margin rather than on a rule.
 
-In the proposed fix, tnr_feat_in treats a take that arrives after it
+In the fix, now in the RTL, tnr_feat_in treats a take that arrives after it
 withdrew the offer as a take of the withdrawn slot and answers it with
 walk_abort. It holds walk_abort until the walker acknowledges it, and sends
 frame_resp for a later frame only while no take or abort is pending. The
 walker drops part_ready_any and reverts its count of walked frames when it
 receives the abort, before its outstanding fills drain. tnr_feat_in also
-raises no new offer while a take may still be in flight.
+raises no new offer while a take may still be in flight. The RTL holds a
+frame answer that would free an offered slot until the take has been
+aborted or the offer has been gone for a full cycle.
 
 Pass bits at a lead of 256
 --------------------------
