@@ -25,15 +25,17 @@ bf31947 (the CI flow run of that commit) unless a row says otherwise.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 666.7 ps | worst slack -29.5 ps, TNS -1,436 ps after placement (ideal clocks, scan flops, clock gates, 5% OCV, 20 ps setup uncertainty) | `make place`, runs/runs.csv row reach_flow_ci_8_cores |
-| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.6472 | bench `test=workload` |
-| 7680 x 32 frame | (R2) | 0.6665 samples per lane and cycle | bench `test=wide` |
-| 512 x 4320 frame | (R14) | 0.5203 at four lanes, not yet repeated at two | `tests/tall/run.sh` |
+| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.6450 (commit ac69338) | bench `test=workload` |
+| 7680 x 32 frame | (R2) | 0.6662 samples per lane and cycle (commit ac69338) | bench `test=wide` |
+| 512 x 4320 frame | (R14) | 0.6666 samples per lane and cycle (commit b1e267b) | `tests/tall/run.sh` |
 | latency of a conflict-free hit | at most 22 cycles | at most 21 cycles after a frame's first beats | bench `test=latency` |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
 | size | about 82,000 placed cells | 155,920 placed cells (140,267 synthesized) | `make place` |
 | outline | 2:1 at 56% utilization of the free core | 380.1 x 191.2 um core, provisional until RTL freeze | `make floorplan` |
 | SLVT share | at most 32% of cells | 21.0% after placement | `make check-floorplan` |
 | ring clock, scan shift, port budgets, modes | locked limits | constraints written; sign-off early run passes in both modes | `make early` |
+| bench | every run passes | 12 of 12 runs pass (commit ac69338) | `tests/bench/run.sh all` |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%) over all modules, control draw passed (commit 3311ce5) | `signoff run --only mutants` |
 | static IR drop, idle power, hold, routing, DRC, LVS | locked limits | not run yet | |
 
 ## Closed and open
