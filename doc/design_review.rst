@@ -166,7 +166,9 @@ These cases were found by reading the plan after the first review.
      - At the end of a frame the walker waits until every lane is done,
        then clears every valid bit before its first lookup of the next
        frame.
-     - Murphi cache model, case (c); cache unit bench
+     - Murphi cache model, case (c); cache unit bench; ``altbase``
+       (two frames shifted 28 rows, which at two lanes the epoch
+       invalidation already clears)
    * - S5
      - A frame that arrives before its list could either wait or pass.
      - moderate
@@ -181,3 +183,67 @@ These cases were found by reading the plan after the first review.
      - Every tap coordinate is clamped to its plane's edges, in the
        walker, the lanes and the reference model alike.
      - ``workload``; reference model self-test
+
+Model checking
+==============
+
+The Murphi models of the tile cache (model checking document) found these
+cases in the protocol as first written. Each is now a rule of the
+specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A free test on half the 12-bit part range alone deadlocks when an
+       index is needed again more than 2,048 parts after its last use.
+     - serious
+     - Lines last used two 1,024-part epochs before the slowest lane are
+       invalidated.
+     - Murphi ``cache_wrap``; ``wide`` (index reused 6,144 parts later);
+       cache unit bench at 6,400 wide
+   * - M2
+     - Freeing a line only when every lane waits at its part deadlocks on
+       a split group whose second part needs a line of the same block.
+     - serious
+     - A line is free once the slowest lane has reached or passed the part.
+     - Murphi ``cache_blocks``
+   * - M3
+     - A lane that starts frame N+1 before the walker drops
+       ``part_ready_any`` reads frame N's watermark and pass bits.
+     - serious
+     - ``walk_frame`` from the walker, compared with each lane's frame
+       toggle.
+     - ``handover``; lane unit bench (fails on the old RTL)
+   * - M4
+     - A take in flight while its slot is freed lets the walker walk a
+       dead slot for the next frame.
+     - serious
+     - The feature input holds the frame answer until the take is aborted
+       or the offer has been gone a full cycle; an aborted walk is not
+       counted.
+     - ``handover`` (sweep around the take); feature-input unit bench
+       (fails on the old RTL)
+   * - M5
+     - With 256 pass bits, a lead of 256 parts overwrites a bit still in
+       use.
+     - moderate
+     - The walker stays fewer than 256 parts ahead.
+     - Murphi ``pass_depth``; cache unit bench
+   * - M6
+     - An unsigned minimum of the lanes' progress across the wrap frees a
+       line still in use.
+     - serious
+     - The slowest lane is found relative to an anchor past the walker.
+     - Murphi ``unsigned_min``
+   * - M7
+     - A finished lane reporting part 0 holds back the walker's lead.
+     - moderate
+     - A finished lane does not count in the lead test.
+     - Murphi ``finished_lanes_counted``
