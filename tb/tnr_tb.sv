@@ -708,6 +708,34 @@ module tnr_tb;
     end
   endtask
 
+  // warped samples of the second parts whose index is walk_index, and those the blend changes
+  function automatic void check_split_parts(frame_record frame, int walk_index);
+    config_t c = frame.list.copy;
+    bit pass [];
+    int warped_samples = 0;
+    int changed = 0;
+    walk_pass_bits(c, frame.transforms, lanes, pass);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int y = 0; y < plane_height(c, plane); y++) begin
+        for (int s = 0; s < plane_width(c, plane); s++) begin
+          int part = sample_part(c, lanes, plane, y, s);
+          int index = plane_offset(c, plane) + y * plane_width(c, plane) + s;
+          if (part % PASS_DEPTH == walk_index && !pass[part]) begin
+            warped_samples++;
+            changed += int'(frame.expected[index] != frame.current[index]);
+          end
+        end
+      end
+    end
+    $display("dense: %0d x %0d frame, luma row 3 sample 87 in part %0d, %0d samples warped in parts %0d mod %0d, %0d of them changed by the blend",
+             c.width, c.height, sample_part(c, lanes, 0, 3, 87), warped_samples, walk_index,
+             PASS_DEPTH, changed);
+    if (changed == 0) begin
+      fail($sformatf("bench: no sample of a warped part %0d mod %0d differs from the current frame",
+                     walk_index, PASS_DEPTH));
+    end
+  endfunction
+
   task automatic test_dense();
     frame_record first;
     frame_record dense;
@@ -716,6 +744,10 @@ module tnr_tb;
     list_record dense_list;
     list_record long_list;
     list_record saturated;
+    frame_record split_history;
+    frame_record split;
+    list_record split_history_list;
+    list_record split_list;
     feature_list_t features;
     config_t c;
 
@@ -749,6 +781,13 @@ module tnr_tb;
     // core reset clears the status
     core_reset();
     expect_status(0, 0, 0, 0, 0);
+
+    // cell edges split groups at width 520
+    history(520, 32, split_history, split_history_list);
+    c = list_config(520, 32);
+    warped("split", c, shifted(c, 24, 8), 4, split_history_list, split, split_list);
+    wait_frame(split, 200000);
+    check_split_parts(split, 111);
   endtask
 
   task automatic test_b2b();
