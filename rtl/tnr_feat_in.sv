@@ -202,17 +202,31 @@ module tnr_feat_in
   logic       respond_warp;
   logic       pass_free [2];
 
+  // frame number comparisons, registered; a decision waits one cycle after
+  // the frame number or a slot's list number changes
+  logic       number_equal [2];
+  logic       number_behind [2];
+  logic       numbers_settled;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      number_equal[s] <= number[s] == start_num;
+      number_behind[s] <= 4'(start_num - number[s]) < 4'd8;
+    end
+    numbers_settled <= !start_event && !allocate;
+  end
+
   always_comb begin
-    start_now = start_held && !is_start && !decision_pending && !resp_held;
+    start_now = start_held && numbers_settled && !is_start && !decision_pending && !resp_held;
     match_any = 1'b0;
     match_slot = 1'b0;
     for (int s = 0; s < 2; s++) begin
       kill_behind[s] = 1'b0;
       if (start_now && alive(state[s], killed[s])) begin
-        if (number[s] == start_num) begin
+        if (number_equal[s]) begin
           match_any = 1'b1;
           match_slot = 1'(s);
-        end else if (!in_use[s] && 4'(start_num - number[s]) < 4'd8) begin
+        end else if (!in_use[s] && number_behind[s]) begin
           kill_behind[s] = 1'b1;
         end
       end
