@@ -17,6 +17,25 @@ module tnr_warp_map
   output logic [TAG_W-1:0] out_tag
 );
 
+  // input registers, so that the Booth selects start from flip-flops
+  logic             in_valid_q;
+  logic [255:0]     coeff_q;
+  logic [15:0]      u_q;
+  logic [15:0]      v_q;
+  logic             chroma_q;
+  logic [TAG_W-1:0] in_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      in_valid_q <= in_valid;
+      coeff_q <= coeff;
+      u_q <= u;
+      v_q <= v;
+      chroma_q <= chroma;
+      in_tag_q <= in_tag;
+    end
+  end
+
   // row sign corrections
   function automatic logic [63:0] row_bias(int width, int rows, int copies);
     logic [63:0] bias;
@@ -116,12 +135,12 @@ module tnr_warp_map
   logic [21:0] coef_g;
   logic [21:0] coef_h;
 
-  assign coef_a = coeff[31:0];
-  assign coef_b = coeff[63:32];
-  assign coef_d = coeff[127:96];
-  assign coef_e = coeff[159:128];
-  assign coef_g = coeff[213:192];
-  assign coef_h = coeff[245:224];
+  assign coef_a = coeff_q[31:0];
+  assign coef_b = coeff_q[63:32];
+  assign coef_d = coeff_q[127:96];
+  assign coef_e = coeff_q[159:128];
+  assign coef_g = coeff_q[213:192];
+  assign coef_h = coeff_q[245:224];
 
   // the +1 of a negated row sits in a free low bit of the next row
   logic [18:0] u_bits;
@@ -130,8 +149,8 @@ module tnr_warp_map
   logic [48:0] q_rows [18];
   logic [40:0] d_rows [19];
 
-  assign u_bits = {2'b00, u, 1'b0};
-  assign v_bits = {2'b00, v, 1'b0};
+  assign u_bits = {2'b00, u_q, 1'b0};
+  assign v_bits = {2'b00, v_q, 1'b0};
 
   for (genvar k = 0; k < 9; k++) begin : g_rows
     logic [2:0]  u_digit;
@@ -181,14 +200,14 @@ module tnr_warp_map
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s1_valid <= in_valid;
-      s1_tag <= in_tag;
-      s1_chroma <= chroma;
+      s1_valid <= in_valid_q;
+      s1_tag <= in_tag_q;
+      s1_chroma <= chroma_q;
       s1_p <= p_part;
       s1_q <= q_part;
       s1_d <= d_part;
-      s1_c <= coeff[95:75];
-      s1_f <= coeff[191:171];
+      s1_c <= coeff_q[95:75];
+      s1_f <= coeff_q[191:171];
     end
   end
 
