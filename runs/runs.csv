@@ -15,3 +15,6 @@ repair_reach_place,2026-12-23,rtl of 23:55,place,-29.5,-1436.4,15.6,not run,not 
 reach_flow_ci,2026-12-24,rtl of 23:55,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
 reach_flow_ci_8_cores,2026-12-24,commit 9e9fc00,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
 reach_pictures,2026-12-24,rtl of 00:27,place,-29.5,-1436.4,15.6,not run,not run,27821,155920,setup_repair_reach.rst
+ci_e204253,2026-12-24,commit e204253,place,-43.5,-3205.1,14.8,not run,not run,not kept,155731,late_rtl_placement.rst
+frame_compare_registered,2026-12-24,commit ccbeaab,place,-56.5,-13371.2,13.4,not run,not run,not kept,not kept,late_rtl_placement.rst
+map_inputs_registered,2026-12-24,commit a8b647b,place,-49.0,-10299.2,not kept,not run,not run,28502,159709,late_rtl_placement.rst
