@@ -19,20 +19,21 @@ are in [runs/](runs/).
 ## Targets and results
 
 The design is not signed off. Layout has reached placement; clock tree,
-routing and the full sign-off have not been run. Figures come from commit
-bf31947 (the CI flow run of that commit) unless a row says otherwise.
+routing and the full sign-off have not been run. Layout figures come from
+commit a8b647b (runs/runs.csv row map_inputs_registered) unless a row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps | worst slack -29.5 ps, TNS -1,436 ps after placement (ideal clocks, scan flops, clock gates, 5% OCV, 20 ps setup uncertainty) | `make place`, runs/runs.csv row reach_flow_ci_8_cores |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps (trial target: placed worst slack no lower than -33 ps) | worst slack -49.0 ps, TNS -10,299 ps after placement (ideal clocks, scan flops, clock gates, 5% OCV, 20 ps setup uncertainty); -29.5 ps on commit 9e9fc00 before the late functional fixes | `make place`, runs/late_rtl_placement.rst |
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.6450 (commit ac69338) | bench `test=workload` |
 | 7680 x 32 frame | (R2) | 0.6662 samples per lane and cycle (commit ac69338) | bench `test=wide` |
 | 512 x 4320 frame | (R14) | 0.6666 samples per lane and cycle (commit b1e267b) | `tests/tall/run.sh` |
 | latency of a conflict-free hit | at most 22 cycles | at most 21 cycles after a frame's first beats | bench `test=latency` |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
-| size | about 82,000 placed cells | 155,920 placed cells (140,267 synthesized) | `make place` |
-| outline | 2:1 at 56% utilization of the free core | 380.1 x 191.2 um core, provisional until RTL freeze | `make floorplan` |
-| SLVT share | at most 32% of cells | 21.0% after placement | `make check-floorplan` |
+| size | about 82,000 placed cells | 159,709 placed cells (142,314 synthesized) at LANES = 2; 319,867 synthesized at LANES = 4 | `make place`, runs/rtl_first_synthesis.rst |
+| outline | 2:1 at 56% utilization of the free core | 382.6 x 193.3 um core (55.1%), provisional until RTL freeze | `make floorplan` |
+| SLVT share | at most 32% of cells | 21.1% after placement | `make check-floorplan` |
 | ring clock, scan shift, port budgets, modes | locked limits | constraints written; sign-off early run passes in both modes | `make early` |
 | bench | every run passes | 12 of 12 runs pass (commit ac69338) | `tests/bench/run.sh all` |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%) over all modules, control draw passed (commit 3311ce5) | `signoff run --only mutants` |
@@ -57,8 +58,12 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
 - The identity mesh is off by up to 239/32 sample at 7680 wide, because the
   cell reciprocals and cell sizes are rounded independently
   (specification, Known limits).
-- Placed timing meets its -33 ps trial target with little margin; the
-  remaining failing endpoints lie in the position map.
+- Placed timing misses its -33 ps trial target on the final RTL (-49.0
+  ps); it met it (-29.5 ps) before the late functional fixes. Synthesis
+  estimates a 215 ps miss inside the position map and then gives up slack
+  everywhere (runs/late_rtl_placement.rst).
+- The mutant draw over all modules catches 25 of 30, one short of its bar
+  (signoff/pending).
 - Clock tree, routing, eqcheck, gate-level simulation, coverage, mutants,
   power, IR drop and the full sign-off have not been run.
 
