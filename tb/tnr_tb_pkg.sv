@@ -99,7 +99,7 @@ package tnr_tb_pkg;
     return -1;
   endfunction
 
-  // the helpers below are called from many places, and stay out of line to keep the code small
+  // the functions below are called from many places, and stay out of line to keep the code small
   function automatic config_t region_config(int width, int height, int region);
     /* verilator no_inline_task */
     config_t c = config_for(width, height, 1'b1, REGION_BASE[region]);

@@ -64,7 +64,7 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
   everywhere (runs/late_rtl_placement.rst).
 - The mutant draw over all modules catches 25 of 30, one short of its bar
   (signoff/pending).
-- Clock tree, routing, eqcheck, gate-level simulation, coverage, mutants,
+- Clock tree, routing, equivalence checking, gate-level simulation, coverage,
   power, IR drop and the full sign-off have not been run.
 
 ## Tools
