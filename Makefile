@@ -15,6 +15,8 @@ signoff-function:
 	signoff run signoff/tnr.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
 
 -include flow.mk
+-include sim.mk
+-include checks.mk
 -include model/model.mk
 
 ci: unit signoff-function flow-ci

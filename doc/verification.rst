@@ -1,0 +1,126 @@
+========================
+Raiatea-TNR verification
+========================
+
+The block is verified by the self-checking testbench that sign-off runs, by
+the unit benches and by the model checking of the tile cache. Two further
+simulations cover what none of these reach: the scan chains of the laid-out
+netlist, and the values of the control outputs after reset in four-state
+logic. Both run in the four-state simulator and are make targets.
+
+Scan shift
+==========
+
+Every flip-flop of the layout is an ASAP7 scan flip-flop (SDFH) on one of 16
+chains. Chains 0 to 14 hold the core domain (``clk``) and chain 15 the ring
+domain (``ring_clk``). SDFH has only an inverted output, so every flip-flop
+inverts the bit it passes on, and a chain of odd length delivers the
+complement of its input.
+
+``make check-scan`` simulates the netlist of the layout. It takes the final
+netlist once the flow has written it, and otherwise writes one from the
+final DEF or, before routing, from the placed DEF. The cells are the ASAP7
+platform's behavioural models, reused under the LVT and SLVT names, with
+zero delay except 10 ps at each flip-flop output, so that a flip-flop behind
+a deeper clock tree does not take its neighbour's new value. The SRAMs and
+the clock gate are the test models of the testbench. The chain lengths are
+read from the stitch step's log, and the check stops if their sum differs
+from the number of scan flip-flops in the netlist.
+
+The testbench holds ``scan_en`` at 1, both resets low and every other input
+at 0, and runs ``clk`` and ``ring_clk`` together at the 10 ns shift period.
+Each ``scan_in`` bit is driven with its own random sequence for as many
+cycles as the longest chain has flip-flops, plus 256. Every register
+starts unknown.
+
+A chain of n flip-flops passes when:
+
+* ``scan_out`` is unknown for the first n - 1 shifts and known from shift n
+  on, and
+* after every shift s from n on it equals input bit s - n, complemented when
+  n is odd.
+
+Every failing chain is listed, and the run then fails.
+
+The fault case, ``make check-scan-fault``, ties ``scan_in[7]`` low in a copy
+of the netlist. It passes only if the run fails and names chain 7 alone.
+
+.. table:: Last result of ``make check-scan``
+
+   =========  ============  ========  ===========  ========================
+   chains     flip-flops    output    bits         result
+                                      compared
+   =========  ============  ========  ===========  ========================
+   0 to 14    2,512         as fed    258          pass (10 chains)
+   0 to 14    2,513         inverted  257          pass (5 chains)
+   15         577           inverted  2,193        pass
+   =========  ============  ========  ===========  ========================
+
+The run used the netlist written from the placed DEF of the flow at two
+lanes (38,262 scan flip-flops, DEF SHA-256 c0210f8a). The simulation took
+28 s on two threads, and writing the netlist 6 s. The fault case failed
+with::
+
+   chain  7: 2512 flip-flops, non-inverting, first known bit after 2512 shifts, 132 of 258 bits matched, first mismatch after 2512 shifts  FAIL
+   scan: 15 passed, 1 failed
+   chains that do not shift: 7
+
+No clock tree had been built, so the 10 ps output delay has not yet been
+exercised against one.
+
+Outputs after reset
+===================
+
+``make check-xprop`` simulates the RTL from unknown registers. ``rst_n`` is
+held low for 32 ``clk`` and 6 ``ring_clk`` cycles and ``ring_rst_n`` for 8
+``ring_clk`` cycles, the minimum lengths in Raiatea-TNR interface (Resets),
+with ``clk`` at 667 ps and ``ring_clk`` at 5 ns running throughout. Every
+input is 0. The outputs are then checked on each falling edge of their
+clock, from the first rising edge after their domain's reset is released.
+
+After 2,000 idle ``clk`` cycles a short legal stimulus follows: a write of
+FRAME_SIZE (16 x 4), reads of ID and STATUS, a frame without a list, a
+one-feature list and its frame, 3,000 idle cycles and a last read of STATUS.
+``m_axis_pix_tready`` and ``m_axi_arready`` are held high from then on. The
+run must return all 48 output beats and 8 ring flits, or it fails as
+incomplete.
+
+.. table:: Output classes
+
+   ====================================  ================================================
+   must be 0 or 1                        outputs
+   ====================================  ================================================
+   in every cycle                        ``s_axis_pix_tready``, ``s_axis_feat_tready``,
+                                         ``m_axis_pix_tvalid``, ``m_axis_pix_tlast``,
+                                         ``m_axis_pix_tuser``, ``m_axi_arvalid``,
+                                         ``m_axi_rready``, ``ring_out_valid``,
+                                         ``ring_out_first``, ``scan_out``
+   while ``m_axis_pix_tvalid`` is high   ``m_axis_pix_tdata``
+   while ``m_axi_arvalid`` is high       ``m_axi_araddr``, ``m_axi_arlen``
+   while ``ring_out_valid`` is high      ``ring_out_data``
+   ====================================  ================================================
+
+An X or Z on any output outside these rules fails the run, and every such
+output is listed with the number of cycles and the first time it was seen.
+
+The fault case, ``make check-xprop-fault``, removes the reset of
+``m_axi_arvalid`` in a copy of the walker's fetch unit. It passes only if
+the run fails and lists ``m_axi_arvalid``. In the last run the output was
+unknown for the 2,021 idle cycles, and STATUS read back unknown twice::
+
+   m_axi_arvalid unknown in 2021 cycles, first at 30015 ps  FAIL
+   ring_out_data unknown in 2 cycles, first at 1436300 ps  FAIL
+   unknown outputs after reset: m_axis_pix_tlast m_axis_pix_tuser m_axi_arvalid ring_out_data
+
+Last result
+-----------
+
+The check fails on the RTL of commit 89adcb5: 12 of 14 outputs pass over
+8,912 ``clk`` and 1,186 ``ring_clk`` cycles (2,021 and 267 of them idle),
+in under a second. ``m_axis_pix_tlast`` and
+``m_axis_pix_tuser`` are unknown for the first 2,131 ``clk`` cycles after
+reset, until the first output beat. Both are bits of the head register of
+the sample output buffer, which has no reset, so they hold no value while
+``m_axis_pix_tvalid`` is low. AXI4-Stream does not read them then, but this
+check asks for them in every cycle. The miss stays listed until the head
+register's last and user bits are reset.
