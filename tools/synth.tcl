@@ -46,10 +46,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # leaf gates for enabled register banks, the same cell as the root gates
 set_clock_gating -cells ICGx2_ASAP7_75t_R
 
-synthesize
-
+# inner stages and clock gating hints guide the equivalence check
 file mkdir $out_dir
+file delete -force $out_dir/hints
+synthesize -effort high -stages $out_dir/hints
+
 write_netlist $out_dir/tnr.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
