@@ -1,7 +1,7 @@
 module tnr
   import tnr_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

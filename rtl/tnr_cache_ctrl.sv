@@ -249,25 +249,34 @@ module tnr_cache_ctrl
     .out_tag   (box_tag)
   );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic last_out_valid;
-  logic last_out_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // at one lane a part is one sample, so its last position is its first
+  if (LANES > 1) begin : g_map_last
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic last_out_valid;
+    logic last_out_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  tnr_warp_map #(.TAG_W(1)) u_map_last (
-    .clk       (clk),
-    .advance   (advance),
-    .in_valid  (map_valid && !flushing),
-    .coeff     (map_coeff),
-    .u         (map_part.u_last),
-    .v         (map_part.v),
-    .chroma    (map_part.plane != 2'd0),
-    .in_tag    (1'b0),
-    .out_valid (last_out_valid),
-    .x         (last_x),
-    .y         (last_y),
-    .out_tag   (last_out_tag)
-  );
+    tnr_warp_map #(.TAG_W(1)) u_map_last (
+      .clk       (clk),
+      .advance   (advance),
+      .in_valid  (map_valid && !flushing),
+      .coeff     (map_coeff),
+      .u         (map_part.u_last),
+      .v         (map_part.v),
+      .chroma    (map_part.plane != 2'd0),
+      .in_tag    (1'b0),
+      .out_valid (last_out_valid),
+      .x         (last_x),
+      .y         (last_y),
+      .out_tag   (last_out_tag)
+    );
+  end else begin : g_map_shared
+    assign last_x = first_x;
+    assign last_y = first_y;
+
+    part_ends_equal: assert property (@(posedge clk)
+      map_valid |-> map_part.u_first == map_part.u_last);
+  end
 
   // the map has no reset, so its outputs count only against what went in
   assign box_in = map_out_valid && map_inflight != 5'd0;

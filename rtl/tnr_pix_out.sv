@@ -43,20 +43,31 @@ module tnr_pix_out
     return LANE_W'(sum);
   endfunction
 
-  // below four lanes a beat takes two samples from one lane
-  logic [9:0] stage [LANES][2];
-  logic [1:0] stage_count [LANES];
-  logic [1:0] take [LANES];
-  logic       fire;
+  // below four lanes a beat takes several samples from one lane, four at one lane
+  localparam int PER_BEAT = (4 + LANES - 1) / LANES;
+  localparam int STAGE_DEPTH = PER_BEAT > 2 ? PER_BEAT : 2;
+
+  // at one lane the serial samples cost three cycles of the latency budget, so
+  // there the beat takes the lane's arriving sample directly as its last one
+  localparam bit DIRECT = LANES == 1;
+  localparam int COUNT_W = $clog2(STAGE_DEPTH + 2);
+  localparam int INDEX_W = $clog2(STAGE_DEPTH);
+
+  logic [9:0]         stage [LANES][STAGE_DEPTH];
+  logic [COUNT_W-1:0] stage_count [LANES];
+  logic [COUNT_W-1:0] take [LANES];
+  logic               arrive [LANES];
+  logic               fire;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
-    logic       push;
-    logic [1:0] kept;
-    logic [1:0] count_next;
+    logic               direct;
+    logic [COUNT_W-1:0] kept;
+    logic [COUNT_W-1:0] count_next;
 
-    assign push = out_valid[lane] && out_ready[lane];
-    assign kept = stage_count[lane] - (fire ? take[lane] : 2'd0);
-    assign count_next = kept + 2'(push);
+    assign arrive[lane] = out_valid[lane] && out_ready[lane];
+    assign direct = DIRECT && fire && stage_count[lane] < take[lane];
+    assign kept = stage_count[lane] - (fire ? take[lane] : '0);
+    assign count_next = direct ? '0 : kept + COUNT_W'(arrive[lane]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -64,16 +75,21 @@ module tnr_pix_out
         out_ready[lane] <= 1'b0;
       end else begin
         stage_count[lane] <= count_next;
-        out_ready[lane] <= count_next != 2'd2;
+        out_ready[lane] <= count_next != COUNT_W'(STAGE_DEPTH);
       end
     end
 
+    // samples left after a beat move to the front, then the new one goes behind them
     always_ff @(posedge clk) begin
-      if (fire && take[lane] == 2'd1 && stage_count[lane] == 2'd2) begin
-        stage[lane][0] <= stage[lane][1];
+      if (fire) begin
+        for (int index = 0; index + 1 < STAGE_DEPTH; index++) begin
+          for (int count = 1; index + count < STAGE_DEPTH; count++) begin
+            if (take[lane] == COUNT_W'(count)) stage[lane][index] <= stage[lane][index + count];
+          end
+        end
       end
-      if (push) begin
-        stage[lane][kept[0]] <= out_data[lane];
+      if (arrive[lane] && !direct) begin
+        stage[lane][kept[INDEX_W-1:0]] <= out_data[lane];
       end
     end
   end
@@ -123,14 +139,16 @@ module tnr_pix_out
     for (int k = 0; k < 4; k++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_of(lane_ptr, k) == LANE_W'(lane)) begin
-          beat[10*k +: 10] = stage[lane][k >= LANES ? 1 : 0];
-          take[lane] = take[lane] + 2'd1;
+          beat[10*k +: 10] = !DIRECT || COUNT_W'(k / LANES) < stage_count[lane] ?
+                             stage[lane][k / LANES] : out_data[lane];
+          take[lane] = take[lane] + COUNT_W'(1);
         end
       end
     end
     samples_here = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      samples_here = samples_here && stage_count[lane] >= take[lane];
+      samples_here = samples_here &&
+                     stage_count[lane] + COUNT_W'(DIRECT && arrive[lane]) >= take[lane];
     end
   end
 
@@ -163,8 +181,9 @@ module tnr_pix_out
   );
 
   assign m_axis_pix_tdata = out_head[39:0];
-  assign m_axis_pix_tlast = out_head[40];
-  assign m_axis_pix_tuser = out_head[45:41];
+  // the head register has no reset, so the control bits are held low while no beat is offered
+  assign m_axis_pix_tlast = m_axis_pix_tvalid && out_head[40];
+  assign m_axis_pix_tuser = {5{m_axis_pix_tvalid}} & out_head[45:41];
 
   // frame end and frame count
   always_ff @(posedge clk) begin
@@ -185,7 +204,7 @@ module tnr_pix_out
   always_comb begin
     active = meta_count != 2'd0 || m_axis_pix_tvalid || frame_done_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      active = active || stage_count[lane] != 2'd0;
+      active = active || stage_count[lane] != '0;
     end
   end
 

@@ -21,7 +21,7 @@ package tnr_pkg;
   localparam int PASS_DEPTH = 256;
   localparam int MAX_LEAD_SAMPLES = 1024;
   localparam int MAX_OUTSTANDING = 32;
-  localparam int MAP_LATENCY = 6;
+  localparam int MAP_LATENCY = 9;
 
   // ring register word addresses
   localparam logic [11:0] REG_CTRL = 12'h000;

@@ -215,18 +215,40 @@ module tnr_warp_map
   logic [48:0] p_whole;
   logic [48:0] q_whole;
   logic [40:0] d_whole;
-  logic [16:0] divisor;
-  logic [4:0]  piece;
-  logic [9:0]  offset;
 
   assign p_whole = s1_p[0] + s1_p[1] + s1_p[2] + NUM_BIAS;
   assign q_whole = s1_q[0] + s1_q[1] + s1_q[2] + NUM_BIAS;
   assign d_whole = s1_d[0] + s1_d[1] + s1_d[2];
 
+  logic             sum_valid;
+  logic [TAG_W-1:0] sum_tag;
+  logic             sum_chroma;
+  logic [27:0]      sum_p;
+  logic [27:0]      sum_q;
+  logic [16:0]      sum_dq;
+  logic [20:0]      sum_c;
+  logic [20:0]      sum_f;
+
   // |G|, |H| < 2^21 keeps dq in [49152, 81919], so the clamp never acts
-  assign divisor = d_whole[40:24];
-  assign piece = 5'(divisor[16:10] - 7'd48);
-  assign offset = divisor[9:0];
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      sum_valid <= s1_valid;
+      sum_tag <= s1_tag;
+      sum_chroma <= s1_chroma;
+      sum_p <= p_whole[48:21];
+      sum_q <= q_whole[48:21];
+      sum_dq <= d_whole[40:24];
+      sum_c <= s1_c;
+      sum_f <= s1_f;
+    end
+  end
+
+  // table piece and the square of its offset
+  logic [4:0] piece;
+  logic [9:0] offset;
+
+  assign piece = 5'(sum_dq[16:10] - 7'd48);
+  assign offset = sum_dq[9:0];
 
   logic             s2_valid;
   logic [TAG_W-1:0] s2_tag;
@@ -241,24 +263,52 @@ module tnr_warp_map
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s2_valid <= s1_valid;
-      s2_tag <= s1_tag;
-      s2_chroma <= s1_chroma;
-      s2_p <= p_whole[48:21];
-      s2_q <= q_whole[48:21];
-      s2_dq <= divisor;
+      s2_valid <= sum_valid;
+      s2_tag <= sum_tag;
+      s2_chroma <= sum_chroma;
+      s2_p <= sum_p;
+      s2_q <= sum_q;
+      s2_dq <= sum_dq;
       s2_segment <= segment_of(piece);
       s2_square <= 9'((18'(offset[9:1]) * 18'(offset[9:1])) >> 9);
-      s2_c <= s1_c;
-      s2_f <= s1_f;
+      s2_c <= sum_c;
+      s2_f <= sum_f;
+    end
+  end
+
+  // the estimate's two products, added in the next stage
+  logic             term_valid;
+  logic [TAG_W-1:0] term_tag;
+  logic             term_chroma;
+  logic [27:0]      term_p;
+  logic [27:0]      term_q;
+  logic [16:0]      term_dq;
+  logic [19:0]      term_base;
+  logic [21:0]      term_slope;
+  logic [16:0]      term_bend;
+  logic [20:0]      term_c;
+  logic [20:0]      term_f;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      term_valid <= s2_valid;
+      term_tag <= s2_tag;
+      term_chroma <= s2_chroma;
+      term_p <= s2_p;
+      term_q <= s2_q;
+      term_dq <= s2_dq;
+      term_base <= s2_segment[39:20];
+      term_slope <= 22'(s2_segment[19:8]) * 22'(s2_dq[9:0]);
+      term_bend <= 17'(s2_segment[7:0]) * 17'(s2_square);
+      term_c <= s2_c;
+      term_f <= s2_f;
     end
   end
 
   // reciprocal estimate: r, or r + 1
   logic [28:0] estimate;
 
-  assign estimate = 29'({s2_segment[39:20], 8'd0}) - 29'(s2_segment[19:8]) * 29'(s2_dq[9:0]) +
-                    29'(s2_segment[7:0]) * 29'(s2_square);
+  assign estimate = 29'({term_base, 8'd0}) - 29'(term_slope) + 29'(term_bend);
 
   logic             s3_valid;
   logic [TAG_W-1:0] s3_tag;
@@ -272,15 +322,15 @@ module tnr_warp_map
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s3_valid <= s2_valid;
-      s3_tag <= s2_tag;
-      s3_chroma <= s2_chroma;
-      s3_p <= s2_p;
-      s3_q <= s2_q;
-      s3_dq <= s2_dq;
+      s3_valid <= term_valid;
+      s3_tag <= term_tag;
+      s3_chroma <= term_chroma;
+      s3_p <= term_p;
+      s3_q <= term_q;
+      s3_dq <= term_dq;
       s3_recip <= estimate[27:9];
-      s3_c <= s2_c;
-      s3_f <= s2_f;
+      s3_c <= term_c;
+      s3_f <= term_f;
     end
   end
 
@@ -318,36 +368,60 @@ module tnr_warp_map
   tnr_lane_csa #(.WIDTH(48), .ROWS(12), .OUT_ROWS(2)) u_x_tree (.rows(x_rows), .result(x_pair));
   tnr_lane_csa #(.WIDTH(48), .ROWS(12), .OUT_ROWS(2)) u_y_tree (.rows(y_rows), .result(y_pair));
 
-  // the estimate is one too large exactly when its product with dq passes
-  // 2^34; the excess is below dq < 2^17, so the low 18 bits decide
-  logic [17:0] excess;
-  logic        over;
-
-  assign excess = 18'(36'(s3_recip) * 36'(s3_dq));
-  assign over = excess != 18'd0 && !excess[17];
-
   logic             s4_valid;
   logic [TAG_W-1:0] s4_tag;
   logic             s4_chroma;
-  logic             s4_x_over;
-  logic             s4_y_over;
   logic [27:0]      s4_p;
   logic [27:0]      s4_q;
+  logic [16:0]      s4_dq;
+  logic [18:0]      s4_recip;
   logic [47:0]      s4_x [2];
   logic [47:0]      s4_y [2];
 
-  // over is kept once per axis to halve its load in the last stage
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_valid <= s3_valid;
       s4_tag <= s3_tag;
       s4_chroma <= s3_chroma;
-      s4_x_over <= over;
-      s4_y_over <= over;
       s4_p <= s3_p;
       s4_q <= s3_q;
+      s4_dq <= s3_dq;
+      s4_recip <= s3_recip;
       s4_x <= x_pair;
       s4_y <= y_pair;
+    end
+  end
+
+  // the estimate is one too large exactly when its product with dq passes
+  // 2^34; the excess is below dq < 2^17, so the low 18 bits decide
+  logic [17:0] excess;
+  logic        over;
+
+  assign excess = 18'(36'(s4_recip) * 36'(s4_dq));
+  assign over = excess != 18'd0 && !excess[17];
+
+  logic             s5_valid;
+  logic [TAG_W-1:0] s5_tag;
+  logic             s5_chroma;
+  logic             s5_x_over;
+  logic             s5_y_over;
+  logic [27:0]      s5_p;
+  logic [27:0]      s5_q;
+  logic [47:0]      s5_x;
+  logic [47:0]      s5_y;
+
+  // over is kept once per axis to halve its load in the last stage
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s5_valid <= s4_valid;
+      s5_tag <= s4_tag;
+      s5_chroma <= s4_chroma;
+      s5_x_over <= over;
+      s5_y_over <= over;
+      s5_p <= s4_p;
+      s5_q <= s4_q;
+      s5_x <= s4_x[0] + s4_x[1];
+      s5_y <= s4_y[0] + s4_y[1];
     end
   end
 
@@ -355,15 +429,14 @@ module tnr_warp_map
   // when the estimate is one too large; positions past 20 bits saturate, as
   // they clamp to the same edge samples
   function automatic logic [19:0] position(
-    input logic [47:0] sum_part,
-    input logic [47:0] carry_part,
+    input logic [47:0] product,
     input logic [27:0] numerator,
     input logic        minus,
     input logic        half
   );
     logic [47:0]        total;
     logic signed [23:0] whole;
-    total = sum_part + carry_part - (minus ? 48'($signed(numerator)) : 48'd0);
+    total = product - (minus ? 48'($signed(numerator)) : 48'd0);
     whole = half ? $signed(total[47:24]) >>> 1 : $signed(total[47:24]);
     if (whole > 24'sd524287) begin
       position = 20'h7ffff;
@@ -376,10 +449,10 @@ module tnr_warp_map
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_valid <= s4_valid;
-      out_tag <= s4_tag;
-      x <= position(s4_x[0], s4_x[1], s4_p, s4_x_over, s4_chroma);
-      y <= position(s4_y[0], s4_y[1], s4_q, s4_y_over, s4_chroma);
+      out_valid <= s5_valid;
+      out_tag <= s5_tag;
+      x <= position(s5_x, s5_p, s5_x_over, s5_chroma);
+      y <= position(s5_y, s5_q, s5_y_over, s5_chroma);
     end
   end
 

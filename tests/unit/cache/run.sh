@@ -3,28 +3,35 @@ set -euo pipefail
 
 cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)"
 build="${BUILD_DIR:-build/h_cache}/unit_cache"
-mkdir -p "$build/obj"
+mkdir -p "$build"
 
-verilator --binary --timing -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-  --top-module tb_cache -f tests/unit/cache/cache.f \
-  --Mdir "$build/obj" -o tb_cache > "$build/build.log" 2>&1 || {
-  cat "$build/build.log"
-  echo "cache: 0 passed, 1 failed"
-  exit 1
-}
+# four lanes, and one lane, where the walker has a single position map
+for lanes in 4 1; do
+  verilator --binary --timing -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -GLANES=$lanes \
+    --top-module tb_cache -f tests/unit/cache/cache.f \
+    --Mdir "$build/obj$lanes" -o tb_cache > "$build/build$lanes.log" 2>&1 || {
+    cat "$build/build$lanes.log"
+    echo "cache: 0 passed, 1 failed"
+    exit 1
+  }
+done
 
 passed=0
 failed=0
 
+lanes=4
+
 run() {
   local name="$1"
   shift
-  timeout 120 "$build/obj/tb_cache" "$@" > "$build/$name.log" 2>&1
+  timeout 120 "$build/obj$lanes/tb_cache" "$@" > "$build/$name.log" 2>&1
 }
 
 # normal runs must pass
-for seed in 1 5; do
+for spec in 4:1 4:5 1:1 1:5; do
+  IFS=: read -r lanes seed <<< "$spec"
   name="seed$seed"
+  [ "$lanes" = 4 ] || name="lanes${lanes}_seed$seed"
   if run "$name" +verilator+seed+$seed && grep -q "tb_cache: 1 passed" "$build/$name.log"; then
     passed=$((passed + 1))
     echo "pass  $name"
@@ -37,13 +44,14 @@ for seed in 1 5; do
 done
 
 # each sabotage must be caught by the check named here
-for spec in "no_frame_clear:1:word [0-9a-f]+, expected|refill: frame did not finish" \
-            "every_line_free:2:parts ahead|still uses it" \
-            "no_pass_bit:3:pass 0|pass bit" \
-            "no_epoch_kill:4:wide: frame did not finish" \
-            "wrong_fill_data:5:expected [0-9a-f]+$" \
-            "frame_bit_at_end:6:walk_frame is"; do
-  IFS=: read -r name mode pattern <<< "$spec"
+for spec in "no_frame_clear:1:4:word [0-9a-f]+, expected|refill: frame did not finish" \
+            "every_line_free:2:4:parts ahead|still uses it" \
+            "no_pass_bit:3:4:pass 0|pass bit" \
+            "no_epoch_kill:4:4:wide: frame did not finish" \
+            "wrong_fill_data:5:4:expected [0-9a-f]+$" \
+            "frame_bit_at_end:6:4:walk_frame is" \
+            "part_ends_differ:7:1:part_ends_equal"; do
+  IFS=: read -r name mode lanes pattern <<< "$spec"
   if run "$name" +sabotage=$mode +verilator+error+limit+100; then
     failed=$((failed + 1))
     echo "FAIL  $name passed although the walker is broken"

@@ -415,8 +415,12 @@ module tb_cache;
     logic [59:0] data;
   } expect_t;
 
-  request_t pending [LANES][4][$];
-  expect_t  expected [LANES][4][$];
+  // queue arrays get a second lane at one lane, because Verilator mixes up the
+  // queues of an array whose dimension is 1
+  localparam int QUEUE_LANES = LANES > 1 ? LANES : 2;
+
+  request_t pending [QUEUE_LANES][4][$];
+  expect_t  expected [QUEUE_LANES][4][$];
   logic     drive_valid [LANES][4];
   request_t drive_request [LANES][4];
 
@@ -440,9 +444,9 @@ module tb_cache;
   int lane_progress_full [LANES];
   int lane_stall_percent = 0;
   int lane_hold [LANES];
-  int inflight_part [LANES][$];
-  int inflight_left [LANES][$];
-  int inflight_id [LANES][$];
+  int inflight_part [QUEUE_LANES][$];
+  int inflight_left [QUEUE_LANES][$];
+  int inflight_id [QUEUE_LANES][$];
   int taps_checked = 0;
   int samples_passed = 0;
   int ready_waits = 0;
@@ -755,6 +759,8 @@ module tb_cache;
   task automatic run_frame(string name, int slot, int limit);
     int start;
     int count;
+    // the limits are set for four lanes
+    if (LANES < 4) limit = limit * 4 / LANES;
     frame_slot = slot;
     plan_frame();
     plan_index = 0;
@@ -795,6 +801,7 @@ module tb_cache;
     if (sabotage == 3) force u_dut.u_box.out_pass = 1'b0;
     if (sabotage == 4) force u_dut.u_lookup.kill = 1'b0;
     if (sabotage == 6) force u_dut.walk_frame = u_dut.walked;
+    if (sabotage == 7) force u_dut.part_u_last = u_dut.part_u_first ^ 16'h0100;
     configure(0);
     configure(1);
     repeat (5) @(negedge clk);
@@ -825,7 +832,7 @@ module tb_cache;
     sheared[1][75] = 1;
     sheared[1][300] = 1;
     lane_stall_percent = 40;
-    lane_hold[2] = 3000;
+    lane_hold[LANES > 2 ? 2 : LANES - 1] = 3000;
     width = 408;
     configure(1);
     stops_on_use = 0;

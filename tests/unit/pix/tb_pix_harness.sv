@@ -243,6 +243,7 @@ module pix_harness
     logic        last;
     logic [4:0]  user;
     int          sent_at;
+    bit          lone;
     bit          settled;
   } beat_t;
 
@@ -293,7 +294,7 @@ module pix_harness
             errors++;
           end
           if (cycle - want.sent_at > latency_max && sink_stall == 0 && lane_stall == 0 &&
-              quick != 0 && want.settled) begin
+              quick != 0 && want.settled && want.lone) begin
             latency_max = cycle - want.sent_at;
           end
           frames_seen += int'(m_tuser[0]);
@@ -324,6 +325,9 @@ module pix_harness
     s_tvalid = 1'b0;
   endtask
 
+  // a beat is lone when the lanes have taken the one before, at one sample a lane and cycle
+  int last_sent_at = 0;
+
   // frame of H luma rows and H chroma rows of half width
   task automatic send_frame(int number, int width, int height);
     int beat_index;
@@ -345,6 +349,8 @@ module pix_harness
         want.user = beat_index == 0 ? {4'(number), 1'b1} : 5'd0;
         want.settled = row > 0;
         send_beat(data, want.last, want.user, want.sent_at);
+        want.lone = want.sent_at - last_sent_at >= (4 + LANES - 1) / LANES;
+        last_sent_at = want.sent_at;
         expected.push_back(want);
         beats_sent++;
         beat_index++;
