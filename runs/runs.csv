@@ -18,3 +18,6 @@ reach_pictures,2026-12-24,rtl of 00:27,place,-29.5,-1436.4,15.6,not run,not run,
 ci_e204253,2026-12-24,commit e204253,place,-43.5,-3205.1,14.8,not run,not run,not kept,155731,late_rtl_placement.rst
 frame_compare_registered,2026-12-24,commit ccbeaab,place,-56.5,-13371.2,13.4,not run,not run,not kept,not kept,late_rtl_placement.rst
 map_inputs_registered,2026-12-24,commit a8b647b,place,-49.0,-10299.2,not kept,not run,not run,28502,159709,late_rtl_placement.rst
+lanes1_map_split,2026-12-24,rtl before ac14873,place,-40.9,-1464.0,0.9,not run,not run,24594,142144,lanes1_placement.rst
+lanes1_effort_high,2026-12-24,rtl before ac14873,place,-10.0,-105.4,0.1,not run,not run,24395,140073,lanes1_placement.rst
+lanes1_ac14873,2026-12-24,commit ac14873,place,-27.7,-1110.7,-0.0,not run,not run,22279,126743,lanes1_placement.rst
