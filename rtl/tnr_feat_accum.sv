@@ -408,11 +408,9 @@ module tnr_feat_accum
     logic [127:0]      word;
     logic [WEIGHT_W:0] total;
     logic [4:0]        length_w;
-    logic [4:0]        length_t;
     word = vs_rdata[conv_vertex[0]];
     total = {1'b0, word[96+WEIGHT_W-1:96]} + {8'd0, rigidity};
     length_w = bit_length({1'b0, word[96+WEIGHT_W-1:96]});
-    length_t = bit_length(total);
     if (rst) begin
       seen_valid <= 1'b0;
       x_valid <= 1'b0;
@@ -428,6 +426,15 @@ module tnr_feat_accum
       seen_w <= word[96+WEIGHT_W-1:96];
       seen_t <= total;
       seen_k <= (length_w > 5'd16) ? 3'(length_w - 5'd16) : 3'd0;
+    end
+  end
+
+  // m is first read in the y cycle, so it is found from the registered total
+  // in the x cycle, away from the macro's late output
+  always_ff @(posedge clk) begin
+    logic [4:0] length_t;
+    length_t = bit_length(seen_t);
+    if (x_valid) begin
       seen_m <= (length_t > 5'd16) ? 4'(length_t - 5'd16) : 4'd0;
     end
   end
