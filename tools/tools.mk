@@ -13,11 +13,22 @@ endef
 # layout: the stock flow with its steps run by laypnr
 LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_SETTINGS = tools/repair.tcl
+LAYOUT_CTS_SETTINGS = tools/cts.tcl
+LAYOUT_ECO_SETTINGS = tools/eco.tcl
+
+# the tree builder spends skew on timing unless a bound is given, and builds with
+# the flip-flops' threshold unless told: low-threshold buffers shorten the tree
+LAYOUT_CTS_ARGS = -repair_clock_nets -max_skew 30 -max_sink_slew 60 \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	TNR_REPAIR_SETTINGS=$(CURDIR)/$(LAYOUT_SETTINGS) \
+	TNR_CTS_SETTINGS=$(CURDIR)/$(LAYOUT_CTS_SETTINGS) \
+	TNR_ECO_SETTINGS=$(CURDIR)/$(LAYOUT_ECO_SETTINGS) \
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+	TNR_REPORTS=$(abspath $(FLOW_BUILD)) \
 	TNR_NETLIST=$(abspath $(TNR_NETLIST)) \
 	TNR_OUTLINE=$(abspath $(TNR_OUTLINE))
