@@ -3,9 +3,18 @@ TNR_NETLIST = $(FLOW_BUILD)/synth/tnr.v
 TNR_OUTLINE = $(FLOW_BUILD)/outline.mk
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/tnr/base
 PLACED_DEF = $(FLOW_BUILD)/place/placed.def
+
+# each later stage saves its database, and the next starts from it
+CTS_ODB = $(ORFS_RESULTS)/4_cts.odb
+GRT_ODB = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_ODB = $(ORFS_RESULTS)/5_2_route.odb
+ECO_ODB = $(ORFS_RESULTS)/5_4_eco.odb
+FINAL_DEF = $(FLOW_BUILD)/final/tnr.def
+FINAL_GDS = $(FLOW_BUILD)/final/tnr.gds
+
 RTL_SOURCES ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_SCRIPTS = $(filter-out %/outline.tcl %/report_place.tcl %/pictures.tcl,$(wildcard flow/scripts/*.tcl)) \
-	flow/config.mk constraints/tnr_func.sdc
+FLOW_SCRIPTS = $(addprefix flow/scripts/,floorplan_setup.tcl scan_swap.tcl pins.tcl macros.tcl taps.tcl grid.tcl \
+	scan_stitch.tcl placement.tcl) flow/config.mk constraints/tnr_func.sdc
 
 include tools/tools.mk
 
@@ -15,12 +24,13 @@ ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULT
 stage_start = @mkdir -p $(FLOW_BUILD) && date +%s > $(FLOW_BUILD)/.start_$(1)
 stage_end = @echo "$(1) $$(( $$(date +%s) - $$(cat $(FLOW_BUILD)/.start_$(1)) )) s" >> $(FLOW_BUILD)/times.txt
 
-.PHONY: synth floorplan place early pictures check-floorplan check-floorplan-fault flow-ci FORCE
+.PHONY: synth floorplan place cts grt route eco final views early pictures check-floorplan check-floorplan-fault \
+	check-layout check-layout-fault flow-ci FORCE
 
 synth: $(TNR_NETLIST)
 
 # number of warp lanes for synthesis, kept in a file that changes only with the value
-LANES ?= 2
+LANES ?= 1
 TNR_LANES = $(FLOW_BUILD)/lanes.txt
 
 $(TNR_LANES): FORCE
@@ -62,17 +72,19 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(L
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(@D)/global_placed.def
 	$(call stage_end,place)
 
-# the committed pictures are drawn again from the last placement
-pictures: $(PLACED_DEF)
-	@for picture in layout congestion; do \
-	  QT_QPA_PLATFORM=offscreen TNR_PLACE_DIR=$(abspath $(dir $(PLACED_DEF))) TNR_PICTURE=$$picture \
-	  openroad -exit -no_init -threads 8 flow/scripts/pictures.tcl > $(FLOW_BUILD)/place/$$picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/place/$$picture.log; exit 1; }; \
-	  cp $(FLOW_BUILD)/place/$$picture.png doc/$$picture.png; \
+# the committed pictures: the routed layout, and the congestion of a global route of the tree's placement
+pictures: $(ROUTE_ODB)
+	@for picture in layout:route congestion:grt; do \
+	  kind=$${picture%%:*}; stage=$${picture##*:}; \
+	  QT_QPA_PLATFORM=offscreen TNR_PICTURE=$$kind TNR_PICTURE_DEF=$(abspath $(FLOW_BUILD))/$$stage/$$stage.def \
+	  TNR_PICTURE_PNG=$(abspath $(FLOW_BUILD))/$$stage/$$kind.png \
+	  openroad -exit -no_init -threads 8 flow/scripts/pictures.tcl > $(FLOW_BUILD)/$$stage/$$kind.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$$stage/$$kind.log; exit 1; }; \
+	  cp $(FLOW_BUILD)/$$stage/$$kind.png doc/$$kind.png; \
 	done
 
 early: $(PLACED_DEF)
-	signoff run signoff/tnr.toml -j 8 --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run signoff/tnr.toml -j 8 --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff-early
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --outline $(TNR_OUTLINE)
 
@@ -90,4 +102,114 @@ check-floorplan-fault: $(PLACED_DEF)
 	  echo "broken $$fault: failed as expected"; \
 	done
 
-flow-ci: synth floorplan place early check-floorplan check-floorplan-fault
+# later stages run again only when the content of an input changes: each stage
+# has a stamp with the checksums of its inputs, rewritten only when one differs
+STAMPS = $(FLOW_BUILD)/stamps
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+run_stage = $(ORFS) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -30 $(FLOW_BUILD)/$(2).log; exit 1)
+run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+	> $(FLOW_BUILD)/$(1).log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1).log; exit 1)
+
+# clock tree, with setup and hold repair at both corners
+cts: $(CTS_ODB)
+
+$(STAMPS)/cts.sha: $(PLACED_DEF) FORCE
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl \
+	  flow/scripts/reports.tcl constraints/tnr_func.sdc tools/tools.mk $(LAYOUT_SETTINGS) $(LAYOUT_CTS_SETTINGS))
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	$(call stage_start,cts)
+	$(call run_stage,do-cts,cts)
+	$(call stage_end,cts)
+
+# global route, then detailed route on M2 to M7 with antenna repair
+grt: $(GRT_ODB)
+
+$(STAMPS)/grt.sha: $(CTS_ODB) FORCE
+	$(call stamp,$(CTS_ODB) flow/config.mk flow/route.mk flow/scripts/grt_setup.tcl flow/scripts/grt_report.tcl flow/scripts/reports.tcl)
+
+$(GRT_ODB): $(STAMPS)/grt.sha
+	$(call stage_start,grt)
+	$(call run_stage,do-5_1_grt,grt)
+	$(call stage_end,grt)
+
+route: $(ROUTE_ODB)
+
+$(STAMPS)/route.sha: $(GRT_ODB) FORCE
+	$(call stamp,$(GRT_ODB) flow/config.mk flow/route.mk flow/scripts/route_report.tcl)
+
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	$(call stage_start,route)
+	$(call run_stage,do-5_2_route,route)
+	$(call stage_end,route)
+
+# repair of the last setup, hold and slew misses on extracted wires of the routed design
+eco: $(ECO_ODB)
+
+$(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) flow/config.mk flow/cts.mk flow/scripts/eco.tcl flow/scripts/reports.tcl $(LAYOUT_ECO_SETTINGS))
+
+$(ECO_ODB): $(STAMPS)/eco.sha
+	$(call stage_start,eco)
+	$(call run_script,eco,5_4_eco)
+	$(call stage_end,eco)
+
+# fillers, the final DEF, timing on extracted wires at each corner, and the merged GDS
+final: $(FINAL_GDS)
+
+$(STAMPS)/final.sha: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) flow/config.mk flow/route.mk flow/scripts/final.tcl flow/scripts/reports.tcl)
+
+$(FINAL_DEF): $(STAMPS)/final.sha
+	$(call stage_start,final)
+	$(call run_script,final,6_report)
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.def $@
+	$(call stage_end,final)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call stage_start,gds)
+	$(ORFS) do-gds > $(FLOW_BUILD)/gds.log 2>&1 || (tail -30 $(FLOW_BUILD)/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(call stage_end,gds)
+
+# hand-off views of the final layout, one session a corner: with both corners
+# loaded, the fast view took the slow clock-to-output
+VIEWS = $(FLOW_BUILD)/views
+
+views: $(VIEWS)/tnr.lef
+
+$(VIEWS)/tnr.lef: $(FINAL_DEF) flow/scripts/views.tcl constraints/tnr_func.sdc
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/tnr_func.sdc > $(VIEWS)/tnr_views.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
+	    TNR_VIEW_CORNER=$$corner TNR_VIEWS=$(abspath $(VIEWS)) > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+# the routed layout: constraints, macros, supplies, wires, router DRC and slack against the pending list
+CHECK_LAYOUT = python3 scripts/check_layout.py --reports $(FLOW_BUILD)/final
+
+check-layout: $(FINAL_DEF)
+	$(CHECK_LAYOUT) --log $(FLOW_BUILD)/final.log
+
+# each broken copy must fail the check at the expected item
+check-layout-fault: $(FINAL_DEF)
+	@set -e; for pair in slack:slack drc:drc unrouted:routed unconstrained:unconstrained unmatched:unmatched; do \
+	  fault=$${pair%%:*}; item=$${pair##*:}; broken=$(FLOW_BUILD)/broken_layout_$$fault; \
+	  $(CHECK_LAYOUT) --log $(FLOW_BUILD)/final.log --break $$fault $$broken; \
+	  if python3 scripts/check_layout.py --reports $$broken --log $$broken/final.log --pending $$broken/pending \
+	    > $$broken.log 2>&1; then \
+	    echo "check-layout passed a copy with $$fault"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item" $$broken.log || { echo "no $$item failure reported"; cat $$broken.log; exit 1; }; \
+	  echo "broken $$fault: failed as expected"; \
+	done
+
+flow-ci: synth floorplan place early check-floorplan check-floorplan-fault final check-layout check-layout-fault

@@ -1,4 +1,5 @@
 TNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TNR_SCRIPTS = $(TNR_ROOT)/flow/scripts
 
 export DESIGN_NAME = tnr
 export PLATFORM = asap7
@@ -9,6 +10,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# timing corners: slow for setup, fast for hold, the fakeram views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # the platform bars every scan cell; repair may size SDFH, never pick another flop
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* SDFHx4* DFF* DHL* DLL*
 
@@ -16,6 +22,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* SDFHx4* DFF
 export SYNTH_NETLIST_FILES = $(TNR_NETLIST)
 export SDC_FILE = $(TNR_ROOT)/constraints/tnr_func.sdc
 export NUM_CORES = 8
+
+# the stage reports of the flow's own are left out; the project's scripts write their own
+export SKIP_REPORT_METRICS = 1
 
 # floorplan: outline from the synthesized area, macro rows, pins, scan swap
 -include $(TNR_OUTLINE)
@@ -42,3 +51,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TNR_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TNR_ROOT)/flow/scripts/placement.tcl
+
+# settings of the later stages
+include $(TNR_ROOT)/flow/cts.mk
+include $(TNR_ROOT)/flow/route.mk

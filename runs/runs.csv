@@ -21,3 +21,21 @@ map_inputs_registered,2026-12-24,commit a8b647b,place,-49.0,-10299.2,not kept,no
 lanes1_map_split,2026-12-24,rtl before ac14873,place,-40.9,-1464.0,0.9,not run,not run,24594,142144,lanes1_placement.rst
 lanes1_effort_high,2026-12-24,rtl before ac14873,place,-10.0,-105.4,0.1,not run,not run,24395,140073,lanes1_placement.rst
 lanes1_ac14873,2026-12-24,commit ac14873,place,-27.7,-1110.7,-0.0,not run,not run,22279,126743,lanes1_placement.rst
+lanes1_place,2026-12-24,rtl of 03:16 (netlist sha256 bb9e20bf),place,-17.9,-785.8,14.7,not run,not run,23986,139925,clock_tree.rst
+corners_place,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),place,-40.9,-1464.0,0.9,not run,not run,24594,142144,clock_tree.rst
+corners_cts_reach,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),cts,-52.0,-1794.9,2.5,not run,not run,25662,152975,clock_tree.rst
+corners_cts_fast,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),cts,-60.7,-5179.6,2.6,not run,not run,not kept,not kept,clock_tree.rst
+corners_grt_stock,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),grt,-44.9,-1960.6,3.2,41,not run,25990,157179,routing.rst
+corners_grt_upper,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),grt,-53.8,-21952.4,3.1,3,not run,not kept,not kept,routing.rst
+corners_final,2026-12-24,rtl of 03:25 (netlist sha256 3dbe9501),final,-44.4,-1384.2,4.8,41,0,26215,160138,routing.rst
+ac14873_place,2026-12-24,commit ac14873,place,-2.3,-2.3,0.3,not run,not run,22424,128550,clock_tree.rst
+ac14873_cts_rvt,2026-12-24,commit ac14873,cts,-24.9,-2370.7,3.1,not run,not run,23938,143540,clock_tree.rst
+ac14873_final_rvt,2026-12-24,commit ac14873,final,-26.4,-223.2,9.0,0,0,24752,152946,routing.rst
+ac14873_cts_lvt,2026-12-24,commit ac14873,cts,-13.9,-470.5,1.4,not run,not run,23777,140367,clock_tree.rst
+ac14873_grt_lvt,2026-12-24,commit ac14873,grt,-11.8,-58.3,7.7,0,not run,24084,144488,routing.rst
+ac14873_final_lvt,2026-12-24,commit ac14873,final,-9.5,-44.3,9.0,0,0,24292,147219,routing.rst
+flow_ci_empty,2026-12-24,rtl of 04:07 (netlist sha256 50bf3001),final,-26.2,-665.5,3.4,0,0,24106,145805,routing.rst
+58841d6_place,2026-12-24,commit 58841d6,place,-15.6,-516.1,0.1,not run,not run,22521,130245,routing.rst
+58841d6_cts,2026-12-24,commit 58841d6,cts,-70.6,-34254.4,1.0,not run,not run,23656,140922,routing.rst
+58841d6_grt,2026-12-24,commit 58841d6,grt,-84.8,-6089.4,1.8,0,not run,24187,144881,routing.rst
+58841d6_final,2026-12-24,commit 58841d6,final,-42.7,-2845.7,9.0,0,0,24450,148267,routing.rst

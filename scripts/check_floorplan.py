@@ -443,6 +443,8 @@ def check_dont_use(report, design, settings):
     patterns = [p for p in settings.get("DONT_USE_CELLS", "").split() if not p.startswith("ICG")]
     barred = defaultdict(int)
     for component in design["components"].values():
+        if re.match(r"^(FILLER|DECAP|TAPCELL)", component["master"]):
+            continue
         if any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in patterns):
             barred[component["master"]] += 1
     names = ", ".join(f"{master} x{count}" for master, count in sorted(barred.items())[:6])
