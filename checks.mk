@@ -1,5 +1,5 @@
 FLOW_BUILD ?= $(BUILD)/flow
-CHECK_BUILD ?= $(BUILD)/h_sta
+CHECK_BUILD ?= $(BUILD)/checks
 TNR_OUTLINE ?= $(FLOW_BUILD)/outline.mk
 RTL_SOURCES ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -1,4 +1,4 @@
-SIM_BUILD ?= $(BUILD)/h_sim
+SIM_BUILD ?= $(BUILD)/sim
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLACED_DEF ?= $(FLOW_BUILD)/place/placed.def

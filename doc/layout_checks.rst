@@ -13,9 +13,9 @@ Each is a make target with a fault target that must fail.
    ==========================  ===========================================  ==============
    target                      measures                                     build folder
    ==========================  ===========================================  ==============
-   ``check-cells``             utilization of the free core, SLVT share     ``build/h_sta``
-   ``check-idle-power``        standard-cell power idle against busy        ``build/h_sta/power``
-   ``check-clock-tree``        insertion delay, skew and slew of the trees  ``build/h_sta/clock_tree``
+   ``check-cells``             utilization of the free core, SLVT share     ``build/checks``
+   ``check-idle-power``        standard-cell power idle against busy        ``build/checks/power``
+   ``check-clock-tree``        insertion delay, skew and slew of the trees  ``build/checks/clock_tree``
    ==========================  ===========================================  ==============
 
 The checks read the layout's files and never build them. The scripts run in
@@ -124,7 +124,7 @@ clock gates (the leaves of the tree above them), and the SRAM clock pins. The
 insertion delay of a sink is the late arrival of the rising clock edge at its
 pin, with the SDC's derates. The skew of a group is its largest insertion delay
 less its smallest. ``scripts/check_clock_tree.py`` merges the four reports into
-``build/h_sta/clock_tree/clock_tree.txt``.
+``build/checks/clock_tree/clock_tree.txt``.
 
 The check fails when a clock port drives its sinks directly, or when a group is
 empty (``clk`` must reach flip-flops, clock gates and SRAMs, ``ring_clk``

@@ -4,7 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-out=${1:-build/h_sta/power}
+out=${1:-build/checks/power}
 lanes=${2:?give the number of warp lanes of the netlist}
 binary=$out/obj/tnr_power
 mkdir -p "$out"
