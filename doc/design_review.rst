@@ -51,7 +51,8 @@ First review
      - serious
      - Registers writable at any time and copied into a shadow copy at
        each list start.
-     - ``altbase``
+     - ``altbase``, including a list of eight features that ends before
+       its copy is taken
    * - R5
      - The mesh pipeline was longer than the smallest frame.
      - moderate
@@ -105,7 +106,11 @@ First review
      - Losses held at the crossbar centre and replayed, registered ready
        on every tap channel, delay line as a FIFO with valid bits, tready
        from a register.
-     - placed timing at the slow corner; ``conflicts``
+     - placed timing at the slow corner; ``conflicts`` (at one lane only
+       forced fill writes take a bank from a tap, since the four taps of
+       one sample never share a bank, so the run adds a frame zoomed out
+       four times whose taps often need a word their bank did not just
+       read)
    * - R13
      - The cell estimate left out the tags, the return crossbar and the
        hold buffers of about 2,600 SRAM input pins.
@@ -142,7 +147,8 @@ These cases were found by reading the plan after the first review.
      - serious
      - The walker checks each part's own lines and passes a part that
        needs two lines of one index. Three consecutive rows always fit.
-     - Murphi cache model, case (a); ``extreme``
+     - Murphi cache model, case (a); ``extreme`` at two lanes and more
+       (a part of one sample never spans more than three rows)
    * - S2
      - A group that straddles two cells whose transforms disagree along
        the shared edge can need two lines of one index with neither cell
@@ -150,7 +156,7 @@ These cases were found by reading the plan after the first review.
      - serious
      - Groups end at every cell boundary, and each part is checked on its
        own.
-     - Murphi cache model, case (b); ``extreme``
+     - Murphi cache model, case (b); ``extreme`` at two lanes and more
    * - S3
      - The copy at list start can mix old and new values of a group of
        registers that software writes one by one, and a write during frame
@@ -220,7 +226,9 @@ specification and the RTL.
      - serious
      - ``walk_frame`` from the walker, compared with each lane's frame
        toggle.
-     - ``handover``; lane unit bench (fails on the old RTL)
+     - ``handover``, whose frame height is chosen for the lane count so
+       that the first frame ends in the second quarter of the part range;
+       lane unit bench (fails on the old RTL)
    * - M4
      - A take in flight while its slot is freed lets the walker walk a
        dead slot for the next frame.

@@ -404,9 +404,10 @@ module tnr_tb;
     u_ring.idle_cycles(60);
   endtask
 
-  task automatic wait_frame(frame_record frame, int limit);
+  task automatic wait_frame(frame_record frame, int cycles_at_two_lanes);
     longint start = cycle;
-    while (!frame.finished && cycle - start < longint'(limit)) begin
+    longint limit = allowance(cycles_at_two_lanes);
+    while (!frame.finished && cycle - start < limit) begin
       @(posedge clk);
     end
     if (!frame.finished) begin
@@ -416,9 +417,10 @@ module tnr_tb;
     end
   endtask
 
-  task automatic wait_output_started(frame_record frame, int limit);
+  task automatic wait_output_started(frame_record frame, int cycles_at_two_lanes);
     longint start = cycle;
-    while (!frame.output_started && cycle - start < longint'(limit)) begin
+    longint limit = allowance(cycles_at_two_lanes);
+    while (!frame.output_started && cycle - start < limit) begin
       @(posedge clk);
     end
     if (!frame.output_started) begin
@@ -547,7 +549,7 @@ module tnr_tb;
     measured.check_latency = 1'b1;
 
     // a third of a sample per lane and cycle keeps the input FIFO empty
-    u_pix.gap = 12 / lanes - 1;
+    u_pix.gap = beat_gap(3);
     queue_frame(measured);
     number++;
     wait_frame(measured, 60000);
@@ -595,8 +597,10 @@ module tnr_tb;
   task automatic test_conflicts();
     frame_record first;
     frame_record measured;
+    frame_record zoom_frame;
     list_record first_list;
     list_record list;
+    list_record zoom_list;
     config_t c;
 
     start_clean();
@@ -610,10 +614,17 @@ module tnr_tb;
       int groups = frame_groups(measured.list.copy, lanes);
       $display("conflicts: %0d of %0d groups ask one bank for two addresses, %0.4f samples per lane cycle",
                clashes, groups, lane_rate(measured));
-      if (clashes < groups / 4) begin
+      // the four taps of one sample never share a bank, so one lane meets only fill writes
+      if (lanes > 1 && clashes < groups / 4) begin
         fail($sformatf("bench: the conflict case gives only %0d clashing groups of %0d", clashes, groups));
       end
     end
+
+    // zoomed out four times, so a tap that loses its bank to a forced fill write often
+    // needs a word other than the one its bank read last
+    c = list_config(512, 32);
+    warped("zoomed", c, zoomed(c, 400), 3, list, zoom_frame, zoom_list);
+    wait_frame(zoom_frame, 200000);
   endtask
 
   task automatic test_misses();
@@ -676,12 +687,18 @@ module tnr_tb;
     if (folded.stats.flagged >= folded.samples()) begin
       fail("bench: every cell of the folded mesh is flagged, so no sample is warped");
     end
-    check_warp_stats(sheared, sheared.stats.flagged + 1, 0);
+
+    // the footprints of a one-sample part span at most three rows, so only groups of two and more pass
+    if (lanes > 1) begin
+      check_warp_stats(sheared, sheared.stats.flagged + 1, 0);
+    end
   endtask
 
   task automatic test_altbase();
     frame_record frames [6];
     list_record lists [6];
+    frame_record short_frame;
+    list_record short_list;
     config_t c;
     feature_list_t features;
 
@@ -700,7 +717,13 @@ module tnr_tb;
       warped($sformatf("%s %0d", k < 4 ? "base" : "down 28", last_store), c, features, k + 1,
              lists[k - 1], frames[k], lists[k]);
     end
-    wait_frame(frames[5], 200000);
+
+    // a list that ends before its copy is taken, with the mesh idle, must still use its own copy
+    wait_output_started(frames[5], 60000);
+    c = list_config(512, 32);
+    c.rigidity = 16'd60000;
+    warped("short list", c, shifted(c, 48, 32, 4, 2), 7, lists[5], short_frame, short_list);
+    wait_frame(short_frame, 200000);
     $display("altbase: %0d bursts at base %h, %0d at base %h", u_memory.region_bursts[0],
              REGION_BASE[0], u_memory.region_bursts[1], REGION_BASE[1]);
     if (u_memory.region_bursts[0] == 0 || u_memory.region_bursts[1] == 0) begin
@@ -714,6 +737,12 @@ module tnr_tb;
     bit pass [];
     int warped_samples = 0;
     int changed = 0;
+
+    // a group of one sample has no second part
+    if (lanes < 2) begin
+      $display("dense: one lane, so no group of the %0d x %0d frame splits", c.width, c.height);
+      return;
+    end
     walk_pass_bits(c, frame.transforms, lanes, pass);
     for (int plane = 0; plane < PLANES; plane++) begin
       for (int y = 0; y < plane_height(c, plane); y++) begin
@@ -799,7 +828,7 @@ module tnr_tb;
 
     // half a sample per lane and cycle, two samples a cycle at four lanes
     start_clean();
-    u_pix.gap = 8 / lanes - 1;
+    u_pix.gap = beat_gap(2);
     history(512, 32, frames[0], lists[0]);
     for (int k = 1; k < 3; k++) begin
       c = list_config(512, 32);
@@ -918,6 +947,18 @@ module tnr_tb;
     $display("FIGURE tall_samples_per_lane_cycle %0.4f", lane_rate(measured));
   endtask
 
+  // height whose last part lies in the second quarter of the part range
+  function automatic int watermark_height();
+    for (int height = 34; height < 128; height += 2) begin
+      config_t c = region_config(512, height, 0);
+      int last_part = sample_part(c, lanes, 2, plane_height(c, 2) - 1, plane_width(c, 2) - 1);
+      if (last_part % (1 << PART_W) >= (1 << (PART_W - 3)) && last_part % (1 << PART_W) < (3 << (PART_W - 3))) begin
+        return height;
+      end
+    end
+    return 34;
+  endfunction
+
   // frames that follow one another without a gap
   task automatic test_handover();
     frame_record first;
@@ -928,12 +969,13 @@ module tnr_tb;
     list_record next_list;
     config_t c;
     int last_part;
+    int height = watermark_height();
 
     start_clean();
-    history(512, 34, first, first_list);
+    history(512, height, first, first_list);
 
     // the first warped frame leaves part_ready in the lower half of the part range
-    c = list_config(512, 34);
+    c = list_config(512, height);
     last_part = sample_part(c, lanes, 2, plane_height(c, 2) - 1, plane_width(c, 2) - 1);
     $display("handover: a %0d x %0d frame ends at part %0d, %0d modulo %0d", c.width, c.height, last_part,
              last_part % (1 << PART_W), 1 << PART_W);
@@ -942,7 +984,7 @@ module tnr_tb;
                      last_part % (1 << PART_W)));
     end
     warped("marked", c, rotated(c, 2.0), 2, first_list, marked, marked_list);
-    c = list_config(512, 34);
+    c = list_config(512, height);
     warped("next", c, shifted(c, 40, -24), 3, marked_list, next, next_list);
     if (marked.in_cycles.size() >= marked.beats()) begin
       fail($sformatf("bench: frame %0d was queued after the input of frame %0d had ended",
@@ -1500,6 +1542,7 @@ module tnr_tb;
       "tall": limit_ns = 20_000_000;
       default: limit_ns = 600_000;
     endcase
+    limit_ns = allowance(limit_ns);
     #(limit_ns * 1ns);
     fail($sformatf("watchdog: run %s still going after %0d ns", test, limit_ns));
     $finish;

@@ -4,7 +4,7 @@ package tnr_tb_pkg;
   import tnr_model_pkg::*;
 
   // lanes of tnr at its default, or +lanes=N
-  int lanes = 2;
+  int lanes = 1;
   localparam int LATENCY_BOUND = 22;
 
   localparam bit [9:0] ERROR_PATTERN = 10'h2a5;
@@ -21,6 +21,16 @@ package tnr_tb_pkg;
   } stream_beat_t;
 
   int errors = 0;
+
+  // cycle limits are set for two lanes, and one lane takes twice as long
+  function automatic longint allowance(longint limit);
+    return lanes < 2 ? 2 * limit : limit;
+  endfunction
+
+  // idle cycles between beats for a rate of one sample per lane in every period cycles
+  function automatic int beat_gap(int period);
+    return (4 * period + lanes - 1) / lanes - 1;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -217,6 +227,21 @@ package tnr_tb_pkg;
   function automatic feature_list_t shifted(config_t c, int dx, int dy, int columns = 24, int rows = 16);
     /* verilator no_inline_task */
     return translation_features(c, dx, dy, columns, rows);
+  endfunction
+
+  // previous column at the centre plus percent of the distance to it, rows unchanged
+  function automatic feature_list_t zoomed(config_t c, int percent, int columns = 24, int rows = 16);
+    /* verilator no_inline_task */
+    feature_list_t list = new[columns * rows];
+    for (int row = 0; row < rows; row++) begin
+      for (int column = 0; column < columns; column++) begin
+        int x = grid_point(column, columns, int'(c.width));
+        int y = grid_point(row, rows, int'(c.height));
+        list[row * columns + column] = make_feature(x, y, (x - int'(c.width) / 2) * (percent - 100) * 16 / 100,
+                                                    0, 63);
+      end
+    end
+    return list;
   endfunction
 
   function automatic void frame_stream(config_t c, const ref frame_t frame, input bit [3:0] number,
