@@ -232,7 +232,7 @@ while {[llength $loads] > 16} {
     set members [lrange $loads $first [expr {$first + $group - 1}]]
     set index [expr {$first / $group}]
     set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
