@@ -124,3 +124,39 @@ the sample output buffer, which has no reset, so they hold no value while
 ``m_axis_pix_tvalid`` is low. AXI4-Stream does not read them then, but this
 check asks for them in every cycle. The miss stays listed until the head
 register's last and user bits are reset.
+
+Coverage and mutants
+====================
+
+The sign-off bench covers 97.55% of the RTL's lines and 94.05% of its
+branches at one lane (bar 90%), with no exclusion
+(``signoff run --only coverage``, RTL of commit ac14873). Two branches of
+``tnr_cfg_snap`` cannot be reached, because the feature input lets only
+one snapshot request be pending at a time.
+
+The mutant draw over all modules catches 27 of 30 (bar 85%) and the draw in
+control logic 19 of 20 (bar 70%), on the RTL of commit ac14873 with the
+testbench of commit 19a0e41. Each survivor was read, and none can be seen
+at the block's ports:
+
+.. table:: Surviving mutants
+
+   ===================================  =============================================
+   mutant                               why no functional test sees it
+   ===================================  =============================================
+   write of pass bit 111 stuck on       at one lane every part number is even, so
+                                        odd pass bits are never read
+   duplicate list check after a kill    needs two frame starts within one mesh run
+                                        (11,937 cycles), shorter than the smallest
+                                        frame allowed
+   cache clock gate enable held on      a walk starts one cycle earlier after the
+                                        gate wakes; outputs and data are unchanged
+   plane end on the last row (control)  the walker enters FINISH early, but FINISH
+                                        acts as WALK until the real last part
+   ===================================  =============================================
+
+The crossbar's forced fill write was caught only after the ``conflicts``
+run gained a frame zoomed out four times, and it is caught through a
+handful of collisions in one deterministic run. A run whose proofs are
+killed for memory counts proved mutants as survivors: one such run read 24
+of 30 and was repeated.
