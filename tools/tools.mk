@@ -32,3 +32,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TNR_REPORTS=$(abspath $(FLOW_BUILD)) \
 	TNR_NETLIST=$(abspath $(TNR_NETLIST)) \
 	TNR_OUTLINE=$(abspath $(TNR_OUTLINE))
+
+# the team's own tools must be on the path before any stage starts
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
