@@ -31,3 +31,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen*"]
+reason = "every read burst is one line row of two beats, so ARLEN is 1 by the interface's definition"
