@@ -83,8 +83,10 @@ pictures: $(ROUTE_ODB)
 	  cp $(FLOW_BUILD)/$$stage/$$kind.png doc/$$kind.png; \
 	done
 
+SIGNOFF_JOBS ?= 4
+
 early: $(PLACED_DEF)
-	signoff run signoff/tnr.toml -j 8 --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff-early
+	signoff run signoff/tnr.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff-early
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --outline $(TNR_OUTLINE)
 

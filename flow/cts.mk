@@ -5,5 +5,17 @@ export POST_CTS_TCL = $(TNR_ROOT)/flow/scripts/cts_repair.tcl
 export TNR_FUNC_SDC = $(TNR_ROOT)/constraints/tnr_func.sdc
 export HOLD_SLACK_MARGIN = 5
 
-# each SRAM's own clock buffer, of the tree's family
-export TNR_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+# each SRAM's own clock buffer, of the tree's family, and the sizes that may trim its arrival;
+# smaller ones leave the SRAM's clock pin too slow an edge
+export TNR_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TNR_SRAM_CLOCK_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# SRAM clocks lead the mean of their registers by up to this much, and a leaf clock gate
+# whose registers are further than this from the mean moves in its branch (ps)
+export TNR_SRAM_CLOCK_LEAD = 20
+export TNR_GATE_SKEW = 12
+
+# scan_en leaves whose edge at the SE pins is slower than this (ps, slow corner, placed
+# wires) are rebuilt with a stronger buffer; the pins' limit is 320 ps
+export TNR_SCAN_EN_SLEW = 150
+export TNR_SCAN_EN_BUFFER = BUFx12f_ASAP7_75t_R

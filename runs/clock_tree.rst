@@ -14,24 +14,24 @@ The stage does the following before the tree is built:
 - The three root clock gates (``u_clock_ctrl.u_gate_*.u_icg``) are placed at the
   clock entry in the middle of the south edge, each with its enable register and
   the inverter between them, and legalized.
-- The clock pins of the 28 SRAMs are taken off their nets, so that the tree
-  builder balances the registers alone.
 - Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather than
   the platform's mean of all layers.
 - The skew is bounded at 30 ps and the slew at the registers at 60 ps, since
   the tree builder otherwise spends skew on timing.
 
-After the tree each SRAM gets a clock buffer of its own beside its clock pin.
-The buffer is tried on the six nets of the SRAM's own clock (the ungated clock
-or the root gate it had before) that lie nearest, and it keeps the one that
-leaves the best of fast-corner hold at the SRAM's inputs and half the
-slow-corner setup at its inputs and outputs. The fakeram views ask 50 ps of
-hold at every input (R13).
+The tree builder clocks the SRAMs with the registers, each SRAM on a leaf
+buffer of its own. After the tree that buffer's input moves up its branch, so
+that the SRAM is clocked at or up to 20 ps before the mean arrival of the
+registers that it talks to, and a leaf clock gate whose registers stray more
+than 12 ps from the mean would move likewise. The record SRAM clocks and port
+skew gives the reasons and figures. The fakeram views ask 50 ps of hold at
+every input (R13).
 
 SRAM clock
 ----------
 
-The first version hung each SRAM pin straight on the nearest leaf net. The leaf
+The SRAM clocks went through two versions before the present one (SRAM clocks
+and port skew). The first version hung each SRAM pin straight on the nearest leaf net. The leaf
 buffer then drove a long wire to the SRAM's pin edge, which put 157 ps of wire
 between the leaf and ``u_xform_buf.u_xform_0.u_macro/clk`` at the fast corner.
 The SRAMs were clocked about 330 ps after the registers that write them, hold

@@ -112,9 +112,9 @@ commit 58841d6 passed placement (4 of 4 items), macros (11 of 11), grid (7 of
 M7). Clocks passed 15 of 16 items and failed port skew: at SS the clock of
 ``u_feat_in.word_data[34]`` comes 35.2 ps after the mean of 367.8 ps, against a
 limit of 33.3 ps (5% of the period), and 42 of the 442 registers on port paths
-are over. The tree bounds the skew between all registers at 30 ps, and the
-repairs after it move some clock pins; a tighter bound, or one kept through the
-later repairs, has not been tried. On commit 58841d6 the worst sign-off path runs from the read data of
+are over. Those 42 registers hang behind leaf clock gates that the tree builder
+had put on a leaf net; the record SRAM clocks and port skew gives the cause and
+the fix. On commit 58841d6 the worst sign-off path runs from the read data of
 vertex SRAM 1 into ``u_feat_accum.sum_x[37]``. On the RTL of 03:25 the
 electrical check failed on one port: a rebuilt cone had taken the input buffer
 of ``m_axis_pix_tready``. The repair settings now keep the buffer of every
@@ -142,4 +142,5 @@ Not run
   power, and is not judged here.
 - Timing of the shift mode after routing, other than through sign-off's
   clocks group.
-- Port skew at SS (above) is not checked by the flow.
+- Port skew is estimated by the flow at the slow corner on its own extraction
+  (``clock_arrivals.txt`` of each stage); sign-off judges it at every corner.

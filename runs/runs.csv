@@ -39,3 +39,10 @@ flow_ci_empty,2026-12-24,rtl of 04:07 (netlist sha256 50bf3001),final,-26.2,-665
 58841d6_cts,2026-12-24,commit 58841d6,cts,-70.6,-34254.4,1.0,not run,not run,23656,140922,routing.rst
 58841d6_grt,2026-12-24,commit 58841d6,grt,-84.8,-6089.4,1.8,0,not run,24187,144881,routing.rst
 58841d6_final,2026-12-24,commit 58841d6,final,-42.7,-2845.7,9.0,0,0,24450,148267,routing.rst
+sram_tree_t1_final,2026-12-24,commit 19a0e41,final,-25.5,-826.6,9.1,0,0,24411,148655,sram_clocks.rst
+sram_tree_t2_final,2026-12-24,commit 19a0e41,final,-24.3,-552.7,8.4,2,0,24249,146418,sram_clocks.rst
+sram_tree_t5_final,2026-12-24,commit 19a0e41,final,-33.3,-1388.9,8.8,0,0,24397,148018,sram_clocks.rst
+sram_tree_t6_cts,2026-12-24,commit 19a0e41,cts,-58.0,-19751.9,0.8,not run,not run,23596,140179,sram_clocks.rst
+sram_tree_t6_grt,2026-12-24,commit 19a0e41,grt,-41.4,-2961.7,6.4,1,not run,24140,143840,sram_clocks.rst
+sram_tree_t6_route,2026-12-24,commit 19a0e41,route,-36.9,-1746.0,6.1,1,not run,24140,143840,sram_clocks.rst
+sram_tree_t6_final,2026-12-24,commit 19a0e41,final,-25.5,-1343.5,6.2,1,0,24331,146336,sram_clocks.rst

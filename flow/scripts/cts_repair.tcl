@@ -1,15 +1,18 @@
 set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+source $::env(TNR_SCRIPTS)/reports.tcl
 
-proc clock_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
   return ""
 }
 
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
@@ -21,31 +24,68 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && ![string match *_clkbuf [$inst getName]]}]
+}
+
 # nets of a clock below one net, through buffers and inverters but not gates;
-# only nets of the same polarity as the root can clock an SRAM
+# only nets of the same polarity as the root can clock an SRAM or a gate
 proc tree_nets {root} {
   set found {}
   set queue [list $root 0]
   while {[llength $queue]} {
     set queue [lassign $queue net parity]
-    set driver ""
-    set registers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match *_clkbuf [$inst getName]]} {
+      if {![$iterm isOutputSignal] && [is_tree_buffer $inst]} {
         set out [output_pin $inst]
         if {$out ne "" && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet] [expr {[string match *INV* $master] ? 1 - $parity : $parity}]
+          lappend queue [$out getNet] [expr {[string match *INV* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
         }
-      } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
-        incr registers
       }
     }
-    if {$parity == 0 && $driver ne ""} {
-      lappend found [list $net $driver $registers]
+    if {$parity == 0 && [driver_of $net] ne ""} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# top of the branch that a net lies on: up through the tree's buffers to a gate or a port
+proc branch_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [is_tree_buffer [$driver getInst]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# clock pins of the registers below a net, through buffers but not gates
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_tree_buffer $inst]} {
+        set out [output_pin $inst]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend found [pin_name $iterm]
+      }
     }
   }
   return $found
@@ -56,89 +96,195 @@ proc distance {iterm x y} {
   return [expr {abs($px - $x) + abs($py - $y)}]
 }
 
-# worst hold and setup at the SRAM's inputs, and setup of its read paths
-proc sram_slacks {inst} {
-  set hold 1e9
-  set setup 1e9
-  set read 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+# nearest pin of a net to a point, with its distance in microns
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set reach [expr {[distance $iterm $x $y] / double($::dbu)}]
+    if {$best eq "" || $reach < [lindex $best 1]} {
+      set best [list $iterm $reach]
+    }
+  }
+  return $best
+}
+
+# how far an arrival lies from a window, with a small pull towards the preferred point
+proc miss {value low high prefer} {
+  return [expr {($value < $low ? $low - $value : ($value > $high ? $value - $high : 0.0)) + 0.01 * abs($value - $prefer)}]
+}
+
+# moves a clock input onto the net of its tree that brings a probe pin into a window of
+# arrival. Nets are ranked by the arrival at their nearest pin and the stub to it, and
+# the first few are timed; the input stays where it was if none comes nearer.
+proc retap {input probe low high prefer nets} {
+  lassign [$input getAvgXY] ok x y
+  set current [$input getNet]
+  set own [output_pin [$input getInst]]
+  set now [arrival $probe]
+  set offset [expr {$now - [arrival $input]}]
+  set ranked {}
+  foreach net $nets {
+    if {$net eq $current || ($own ne "" && $net eq [$own getNet])} {
       continue
     }
-    set pin [get_pins [pin_name $iterm]]
-    if {[$iterm isInputSignal]} {
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
-    } elseif {[$iterm isOutputSignal]} {
-      set read [expr {min($read, [get_property $pin slack_max])}]
+    lassign [nearest_pin $net $x $y] pin reach
+    if {$reach > $::tnr_tap_reach} {
+      continue
+    }
+    set guess [expr {[arrival $pin] + $::tnr_tap_wire * $reach + $offset}]
+    lappend ranked [list [miss $guess $low $high $prefer] $net]
+  }
+  set best [list [miss $now $low $high $prefer] $current $now]
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set net [lindex $item 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set tried [arrival $probe]
+    if {[miss $tried $low $high $prefer] < [lindex $best 0]} {
+      set best [list [miss $tried $low $high $prefer] $net $tried]
     }
   }
-  return [list $hold $setup $read]
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  return [lrange $best 1 2]
 }
-
-# each SRAM gets a clock buffer of its own beside its clock pin
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(TNR_SRAM_CLOCK_BUFFER)]
-set taps {}
-foreach {name net_name} $::tnr_sram_clocks {
-  set inst [$block findInst $name]
-  set clk [$inst findITerm clk]
-  lassign [$clk getAvgXY] ok x y
-  set box [$inst getBBox]
-  set outside [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3 * $dbu : [$box xMax] + 2 * $dbu}]
-
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_clkbuf"]
-  $buffer setLocation $outside $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clk connect $net
-
-  # the nearest nets of its own clock, at any level of the tree
-  set ranked {}
-  foreach item [tree_nets [$block findNet $net_name]] {
-    lappend ranked [list [distance [lindex $item 1] $outside $y] [lindex $item 0]]
-  }
-  if {![llength $ranked]} {
-    utl::error FLW 951 "$name finds no net of $net_name to hang on"
-  }
-  set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $item 1}]
-  [$buffer findITerm A] connect [lindex $candidates 0]
-  dict set taps $name [list $buffer $candidates]
-}
-detailed_placement
 
 # constraints again, now that the clocks are built
 set ::clock_tree_built 1
 source $::env(TNR_FUNC_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# each buffer then takes the candidate that leaves the best of fast-corner hold
-# at the SRAM's inputs and half the slow-corner setup at its inputs and outputs;
-# an earlier SRAM clock helps hold and the read paths, a later one the writes
-dict for {name item} $taps {
-  lassign $item buffer candidates
-  set inst [$block findInst $name]
-  set input [$buffer findITerm A]
-  set choice ""
-  foreach net $candidates {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    lassign [sram_slacks $inst] hold setup read
-    set score [expr {min($hold, $setup / 2.0, $read / 2.0)}]
-    if {$choice eq "" || $score > [lindex $choice 1]} {
-      set choice [list $net $score $hold $setup $read]
+# taps are sought within this reach, and a micron of stub is taken to cost this much delay
+set ::tnr_tap_reach 40
+set ::tnr_tap_wire 0.2
+
+# each SRAM is clocked at or a little before the mean of the registers that it talks to:
+# its read data go through logic to registers in the same cycle, and its inputs need
+# 50 ps of hold. Within that window the clock goes where the setup slack at its inputs
+# and behind its outputs is even, since an earlier clock helps the reads and costs the
+# writes. The tree builder gives each SRAM a leaf buffer of its own, whose input moves
+# up its branch.
+set arrivals [tnr_register_arrivals clk]
+set srams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  set clk [$inst findITerm clk]
+  set driver [driver_of [$clk getNet]]
+  if {$driver eq "" || [llength [[$clk getNet] getITerms]] > 2 || ![is_tree_buffer [$driver getInst]]} {
+    insert_buffer -buffer_cell $::env(TNR_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+      -buffer_name ${name}_clkbuf -net_name ${name}_clk
+    set driver [driver_of [$clk getNet]]
+    utl::info FLW 950 "$name gets a clock buffer of its own"
+  }
+  set input ""
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
     }
   }
-  lassign $choice net score hold setup read
-  $input disconnect
-  $input connect $net
-  utl::info FLW 952 [format "%s on %s: hold %.1f ps, setup %.1f ps at its inputs, %.1f ps at its outputs" \
-    $name [$net getName] $hold $setup $read]
+  set before [[$input getNet] getName]
+  set was [arrival $clk]
+  set talk [tnr_mean [lmap pin [tnr_sram_registers $inst $arrivals] {dict get $arrivals $pin}]]
+  lassign [tnr_sram_slacks $inst] hold write read
+  set earliest [expr {$talk - $::env(TNR_SRAM_CLOCK_LEAD)}]
+  set even [expr {min($talk, max($earliest, $was - ($write - $read) / 2.0))}]
+  lassign [retap $input $clk $earliest $talk $even [tree_nets [branch_root [$input getNet]]]] net now
+
+  # the taps lie 20 to 30 ps apart, so the leaf buffer's size trims what is left
+  set leaf [$driver getInst]
+  set best [list [miss $now $earliest $talk $even] [$leaf getMaster] $now]
+  foreach size $::env(TNR_SRAM_CLOCK_SIZES) {
+    $leaf swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set tried [arrival $clk]
+    if {[miss $tried $earliest $talk $even] < [lindex $best 0]} {
+      set best [list [miss $tried $earliest $talk $even] [$leaf getMaster] $tried]
+    }
+  }
+  $leaf swapMaster [lindex $best 1]
+  estimate_parasitics -placement
+  set now [lindex $best 2]
+  lassign [tnr_sram_slacks $inst] hold write read
+  utl::info FLW 952 [format "%s from %s to %s by %s: clock at %.1f ps, was %.1f, registers %.1f; hold %.1f ps, setup %.1f ps at its inputs, %.1f ps at its outputs" \
+    $name $before [$net getName] [[$leaf getMaster] getName] $now $was $talk $hold $write $read]
+  incr srams
 }
-utl::info FLW 953 "[dict size $taps] SRAM clock buffers on the register tree"
+utl::info FLW 953 "$srams SRAM clocks placed against their registers"
+
+# gated branches: a leaf clock gate that the tree builder hangs on a leaf net clocks its
+# registers up to 40 ps after the rest, which breaks the port budgets; such a gate moves
+# to the net of its branch that brings its registers to the mean
+set means {}
+set owner {}
+foreach clock [all_clocks] {
+  set arrivals [tnr_register_arrivals [get_property $clock name]]
+  dict set means [get_property $clock name] [tnr_mean [dict values $arrivals]]
+  foreach pin [dict keys $arrivals] {
+    dict set owner $pin [get_property $clock name]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set input [$inst findITerm CLK]
+  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set registers [registers_below [$output getNet]]
+  if {![llength $registers] || ![dict exists $owner [lindex $registers 0]]} {
+    continue
+  }
+  set clock [dict get $owner [lindex $registers 0]]
+  set late [expr {[tnr_mean [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]] - [dict get $means $clock]}]
+  if {abs($late) <= $::env(TNR_GATE_SKEW)} {
+    continue
+  }
+  set before [[$input getNet] getName]
+  set target [expr {[arrival $input] - $late}]
+  lassign [retap $input $input $target $target $target [tree_nets [branch_root [$input getNet]]]] net now
+  set after [expr {[tnr_mean [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]] - [dict get $means $clock]}]
+  utl::info FLW 954 [format "%s (%d registers) from %s to %s: %+.1f ps from the mean of %s, was %+.1f ps" \
+    [$inst getName] [llength $registers] $before [$net getName] $after $clock $late]
+  incr moved
+}
+utl::info FLW 955 "$moved clock gates moved in their branches"
+detailed_placement
+
+# scan_en leaves: sign-off holds the SE pins to their slew limit, which the flow's timing
+# leaves out under case analysis, so a leaf with a slow edge gets a stronger buffer
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set stronger [[ord::get_db] findMaster $::env(TNR_SCAN_EN_BUFFER)]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match scan_en_tree_0_* [$inst getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+  if {$worst > $::env(TNR_SCAN_EN_SLEW)} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $stronger
+    $inst setDoNotTouch 1
+    incr sized
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 956 "$sized scan_en leaves with a slew over $::env(TNR_SCAN_EN_SLEW) ps get $::env(TNR_SCAN_EN_BUFFER)"
+detailed_placement
 
 # settings of the router's own for this repair, where the tool layer gives them,
 # and the placement's settings again for the repairs of later stages
@@ -153,6 +299,5 @@ if {[info exists ::env(TNR_REPAIR_SETTINGS)]} {
 }
 check_placement -verbose
 
-source $::env(TNR_SCRIPTS)/reports.tcl
 tnr_report cts
 write_def $::env(TNR_REPORTS)/cts/cts.def

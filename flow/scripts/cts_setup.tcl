@@ -66,19 +66,3 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set column [expr {$column + round(4.0 * $dbu)}]
 }
 detailed_placement
-
-# the SRAM clock pins leave the tree builder's view and join the register tree afterwards
-set ::tnr_sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 944 "[$inst getName] has no clock"
-  }
-  lappend ::tnr_sram_clocks [$inst getName] [$net getName]
-  $iterm disconnect
-}
-utl::info FLW 945 "[expr {[llength $::tnr_sram_clocks] / 2}] SRAM clock pins taken off the clock nets"
