@@ -117,7 +117,10 @@ First review
      - moderate
      - Estimate raised, SRAM clock pins balanced early, LANES set after the
        first synthesis.
-     - first synthesis and placement counts in the run table
+     - first synthesis and placement counts in the run table; the SRAM
+       clock record (each SRAM clocked up to 20 ps before its registers,
+       hold into the SRAMs 15.7 to 40.6 ps before repair, fast-corner hold
+       +8.7 ps at sign-off)
    * - R14
      - Full-size frames do not fit the bench's time budget.
      - moderate

@@ -518,6 +518,28 @@ Streams enter on the west edge and leave on the east, the AXI read port is
 on the north edge, and the ring, clocks, resets and scan on the south edge.
 Signals use M1 to M7; M8 and M9 carry power only.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 58841d6. Later changes need a reason from a
+report, a review finding or a failing test. The frozen RTL synthesizes to
+18,715 um2 of standard cells, 21,188 um2 with the allowance for the scan
+flip-flops (33,918 registers), beside 25,281 um2 of macros. At 56%
+utilization of the free core area, rounded to whole rows and sites, the
+outline is fixed as:
+
+.. table:: Outline at RTL freeze
+
+   ===============================  ====================================
+   item                             value
+   ===============================  ====================================
+   core                             355.32 x 178.20 um, from (1.08, 1.08)
+                                    to (356.40, 179.28)
+   die                              357.48 x 180.36 um, 64,475 um2
+   free core (core less macros)     38,037 um2
+   utilization of the free core     55.7%
+   ===============================  ====================================
+
 Model-checked rules
 ===================
 

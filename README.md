@@ -5,67 +5,94 @@ For every frame it solves a 25 x 17 motion mesh from matched features,
 turns each of its 384 cells into a projective transform, warps the previous
 output frame onto the current one through a 16-bank tile cache, and blends
 each sample with its warped predecessor. It is one flat ASAP7 block, `tnr`,
-at 1.5 GHz, with 28 SRAM macros and two warp lanes (`LANES` = 2).
+at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review findings
 and the tests that cover them are in
-[doc/design_review.rst](doc/design_review.rst), and the model checking of the
-tile cache is in [doc/model_checking.rst](doc/model_checking.rst). Run records
-are in [runs/](runs/).
+[doc/design_review.rst](doc/design_review.rst), the model checking of the
+tile cache is in [doc/model_checking.rst](doc/model_checking.rst), and the
+project's own checks are in [doc/verification.rst](doc/verification.rst)
+and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
+[runs/](runs/).
+
+## Status
+
+The design is not signed off. The RTL is frozen at commit 58841d6.
+The whole sign-off has been run once on the routed layout of commit 58841d6
+(same RTL): it fails on setup at the slow corner and on port skew, and five
+netlist checks could not read that layout's netlist (a naming fault of the
+scan enable tree, fixed in commit 6ccf0bc and rerun on the next layout).
+Layout figures come from the layout that `make flow-ci` builds at commit
+6d43785 unless a row says otherwise.
 
 ## Targets and results
 
-The design is not signed off. Layout has reached placement; clock tree,
-routing and the full sign-off have not been run. Layout figures come from
-commit a8b647b (runs/runs.csv row map_inputs_registered) unless a row says
-otherwise.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps (trial target: placed worst slack no lower than -33 ps) | worst slack -49.0 ps, TNS -10,299 ps after placement (ideal clocks, scan flops, clock gates, 5% OCV, 20 ps setup uncertainty); -29.5 ps on commit 9e9fc00 before the late functional fixes | `make place`, runs/late_rtl_placement.rst |
-| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.6450 (commit ac69338) | bench `test=workload` |
-| 7680 x 32 frame | (R2) | 0.6662 samples per lane and cycle (commit ac69338) | bench `test=wide` |
-| 512 x 4320 frame | (R14) | 0.6666 samples per lane and cycle (commit b1e267b) | `tests/tall/run.sh` |
-| latency of a conflict-free hit | at most 22 cycles | at most 21 cycles after a frame's first beats | bench `test=latency` |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup -19.6 ps (91 of 72,702 ends, TNS -804 ps) at SS in `func`; hold +8.7 ps at FF; TT setup +76 ps | `signoff --only slack,electrical` on the layout of `make flow-ci` at 6d43785, runs/sram_clocks.rst |
+| trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
+| port registers | clocked within 33.3 ps of the mean | 35.2 ps on 58841d6 (42 of 442 over); CLOCKS_ROW | runs/signoff_full.rst, runs/sram_clocks.rst |
+| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
+| 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
+| 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
+| latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
-| size | about 82,000 placed cells | 159,709 placed cells (142,314 synthesized) at LANES = 2; 319,867 synthesized at LANES = 4 | `make place`, runs/rtl_first_synthesis.rst |
-| outline | 2:1 at 56% utilization of the free core | 382.6 x 193.3 um core (55.1%), provisional until RTL freeze | `make floorplan` |
-| SLVT share | at most 32% of cells | 21.1% after placement | `make check-floorplan` |
-| ring clock, scan shift, port budgets, modes | locked limits | constraints written; sign-off early run passes in both modes | `make early` |
-| bench | every run passes | 12 of 12 runs pass (commit ac69338) | `tests/bench/run.sh all` |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%) over all modules, control draw passed (commit 3311ce5) | `signoff run --only mutants` |
-| static IR drop, idle power, hold, routing, DRC, LVS | locked limits | not run yet | |
+| size | about 82,000 placed cells (ceiling 164,000) | 108,260 synthesized (33,918 registers) at LANES = 1; 138,090 standard cells routed, taps and fill not counted; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 | sign-off `size`, `make check-cells`, runs/lanes1_placement.rst |
+| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), 55.7%, fixed at RTL freeze | `make floorplan`, specification (RTL freeze) |
+| SLVT share | at most 32% of cells | 29.3% of routed standard cells | `make check-cells` on the layout of `make flow-ci` at 6d43785 |
+| idle power | at most 15% of the workload's | 6.2% (3.9 of 62.7 mW in standard cells, typical corner, SAIF of the workload's windows on the routed netlist) | `make check-idle-power` on the layout of `make flow-ci` at 6d43785 |
+| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations, overflow 0 or 1 edge at global route, sign-off routing, drc (137 windows, stock markers only), lvs and grid pass | runs/routing.rst, runs/signoff_full.rst |
+| static IR drop, power | at most 3% drop | IR_ROW | sign-off `power`, `ir` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs (25 s); lines 97.5%, branches 94.1%; 27 of 30 and 19 of 20 | `make ci`, doc/verification.rst |
+| equivalence | routed netlist equal to the RTL | proved (58 s at 140,049 cells); sign-off `equiv` passes | `make equivalence`, tools/README.rst |
+| clock tree | root gates at the entry, SRAMs on the register tree | insertion 361 to 399 ps and skew 37.7 ps over 33,341 flip-flops of `clk` at SS (30.1 ps at FF); SRAM pins 364 to 385 ps; worst clock slew 76.7 ps | `make check-clock-tree` on the same layout |
+| scan | 16 chains, shift through every chain | all 16 chains shift (2,222 to 2,223 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` |
+| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` |
 
 ## Closed and open
 
-Closed: the RTL of every unit with all 28 macros, the bit-exact reference
-model, the self-checking testbench with eleven sign-off runs, the unit
-benches, the Murphi models of the tile-cache protocol and the arbitration
-pipeline, the specification, interface and review documents, the
-constraints of both modes, and the flow through placement on the designed
-floorplan with scan and clock gates.
+Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6),
+the bit-exact reference model, the self-checking testbench with twelve
+sign-off runs, the unit benches, the Murphi models of the tile-cache
+protocol and the arbitration pipeline, the specification, interface and
+review documents, the constraints of both modes, and the flow from
+synthesis through clock tree, routing, routed repair, fill and GDS, with
+scan, clock gates and the SRAM clocks on the register tree. CI runs the flow
+at full size through detailed routing, the equivalence proof of the routed
+netlist, coverage and mutants. The own checks (floorplan, layout, cells and
+SLVT share, idle power, clock tree, scan shift, reset) each fail on a
+planted fault and run in `make signoff`.
+
+The design is one flat level, so no flat timing across a hierarchy is
+needed.
 
 Open, each listed in [signoff/pending](signoff/pending) or below:
 
-- The block is about twice its planned size at two lanes (and four times
-  at four). The exact per-sample position map in every lane and in the
-  walker, the exact dividers of the mesh units and the 512 flip-flop tags
-  account for most of it. At two lanes the block carries 1.0 sample per
-  cycle, which is 8K30 rather than the planned 8K60.
+- Setup at the slow corner misses by 19.6 ps (91 ends). The remaining paths
+  are the one-cycle multipliers of the accumulator, the homography unit and
+  the solver (500 to 545 ps of logic), the position map's correction test,
+  the transform SRAM address and two paths behind port budgets. They need
+  RTL pipelining, which the freeze now asks a reason for; this run is that
+  reason.
+- The whole sign-off has run once (runs/signoff_full.rst). Its netlist
+  checks could not read that layout; on the next layout structure and equiv
+  pass, NETLIST_STATUS The record check needs a run with `--record`.
+- Four mutants survive with no functional test that can see them
+  (doc/verification.rst).
+- LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
+  synthesized cells on this host; one lane carries 4K60, not the planned
+  8K60. The block is still about 1.3 times its planned cells (exact
+  per-sample maps, exact dividers, flip-flop tags). At one lane the walker
+  leads by at most 128 samples, and at two lanes the nine-stage map makes
+  the first beats after a frame start one cycle over the latency bound.
 - The identity mesh is off by up to 239/32 sample at 7680 wide, because the
   cell reciprocals and cell sizes are rounded independently
   (specification, Known limits).
-- Placed timing misses its -33 ps trial target on the final RTL (-49.0
-  ps); it met it (-29.5 ps) before the late functional fixes. Synthesis
-  estimates a 215 ps miss inside the position map and then gives up slack
-  everywhere (runs/late_rtl_placement.rst).
-- The mutant draw over all modules catches 25 of 30, one short of its bar
-  (signoff/pending).
-- Clock tree, routing, equivalence checking, gate-level simulation, coverage,
-  power, IR drop and the full sign-off have not been run.
+- Figures that touch the SRAMs rest on their typical-only timing views and
+  are estimates.
 
 ## Tools
 
@@ -79,7 +106,14 @@ rumur, which it installs.
 
     make ci
 
-runs the unit benches, `signoff run signoff/tnr.toml --only
-lock,design,bench,mutants`, the flow at full size through placement, the early
-sign-off on the placed layout and the floorplan check with its fault
-cases. `.ci/run` calls it.
+runs the unit benches, then `signoff run signoff/tnr.toml --only
+lock,design,bench,coverage,mutants` beside the flow at full size through
+detailed routing, with the early sign-off on the placed layout, the
+floorplan and layout checks and their fault cases, the equivalence proof of
+the routed netlist and its fault case, and the reset and scan simulations.
+`.ci/run` calls it.
+
+    make signoff
+
+builds the final layout and its views, runs the whole sign-off and then
+every check of the project's own, and fails if any of them failed.
