@@ -1,5 +1,7 @@
 include = "signoff/tnr.limits.toml"
 design = "design.json"
+# reading the whole RTL for the netlist checks takes yosys over 15 minutes and 18 GB
+patience = 3
 
 [files]
 synth = "build/flow/synth/tnr.v"
