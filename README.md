@@ -22,9 +22,11 @@ and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
 
 The design is not signed off. The RTL is frozen at commit 58841d6.
 The whole sign-off has been run once on the routed layout of commit 58841d6
-(same RTL): it fails on setup at the slow corner and on port skew, and five
+(same RTL), in both modes at both corners (runs/signoff_full.rst): 17
+checks pass, it fails on setup at the slow corner and on port skew, and the
 netlist checks could not read that layout's netlist (a naming fault of the
-scan enable tree, fixed in commit 6ccf0bc and rerun on the next layout).
+scan enable tree, fixed in commit 6ccf0bc; structure, equiv, crossings and
+parasitics have since passed on later layouts).
 Layout figures come from the layout that `make flow-ci` builds at commit
 6d43785 unless a row says otherwise.
 
@@ -34,7 +36,7 @@ Layout figures come from the layout that `make flow-ci` builds at commit
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup -19.6 ps (91 of 72,702 ends, TNS -804 ps) at SS in `func`; hold +8.7 ps at FF; TT setup +76 ps | `signoff --only slack,electrical` on the layout of `make flow-ci` at 6d43785, runs/sram_clocks.rst |
 | trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
-| port registers | clocked within 33.3 ps of the mean | 35.2 ps on 58841d6 (42 of 442 over); CLOCKS_ROW | runs/signoff_full.rst, runs/sram_clocks.rst |
+| port registers | clocked within 33.3 ps of the mean | 35.2 ps on 58841d6 (42 of 442 over); on the current layout the flow reads -10.0 to +23.6 ps, and the sign-off clocks check on it was stopped by a full disk before its verdict | runs/signoff_full.rst, runs/sram_clocks.rst |
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
 | 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
@@ -45,7 +47,7 @@ Layout figures come from the layout that `make flow-ci` builds at commit
 | SLVT share | at most 32% of cells | 29.3% of routed standard cells | `make check-cells` on the layout of `make flow-ci` at 6d43785 |
 | idle power | at most 15% of the workload's | 6.2% (3.9 of 62.7 mW in standard cells, typical corner, SAIF of the workload's windows on the routed netlist) | `make check-idle-power` on the layout of `make flow-ci` at 6d43785 |
 | routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations, overflow 0 or 1 edge at global route, sign-off routing, drc (137 windows, stock markers only), lvs and grid pass | runs/routing.rst, runs/signoff_full.rst |
-| static IR drop, power | at most 3% drop | IR_ROW | sign-off `power`, `ir` |
+| static IR drop, power | at most 3% drop | not judged yet: the first whole run could not read its netlist, and the rerun on the next layout was stopped by a full disk | sign-off `power`, `ir` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs (25 s); lines 97.5%, branches 94.1%; 27 of 30 and 19 of 20 | `make ci`, doc/verification.rst |
 | equivalence | routed netlist equal to the RTL | proved (58 s at 140,049 cells); sign-off `equiv` passes | `make equivalence`, tools/README.rst |
 | clock tree | root gates at the entry, SRAMs on the register tree | insertion 361 to 399 ps and skew 37.7 ps over 33,341 flip-flops of `clk` at SS (30.1 ps at FF); SRAM pins 364 to 385 ps; worst clock slew 76.7 ps | `make check-clock-tree` on the same layout |
@@ -79,7 +81,12 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
   reason.
 - The whole sign-off has run once (runs/signoff_full.rst). Its netlist
   checks could not read that layout; on the next layout structure and equiv
-  pass, NETLIST_STATUS The record check needs a run with `--record`.
+  pass, as do crossings (with the handshake entries now listed) and
+  parasitics on the current layout. The rtl check ended without an answer
+  (reading the RTL took yosys over 15 minutes and 18 GB; the time-outs are
+  now tripled), and gatesim on the final netlist, power and IR drop were
+  stopped when the build disk filled. These are unjudged, not passed. The
+  record check needs a run with `--record`.
 - Four mutants survive with no functional test that can see them
   (doc/verification.rst).
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
