@@ -46,3 +46,4 @@ sram_tree_t6_cts,2026-12-24,commit 19a0e41,cts,-58.0,-19751.9,0.8,not run,not ru
 sram_tree_t6_grt,2026-12-24,commit 19a0e41,grt,-41.4,-2961.7,6.4,1,not run,24140,143840,sram_clocks.rst
 sram_tree_t6_route,2026-12-24,commit 19a0e41,route,-36.9,-1746.0,6.1,1,not run,24140,143840,sram_clocks.rst
 sram_tree_t6_final,2026-12-24,commit 19a0e41,final,-25.5,-1343.5,6.2,1,0,24331,146336,sram_clocks.rst
+signoff_full_58841d6,2026-12-24,commit 58841d6,signoff,-40.7,-2433.0,8.4,0,0,24210,140021,signoff_full.rst
