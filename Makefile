@@ -2,6 +2,8 @@ SHELL := /bin/bash
 BUILD ?= build
 FUNCTION_JOBS ?= 6
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci unit bench signoff-function early model signoff clean
 
@@ -41,7 +43,7 @@ OWN_CHECKS = check-floorplan check-layout check-cells check-clock-tree check-idl
 
 signoff: final views
 	@status=0; \
-	signoff run signoff/tnr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/tnr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
