@@ -46,10 +46,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # leaf gates for enabled register banks, the same cell as the root gates
 set_clock_gating -cells ICGx2_ASAP7_75t_R
 
-# inner stages and clock gating hints guide the equivalence check
+# inner stages and clock gating hints guide the equivalence check. The goal is
+# speed: under the balanced goal one path that the estimate misses by over 15%
+# (FLOW-042) let every other path miss by as much, and the multipliers were
+# built for about 800 ps
 file mkdir $out_dir
 file delete -force $out_dir/hints
-synthesize -effort high -stages $out_dir/hints
+synthesize -effort high -goal speed -stages $out_dir/hints
 
 write_netlist $out_dir/tnr.v
 write_hints $out_dir/hints
