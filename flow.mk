@@ -42,7 +42,7 @@ $(TNR_NETLIST): $(RTL_SOURCES) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LA
 	$(call synthesize,$(@D),$(LANES),$(RTL_SOURCES))
 	$(call stage_end,synth)
 
-# outline from the synthesized area, provisional until the RTL is frozen
+# outline: sized from the synthesized area until the RTL freeze, fixed in flow/config.mk since
 $(TNR_OUTLINE): $(TNR_NETLIST) flow/scripts/outline.tcl flow/config.mk
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/outline.tcl RUN_LOG_NAME_STEM=0_outline \

@@ -29,6 +29,9 @@ export SKIP_REPORT_METRICS = 1
 # floorplan: outline from the synthesized area, macro rows, pins, scan swap
 -include $(TNR_OUTLINE)
 export TNR_UTILIZATION = 0.56
+# the core fixed at RTL freeze (commit 58841d6), sized from that netlist at 56% of the free area
+export TNR_CORE_WIDTH = 355.320
+export TNR_CORE_HEIGHT = 178.200
 export TNR_CORE_MARGIN = 1.08
 export TNR_CHANNEL_MIN = 8.64
 export TNR_PAIR_GAP = 2.16

@@ -64,6 +64,13 @@ while {abs(fmod($margin + $rows * $row + 0.0005, 0.048)) > 0.001} {
   incr rows
 }
 set height [expr {$rows * $row}]
+
+# once the RTL is frozen the outline is fixed, and the netlist only reports its utilization
+if {[info exists ::env(TNR_CORE_WIDTH)] && $::env(TNR_CORE_WIDTH) ne ""} {
+  set width $::env(TNR_CORE_WIDTH)
+  set height $::env(TNR_CORE_HEIGHT)
+  set limited_by "fixed at RTL freeze"
+}
 set core_free [expr {$width * $height - $macro_area}]
 
 set out [open $::env(TNR_OUTLINE) w]
