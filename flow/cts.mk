@@ -19,3 +19,14 @@ export TNR_GATE_SKEW = 12
 # wires) are rebuilt with a stronger buffer; the pins' limit is 320 ps
 export TNR_SCAN_EN_SLEW = 150
 export TNR_SCAN_EN_BUFFER = BUFx12f_ASAP7_75t_R
+
+# useful skew after the tree: ends within TNR_SKEW_TARGET of missing setup whose registers
+# keep TNR_SKEW_KEEP ps behind them after a buffer's delay (about TNR_SKEW_STEP ps) get a
+# clock buffer of their own, round by round; the scan paths into them are then repaired
+# for hold in shift with this margin (ps)
+export TNR_SKEW_TARGET = 5
+export TNR_SKEW_KEEP = 30
+export TNR_SKEW_STEP = 20
+export TNR_SKEW_ROUNDS = 3
+export TNR_SKEW_BUFFER = BUFx4f_ASAP7_75t_L
+export TNR_SKEW_SCAN_HOLD = 10
