@@ -14,7 +14,7 @@ FINAL_GDS = $(FLOW_BUILD)/final/tnr.gds
 
 RTL_SOURCES ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SCRIPTS = $(addprefix flow/scripts/,floorplan_setup.tcl scan_swap.tcl pins.tcl macros.tcl taps.tcl grid.tcl \
-	scan_stitch.tcl placement.tcl) flow/config.mk constraints/tnr_func.sdc
+	scan_stitch.tcl placement.tcl port_buffers.tcl) flow/config.mk constraints/tnr_func.sdc
 
 include tools/tools.mk
 
@@ -121,7 +121,7 @@ run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME
 cts: $(CTS_ODB)
 
 $(STAMPS)/cts.sha: $(PLACED_DEF) FORCE
-	$(call stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl \
+	$(call stamp,$(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl flow/scripts/useful_skew.tcl flow/scripts/port_buffers.tcl \
 	  flow/scripts/reports.tcl constraints/tnr_func.sdc tools/tools.mk $(LAYOUT_SETTINGS) $(LAYOUT_CTS_SETTINGS))
 
 $(CTS_ODB): $(STAMPS)/cts.sha
@@ -154,7 +154,7 @@ $(ROUTE_ODB): $(STAMPS)/route.sha
 eco: $(ECO_ODB)
 
 $(STAMPS)/eco.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) flow/config.mk flow/cts.mk flow/scripts/eco.tcl flow/scripts/reports.tcl $(LAYOUT_ECO_SETTINGS))
+	$(call stamp,$(ROUTE_ODB) flow/config.mk flow/cts.mk flow/scripts/eco.tcl flow/scripts/useful_skew.tcl flow/scripts/reports.tcl $(LAYOUT_ECO_SETTINGS))
 
 $(ECO_ODB): $(STAMPS)/eco.sha
 	$(call stage_start,eco)

@@ -53,6 +53,8 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TNR_ROOT)/flow/scripts/scan_stitch.tcl
+# the buffer that an input gets again when a repair has taken its own
+export TNR_PORT_BUFFER = BUFx6f_ASAP7_75t_SL
 export POST_DETAIL_PLACE_TCL = $(TNR_ROOT)/flow/scripts/placement.tcl
 
 # settings of the later stages

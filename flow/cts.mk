@@ -25,8 +25,11 @@ export TNR_SCAN_EN_BUFFER = BUFx12f_ASAP7_75t_R
 # clock buffer of their own, round by round; the scan paths into them are then repaired
 # for hold in shift with this margin (ps)
 export TNR_SKEW_TARGET = 5
-export TNR_SKEW_KEEP = 30
-export TNR_SKEW_STEP = 20
-export TNR_SKEW_ROUNDS = 3
+export TNR_SKEW_KEEP = 20
+export TNR_SKEW_STEP = 15
+export TNR_SKEW_ROUNDS = 4
 export TNR_SKEW_BUFFER = BUFx4f_ASAP7_75t_L
 export TNR_SKEW_SCAN_HOLD = 10
+export TNR_SKEW_PORT_LATE = 25
+# the routed stage takes ends within this much of missing (ps), for the repair's own spread
+export TNR_SKEW_ECO_TARGET = 10

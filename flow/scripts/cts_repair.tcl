@@ -286,86 +286,12 @@ set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 956 "$sized scan_en leaves with a slew over $::env(TNR_SCAN_EN_SLEW) ps get $::env(TNR_SCAN_EN_BUFFER)"
 detailed_placement
 
-# useful skew: a register that misses setup at the end of a long one-cycle path (the
-# products of the multipliers) and has time to spare on every path that it starts gets a
-# later clock, from a buffer of its own on its leaf net. Port registers keep the tree's
-# clock, since their budgets count from the mean. Each round delays the registers of a
-# leaf net that still miss by one more buffer, so a register gains 15 to 20 ps a round.
-proc worst_setup_from {cell} {
-  set paths [find_timing_paths -path_delay max -from $cell]
-  if {![llength $paths]} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-set port_registers {}
-set ports {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
-    lappend ports $port
-  }
-}
-foreach cell [get_fanout -from $ports -endpoints_only -only_cells] {
-  dict set port_registers [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
-  dict set port_registers [get_full_name $cell] 1
-}
-
-set delayed {}
-for {set round 1} {$round <= $::env(TNR_SKEW_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
-  set leaves {}
-  set seen {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $::env(TNR_SKEW_TARGET)] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    set name [get_full_name $cell]
-    if {[dict exists $seen $name] || [dict exists $port_registers $name]} {
-      continue
-    }
-    dict set seen $name 1
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    # the clock must be able to move by a whole buffer and leave the paths behind it their margin
-    if {[worst_setup_from $cell] < $::env(TNR_SKEW_STEP) + $::env(TNR_SKEW_KEEP)} {
-      continue
-    }
-    dict lappend leaves [[$clock_pin getNet] getName] [pin_name $clock_pin]
-  }
-  if {![dict size $leaves]} {
-    break
-  }
-  set count 0
-  dict for {net pins} $leaves {
-    set index [incr ::tnr_skew_buffers]
-    insert_buffer -buffer_cell $::env(TNR_SKEW_BUFFER) -load_pins [get_pins $pins] \
-      -buffer_name tnr_skew_$index -net_name tnr_skew_net_$index
-    foreach pin $pins {
-      dict set delayed [file dirname $pin] 1
-    }
-    incr count [llength $pins]
-  }
-  utl::info FLW 957 "useful skew, round $round: $count registers on [dict size $leaves] leaf nets get a later clock"
-}
-utl::info FLW 958 "useful skew: [dict size $delayed] registers clocked late through [expr {[info exists ::tnr_skew_buffers] ? $::tnr_skew_buffers : 0}] buffers"
+# useful skew, then hold of the scan paths into the delayed registers in shift
+source $::env(TNR_SCRIPTS)/useful_skew.tcl
+set delayed [tnr_useful_skew cts {estimate_parasitics -placement}]
 detailed_placement
-
-# the scan path into a delayed register comes from a neighbour on the tree's clock, so its
-# hold is repaired in the shift mode, where sign-off times it
-if {[dict size $delayed]} {
-  set_case_analysis 1 [get_ports scan_en]
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(TNR_SKEW_SCAN_HOLD)
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-}
+tnr_scan_hold $delayed {estimate_parasitics -placement}
+detailed_placement
 
 # settings of the router's own for this repair, where the tool layer gives them,
 # and the placement's settings again for the repairs of later stages
@@ -374,6 +300,8 @@ if {[info exists ::env(TNR_CTS_SETTINGS)]} {
 }
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(TNR_SCRIPTS)/port_buffers.tcl
+tnr_port_buffers
 detailed_placement
 if {[info exists ::env(TNR_REPAIR_SETTINGS)]} {
   source $::env(TNR_REPAIR_SETTINGS)

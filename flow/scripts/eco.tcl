@@ -10,6 +10,20 @@ source $::env(TNR_SCRIPTS)/grt_setup.tcl
 tnr_extract 5_2_route
 tnr_report route
 
+# useful skew on the routed wires for the ends that still miss, with the hold of the
+# scan paths into them, routed incrementally and extracted again
+source $::env(TNR_SCRIPTS)/useful_skew.tcl
+set ::env(TNR_SKEW_TARGET) $::env(TNR_SKEW_ECO_TARGET)
+global_route -start_incremental
+set delayed [tnr_useful_skew eco {estimate_parasitics -global_routing}]
+tnr_scan_hold $delayed {estimate_parasitics -global_routing}
+detailed_placement
+global_route -end_incremental
+if {[llength $delayed]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_skew_drc.rpt
+  tnr_extract 5_3_skew
+}
+
 # the router's own repair where the tool layer gives one, else one round of
 # incremental repair and routing
 if {[info exists ::env(TNR_ECO_SETTINGS)]} {

@@ -9,6 +9,8 @@ if {[info exists ::env(TNR_REPAIR_SETTINGS)]} {
 }
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+source $::env(TNR_SCRIPTS)/port_buffers.tcl
+tnr_port_buffers
 detailed_placement
 optimize_mirroring
 utl::info FLW 931 "placement violations after repair: [check_placement -verbose]"
