@@ -47,3 +47,9 @@ sram_tree_t6_grt,2026-12-24,commit 19a0e41,grt,-41.4,-2961.7,6.4,1,not run,24140
 sram_tree_t6_route,2026-12-24,commit 19a0e41,route,-36.9,-1746.0,6.1,1,not run,24140,143840,sram_clocks.rst
 sram_tree_t6_final,2026-12-24,commit 19a0e41,final,-25.5,-1343.5,6.2,1,0,24331,146336,sram_clocks.rst
 signoff_full_58841d6,2026-12-24,commit 58841d6,signoff,-40.7,-2433.0,8.4,0,0,24210,140021,signoff_full.rst
+release_df54940,2026-12-24,commit df54940,signoff,-19.6,-803.8,8.7,0,0,24091,138090,signoff_release.rst
+speed_sp_final,2026-12-24,rtl of 58841d6 speed synthesis,final,-18.8,-436.1,9.2,not run,0,,,useful_skew.rst
+skew_sk_final,2026-12-24,rtl of 58841d6 speed synthesis,final,0.4,0.0,5.3,not run,0,,,useful_skew.rst
+skew_v2_final,2026-12-24,rtl of 58841d6 speed synthesis,final,-33.9,-472.6,9.0,not run,0,,,useful_skew.rst
+skew_v4_final,2026-12-24,rtl of 58841d6 speed synthesis,final,-37.1,-198.5,6.1,not run,0,,,useful_skew.rst
+skew_v5_final,2026-12-24,commit 97c00ff,final,-20.8,-141.6,5.5,not run,0,24020,136760,useful_skew.rst
