@@ -540,6 +540,24 @@ outline is fixed as:
    utilization of the free core     55.7%
    ===============================  ====================================
 
+The flow holds the core at this outline (``TNR_CORE_WIDTH`` and
+``TNR_CORE_HEIGHT`` in ``flow/config.mk``); a later netlist only changes the
+utilization, 55.3% for the netlist synthesized for speed.
+
+Useful skew
+-----------
+
+Registers at the end of a long one-cycle path whose own paths have time to
+spare may be clocked later than the tree's mean: the flow gives them a clock
+buffer of their own on their leaf net after the tree and again on the routed
+design, keeping 20 ps on every path that they start. Registers on port
+paths move at most 25 ps after the mean, inside the 33.3 ps that their port
+budgets allow, and the scan paths into a delayed register are repaired for
+hold in shift. In run v5 of runs/useful_skew.rst 817 registers were delayed
+after the tree and 123 on the routed design, mostly the products of the
+multipliers and the position map's first stages, and the latest register
+clock came 83 ps after the mean (465.9 against 383.3 ps at the slow corner).
+
 Model-checked rules
 ===================
 
