@@ -82,12 +82,16 @@ equivalence: $(EQ_NETLIST) $(TNR_NETLIST)
 	$(call eq_prove,$(EQ_NETLIST),$(EQ_BUILD)/pass)
 	@test "$$(cat $(EQ_BUILD)/pass/exit.txt)" = 0 || { tail -20 $(EQ_BUILD)/pass/eqcheck.out; exit 1; }
 
-# the first AND gate that reads the input FIFO's count becomes an OR; the
-# copy must be found different, with a trace to a port
+# the first AND, OR, NAND, NOR, XOR or XNOR gate that reads the input FIFO's count
+# takes the other function of its pair, or else the first inverter that reads it
+# becomes a buffer; the copy must be found different, with a trace to a port
 EQ_FAULT_REGISTER = u_pix_in.u_fifo.tail_count[1]
 EQ_FAULT = FAULT_REGISTER='$(EQ_FAULT_REGISTER)' perl -0777 -pe '$$r = quotemeta $$ENV{FAULT_REGISTER}; \
+	%swap = (AND => "OR", OR => "AND", NAND => "NOR", NOR => "NAND", XOR => "XNOR", XNOR => "XOR"); \
 	($$net) = /\\$$r\S*\s*\([^;]*?\.QN\(([^)]+)\)/s or die "no register $$ENV{FAULT_REGISTER}\n"; \
-	s/\bAND([2-5]x\d+_ASAP7_75t_\w+)(\s+\S+\s*\([^;]*?\(\Q$$net\E\))/OR$$1$$2/s or die "no AND gate reads it\n"'
+	s/\b(N?AND|N?OR|XN?OR)([2-5]x\d+_ASAP7_75t_\w+)(\s+\S+\s*\([^;]*?\(\Q$$net\E\))/$$swap{$$1}$$2$$3/s \
+	  or s/\bINVx\d+(_ASAP7_75t_\w+)(\s+\S+\s*\([^;]*?\(\Q$$net\E\))/BUFx2$$1$$2/s \
+	  or die "no gate of a swappable kind reads it\n"'
 
 equivalence-fault: $(EQ_NETLIST) $(TNR_NETLIST)
 	mkdir -p $(EQ_BUILD)
