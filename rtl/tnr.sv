@@ -217,7 +217,8 @@ module tnr
   logic         vx_rd_data_valid;
   logic         xf_wr_valid;
   logic         xf_wr_slot;
-  logic [8:0]   xf_wr_cell;
+  logic [6:0]   xf_wr_row;
+  logic [1:0]   xf_wr_bank;
   logic [255:0] xf_wr_data;
   logic         accum_active;
   logic         solver_active;
@@ -277,7 +278,8 @@ module tnr
     .vx_rd_data_valid (vx_rd_data_valid),
     .xf_wr_valid      (xf_wr_valid),
     .xf_wr_slot       (xf_wr_slot),
-    .xf_wr_cell       (xf_wr_cell),
+    .xf_wr_row        (xf_wr_row),
+    .xf_wr_bank       (xf_wr_bank),
     .xf_wr_data       (xf_wr_data),
     .done_valid       (xform_done_valid),
     .done_slot        (xform_done_slot),
@@ -299,7 +301,8 @@ module tnr
     .rst          (rst),
     .wr_valid     (xf_wr_valid),
     .wr_slot      (xf_wr_slot),
-    .wr_cell      (xf_wr_cell),
+    .wr_row       (xf_wr_row),
+    .wr_bank      (xf_wr_bank),
     .wr_data      (xf_wr_data),
     .req_valid    (xf_req_valid),
     .req_ready    (xf_req_ready),

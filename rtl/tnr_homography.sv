@@ -19,7 +19,8 @@ module tnr_homography
 
   output logic         xf_wr_valid,
   output logic         xf_wr_slot,
-  output logic [8:0]   xf_wr_cell,
+  output logic [6:0]   xf_wr_row,
+  output logic [1:0]   xf_wr_bank,
   output logic [255:0] xf_wr_data,
 
   output logic         done_valid,
@@ -410,7 +411,10 @@ module tnr_homography
     );
   end
 
-  // cell words
+  // cell words; the cell written is kept as its macro row and bank (the
+  // cell number divided by three and its rest), which the transform buffer
+  // takes as its write address without a divider
+  logic        written_last;
   logic        c_valid;
   logic        d_valid;
   logic [31:0] a_value;
@@ -421,13 +425,22 @@ module tnr_homography
       c_valid <= 1'b0;
       d_valid <= 1'b0;
       xf_wr_valid <= 1'b0;
-      xf_wr_cell <= '0;
+      xf_wr_row <= '0;
+      xf_wr_bank <= '0;
     end else begin
       c_valid <= q_valid;
       d_valid <= c_valid;
       xf_wr_valid <= d_valid;
       if (xf_wr_valid) begin
-        xf_wr_cell <= (xf_wr_cell == 9'(CELLS - 1)) ? 9'd0 : xf_wr_cell + 9'd1;
+        if (written_last) begin
+          xf_wr_row <= '0;
+          xf_wr_bank <= '0;
+        end else if (xf_wr_bank == 2'd2) begin
+          xf_wr_row <= xf_wr_row + 7'd1;
+          xf_wr_bank <= '0;
+        end else begin
+          xf_wr_bank <= xf_wr_bank + 2'd1;
+        end
       end
     end
     a_value <= 32'(product[0] >>> 12);
@@ -441,10 +454,9 @@ module tnr_homography
 
   // done two cycles after the last write, once the transform buffer has
   // written its second word
-  logic written_last;
   logic finish;
 
-  assign written_last = xf_wr_valid && xf_wr_cell == 9'(CELLS - 1);
+  assign written_last = xf_wr_valid && xf_wr_row == 7'((CELLS - 1) / 3) && xf_wr_bank == 2'((CELLS - 1) % 3);
 
   always_ff @(posedge clk) begin
     if (rst) begin

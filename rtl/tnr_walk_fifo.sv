@@ -24,11 +24,19 @@ module tnr_walk_fifo #(
     return pointer == POINTER_W'(DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
+  // the count is kept with its two neighbours, so that push and pop only
+  // select the next three values among registers and never pass an adder
+  // (a pop can come late, from an input port)
+  logic [COUNT_W-1:0] count_up;
+  logic [COUNT_W-1:0] count_down;
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      count_up <= COUNT_W'(1);
+      count_down <= '1;
     end else begin
       if (push) begin
         write_pointer <= advance(write_pointer);
@@ -36,7 +44,15 @@ module tnr_walk_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      if (push && !pop) begin
+        count <= count_up;
+        count_up <= count_up + 1'b1;
+        count_down <= count;
+      end else if (pop && !push) begin
+        count <= count_down;
+        count_up <= count;
+        count_down <= count_down - 1'b1;
+      end
     end
   end
 

@@ -368,13 +368,21 @@ module tnr_warp_map
   tnr_lane_csa #(.WIDTH(48), .ROWS(12), .OUT_ROWS(2)) u_x_tree (.rows(x_rows), .result(x_pair));
   tnr_lane_csa #(.WIDTH(48), .ROWS(12), .OUT_ROWS(2)) u_y_tree (.rows(y_rows), .result(y_pair));
 
+  // the estimate is one too large exactly when its product with dq passes
+  // 2^34; the excess is below dq < 2^17, so the low 18 bits decide. It is
+  // found beside the products' trees, a stage ahead of its use
+  logic [17:0] excess;
+  logic        over;
+
+  assign excess = 18'(36'(s3_recip) * 36'(s3_dq));
+  assign over = excess != 18'd0 && !excess[17];
+
   logic             s4_valid;
   logic [TAG_W-1:0] s4_tag;
   logic             s4_chroma;
+  logic             s4_over;
   logic [27:0]      s4_p;
   logic [27:0]      s4_q;
-  logic [16:0]      s4_dq;
-  logic [18:0]      s4_recip;
   logic [47:0]      s4_x [2];
   logic [47:0]      s4_y [2];
 
@@ -383,22 +391,13 @@ module tnr_warp_map
       s4_valid <= s3_valid;
       s4_tag <= s3_tag;
       s4_chroma <= s3_chroma;
+      s4_over <= over;
       s4_p <= s3_p;
       s4_q <= s3_q;
-      s4_dq <= s3_dq;
-      s4_recip <= s3_recip;
       s4_x <= x_pair;
       s4_y <= y_pair;
     end
   end
-
-  // the estimate is one too large exactly when its product with dq passes
-  // 2^34; the excess is below dq < 2^17, so the low 18 bits decide
-  logic [17:0] excess;
-  logic        over;
-
-  assign excess = 18'(36'(s4_recip) * 36'(s4_dq));
-  assign over = excess != 18'd0 && !excess[17];
 
   logic             s5_valid;
   logic [TAG_W-1:0] s5_tag;
@@ -416,8 +415,8 @@ module tnr_warp_map
       s5_valid <= s4_valid;
       s5_tag <= s4_tag;
       s5_chroma <= s4_chroma;
-      s5_x_over <= over;
-      s5_y_over <= over;
+      s5_x_over <= s4_over;
+      s5_y_over <= s4_over;
       s5_p <= s4_p;
       s5_q <= s4_q;
       s5_x <= s4_x[0] + s4_x[1];

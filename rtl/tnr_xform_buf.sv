@@ -6,7 +6,8 @@ module tnr_xform_buf #(
 
   input  logic         wr_valid,
   input  logic         wr_slot,
-  input  logic [8:0]   wr_cell,
+  input  logic [6:0]   wr_row,
+  input  logic [1:0]   wr_bank,
   input  logic [255:0] wr_data,
 
   input  logic         req_valid [CLIENTS],
@@ -104,7 +105,7 @@ module tnr_xform_buf #(
   logic [6:0]   wb_row;
   logic [127:0] wb_data;
 
-  assign wr_macro = macro_of(wr_slot, wr_cell);
+  assign wr_macro = 3'(wr_slot ? 3 : 0) + 3'(wr_bank);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,7 +114,7 @@ module tnr_xform_buf #(
       wb_valid <= wr_valid;
     end
     wb_macro <= wr_macro;
-    wb_row <= row_of(wr_cell);
+    wb_row <= wr_row;
     wb_data <= wr_data[255:128];
   end
 
@@ -244,7 +245,7 @@ module tnr_xform_buf #(
       if (wr_valid && wr_macro == 3'(m)) begin
         ram_ce[m] = 1'b1;
         ram_we[m] = 1'b1;
-        ram_addr[m] = {row_of(wr_cell), 1'b0};
+        ram_addr[m] = {wr_row, 1'b0};
       end else if (wb_valid && wb_macro == 3'(m)) begin
         ram_ce[m] = 1'b1;
         ram_we[m] = 1'b1;

@@ -16,7 +16,8 @@ module tb_xform_buf (
 
   logic         wr_valid = 1'b0;
   logic         wr_slot = 1'b0;
-  logic [8:0]   wr_cell = '0;
+  logic [6:0]   wr_row = '0;
+  logic [1:0]   wr_bank = '0;
   logic [255:0] wr_data = '0;
   logic         req_valid [CLIENTS];
   logic         req_ready [CLIENTS];
@@ -30,7 +31,8 @@ module tb_xform_buf (
     .rst       (rst),
     .wr_valid  (wr_valid),
     .wr_slot   (wr_slot),
-    .wr_cell   (wr_cell),
+    .wr_row    (wr_row),
+    .wr_bank   (wr_bank),
     .wr_data   (wr_data),
     .req_valid (req_valid),
     .req_ready (req_ready),
@@ -66,7 +68,8 @@ module tb_xform_buf (
       w = random_word();
       wr_valid = 1'b1;
       wr_slot = slot;
-      wr_cell = 9'(c);
+      wr_row = 7'(c / 3);
+      wr_bank = 2'(c % 3);
       wr_data = w;
       shadow[slot][c] = w;
       @(negedge clk);
