@@ -544,6 +544,24 @@ The flow holds the core at this outline (``TNR_CORE_WIDTH`` and
 ``TNR_CORE_HEIGHT`` in ``flow/config.mk``); a later netlist only changes the
 utilization, 55.3% for the netlist synthesized for speed.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Commit e611b9c changes the RTL for the three groups of slow-corner setup
+paths that the whole sign-off of commit df54940 and the flow after it still
+missed (runs/rtl_after_freeze.rst); the function is unchanged:
+
+- The homography unit counts the transform cell it writes as its macro row
+  and bank (``xf_wr_row``, the cell divided by three, and ``xf_wr_bank``,
+  its rest), and the transform buffer takes them as the write address, in
+  place of dividing the cell number in the cycle of the write.
+- Every walker FIFO keeps its count with the count plus one and minus one
+  in registers, so that a push or a pop only selects the next values; the
+  burst FIFO's pop comes from ``m_axi_rvalid`` after its input budget.
+- The position map finds whether its reciprocal estimate is one too large
+  from the stage-3 registers, beside the products' trees, and registers
+  the flag in stage 4, a stage ahead of its use.
+
 Useful skew
 -----------
 

@@ -160,3 +160,9 @@ run gained a frame zoomed out four times, and it is caught through a
 handful of collisions in one deterministic run. A run whose proofs are
 killed for memory counts proved mutants as survivors: one such run read 24
 of 30 and was repeated.
+
+The RTL changes after freeze (commit e611b9c) left the draw and its
+survivors as they were: ``signoff run --only
+lock,design,bench,coverage,mutants`` on that commit passed, with lines
+97.56% (2,758 of 2,827), branches 94.07% (1,095 of 1,164), 27 of 30 mutants
+over all modules and 19 of 20 in control logic, the same four survivors.
