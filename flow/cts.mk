@@ -18,6 +18,8 @@ export TNR_GATE_SKEW = 12
 # scan_en leaves whose edge at the SE pins is slower than this (ps, slow corner, placed
 # wires) are rebuilt with a stronger buffer; the pins' limit is 320 ps
 export TNR_SCAN_EN_SLEW = 150
+# a scan_en load further than this (um, Manhattan) from the middle of its leaf joins a nearer leaf
+export TNR_SCAN_EN_REACH = 60
 export TNR_SCAN_EN_BUFFER = BUFx12f_ASAP7_75t_R
 
 # useful skew after the tree: ends within TNR_SKEW_TARGET of missing setup whose registers

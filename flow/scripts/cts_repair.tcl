@@ -259,8 +259,77 @@ foreach inst [$block getInsts] {
 utl::info FLW 955 "$moved clock gates moved in their branches"
 detailed_placement
 
-# scan_en leaves: sign-off holds the SE pins to their slew limit, which the flow's timing
-# leaves out under case analysis, so a leaf with a slow edge gets a stronger buffer
+# scan_en leaves: the leaves were grouped along the strips after the first global
+# placement, and a flip-flop that placement has since taken far away (one of
+# u_homography, 200 um from the rest of its leaf, broke sign-off's slew limit)
+# joins the leaf nearest to it; each leaf then stands at the middle of its loads
+proc tnr_leaf_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_0_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    lappend leaves [list $inst $net {*}[tnr_leaf_centre $net]]
+  }
+}
+set reach [expr {$::env(TNR_SCAN_EN_REACH) * $::dbu}]
+set regrouped 0
+foreach leaf $leaves {
+  lassign $leaf inst net cx cy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+      continue
+    }
+    set best $net
+    set best_distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    foreach other $leaves {
+      lassign $other other_inst other_net ox oy
+      set d [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$d < $best_distance} {
+        set best $other_net
+        set best_distance $d
+      }
+    }
+    if {$best ne $net} {
+      $net setDoNotTouch 0
+      $best setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $best
+      $net setDoNotTouch 1
+      $best setDoNotTouch 1
+      incr regrouped
+    }
+  }
+}
+foreach leaf $leaves {
+  lassign $leaf inst net
+  lassign [tnr_leaf_centre $net] x y
+  $inst setDoNotTouch 0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+utl::info FLW 964 "$regrouped scan_en loads more than $::env(TNR_SCAN_EN_REACH) um from their leaf join a nearer one; [llength $leaves] leaves moved to the middle of their loads"
+detailed_placement
+
+# sign-off holds the SE pins to their slew limit, which the flow's timing leaves
+# out under case analysis, so a leaf with a slow edge gets a stronger buffer
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set stronger [[ord::get_db] findMaster $::env(TNR_SCAN_EN_BUFFER)]
