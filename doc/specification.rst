@@ -516,7 +516,11 @@ the north and south edges with their pin edges facing a shared channel.
 
 Streams enter on the west edge and leave on the east, the AXI read port is
 on the north edge, and the ring, clocks, resets and scan on the south edge.
-Signals use M1 to M7; M8 and M9 carry power only.
+Signals use M1 to M7; M8 and M9 carry power only. The power grid has rails
+on M1 and M2, straps every 5.4 um on M5 and M6, straps every 10.8 um on M7
+(every 21.6 um until commit e02db2e, when the top of the channels between
+the north SRAMs dropped 3.02% at sign-off against the 3% limit) and a mesh
+every 21.6 um on M8 and M9, whose straps are the supply pins.
 
 RTL freeze
 ----------

@@ -20,56 +20,76 @@ and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 58841d6.
-`make signoff` has run in full from a clean checkout of commit df54940
-(runs/signoff_release.rst): sign-off passed 26 checks in both modes at
-every corner, including the bench, gate-level simulation of the final
-netlist, equivalence, crossings, power, static IR drop, DRC, LVS, clocks and
-electrical; setup at the slow corner misses by 19.6 ps (listed as pending);
-the rtl check could not run (out of memory beside other runs); and every
-own script passed. That run recorded runs/signoff.csv.
+The design is not signed off. The RTL was frozen at commit 58841d6 and
+changed once after freeze, at commit e611b9c, for the three groups of
+slow-corner setup paths that sign-off and the flow still missed
+(runs/rtl_after_freeze.rst).
 
-Since then synthesis aims for speed and the flow adds useful skew after the
-clock tree and on the routed design (runs/useful_skew.rst). The flow's own
-figure for that layout is -20.8 ps at the slow corner (TNS -142 ps, against
--1,344 ps before); no whole sign-off has run on it yet.
-Sign-off figures below come from the whole run of commit df54940; flow
-figures marked 97c00ff come from `make final` at commit 97c00ff.
+`make signoff` has run in full from a clean checkout of commit e611b9c
+(runs/signoff_after_freeze.rst): sign-off passed 24 checks in both modes at
+every corner, including the bench, coverage, mutants, gate-level simulation
+of both netlists, equivalence, crossings, power, DRC, LVS, clocks and every
+timing item (setup +5.5 ps at SS, hold +8.0 ps at FF); it failed on static
+IR drop (VDD 3.02% against 3%) and on one scan-enable pin's slew (327.7 ps
+against 320 ps); its rtl check ran to an answer for the first time and
+failed on 1,168 of 29,658 registers that synthesis joins or re-derives,
+while all outputs were proved equal; and every own script passed, the
+equivalence proof of the routed netlist against the RTL included. That run
+recorded runs/signoff.csv.
+
+Commit e02db2e mends both failures in the flow (M7 straps every 10.8 um;
+scan_en loads that placement took far from their leaf join a nearer leaf).
+A partial sign-off of its layout (every layout, timing and netlist check
+but gatesim and rtl) passed 20 of its 22 checks: static IR drop 2.11% on
+VDD, electrical (worst slew 278 ps), setup +11.4 ps at SS and hold +9.1 ps
+at FF, clocks, DRC, LVS and equivalence with the synthesized netlist. Its
+slack check failed only on the pending row for setup, removed since, and
+its goals check could not be judged without the bench, which that run left
+out. Every own script passed on that layout. The registers that the rtl
+check named are listed under `[[retimed]]` since; no rtl check with that
+list has run to an answer yet (it takes over an hour and most of the
+machine's memory).
+
+Sign-off figures below come from the whole run of commit e611b9c unless
+they name the partial run of commit e02db2e; flow figures name their run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup -19.6 ps (91 of 72,702 ends, TNS -804 ps) at SS in `func`; hold +8.7 ps at FF; flow at 97c00ff: setup -20.8 ps, TNS -142 ps | `make signoff` at df54940 (runs/signoff_release.rst); runs/useful_skew.rst |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | whole run at e611b9c: setup +5.5 ps at SS (`m_axi_arready` to a clock gate), hold +8.0 ps at FF, every mode and corner met; partial run at e02db2e: setup +11.4 ps at SS, hold +9.1 ps at FF | `make signoff` at e611b9c, partial sign-off at e02db2e (runs/signoff_after_freeze.rst) |
 | trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
-| port registers | clocked within 33.3 ps of the mean | sign-off clocks pass (16 of 16) at df54940; flow at 97c00ff: -10.6 to +25.3 ps | runs/signoff_release.rst, runs/useful_skew.rst |
+| port registers | clocked within 33.3 ps of the mean | 28.6 ps at most (sign-off clocks, 16 of 16, e611b9c); 24.0 ps at most at e02db2e (partial run, clocks 16 of 16) | runs/signoff_after_freeze.rst |
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
 | 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
 | latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
-| size | about 82,000 placed cells (ceiling 164,000) | 108,260 synthesized (33,918 registers) at LANES = 1 and 138,090 standard cells routed at df54940; 106,315 synthesized and 136,760 routed since synthesis aims for speed (97c00ff); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 | sign-off `size`, `make check-cells`, runs/lanes1_placement.rst |
-| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; 55.7% at df54940, 55.3% since 97c00ff | `make floorplan`, specification (RTL freeze) |
-| SLVT share | at most 32% of cells | 29.3% of routed standard cells | `make check-cells` in `make signoff` at df54940 |
-| idle power | at most 15% of the workload's | 6.2% (3.9 of 62.7 mW in standard cells, typical corner, SAIF of the workload's windows on the routed netlist) | `make check-idle-power` in `make signoff` at df54940 |
-| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations, overflow 0 or 1 edge at global route, sign-off routing, drc (137 windows, stock markers only), lvs and grid pass | runs/routing.rst, runs/signoff_full.rst |
-| static IR drop, power | at most 3% drop | sign-off `ir` and `power` pass; 224.5 mW at the typical corner with the workload's activity | runs/signoff_release.rst |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs (25 s); lines 97.5%, branches 94.1%; 27 of 30 and 19 of 20 | `make ci`, doc/verification.rst |
-| equivalence | routed netlist equal to the RTL | proved (58 s at 140,049 cells); sign-off `equiv` passes | `make equivalence`, tools/README.rst |
-| clock tree | root gates at the entry, SRAMs on the register tree | insertion 361 to 399 ps and skew 37.7 ps over 33,341 flip-flops of `clk` at SS (30.1 ps at FF); SRAM pins 364 to 385 ps; worst clock slew 76.7 ps | `make check-clock-tree` in `make signoff` at df54940, before useful skew |
-| scan | 16 chains, shift through every chain | all 16 chains shift (2,222 to 2,223 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` |
-| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` |
+| size | about 82,000 placed cells (ceiling 164,000) | 106,965 synthesized (33,904 registers) at LANES = 1; 136,415 standard cells routed at e611b9c and 137,254 at e02db2e; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
+| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the netlist of e611b9c with scan is 55.4% of the free core | `make check-floorplan`, specification (RTL freeze) |
+| SLVT share | at most 32% of cells | 27.6% of routed standard cells at e611b9c, 24.8% at e02db2e | `make check-cells` |
+| idle power | at most 15% of the workload's | 5.9% at e611b9c (3.7 of 61.9 mW in standard cells), 6.5% at e02db2e (4.1 of 63.1 mW); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` |
+| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow at global route (r1, r2); sign-off routing, drc (137 windows, stock markers only), lvs and grid pass at e611b9c; the same checks pass at e02db2e (partial run) | runs/signoff_after_freeze.rst |
+| static IR drop, power | at most 3% drop | whole run at e611b9c: VDD 3.02% (fail), VSS 2.11%; partial run at e02db2e: VDD 2.11%, VSS 1.65% (pass); power 224.5 mW at the typical corner with the workload's activity (e611b9c) | runs/signoff_after_freeze.rst |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 (whole run at e611b9c) | `make signoff`, `make ci`, doc/verification.rst |
+| equivalence | routed netlist equal to the RTL | proved at e611b9c (63 s) and e02db2e (69 s); sign-off `equiv` passes; sign-off `rtl` open (see below) | `make equivalence`, tools/README.rst |
+| clock tree | root gates at the entry, SRAMs on the register tree | at e02db2e, SS: 33,327 flip-flops of `clk` at 358 to 462 ps (mean 374 ps, 103 ps of spread, most of it useful skew), SRAM pins 354 to 380 ps, worst clock-tree slew 64.6 ps; sign-off skew 94.6 ps at e611b9c | `make check-clock-tree`, runs/useful_skew.rst |
+| scan | 16 chains, shift through every chain | all 16 chains shift (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) at e611b9c and e02db2e | `make check-scan` |
+| reset | no control output unknown after reset | 14 of 14 outputs known (e02db2e) | `make check-xprop` |
 
 ## Closed and open
 
-Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6),
+Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6,
+changed after freeze at e611b9c for setup),
 the bit-exact reference model, the self-checking testbench with twelve
 sign-off runs, the unit benches, the Murphi models of the tile-cache
 protocol and the arbitration pipeline, the specification, interface and
 review documents, the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run (commit df54940). CI runs the flow
+whole `make signoff` from a clean checkout has run (commits df54940 and
+e611b9c), and setup and hold are met in every mode and corner at sign-off
+since e611b9c. CI runs the flow
 at full size through detailed routing, the equivalence proof of the routed
 netlist, coverage and mutants. The own checks (floorplan, layout, cells and
 SLVT share, idle power, clock tree, scan shift, reset) each fail on a
@@ -80,21 +100,22 @@ needed.
 
 Open, each listed in [signoff/pending](signoff/pending) or below:
 
-- Setup at the slow corner misses by 19.6 ps (91 ends) in the whole run of
-  commit df54940. Synthesis for speed and useful skew (runs/useful_skew.rst)
-  left the flow at -20.8 ps on three structures that need the RTL: the
-  transform SRAM address (a divide by three before the macro), the burst
-  count behind `m_axi_rvalid` after its input budget, and the position map's
-  over-range flags. One layout of that flow (six threads) passed setup at
-  sign-off by 5.4 ps; the committed one, on eight threads, has not been
-  judged. Three attempts so far: SRAM clocks in the tree
-  (runs/sram_clocks.rst), the synthesis goal, and useful skew.
-- The rtl check has not run to an answer: in the whole run its yosys was
-  killed for memory while other runs shared the machine, and the fallback
-  reader does not parse `rtl/tnr_div_pipe.sv`. It needs a run alone.
-- No whole sign-off has run on the layout of the flow since commit 85122c4,
-  so its hold in shift, clocks, electrical and clock tree figures there are
-  the flow's own or not measured; the record check compares the next whole run with runs/signoff.csv.
+- The rtl check: in the whole run of commit e611b9c it proved the ports,
+  every output, the registers' clocks and resets and every macro input
+  equal to the RTL, and failed on 1,168 of 29,658 registers in the cache
+  controller's lookup and FIFOs, the transform buffer and the lane's
+  transform request, which synthesis joins with registers equal from reset
+  on or re-derives. The own equivalence proof shows the routed netlist
+  equal to the RTL at its outputs from reset, and the bench passes on the
+  final netlist. These registers are listed under `[[retimed]]` since,
+  with that reason; no rtl check with that list has run to an answer.
+- No whole sign-off has run on the layout of commit e02db2e; its checks
+  that depend on the layout ran in the partial run, while gate-level
+  simulation, mutants and coverage last ran on commit e611b9c, whose RTL
+  and synthesis are the same. The record check compares the next whole run
+  with runs/signoff.csv (written by the run of e611b9c).
+- The RTL was changed after freeze (commit e611b9c), with its reasons in
+  the specification (RTL freeze) and runs/rtl_after_freeze.rst.
 - Four mutants survive with no functional test that can see them
   (doc/verification.rst).
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
