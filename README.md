@@ -9,6 +9,9 @@ at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
 ![routed layout](doc/layout.png)
 
+The routed layout of commit e02db2e (`make pictures`); the congestion map
+of its global route is doc/congestion.png.
+
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review findings
 and the tests that cover them are in
