@@ -155,4 +155,7 @@ the routed netlist and its fault case, and the reset and scan simulations.
     make signoff
 
 builds the final layout and its views, runs the whole sign-off and then
-every check of the project's own, and fails if any of them failed.
+every check of the project's own, and fails if any of them failed. It took
+3 h 57 min at `SIGNOFF_JOBS=3` (commit e611b9c), and sign-off's own process
+reached 42.9 GB while its rtl check ran: on the 47 GB host it ran with 40 GB
+of swap added, after an earlier run's rtl check had been killed for memory.
