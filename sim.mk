@@ -95,3 +95,18 @@ check-xprop-fault: $(RTL_SOURCES) $(TEST_MODELS) tests/xcheck/xcheck_tb.sv
 	@grep -qE 'unknown outputs after reset:.* m_axi_arvalid( |$$)' $(XCHECK_BUILD)/reset_fault.log || { \
 	  echo "check-xprop-fault: m_axi_arvalid was not reported"; exit 1; }
 	@echo "check-xprop-fault: m_axi_arvalid reported unknown as expected"
+
+# probe behind the rtl check's pending row: random inputs from reset, several seeds; it prints
+# how often the lane's map stage loaded (see runs/signoff_whole_r2.rst) and judges nothing
+RANDOM_BUILD = $(SIM_BUILD)/random_inputs
+RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: probe-random-inputs
+probe-random-inputs:
+	@mkdir -p $(RANDOM_BUILD)
+	@printf '%s\n' $(TEST_MODELS) $(RTL_SOURCES) tests/random_inputs/random_inputs_tb.sv > $(RANDOM_BUILD)/files.f
+	@for seed in $(RANDOM_SEEDS); do \
+	  $(call simulate,$(RANDOM_BUILD)/seed$$seed.log,$(RANDOM_BUILD)/files.f,$$seed) || { tail -5 $(RANDOM_BUILD)/seed$$seed.log; exit 1; }; \
+	  grep -q '^RANDOM_RUN ' $(RANDOM_BUILD)/seed$$seed.log || { echo "seed $$seed: no figures"; exit 1; }; \
+	  echo "seed $$seed: $$(grep '^RANDOM_RUN ' $(RANDOM_BUILD)/seed$$seed.log)"; \
+	done

@@ -125,6 +125,18 @@ the sample output buffer, which has no reset, so they hold no value while
 check asks for them in every cycle. The miss stays listed until the head
 register's last and user bits are reset.
 
+Random inputs (probe)
+=====================
+
+``make probe-random-inputs`` drives random values on every input of
+``tnr`` from reset, with scan_en held at 0, for 20,000 cycles of ``clk``
+at eight seeds (tests/random_inputs/random_inputs_tb.sv), and prints how
+often the output of the lane's map stage loaded and how many stream beats
+were accepted. It judges nothing: it shows why sign-off's rtl check, whose
+random runs must move what the registers under ``[[retimed]]`` feed, can't
+judge them on this design (runs/signoff_whole_r2.rst). On commit 131ff35
+the map stage never loaded at any seed.
+
 Coverage and mutants
 ====================
 

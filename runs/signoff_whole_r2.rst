@@ -90,9 +90,14 @@ signals named are the outputs of the lane's map stage, which load only
 while the lane advances on a frame. A frame's warp needs ring writes of a
 valid configuration, a feature list read over AXI, a mesh solve of about
 12,000 cycles and the transforms derived from it, then a pixel stream in
-handshake; random inputs do not reach that within 20,000 cycles. That last
-point is reasoning from the design's protocol, not a measured trace of the
-check's stimulus, which the check does not write out.
+handshake; random inputs do not reach that within 20,000 cycles. The
+check does not write out its stimulus, so the project's probe
+``make probe-random-inputs`` (tests/random_inputs) runs the same kind of stimulus on the RTL: random
+inputs on every port from reset, scan_en held at 0, 20,000 cycles of
+``clk``, eight seeds, in the simulator. In each seed the block accepted 63
+to 285 feature beats and 75 to 276 pixel beats, and the map stage's
+output ``x`` never loaded (still unknown at the end, as it has no reset).
+The probe ran on commit 131ff35, whose RTL is that of the run.
 
 Without the list, the whole run of commit e611b9c (same synthesis)
 proved the ports, all 133 outputs, the clocks and resets of 25,254
