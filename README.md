@@ -99,7 +99,9 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
 - The rtl check, as a 'tool:' row: with the registers that synthesis joins
   or re-derives listed under `[[retimed]]`, the check rests what they feed
   on random runs, which never start a frame of this design, so it stops
-  with nothing moved (whole run of commit 8a2f916); without the list it
+  with nothing moved (whole run of commit 8a2f916; `make
+  probe-random-inputs` shows the lane's map stage never loading in eight
+  seeds of 20,000 random cycles from reset); without the list it
   proved every output and failed on those 1,168 registers, which it
   compares from start states that need not be reachable (commit e611b9c).
   The own equivalence proof (`make equivalence`) stands in: the routed
