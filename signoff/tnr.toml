@@ -47,7 +47,7 @@ reason = "four-phase request and acknowledge of the configuration snapshot and t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.regs"]
+from = ["u_ring_node.cfg"]
 to = ["u_cfg_snap.cfg_copy"]
 modes = ["func"]
 reason = "ring registers are frozen from the snapshot acknowledge until the request drops, and the core copies them only on the synchronized acknowledge"
