@@ -42,7 +42,11 @@ registers that synthesis joins listed under `[[retimed]]`, stopped because
 its random runs never moved what those registers feed: the warp lane only
 runs on a configured frame with a solved mesh, which random inputs don't
 reach. Without the list (whole run of commit e611b9c) it proved every
-output equal and failed on those 1,168 registers. The project's
+output equal and failed on those 1,168 registers. A second attempt,
+synthesis naming array bits as the check's own reading of the RTL does and
+no list (whole run of commit 78f13cd, stopped after the rtl check),
+failed 5,839 next states and 96 macro inputs, so the netlist and layout of
+8a2f916 stand (runs/rtl_array_names.rst). The project's
 equivalence proof of the routed netlist against the RTL, at every output
 from reset, stands in for it.
 
@@ -83,8 +87,8 @@ protocol and the arbitration pipeline, the specification, interface and
 review documents, the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run three times (commits
-df54940, e611b9c and 8a2f916); the last passed every check but rtl, with
+whole `make signoff` from a clean checkout has run three times to its end
+(commits df54940, e611b9c and 8a2f916); the last passed every check but rtl, with
 setup and hold met in every mode and corner. CI runs the flow
 at full size through detailed routing, the equivalence proof of the routed
 netlist, coverage and mutants. The own checks (floorplan, layout, cells and
@@ -104,6 +108,10 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
   seeds of 20,000 random cycles from reset); without the list it
   proved every output and failed on those 1,168 registers, which it
   compares from start states that need not be reachable (commit e611b9c).
+  Naming array bits as the check's reading of the RTL does, with no list,
+  failed 5,839 next states and 96 macro inputs, where the two readings
+  join and name rows of arrays such as `term_line` differently (whole run
+  of commit 78f13cd, runs/rtl_array_names.rst).
   The own equivalence proof (`make equivalence`) stands in: the routed
   netlist is equal to the RTL at every output from reset, and the bench
   passes on both netlists in sign-off's gatesim.
