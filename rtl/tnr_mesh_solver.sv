@@ -143,7 +143,8 @@ module tnr_mesh_solver
   // output of each flip-flop drives the next one directly.
   logic        out_bank;
   logic [31:0] copy_line [COPY_TAPS];
-  logic [47:0] term_line [TERM_TAPS];
+  // packed, so that every reading of the RTL names these register bits alike
+  logic [TERM_TAPS-1:0][47:0] term_line;
 
   always_ff @(posedge clk) begin
     logic [127:0] word;

@@ -127,7 +127,8 @@ module tnr_tap_xbar #(
   // tile cache banks with their output registers
   logic [15:0] bank_read;
   logic [15:0] bank_read_q;
-  logic [59:0] bank_q [16];
+  // packed, so that every reading of the RTL names these register bits alike
+  logic [15:0][59:0] bank_q;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic        we;

@@ -97,12 +97,14 @@ module tnr_walk_fetch (
   logic [39:0] a1_base;
   logic        a2_valid;
   logic [39:0] a2_base;
-  logic [14:0] a2_product [8];
+  // packed, so that every reading of the RTL names these register bits alike
+  logic [7:0][14:0] a2_product;
   logic [8:0]  a2_bx;
   logic [1:0]  a2_y;
   logic        a3_valid;
   logic [39:0] a3_base;
-  logic [20:0] a3_sum [2];
+  // packed, so that every reading of the RTL names these register bits alike
+  logic [1:0][20:0] a3_sum;
   logic [8:0]  a3_bx;
   logic [1:0]  a3_y;
   logic [1:0]  ar_y;

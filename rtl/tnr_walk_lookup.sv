@@ -55,7 +55,8 @@ module tnr_walk_lookup #(
 
   // writes not yet seen by the lookup in flight
   logic        w_we [2];
-  logic [15:0] w_group [2];
+  // packed, so that every reading of the RTL names these register bits alike
+  logic [1:0][15:0] w_group;
   logic [7:0]  w_index;
   logic [13:0] w_line [2];
   logic [5:0]  w_use;
