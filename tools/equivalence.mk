@@ -50,7 +50,7 @@ export eq_job
 # in the resolved folder with every input one level below
 define eq_prove
 	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top tnr -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	gatesyn ref --top tnr -G LANES=$(LANES) --names slang $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --threads $(EQ_THREADS) --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SOURCES) \
 	  > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
 	$(call EQ_CANDIDATE,$(1)) > $(2)/in/net.v

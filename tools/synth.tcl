@@ -37,7 +37,10 @@ set_design_rules -same_polarity
 # the cache tags are an array of about 7,700 bits
 set_memory_limit 16384
 
-read_rtl -top tnr -parameter LANES=$lanes {*}$sources
+# bits of unpacked arrays are named as Yosys with slang names them (s4_x[94],
+# tag_use[0][1001]), so that each register of the netlist pairs by name with
+# its register in the sign-off rtl check's reading of the RTL
+read_rtl -top tnr -arrays bits -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # the instantiated root clock gates stay as placed
