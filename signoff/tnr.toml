@@ -47,7 +47,7 @@ reason = "four-phase request and acknowledge of the configuration snapshot and t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.regs"]
+from = ["u_ring_node.cfg"]
 to = ["u_cfg_snap.cfg_copy"]
 modes = ["func"]
 reason = "ring registers are frozen from the snapshot acknowledge until the request drops, and the core copies them only on the synchronized acknowledge"
@@ -58,7 +58,3 @@ from = ["u_cfg_snap.status_hold"]
 to = ["u_cfg_snap.ring_status"]
 modes = ["func"]
 reason = "the status word is held from the status request until its acknowledge, and the ring side loads it only on the synchronized request"
-
-[[retimed]]
-registers = ["u_cache_ctrl.u_coeff.*", "u_cache_ctrl.u_lookup.*", "u_cache_ctrl.u_box_fifo.*", "u_cache_ctrl.state*", "u_cache_ctrl.clearing", "u_xform_buf.*", "g_lane*.u_warp_lane.xf_*", "g_lane*.u_warp_lane.u_map.s5_x*", "g_lane*.u_warp_lane.u_map.s5_y*"]
-reason = "synthesis joins registers that are equal or complementary from reset on and may build a next state from what holds in every state reachable from reset (such as a FIFO's count beside its two neighbours); in the rtl check of the whole run of commit e611b9c these 1,168 registers differed from the RTL from the check's matching start states (806) or found no partner (362), while all 133 outputs and 2,612 macro inputs were proved equal; the routed netlist is proved equal to the RTL at its outputs from reset (make equivalence, registers not paired) and passes the bench on the final netlist (gatesim)"
