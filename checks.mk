@@ -47,6 +47,7 @@ $(POWER_BUILD)/windows.txt: $(POWER_SOURCES) $(POWER_BUILD)/lanes.txt
 # register and port activity of one window on the layout's netlist
 define window_activity
 	@set -o pipefail; python3 scripts/saif_activity.py --saif $(POWER_BUILD)/$(1).saif --def $(LAYOUT_DEF) \
+	  --registers $(dir $(TNR_NETLIST))registers.tsv \
 	  --out $(POWER_BUILD)/$(1)_activity.tsv --window-ps $$(awk '$$1 == "$(1)" { print $$4 ":" $$5 }' $(POWER_BUILD)/windows.txt) \
 	  | tee $(POWER_BUILD)/$(1)_activity.log || { rm -f $(POWER_BUILD)/$(1)_activity.tsv; exit 1; }
 endef

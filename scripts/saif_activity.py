@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--scope", default="tnr_tb/dut")
     parser.add_argument("--window-ps", required=True, help="opened:closed time of the SAIF file")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--registers", help="the synthesis's register record: netlist register, source name")
     parser.add_argument("--min-registers", type=float, default=0.99)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -112,7 +113,8 @@ def main():
         high, toggles = bits[key]
         return toggles / seconds, min(1.0, high / length)
 
-    # synthesis flattens an unpacked array port into one vector, element 0 in the top bits
+    # synthesis flattens an unpacked array port into one vector, element 0 in the top bits,
+    # and names other array bits that count over the rest of an array the same way
     arrays = {}
     for key in bits:
         match = ARRAY_BIT.match(key)
@@ -122,7 +124,24 @@ def main():
             size[0] = max(size[0], element + 1)
             size[1] = max(size[1], bit + 1)
 
+    # where synthesis joined rows of an array into one register name
+    # (held[0][150] for held[1][13]), its register record gives the source's name
+    sources = {}
+    if arguments.registers:
+        with open(arguments.registers) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or len(fields) < 3 or fields[2] == "-":
+                    continue
+                sources[REGISTER_SUFFIX.sub("", fields[2])] = fields[0]
+
     def lookup(key):
+        found = lookup_name(key)
+        if found is None and key in sources:
+            found = lookup_name(sources[key])
+        return found
+
+    def lookup_name(key):
         if key in bits:
             return key
         match = FLAT_BIT.match(key)
