@@ -566,6 +566,17 @@ missed (runs/rtl_after_freeze.rst); the function is unchanged:
   from the stage-3 registers, beside the products' trees, and registers
   the flag in stage 4, a stage ahead of its use.
 
+Commit 77cffad declares five register arrays as packed vectors, for the
+sign-off rtl check, which pairs the netlist's registers by name with its own
+reading of the RTL: in the whole run of commit 78f13cd that reading and
+the netlist joined and named the rows of these arrays differently (787 RTL
+and 768 netlist registers without a partner, 5,839 next states and 96
+macro inputs unproved; runs/rtl_array_names.rst). The arrays are
+``term_line`` of the mesh solver, ``bank_q`` of the tap crossbar,
+``w_group`` of the tag lookup, and ``a2_product`` and ``a3_sum`` of the
+fetch address. Every use indexes them as before, so the function and the
+registers are unchanged; the bench gives the same figures.
+
 Useful skew
 -----------
 

@@ -9,9 +9,9 @@ at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
 ![routed layout](doc/layout.png)
 
-The routed layout of commit e02db2e, which the whole run of commit 8a2f916
-rebuilt unchanged (`make pictures`); the congestion map
-of its global route is doc/congestion.png.
+The routed layout of commit b5a0e02, from the whole run of that commit
+(`make pictures`); the congestion map of its global route is
+doc/congestion.png.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -24,99 +24,88 @@ and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
 
 ## Status
 
-The design is not signed off: sign-off's verdict is SIGNOFF OPEN, with
-every check passed but the rtl check, which stands in signoff/pending as a
-'tool:' row. The RTL was frozen at commit 58841d6 and changed once after
-freeze, at commit e611b9c, for the three groups of slow-corner setup paths
-that sign-off and the flow still missed (runs/rtl_after_freeze.rst).
+Sign-off's verdict is SIGNOFF PASS: `make signoff SIGNOFF_ARGS=--record`
+ran in full from a clean checkout of commit b5a0e02 and passed all 28
+checks that apply, in both modes at every corner, among them the rtl check,
+the bench, coverage, mutants, gate-level simulation of both netlists,
+equiv, crossings, power, static IR drop (VDD 1.97%), electrical, DRC, LVS,
+clocks and every timing item (setup +12.2 ps at SS, hold +9.1 ps at FF); it
+wrote runs/signoff.csv (runs/signoff_whole_r3.rst). signoff/pending is
+empty. Of the project's own scripts in the same run all passed but the idle
+power check, which could not find 3.9% of the registers in the workload's
+activity file under the netlist's new array names; with its script taking
+the synthesis's register record it passes on the same layout (5.4%,
+runs/signoff_whole_r3.rst).
 
-`make signoff SIGNOFF_ARGS=--record` has run in full from a clean checkout
-of commit 8a2f916, whose RTL, constraints and flow are those of commit
-e02db2e (runs/signoff_whole_r2.rst): sign-off passed 27 checks in both
-modes at every corner, among them the bench, coverage, mutants, gate-level
-simulation of both netlists, equiv, crossings, power, static IR drop
-(VDD 2.11%), electrical (worst slew 278 ps), DRC, LVS, clocks and every
-timing item (setup +11.4 ps at SS, hold +9.1 ps at FF); every own script
-passed; and the run wrote runs/signoff.csv. The rtl check, with the
-registers that synthesis joins listed under `[[retimed]]`, stopped because
-its random runs never moved what those registers feed: the warp lane only
-runs on a configured frame with a solved mesh, which random inputs don't
-reach. Without the list (whole run of commit e611b9c) it proved every
-output equal and failed on those 1,168 registers. A second attempt,
-synthesis naming array bits as the check's own reading of the RTL does and
-no list (whole run of commit 78f13cd, stopped after the rtl check),
-failed 5,839 next states and 96 macro inputs, so the netlist and layout of
-8a2f916 stand (runs/rtl_array_names.rst). The project's
-equivalence proof of the routed netlist against the RTL, at every output
-from reset, stands in for it.
+The RTL was frozen at commit 58841d6 and changed after freeze twice: at
+commit e611b9c for the three groups of slow-corner setup paths that
+sign-off and the flow still missed (runs/rtl_after_freeze.rst), and at
+commit 77cffad, which declares five register arrays as packed vectors so
+that the rtl check's reading of the RTL names their registers as the
+netlist does (runs/rtl_packed_arrays.rst). Two earlier attempts at the rtl
+check failed (runs/signoff_whole_r2.rst, runs/rtl_array_names.rst).
 
-Sign-off figures below come from the whole run of commit 8a2f916 unless
+Sign-off figures below come from the whole run of commit b5a0e02 unless
 they name another run; flow figures name their run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +11.4 ps at SS (`u_feat_accum.far_v` to `op_weight_y`), +101.9 ps at TT, +143.8 ps at FF; hold +9.1 ps at FF, +14.6 ps at TT, +22.8 ps at SS; shift mode met | whole `make signoff` at 8a2f916 (runs/signoff_whole_r2.rst) |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +12.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[33]`), +102.2 ps at TT, +150.6 ps at FF; hold +9.1 ps at FF, +14.1 ps at TT, +21.6 ps at SS; shift mode met | whole `make signoff` at b5a0e02 (runs/signoff_whole_r3.rst) |
 | trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
-| port registers | clocked within 33.3 ps of the mean | 24.0 ps at most (sign-off clocks, 16 of 16) | runs/signoff_whole_r2.rst |
+| port registers | clocked within 33.3 ps of the mean | 30.8 ps at most (sign-off clocks, 16 of 16) | runs/signoff_whole_r3.rst |
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
 | 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
 | latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
-| size | about 82,000 placed cells (ceiling 164,000) | 106,965 synthesized (33,904 registers) at LANES = 1; 137,254 standard cells routed (run of 8a2f916); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
-| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.4% of the free core (run of 8a2f916) | `make check-floorplan`, specification (RTL freeze) |
-| SLVT share | at most 32% of cells | 24.8% of 137,254 routed standard cells | `make check-cells` in the run of 8a2f916 |
-| idle power | at most 15% of the workload's | 6.5% (4.1 of 63.1 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` in the run of 8a2f916 |
-| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow at global route (r2); sign-off routing, drc (0 violations on 137 windows, stock markers only), lvs and grid pass | runs/signoff_whole_r2.rst |
-| static IR drop, power | at most 3% drop | VDD 2.11% (14.7 mV), VSS 1.65%; power 225.4 mW at the typical corner with the workload's activity | runs/signoff_whole_r2.rst |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 | whole run of 8a2f916, `make ci`, doc/verification.rst |
-| equivalence | routed netlist equal to the RTL | proved at every output from reset (71 s); sign-off `equiv` passes; sign-off `rtl` open (a 'tool:' row, see Status) | `make equivalence` in the run of 8a2f916, tools/README.rst |
-| clock tree | root gates at the entry, SRAMs on the register tree | at SS (run of 8a2f916): 33,327 flip-flops of `clk` at 358 to 462 ps (mean 374 ps, 103 ps of spread, most of it useful skew), SRAM pins 354 to 380 ps, worst clock-tree slew 64.6 ps; sign-off skew 96.0 ps | `make check-clock-tree`, runs/useful_skew.rst |
-| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` in the run of 8a2f916 |
-| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` in the run of 8a2f916 |
+| size | about 82,000 placed cells (ceiling 164,000) | 108,025 synthesized (33,904 registers) at LANES = 1; 139,442 standard cells routed (run of b5a0e02); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
+| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.7% of the free core (run of b5a0e02) | `make check-floorplan`, specification (RTL freeze) |
+| SLVT share | at most 32% of cells | 18.8% of 139,442 routed standard cells | `make check-cells` in the run of b5a0e02 |
+| idle power | at most 15% of the workload's | 5.4% (3.6 of 65.5 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` on the layout of b5a0e02, with the register record (runs/signoff_whole_r3.rst) |
+| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow at global route; sign-off routing, drc (0 violations on 137 windows, stock markers only), lvs and grid pass | runs/signoff_whole_r3.rst |
+| static IR drop, power | at most 3% drop | VDD 1.97% (13.8 mV), VSS 1.49%; power 226.1 mW at the typical corner with the workload's activity | runs/signoff_whole_r3.rst |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 | whole run of b5a0e02, `make ci`, doc/verification.rst |
+| equivalence | routed netlist equal to the RTL | sign-off `rtl` passes (534 of 104,450 points rest on its random runs) and `equiv` passes; own proof at every output from reset (55 s) | whole run of b5a0e02, `make equivalence`, tools/README.rst |
+| clock tree | root gates at the entry, SRAMs on the register tree | at SS (run of b5a0e02): 33,327 flip-flops of `clk` at 363 to 459 ps (mean 381 ps, 96 ps of spread, most of it useful skew), SRAM pins 358 to 387 ps, worst clock-tree slew 66.5 ps; sign-off skew 89.9 ps | `make check-clock-tree`, runs/useful_skew.rst |
+| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` in the run of b5a0e02 |
+| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` in the run of b5a0e02 |
 
 ## Closed and open
 
 Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6,
-changed after freeze at e611b9c for setup),
+changed after freeze at e611b9c for setup and at 77cffad for the rtl check),
 the bit-exact reference model, the self-checking testbench with twelve
 sign-off runs, the unit benches, the Murphi models of the tile-cache
 protocol and the arbitration pipeline, the specification, interface and
 review documents, the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run three times to its end
-(commits df54940, e611b9c and 8a2f916); the last passed every check but rtl, with
-setup and hold met in every mode and corner. CI runs the flow
-at full size through detailed routing, the equivalence proof of the routed
-netlist, coverage and mutants. The own checks (floorplan, layout, cells and
-SLVT share, idle power, clock tree, scan shift, reset) each fail on a
-planted fault and run in `make signoff`.
+whole `make signoff` from a clean checkout has run four times to its end
+(commits df54940, e611b9c, 8a2f916 and b5a0e02); the last ended in SIGNOFF
+PASS. CI runs the flow at full size through detailed routing, the
+equivalence proof of the routed netlist, coverage and mutants. The own
+checks (floorplan, layout, cells and SLVT share, idle power, clock tree,
+scan shift, reset) each fail on a planted fault and run in `make signoff`.
 
 The design is one flat level, so no flat timing across a hierarchy is
 needed.
 
-Open, each listed in [signoff/pending](signoff/pending) or below:
+Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
-- The rtl check, as a 'tool:' row: with the registers that synthesis joins
-  or re-derives listed under `[[retimed]]`, the check rests what they feed
-  on random runs, which never start a frame of this design, so it stops
-  with nothing moved (whole run of commit 8a2f916; `make
-  probe-random-inputs` shows the lane's map stage never loading in eight
-  seeds of 20,000 random cycles from reset); without the list it
-  proved every output and failed on those 1,168 registers, which it
-  compares from start states that need not be reachable (commit e611b9c).
-  Naming array bits as the check's reading of the RTL does, with no list,
-  failed 5,839 next states and 96 macro inputs, where the two readings
-  join and name rows of arrays such as `term_line` differently (whole run
-  of commit 78f13cd, runs/rtl_array_names.rst).
-  The own equivalence proof (`make equivalence`) stands in: the routed
-  netlist is equal to the RTL at every output from reset, and the bench
-  passes on both netlists in sign-off's gatesim.
-- The RTL was changed after freeze (commit e611b9c), with its reasons in
-  the specification (RTL freeze) and runs/rtl_after_freeze.rst.
+- In the whole run of b5a0e02 the idle power script failed on register
+  names (96.08% annotated, at least 99%); the script was mended after the
+  run and passes on the same layout and activity (5.4%), but no whole
+  `make signoff` has run with it yet.
+- The rtl check proves 103,916 of its 104,450 compare points; the other
+  534 (products and what they feed) rest on its random runs, which never
+  start a frame of this design (`make probe-random-inputs`), so those
+  points rest on the project's equivalence proof and the bench on the
+  final netlist (runs/rtl_packed_arrays.rst).
+- The RTL was changed after freeze (commits e611b9c and 77cffad), with its
+  reasons in the specification (RTL freeze), runs/rtl_after_freeze.rst and
+  runs/rtl_packed_arrays.rst.
 - Four mutants survive with no functional test that can see them
   (doc/verification.rst).
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
@@ -129,7 +118,7 @@ Open, each listed in [signoff/pending](signoff/pending) or below:
   cell reciprocals and cell sizes are rounded independently
   (specification, Known limits).
 - Figures that touch the SRAMs rest on their typical-only timing views and
-  are estimates.
+  are estimates; the DRC deck ran on 137 of the die's 684 windows.
 
 ## Tools
 
@@ -154,7 +143,8 @@ the routed netlist and its fault case, and the reset and scan simulations.
 
 builds the final layout and its views, runs the whole sign-off and then
 every check of the project's own, and fails if any of them failed. It took
-4 h 21 min at `SIGNOFF_JOBS=3` (commit 8a2f916, 3 h 57 min at e611b9c), and
-the whole make reached 45.4 GB resident (sign-off's own process about
-40 GB) while the rtl check ran: on the 47 GB host it ran with 40 GB
-of swap added, after an earlier run's rtl check had been killed for memory.
+4 h 9 min at `SIGNOFF_JOBS=3` (commit b5a0e02; 4 h 21 min at 8a2f916), and
+in the run of 8a2f916 the whole make reached 45.4 GB resident (sign-off's
+own process about 40 GB) while the rtl check ran: on the 47 GB host it runs
+with 40 GB of swap added, after an earlier run's rtl check had been killed
+for memory.
