@@ -96,8 +96,9 @@ check-xprop-fault: $(RTL_SOURCES) $(TEST_MODELS) tests/xcheck/xcheck_tb.sv
 	  echo "check-xprop-fault: m_axi_arvalid was not reported"; exit 1; }
 	@echo "check-xprop-fault: m_axi_arvalid reported unknown as expected"
 
-# probe behind the rtl check's pending row: random inputs from reset, several seeds; it prints
-# how often the lane's map stage loaded (see runs/signoff_whole_r2.rst) and judges nothing
+# probe of what the rtl check's random runs reach: random inputs from reset, several seeds; it
+# prints how often the lane's map stage loaded (runs/signoff_whole_r2.rst, runs/rtl_packed_arrays.rst)
+# and judges nothing
 RANDOM_BUILD = $(SIM_BUILD)/random_inputs
 RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
