@@ -137,9 +137,10 @@ random runs must move what the registers under ``[[retimed]]`` feed, can't
 judge them on this design (runs/signoff_whole_r2.rst). On commit 131ff35
 the map stage never loaded at any seed. Since commit b5a0e02 no register is
 listed under ``[[retimed]]`` and the rtl check passes, but 534 of its compare
-points still rest on those random runs (runs/rtl_packed_arrays.rst), so the
-probe shows that the lane's and the maps' points among them are not reached
-by them.
+points still rest on those random runs (runs/rtl_packed_arrays.rst), and
+267 in the whole run of commit ca22772 on the same netlist
+(runs/signoff_whole_r4.rst), so the probe shows that the lane's and the
+maps' points among them are not reached by them.
 
 Coverage and mutants
 ====================

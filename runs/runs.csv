@@ -58,3 +58,4 @@ grid_r2_final,2026-12-24,commit e02db2e,final,4.0,0.0,9.6,0,0,24015,137254,signo
 signoff_whole_r2,2026-12-25,commit 8a2f916 (flow of e02db2e),signoff,11.4,0.0,9.1,0,0,24015,137254,signoff_whole_r2.rst
 rtl_array_names,2026-12-25,commit 78f13cd (array bits named as Yosys with slang),final; whole signoff stopped after rtl,7.0,0.0,6.6,0,0,23966,135751,rtl_array_names.rst
 signoff_whole_r3,2026-12-25,commit b5a0e02 (five arrays packed; array bits named as Yosys with slang),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r3.rst
+signoff_whole_r4,2026-12-25,commit ca22772 (idle power script with the register record),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r4.rst

@@ -11,7 +11,8 @@ at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
 The routed layout of commit b5a0e02, from the whole run of that commit
 (`make pictures`); the congestion map of its global route is
-doc/congestion.png.
+doc/congestion.png. The whole run of commit ca22772 built the same layout
+(runs/signoff_whole_r4.rst).
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review findings
@@ -25,17 +26,17 @@ and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
 ## Status
 
 Sign-off's verdict is SIGNOFF PASS: `make signoff SIGNOFF_ARGS=--record`
-ran in full from a clean checkout of commit b5a0e02 and passed all 28
+ran in full from a clean checkout of commit ca22772 and passed all 28
 checks that apply, in both modes at every corner, among them the rtl check,
 the bench, coverage, mutants, gate-level simulation of both netlists,
 equiv, crossings, power, static IR drop (VDD 1.97%), electrical, DRC, LVS,
-clocks and every timing item (setup +12.2 ps at SS, hold +9.1 ps at FF); it
-wrote runs/signoff.csv (runs/signoff_whole_r3.rst). signoff/pending is
-empty. Of the project's own scripts in the same run all passed but the idle
-power check, which could not find 3.9% of the registers in the workload's
-activity file under the netlist's new array names; with its script taking
-the synthesis's register record it passes on the same layout (5.4%,
-runs/signoff_whole_r3.rst).
+clocks and every timing item (setup +12.2 ps at SS, hold +9.1 ps at FF),
+and every check of the project's own passed in the same run, the idle
+power check included (5.4%); `make signoff` exited 0
+(runs/signoff_whole_r4.rst). The layout is the same as that of the whole
+run of commit b5a0e02 (runs/signoff_whole_r3.rst), whose RTL, constraints
+and flow it shares: runs/signoff.csv came out identical. signoff/pending
+is empty.
 
 The RTL was frozen at commit 58841d6 and changed after freeze twice: at
 commit e611b9c for the three groups of slow-corner setup paths that
@@ -45,32 +46,33 @@ that the rtl check's reading of the RTL names their registers as the
 netlist does (runs/rtl_packed_arrays.rst). Two earlier attempts at the rtl
 check failed (runs/signoff_whole_r2.rst, runs/rtl_array_names.rst).
 
-Sign-off figures below come from the whole run of commit b5a0e02 unless
+Sign-off figures below come from the whole run of commit ca22772, whose
+figures equal those of the run of commit b5a0e02 (same layout), unless
 they name another run; flow figures name their run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +12.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[33]`), +102.2 ps at TT, +150.6 ps at FF; hold +9.1 ps at FF, +14.1 ps at TT, +21.6 ps at SS; shift mode met | whole `make signoff` at b5a0e02 (runs/signoff_whole_r3.rst) |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +12.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[33]`), +102.2 ps at TT, +150.6 ps at FF; hold +9.1 ps at FF, +14.1 ps at TT, +21.6 ps at SS; shift mode met | whole `make signoff` at ca22772 and at b5a0e02 (runs/signoff_whole_r4.rst, runs/signoff_whole_r3.rst) |
 | trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
-| port registers | clocked within 33.3 ps of the mean | 30.8 ps at most (sign-off clocks, 16 of 16) | runs/signoff_whole_r3.rst |
+| port registers | clocked within 33.3 ps of the mean | 30.8 ps at most (sign-off clocks, 16 of 16) | runs/signoff_whole_r4.rst |
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
 | 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
 | latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
-| size | about 82,000 placed cells (ceiling 164,000) | 108,025 synthesized (33,904 registers) at LANES = 1; 139,442 standard cells routed (run of b5a0e02); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
-| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.7% of the free core (run of b5a0e02) | `make check-floorplan`, specification (RTL freeze) |
-| SLVT share | at most 32% of cells | 18.8% of 139,442 routed standard cells | `make check-cells` in the run of b5a0e02 |
-| idle power | at most 15% of the workload's | 5.4% (3.6 of 65.5 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` on the layout of b5a0e02, with the register record (runs/signoff_whole_r3.rst) |
+| size | about 82,000 placed cells (ceiling 164,000) | 108,025 synthesized (33,904 registers) at LANES = 1; 139,442 standard cells routed (runs of b5a0e02 and ca22772); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
+| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.7% of the free core (runs of b5a0e02 and ca22772) | `make check-floorplan`, specification (RTL freeze) |
+| SLVT share | at most 32% of cells | 18.8% of 139,442 routed standard cells | `make check-cells` in the runs of b5a0e02 and ca22772 |
+| idle power | at most 15% of the workload's | 5.4% (3.6 of 65.5 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` in the whole run of ca22772 (runs/signoff_whole_r4.rst) |
 | routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow at global route; sign-off routing, drc (0 violations on 137 windows, stock markers only), lvs and grid pass | runs/signoff_whole_r3.rst |
 | static IR drop, power | at most 3% drop | VDD 1.97% (13.8 mV), VSS 1.49%; power 226.1 mW at the typical corner with the workload's activity | runs/signoff_whole_r3.rst |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 | whole run of b5a0e02, `make ci`, doc/verification.rst |
-| equivalence | routed netlist equal to the RTL | sign-off `rtl` passes (534 of 104,450 points rest on its random runs) and `equiv` passes; own proof at every output from reset (55 s) | whole run of b5a0e02, `make equivalence`, tools/README.rst |
-| clock tree | root gates at the entry, SRAMs on the register tree | at SS (run of b5a0e02): 33,327 flip-flops of `clk` at 363 to 459 ps (mean 381 ps, 96 ps of spread, most of it useful skew), SRAM pins 358 to 387 ps, worst clock-tree slew 66.5 ps; sign-off skew 89.9 ps | `make check-clock-tree`, runs/useful_skew.rst |
-| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` in the run of b5a0e02 |
-| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` in the run of b5a0e02 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 | whole runs of b5a0e02 and ca22772, `make ci`, doc/verification.rst |
+| equivalence | routed netlist equal to the RTL | sign-off `rtl` passes (267 of 104,450 points rest on its random runs at ca22772, 534 at b5a0e02) and `equiv` passes; own proof at every output from reset (45 to 55 s) | whole runs of ca22772 and b5a0e02, `make equivalence`, tools/README.rst |
+| clock tree | root gates at the entry, SRAMs on the register tree | at SS (runs of b5a0e02 and ca22772): 33,327 flip-flops of `clk` at 363 to 459 ps (mean 381 ps, 96 ps of spread, most of it useful skew), SRAM pins 358 to 387 ps, worst clock-tree slew 66.5 ps; sign-off skew 89.9 ps | `make check-clock-tree`, runs/useful_skew.rst |
+| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` in the runs of b5a0e02 and ca22772 |
+| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` in the runs of b5a0e02 and ca22772 |
 
 ## Closed and open
 
@@ -82,9 +84,9 @@ protocol and the arbitration pipeline, the specification, interface and
 review documents, the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run four times to its end
-(commits df54940, e611b9c, 8a2f916 and b5a0e02); the last ended in SIGNOFF
-PASS. CI runs the flow at full size through detailed routing, the
+whole `make signoff` from a clean checkout has run five times to its end
+(commits df54940, e611b9c, 8a2f916, b5a0e02 and ca22772); the last two
+ended in SIGNOFF PASS, and the last passed every own check as well. CI runs the flow at full size through detailed routing, the
 equivalence proof of the routed netlist, coverage and mutants. The own
 checks (floorplan, layout, cells and SLVT share, idle power, clock tree,
 scan shift, reset) each fail on a planted fault and run in `make signoff`.
@@ -94,15 +96,13 @@ needed.
 
 Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
-- In the whole run of b5a0e02 the idle power script failed on register
-  names (96.08% annotated, at least 99%); the script was mended after the
-  run and passes on the same layout and activity (5.4%), but no whole
-  `make signoff` has run with it yet.
-- The rtl check proves 103,916 of its 104,450 compare points; the other
-  534 (products and what they feed) rest on its random runs, which never
-  start a frame of this design (`make probe-random-inputs`), so those
-  points rest on the project's equivalence proof and the bench on the
-  final netlist (runs/rtl_packed_arrays.rst).
+- The rtl check proves all but 267 of its 104,450 compare points in the
+  whole run of commit ca22772 (534 in that of b5a0e02, on the same
+  netlist); the rest (products and what they feed, such as the lane's
+  queue entries) rest on its random runs, which never start a frame of
+  this design (`make probe-random-inputs`), so those points rest on the
+  project's equivalence proof and the bench on the final netlist
+  (runs/signoff_whole_r4.rst, runs/rtl_packed_arrays.rst).
 - The RTL was changed after freeze (commits e611b9c and 77cffad), with its
   reasons in the specification (RTL freeze), runs/rtl_after_freeze.rst and
   runs/rtl_packed_arrays.rst.
@@ -143,7 +143,7 @@ the routed netlist and its fault case, and the reset and scan simulations.
 
 builds the final layout and its views, runs the whole sign-off and then
 every check of the project's own, and fails if any of them failed. It took
-4 h 9 min at `SIGNOFF_JOBS=3` (commit b5a0e02; 4 h 21 min at 8a2f916), and
+3 h 7 min at `SIGNOFF_JOBS=3` (commit ca22772; 4 h 9 min at b5a0e02), and
 in the run of 8a2f916 the whole make reached 45.4 GB resident (sign-off's
 own process about 40 GB) while the rtl check ran: on the 47 GB host it runs
 with 40 GB of swap added, after an earlier run's rtl check had been killed
