@@ -80,3 +80,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_lane_cycle"
 min = 0.5
+
+# outline fixed at RTL freeze: die 357.48 x 180.36 um (core 355.32 x 178.20 um, 2:1 at 56%)
+[[goal]]
+figure = "die_area_um2"
+max = 64476
