@@ -194,9 +194,8 @@ the copy.
    0x000           CTRL.HOLD                  1        rw      0      hold snapshots off, never copied
    0x001           FRAME_SIZE.WIDTH           12:0     rw      0      luma width W in samples
    0x001           FRAME_SIZE.HEIGHT          28:16    rw      0      luma height H in rows
-   0x002           CELL_RCP.RCP_CW            15:0     rw      0      round(2^16 x 24 / W)
-   0x002           CELL_RCP.RCP_CH            31:16    rw      0      round(2^16 x 16 / H)
-   0x003           CELL_SIZE.CELL_W           15:0     rw      0      round(16 W / 24), in 1/16 luma sample
+   0x002           CELL_RCP_X.RCP_CW          23:0     rw      0      round(2^32 / CELL_W)
+   0x003           CELL_SIZE.CELL_W           15:0     rw      0      ceil(16 W / 24), in 1/16 luma sample
    0x003           CELL_SIZE.CELL_H           31:16    rw      0      H, in 1/16 luma sample
    0x004           BASE_Y                     31:0     rw      0      luma base, byte address bits [39:8]
    0x005           BASE_CB                    31:0     rw      0      Cb base, byte address bits [39:8]
@@ -206,6 +205,7 @@ the copy.
    0x008           SOLVER.SWEEPS              4:0      rw      0      Jacobi sweeps, 0 counts as 1 and more than
                                                                       16 as 16
    0x008           SOLVER.RIGIDITY            31:16    rw      0      data term weight R of the solver
+   0x009           CELL_RCP_Y.RCP_CH          27:0     rw      0      round(2^32 / CELL_H)
    0x010 + n       BLENDn, entry 4n + m       8m+7:8m  rw      0      weight of the previous sample for the index
                                                                       4n + m = \|cur - prev\| >> 5
    0x020           STATUS.BUSY                0        ro      0      a unit of the core holds work
@@ -214,8 +214,18 @@ the copy.
    0x020           STATUS.DROPPED             15:8     ro      0      features dropped from the latest list,
                                                                       saturating at 255
    0x020           STATUS.FRAME_COUNT         27:16    ro      0      output frames since the core reset, mod 4096
-   0x021           ID                         31:0     ro      \-     0x5452_0001
+   0x021           ID                         31:0     ro      \-     0x5452_0002
    ==============  =========================  =======  ======  =====  ===============================================
+
+Software computes the cell fields from the frame size with integer
+arithmetic: ``CELL_W = (2 W + 2) div 3``, ``CELL_H = H``,
+``RCP_CW = (2^32 + CELL_W div 2) div CELL_W`` and
+``RCP_CH = (2^32 + CELL_H div 2) div CELL_H``. At 3840 x 2160 they are
+CELL_W = 2,560, RCP_CW = 1,677,722, CELL_H = 2,160 and RCP_CH = 1,988,411.
+The reciprocals are taken of the cell sizes, not of the frame size, so that
+an identity mesh maps every sample onto itself (specification, Identity
+mesh). ID 0x5452_0002 marks these formats. The earlier block (ID
+0x5452_0001) had RCP_CW and RCP_CH as 16-bit fields of register 0x002.
 
 AXI_ERROR and FEATURE_OVERFLOW stay set until a core reset. STATUS is
 carried from the core to the ring domain as a held word with a toggle

@@ -86,22 +86,31 @@ chroma units.
 Cell of a position
 ------------------
 
-``RCP_CW = round(2^16 x 24 / W)`` and ``RCP_CH = round(2^16 x 16 / H)`` are
-written by software, as are ``CELL_W = round(16 W / 24)`` and
-``CELL_H = H`` (both in 1/16 luma sample).
+Software writes the cell sizes and their reciprocals::
+
+   CELL_W = ceil(16 W / 24) = (2 W + 2) div 3      CELL_H = H        (1/16 luma sample)
+   RCP_CW = round(2^32 / CELL_W)                   RCP_CH = round(2^32 / CELL_H)
+
+The reciprocals are taken of the rounded cell sizes, not of W and H, so
+that the cell grid of a position and the vertex positions of the
+homography (``i * CELL_W``, ``j * CELL_H``) are one grid. CELL_W is rounded
+up so that the 24 cells cover the whole width. RCP_CW has 24 bits (342 to
+5,120 for CELL_W at W from 512 to 7,680) and RCP_CH 28 bits (2^27 at
+H = 32).
 
 For a luma-equivalent position (x, y)::
 
-   ux = x * RCP_CW            i = min(ux >> 16, 23)    u = min(ux - (i << 16), 65535)
-   vy = y * RCP_CH            j = min(vy >> 16, 15)    v = min(vy - (j << 16), 65535)
+   ux = x * RCP_CW      i = min(ux >> 28, 23)    u = min((ux >> 12) - (i << 16), 65535)
+   vy = y * RCP_CH      j = min(vy >> 28, 15)    v = min((vy >> 12) - (j << 16), 65535)
 
-u and v are the unsigned Q0.16 coordinates inside cell c = 24 j + i.
+u and v are the unsigned Q0.16 coordinates inside cell c = 24 j + i. For
+every sample of an allowed frame, i and j stay below their clamps.
 
 Feature accumulation
 --------------------
 
 A feature gives x, y (luma), dx, dy (signed, 1/16 sample) and a weight w of
-0 to 63. With fu = (ux >> 8) & 255 and fv = (vy >> 8) & 255 (where the
+0 to 63. With fu = (ux >> 20) & 255 and fv = (vy >> 20) & 255 (where the
 clamp of i to 23 applies, fu is 255, and likewise fv)::
 
    w00 = (w * (256 - fu) * (256 - fv)) >> 8     vertex (i,   j)
@@ -196,12 +205,60 @@ For a sample of cell c with coordinates (u, v)::
    DN = G * u + H * v + (1 << 40)                               (Q.40)
    dq = clamp(DN >>> 24, 32768, 131071)
    r  = (1 << 34) / dq                                           (Q.18)
-   X  = (C >>> 11) + (((P >>> 21) * r) >>> 24)                   (Q.5 sample)
-   Y  = (F >>> 11) + (((Q >>> 21) * r) >>> 24)
+   SX = ((C >>> 11) << 24) + (P >>> 21) * r                     (Q.29 sample)
+   SY = ((F >>> 11) << 24) + (Q >>> 21) * r
+   X  = (SX + 2^23) >>> 24      Y = (SY + 2^23) >>> 24          (luma, Q.5)
+   X  = (SX + 2^24) >>> 25      Y = (SY + 2^24) >>> 25          (chroma, Q.5)
 
-X and Y are luma positions with five fraction bits. For chroma, X and Y are
-shifted right by one more bit. The numerators carry only the offset from
+X and Y are positions with five fraction bits, rounded to the nearest
+1/32 sample of their plane. The numerators carry only the offset from
 corner p0, so the truncation of r costs less than 1/64 sample.
+
+Identity mesh
+-------------
+
+A mesh whose solution is zero at every vertex must map every sample onto
+itself, so that a static scene is blended with its co-located previous
+sample. The requirement is 1/8 sample in both axes at every allowed frame
+size (W from 512 to 7,680 in steps of 8, H from 32 to 4,320). The formats
+above give the sample itself, X = 32 x and Y = 32 y, in both planes.
+
+With a zero solution every cell is a rectangle, so gq = hq = 0, dq = 2^16,
+r = 2^18, A = CELL_W << 12, C = i CELL_W << 12 and B = 0. Let
+a = CELL_W / 16 be the cell width in samples and R = RCP_CW = 2^32 (1 + d)
+/ CELL_W with ``|d| <= CELL_W / 2^33``. Before the final rounding the
+position SX / 2^29 of luma sample x differs from x by three terms:
+
+.. table:: Error of the identity map before rounding, in luma samples
+
+   ============================  ===============================  ==============
+   source                        bound                            at 7,680 wide
+   ============================  ===============================  ==============
+   rounding of RCP_CW            x d < W (2 W / 3 + 1) / 2^33     +-0.00458
+   truncation of u to Q0.16      a / 2^16, downwards              -0.00488
+   truncation of P >>> 21        2^-11, downwards                 -0.00049
+   ============================  ===============================  ==============
+
+The sum lies within -0.00995 and +0.00458 sample, inside the 1/64 sample
+that the rounding to the nearest 1/32 absorbs, so X = 32 x. The same terms
+in y are at most H^2 / 2^33 = 0.00217, H / 2^20 = 0.00412 and 0.00049
+(4,320 rows), so Y = 32 y. A chroma sample is evaluated at twice its
+index, its error in chroma samples is half of that in luma samples, and
+its rounding unit is 1/32 chroma sample, so it also maps onto itself. The
+grid covers the plane (CELL_W rounded up, and x R < 24 x 2^28 for
+x < W because 24 x 2^28 / W exceeds W / 2), so no sample meets the clamps of i
+or u.
+
+The earlier formats (RCP_CW = round(2^16 x 24 / W) with 16 fraction bits,
+CELL_W = round(16 W / 24), truncated positions) were off by up to 239/32
+sample at 7,680 wide (RCP_CW = 205), 3.7 samples near the right edge at
+3,840 wide (410 for 409.6) and 23/32 sample from CELL_W alone at widths
+that are not multiples of 24. ``make check-identity-sweep`` maps every
+luma sample of every allowed width and every row of every allowed height
+through the reference model with a zero solution, and fails when a
+position is more than 1/8 sample off or not the sample itself;
+``make check-identity-sweep-old`` runs the same sweep on the reference
+model and register formulas of the frozen RTL and must fail.
 
 Footprint, taps and edges
 -------------------------
@@ -619,16 +676,3 @@ The models settle these rules, which the RTL follows:
   only after the take or abort handshake is complete. Otherwise a take in
   flight could leave the walker on the freed slot while the lanes of the
   next frame use its parts and pass bits.
-
-Known limits
-============
-
-The cell reciprocals (``RCP_CW``, ``RCP_CH``) and the cell sizes
-(``CELL_W``, ``CELL_H``) are rounded independently, so an identity mesh is
-exact only at some widths (528, 768, 792, 1432, 1536, 1712, 3072, 3608 and
-6144 among those allowed). At 1024 wide it is off by up to 15/32 sample,
-at 7680 wide by up to 239/32 sample (RCP_CW = 205 has only 8 significant
-bits) and at 4320 high by 155/32 row. A static scene is then blended
-against a shifted previous frame. The remedy is more fraction bits in the
-reciprocals (24, with ux = (x RCP_CW) >> 8) and in the cell sizes; it is
-not built yet.
