@@ -70,8 +70,8 @@ module tnr_cache_ctrl
   // frame configuration
   logic [12:0] width;
   logic [12:0] height;
-  logic [15:0] rcp_cw;
-  logic [15:0] rcp_ch;
+  logic [RCP_CW_W-1:0] rcp_cw;
+  logic [RCP_CH_W-1:0] rcp_ch;
   logic [31:0] base_y;
   logic [31:0] base_cb;
   logic [31:0] base_cr;

@@ -44,8 +44,8 @@ module tnr_feat_accum
   state_t      state;
   logic        slot;
   logic [9:0]  count;
-  logic [15:0] rcp_cw;
-  logic [15:0] rcp_ch;
+  logic [RCP_CW_W-1:0] rcp_cw;
+  logic [RCP_CH_W-1:0] rcp_ch;
   logic [15:0] rigidity;
   logic [7:0]  clear_addr;
   logic [1:0]  phase;
@@ -141,7 +141,7 @@ module tnr_feat_accum
   logic        read_seen;
   logic        feature_valid;
   logic [12:0] factor_a;
-  logic [15:0] factor_b;
+  logic [RCP_CH_W-1:0] factor_b;
   logic [12:0] feature_y;
   logic [15:0] feature_dx;
   logic [15:0] feature_dy;
@@ -150,9 +150,9 @@ module tnr_feat_accum
   logic [20:0] scaled_y;
 
   always_ff @(posedge clk) begin
-    logic [28:0] scaled;
+    logic [RCP_CH_W+12:0] scaled;
     factor_a <= (phase == 2'd3) ? flist_rd_data[12:0] : feature_y;
-    factor_b <= (phase == 2'd3) ? rcp_cw : rcp_ch;
+    factor_b <= (phase == 2'd3) ? RCP_CH_W'(rcp_cw) : rcp_ch;
     scaled = factor_a * factor_b;
     if (rst) begin
       read_seen <= 1'b0;
@@ -169,7 +169,7 @@ module tnr_feat_accum
       feature_dy <= flist_rd_data[57:42];
       feature_w <= flist_rd_data[63:58];
     end
-    scaled_y <= scaled[28:8];
+    scaled_y <= scaled[RCP_FRAC+12:RCP_FRAC-8];
     scaled_x <= scaled_y;
   end
 

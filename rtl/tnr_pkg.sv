@@ -23,16 +23,24 @@ package tnr_pkg;
   localparam int MAX_OUTSTANDING = 32;
   localparam int MAP_LATENCY = 9;
 
+  // cell reciprocals: 2^32 over the cell size, cells at bit 28 of x times it
+  localparam int RCP_CW_W = 24;
+  localparam int RCP_CH_W = 28;
+  localparam int RCP_FRAC = 28;
+  localparam int UX_W = RCP_CW_W + 14;
+  localparam int VY_W = RCP_CH_W + 14;
+
   // ring register word addresses
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_FRAME_SIZE = 12'h001;
-  localparam logic [11:0] REG_CELL_RCP = 12'h002;
+  localparam logic [11:0] REG_CELL_RCP_X = 12'h002;
   localparam logic [11:0] REG_CELL_SIZE = 12'h003;
   localparam logic [11:0] REG_BASE_Y = 12'h004;
   localparam logic [11:0] REG_BASE_CB = 12'h005;
   localparam logic [11:0] REG_BASE_CR = 12'h006;
   localparam logic [11:0] REG_STRIDE = 12'h007;
   localparam logic [11:0] REG_SOLVER = 12'h008;
+  localparam logic [11:0] REG_CELL_RCP_Y = 12'h009;
   localparam logic [11:0] REG_BLEND0 = 12'h010;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_ID = 12'h021;
@@ -48,8 +56,8 @@ package tnr_pkg;
     logic         enable;
     logic [12:0]  width;
     logic [12:0]  height;
-    logic [15:0]  rcp_cw;
-    logic [15:0]  rcp_ch;
+    logic [RCP_CW_W-1:0] rcp_cw;
+    logic [RCP_CH_W-1:0] rcp_ch;
     logic [15:0]  cell_w;
     logic [15:0]  cell_h;
     logic [31:0]  base_y;

@@ -19,10 +19,10 @@ module tnr_ring_node
   input  status_t     status
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5452_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5452_0002;
 
   function automatic logic is_writable(logic [11:0] addr);
-    return addr <= REG_SOLVER || (addr >= REG_BLEND0 && addr <= REG_BLEND0 + 12'd7);
+    return addr <= REG_CELL_RCP_Y || (addr >= REG_BLEND0 && addr <= REG_BLEND0 + 12'd7);
   endfunction
 
   function automatic logic is_mapped(logic [11:0] addr);
@@ -77,10 +77,8 @@ module tnr_ring_node
             regs.width <= ring_in_data[12:0];
             regs.height <= ring_in_data[28:16];
           end
-          REG_CELL_RCP: begin
-            regs.rcp_cw <= ring_in_data[15:0];
-            regs.rcp_ch <= ring_in_data[31:16];
-          end
+          REG_CELL_RCP_X: regs.rcp_cw <= ring_in_data[RCP_CW_W-1:0];
+          REG_CELL_RCP_Y: regs.rcp_ch <= ring_in_data[RCP_CH_W-1:0];
           REG_CELL_SIZE: begin
             regs.cell_w <= ring_in_data[15:0];
             regs.cell_h <= ring_in_data[31:16];
@@ -127,7 +125,8 @@ module tnr_ring_node
         read_data[12:0] = regs.width;
         read_data[28:16] = regs.height;
       end
-      REG_CELL_RCP: read_data = {regs.rcp_ch, regs.rcp_cw};
+      REG_CELL_RCP_X: read_data[RCP_CW_W-1:0] = regs.rcp_cw;
+      REG_CELL_RCP_Y: read_data[RCP_CH_W-1:0] = regs.rcp_ch;
       REG_CELL_SIZE: read_data = {regs.cell_h, regs.cell_w};
       REG_BASE_Y: read_data = regs.base_y;
       REG_BASE_CB: read_data = regs.base_cb;

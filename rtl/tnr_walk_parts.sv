@@ -1,4 +1,6 @@
-module tnr_walk_parts #(
+module tnr_walk_parts
+  import tnr_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic        clk,
@@ -7,8 +9,8 @@ module tnr_walk_parts #(
   input  logic        stop,
   input  logic [12:0] width,
   input  logic [12:0] height,
-  input  logic [15:0] rcp_cw,
-  input  logic [15:0] rcp_ch,
+  input  logic [RCP_CW_W-1:0] rcp_cw,
+  input  logic [RCP_CH_W-1:0] rcp_ch,
 
   output logic        part_valid,
   input  logic        part_take,
@@ -32,16 +34,16 @@ module tnr_walk_parts #(
   logic [12:0] row;
   logic [12:0] plane_width;
   logic [12:0] plane_height;
-  logic [29:0] ux;
-  logic [29:0] vy;
+  logic [UX_W-1:0] ux;
+  logic [VY_W-1:0] vy;
   logic [10:0] group;
-  logic [19:0] step [LANES];
-  logic [20:0] plane_step [LANES];
-  logic [20:0] plane_group_step;
-  logic [20:0] row_step;
+  logic [RCP_CW_W+3:0] step [LANES];
+  logic [RCP_CW_W+4:0] plane_step [LANES];
+  logic [RCP_CW_W+4:0] plane_group_step;
+  logic [RCP_CH_W:0]   row_step;
 
-  logic [13:0] ux_high;
-  logic [13:0] vy_high;
+  logic [UX_W-RCP_FRAC-1:0] ux_high;
+  logic [VY_W-RCP_FRAC-1:0] vy_high;
   logic [4:0]  column;
   logic [3:0]  cell_row;
   logic [15:0] v;
@@ -52,11 +54,11 @@ module tnr_walk_parts #(
   logic        frame_end;
   logic [COUNT_W-1:0] count;
 
-  assign ux_high = ux[29:16];
-  assign vy_high = vy[29:16];
-  assign column = ux_high > 14'd23 ? 5'd23 : ux_high[4:0];
-  assign cell_row = vy_high > 14'd15 ? 4'd15 : vy_high[3:0];
-  assign v = vy_high > 14'd15 ? 16'hffff : vy[15:0];
+  assign ux_high = ux[UX_W-1:RCP_FRAC];
+  assign vy_high = vy[VY_W-1:RCP_FRAC];
+  assign column = ux_high > (UX_W-RCP_FRAC)'(23) ? 5'd23 : ux_high[4:0];
+  assign cell_row = vy_high > (VY_W-RCP_FRAC)'(15) ? 4'd15 : vy_high[3:0];
+  assign v = vy_high > (VY_W-RCP_FRAC)'(15) ? 16'hffff : vy[RCP_FRAC-1:RCP_FRAC-16];
   assign start_cell = 9'(cell_row) * 9'd24 + 9'(column);
   // row and plane ends
   logic last_row;
@@ -68,14 +70,14 @@ module tnr_walk_parts #(
 
   // group and split stages
   logic               group_valid;
-  logic [29:0]        group_ux [LANES];
+  logic [UX_W-1:0]    group_ux [LANES];
   logic [COUNT_W-1:0] group_count;
   logic [1:0]         group_plane;
   logic [8:0]         group_cell;
   logic [15:0]        group_v;
   logic [10:0]        group_number;
   logic               group_last;
-  logic [13:0]        group_high;
+  logic [UX_W-RCP_FRAC-1:0] group_high;
 
   logic               split_valid;
   logic               split;
@@ -111,11 +113,11 @@ module tnr_walk_parts #(
       vy <= '0;
       group <= '0;
       for (int k = 0; k < LANES; k++) begin
-        step[k] <= 20'(k) * 20'(rcp_cw);
-        plane_step[k] <= 21'(k) * 21'(rcp_cw);
+        step[k] <= (RCP_CW_W+4)'(k) * (RCP_CW_W+4)'(rcp_cw);
+        plane_step[k] <= (RCP_CW_W+5)'(k) * (RCP_CW_W+5)'(rcp_cw);
       end
-      plane_group_step <= 21'(LANES) * 21'(rcp_cw);
-      row_step <= 21'(rcp_ch);
+      plane_group_step <= (RCP_CW_W+5)'(LANES) * (RCP_CW_W+5)'(rcp_cw);
+      row_step <= (RCP_CH_W+1)'(rcp_ch);
     end else if (load) begin
       group <= group + 11'd1;
       if (row_end) begin
@@ -131,17 +133,17 @@ module tnr_walk_parts #(
           plane_width <= width >> 1;
           plane_height <= height >> 1;
           for (int k = 0; k < LANES; k++) begin
-            plane_step[k] <= 21'(step[k]) << 1;
+            plane_step[k] <= (RCP_CW_W+5)'(step[k]) << 1;
           end
-          plane_group_step <= 21'(LANES) * 21'(rcp_cw) << 1;
-          row_step <= 21'(rcp_ch) << 1;
+          plane_group_step <= (RCP_CW_W+5)'(LANES) * (RCP_CW_W+5)'(rcp_cw) << 1;
+          row_step <= (RCP_CH_W+1)'(rcp_ch) << 1;
         end else begin
           row <= row + 13'd1;
-          vy <= vy + 30'(row_step);
+          vy <= vy + VY_W'(row_step);
         end
       end else begin
         remaining <= remaining - 13'(LANES);
-        ux <= ux + 30'(plane_group_step);
+        ux <= ux + UX_W'(plane_group_step);
       end
     end
   end
@@ -172,7 +174,7 @@ module tnr_walk_parts #(
   always_ff @(posedge clk) begin
     if (load) begin
       for (int k = 0; k < LANES; k++) begin
-        group_ux[k] <= ux + 30'(plane_step[k]);
+        group_ux[k] <= ux + UX_W'(plane_step[k]);
       end
       group_count <= count;
       group_plane <= plane;
@@ -195,12 +197,12 @@ module tnr_walk_parts #(
   always_comb begin
     crosses = '0;
     for (int k = 1; k < LANES; k++) begin
-      crosses[k] = COUNT_W'(k) < group_count && group_ux[k][29:16] != group_high &&
-                   group_high < 14'd23;
+      crosses[k] = COUNT_W'(k) < group_count && group_ux[k][UX_W-1:RCP_FRAC] != group_high &&
+                   group_high < (UX_W-RCP_FRAC)'(23);
     end
     crossing = |crosses;
     for (int k = 0; k < LANES; k++) begin
-      u[k] = group_ux[k][29:16] > 14'd23 ? 16'hffff : group_ux[k][15:0];
+      u[k] = group_ux[k][UX_W-1:RCP_FRAC] > (UX_W-RCP_FRAC)'(23) ? 16'hffff : group_ux[k][RCP_FRAC-1:RCP_FRAC-16];
     end
 
     // samples at the boundary and at the group end, by constant index only

@@ -113,9 +113,9 @@ module tnr_warp_lane
   end
 
   // plane constants
-  logic [18:0] k_ux_step;
-  logic [17:0] k_ux_start;
-  logic [15:0] k_vy_step;
+  logic [RCP_CW_W+2:0] k_ux_step;
+  logic [RCP_CW_W+1:0] k_ux_start;
+  logic [RCP_CH_W-1:0] k_vy_step;
   logic [13:0] k_row_end [2];
   logic [13:0] k_extra [2];
   logic [12:0] k_w_max [2];
@@ -128,8 +128,8 @@ module tnr_warp_lane
     plane_w[1] = {1'b0, frm_cfg.width[12:1]};
     plane_h[0] = frm_cfg.height;
     plane_h[1] = {1'b0, frm_cfg.height[12:1]};
-    k_ux_step <= 19'(LANES) * {3'd0, frm_cfg.rcp_cw};
-    k_ux_start <= 18'(LANE) * {2'd0, frm_cfg.rcp_cw};
+    k_ux_step <= (RCP_CW_W+3)'(LANES) * {3'd0, frm_cfg.rcp_cw};
+    k_ux_start <= (RCP_CW_W+2)'(LANE) * {2'd0, frm_cfg.rcp_cw};
     k_vy_step <= frm_cfg.rcp_ch;
     for (int plane = 0; plane < 2; plane++) begin
       k_row_end[plane] <= {1'b0, plane_w[plane]} - 14'(LANES);
@@ -144,18 +144,18 @@ module tnr_warp_lane
   logic [1:0]  pg_plane;
   logic [12:0] pg_row;
   logic [12:0] pg_s;
-  logic [28:0] pg_ux;
-  logic [28:0] pg_ux0;
-  logic [28:0] pg_vy;
+  logic [UX_W-1:0] pg_ux;
+  logic [UX_W-1:0] pg_ux0;
+  logic [VY_W-1:0] pg_vy;
   logic        pg_first;
   logic [8:0]  prev_cell;
   logic        pg_go;
 
   logic        pg_chroma;
-  logic [19:0] ux_step;
-  logic [19:0] ux_start_luma;
-  logic [19:0] ux_start_chroma;
-  logic [16:0] vy_step;
+  logic [RCP_CW_W+3:0] ux_step;
+  logic [RCP_CW_W+3:0] ux_start_luma;
+  logic [RCP_CW_W+3:0] ux_start_chroma;
+  logic [RCP_CH_W:0]   vy_step;
   logic        row_end;
   logic        last_row;
 
@@ -175,7 +175,7 @@ module tnr_warp_lane
       pg_plane <= 2'd0;
       pg_row <= '0;
       pg_s <= 13'(LANE);
-      pg_ux <= 29'(ux_start_luma);
+      pg_ux <= UX_W'(ux_start_luma);
       pg_ux0 <= '0;
       pg_vy <= '0;
       pg_first <= 1'b1;
@@ -187,7 +187,7 @@ module tnr_warp_lane
         if (last_row) begin
           pg_row <= '0;
           pg_vy <= '0;
-          pg_ux <= 29'(ux_start_chroma);
+          pg_ux <= UX_W'(ux_start_chroma);
           if (pg_plane == 2'd2) begin
             pg_run <= 1'b0;
           end else begin
@@ -195,13 +195,13 @@ module tnr_warp_lane
           end
         end else begin
           pg_row <= pg_row + 13'd1;
-          pg_vy <= pg_vy + 29'(vy_step);
-          pg_ux <= pg_chroma ? 29'(ux_start_chroma) : 29'(ux_start_luma);
+          pg_vy <= pg_vy + VY_W'(vy_step);
+          pg_ux <= pg_chroma ? UX_W'(ux_start_chroma) : UX_W'(ux_start_luma);
         end
       end else begin
         pg_s <= pg_s + 13'(LANES);
-        pg_ux <= pg_ux + 29'(ux_step);
-        pg_ux0 <= pg_ux0 + 29'(ux_step);
+        pg_ux <= pg_ux + UX_W'(ux_step);
+        pg_ux0 <= pg_ux0 + UX_W'(ux_step);
         pg_first <= 1'b0;
       end
     end
@@ -218,14 +218,14 @@ module tnr_warp_lane
   logic [15:0] cell_u;
   logic [15:0] cell_v;
 
-  assign clamp_i = pg_ux[28:16] >= 13'd24;
-  assign clamp_i0 = pg_ux0[28:16] >= 13'd24;
-  assign clamp_j = pg_vy[28:16] >= 13'd16;
-  assign cell_i = clamp_i ? 5'd23 : pg_ux[20:16];
-  assign cell_i0 = clamp_i0 ? 5'd23 : pg_ux0[20:16];
-  assign cell_j = clamp_j ? 4'd15 : pg_vy[19:16];
-  assign cell_u = clamp_i ? 16'hffff : pg_ux[15:0];
-  assign cell_v = clamp_j ? 16'hffff : pg_vy[15:0];
+  assign clamp_i = pg_ux[UX_W-1:RCP_FRAC] >= (UX_W-RCP_FRAC)'(24);
+  assign clamp_i0 = pg_ux0[UX_W-1:RCP_FRAC] >= (UX_W-RCP_FRAC)'(24);
+  assign clamp_j = pg_vy[VY_W-1:RCP_FRAC] >= (VY_W-RCP_FRAC)'(16);
+  assign cell_i = clamp_i ? 5'd23 : pg_ux[RCP_FRAC+4:RCP_FRAC];
+  assign cell_i0 = clamp_i0 ? 5'd23 : pg_ux0[RCP_FRAC+4:RCP_FRAC];
+  assign cell_j = clamp_j ? 4'd15 : pg_vy[RCP_FRAC+3:RCP_FRAC];
+  assign cell_u = clamp_i ? 16'hffff : pg_ux[RCP_FRAC-1:RCP_FRAC-16];
+  assign cell_v = clamp_j ? 16'hffff : pg_vy[RCP_FRAC-1:RCP_FRAC-16];
   assign cell_index = {cell_j, 4'b0000} + {1'b0, cell_j, 3'b000} + {4'd0, cell_i};
 
   typedef struct packed {
@@ -293,8 +293,8 @@ module tnr_warp_lane
   logic [1:0]  sc_plane;
   logic [12:0] sc_row;
   logic [12:0] sc_s;
-  logic [28:0] sc_ux;
-  logic [28:0] sc_vy;
+  logic [UX_W-1:0] sc_ux;
+  logic [VY_W-1:0] sc_vy;
   logic        sc_first;
   logic [8:0]  sc_prev;
   logic        sc_chroma;
@@ -309,8 +309,8 @@ module tnr_warp_lane
   assign sc_chroma = sc_plane != 2'd0;
   assign sc_row_end = $signed({1'b0, sc_s}) >= $signed(k_row_end[sc_chroma]);
   assign sc_last_row = sc_row == k_h_max[sc_chroma];
-  assign sc_i = sc_ux[28:16] >= 13'd24 ? 5'd23 : sc_ux[20:16];
-  assign sc_j = sc_vy[28:16] >= 13'd16 ? 4'd15 : sc_vy[19:16];
+  assign sc_i = sc_ux[UX_W-1:RCP_FRAC] >= (UX_W-RCP_FRAC)'(24) ? 5'd23 : sc_ux[RCP_FRAC+4:RCP_FRAC];
+  assign sc_j = sc_vy[VY_W-1:RCP_FRAC] >= (VY_W-RCP_FRAC)'(16) ? 4'd15 : sc_vy[RCP_FRAC+3:RCP_FRAC];
   assign sc_cell = {sc_j, 4'b0000} + {1'b0, sc_j, 3'b000} + {4'd0, sc_i};
   assign sc_new = sc_first || sc_cell != sc_prev;
   assign sc_go = sc_run && (!sc_new || rq_count != 2'd2);
@@ -323,7 +323,7 @@ module tnr_warp_lane
       sc_plane <= 2'd0;
       sc_row <= '0;
       sc_s <= 13'(LANE);
-      sc_ux <= 29'(ux_start_luma);
+      sc_ux <= UX_W'(ux_start_luma);
       sc_vy <= '0;
       sc_first <= 1'b1;
     end else if (sc_go) begin
@@ -334,7 +334,7 @@ module tnr_warp_lane
         if (sc_last_row) begin
           sc_row <= '0;
           sc_vy <= '0;
-          sc_ux <= 29'(ux_start_chroma);
+          sc_ux <= UX_W'(ux_start_chroma);
           if (sc_plane == 2'd2) begin
             sc_run <= 1'b0;
           end else begin
@@ -342,12 +342,12 @@ module tnr_warp_lane
           end
         end else begin
           sc_row <= sc_row + 13'd1;
-          sc_vy <= sc_vy + (sc_chroma ? 29'({k_vy_step, 1'b0}) : 29'(k_vy_step));
-          sc_ux <= sc_chroma ? 29'(ux_start_chroma) : 29'(ux_start_luma);
+          sc_vy <= sc_vy + (sc_chroma ? VY_W'({k_vy_step, 1'b0}) : VY_W'(k_vy_step));
+          sc_ux <= sc_chroma ? UX_W'(ux_start_chroma) : UX_W'(ux_start_luma);
         end
       end else begin
         sc_s <= sc_s + 13'(LANES);
-        sc_ux <= sc_ux + (sc_chroma ? 29'({k_ux_step, 1'b0}) : 29'(k_ux_step));
+        sc_ux <= sc_ux + (sc_chroma ? UX_W'({k_ux_step, 1'b0}) : UX_W'(k_ux_step));
         sc_first <= 1'b0;
       end
     end

@@ -359,8 +359,12 @@ module tnr_warp_map
 
   assign x_rows[10] = {3'd0, ~s3_c[20], s3_c[19:0], 24'd0};
   assign y_rows[10] = {3'd0, ~s3_f[20], s3_f[19:0], 24'd0};
-  assign x_rows[11] = POS_BIAS;
-  assign y_rows[11] = POS_BIAS;
+  // half of the last kept bit rounds the positions to the nearest 1/32 sample
+  logic [47:0] round_bias;
+
+  assign round_bias = POS_BIAS + (s3_chroma ? 48'd1 << 24 : 48'd1 << 23);
+  assign x_rows[11] = round_bias;
+  assign y_rows[11] = round_bias;
 
   logic [47:0] x_pair [2];
   logic [47:0] y_pair [2];

@@ -10,7 +10,7 @@ package tnr_model_pkg;
 
   localparam int MAX_FEATURES = 512;
   localparam int PLANES = 3;
-  localparam bit [31:0] ID_VALUE = 32'h5452_0001;
+  localparam bit [31:0] ID_VALUE = 32'h5452_0002;
 
   typedef bit [9:0] sample_t;
 
@@ -33,8 +33,8 @@ package tnr_model_pkg;
     bit             enable;
     bit [12:0]      width;
     bit [12:0]      height;
-    bit [15:0]      rcp_cw;
-    bit [15:0]      rcp_ch;
+    bit [23:0]      rcp_cw;
+    bit [27:0]      rcp_ch;
     bit [15:0]      cell_w;
     bit [15:0]      cell_h;
     bit [31:0]      base_y;
@@ -226,10 +226,10 @@ package tnr_model_pkg;
     c.enable = enable;
     c.width = 13'(width);
     c.height = 13'(height);
-    c.rcp_cw = 16'(clamp(round_div(longint'(24) << 16, longint'(width)), 0, 65535));
-    c.rcp_ch = 16'(clamp(round_div(longint'(16) << 16, longint'(height)), 0, 65535));
-    c.cell_w = 16'(round_div(longint'(16 * width), 24));
+    c.cell_w = 16'((2 * width + 2) / 3);
     c.cell_h = 16'(height);
+    c.rcp_cw = 24'(round_div(longint'(1) << 32, longint'(c.cell_w)));
+    c.rcp_ch = 28'(round_div(longint'(1) << 32, longint'(c.cell_h)));
     c.stride_y = 16'(min_stride(width));
     c.stride_c = 16'(min_stride(width / 2));
 
@@ -262,7 +262,8 @@ package tnr_model_pkg;
     case (address)
       REG_CTRL: return {30'd0, hold, c.enable};
       REG_FRAME_SIZE: return {3'd0, c.height, 3'd0, c.width};
-      REG_CELL_RCP: return {c.rcp_ch, c.rcp_cw};
+      REG_CELL_RCP_X: return {8'd0, c.rcp_cw};
+      REG_CELL_RCP_Y: return {4'd0, c.rcp_ch};
       REG_CELL_SIZE: return {c.cell_h, c.cell_w};
       REG_BASE_Y: return c.base_y;
       REG_BASE_CB: return c.base_cb;
@@ -279,9 +280,9 @@ package tnr_model_pkg;
     endcase
   endfunction
 
-  // the writable registers, k = 0 to 16
+  // the writable registers, k = 0 to 17
   function automatic bit [11:0] config_register(int k);
-    return k < 9 ? 12'(k) : REG_BLEND0 + 12'(k - 9);
+    return k < 10 ? 12'(k) : REG_BLEND0 + 12'(k - 10);
   endfunction
 
   function automatic bit [31:0] status_value(status_t s);
@@ -299,10 +300,10 @@ package tnr_model_pkg;
     cell_pos_t p;
     longint ux = longint'(x) * longint'(c.rcp_cw);
     longint vy = longint'(y) * longint'(c.rcp_ch);
-    p.i = clamp(int'(ux >> 16), 0, CELLS_X - 1);
-    p.j = clamp(int'(vy >> 16), 0, CELLS_Y - 1);
-    p.u = clamp(int'(ux - (longint'(p.i) << 16)), 0, 65535);
-    p.v = clamp(int'(vy - (longint'(p.j) << 16)), 0, 65535);
+    p.i = int'(ux >> 28 > longint'(CELLS_X - 1) ? longint'(CELLS_X - 1) : ux >> 28);
+    p.j = int'(vy >> 28 > longint'(CELLS_Y - 1) ? longint'(CELLS_Y - 1) : vy >> 28);
+    p.u = clamp(int'((ux >> 12) - (longint'(p.i) << 16)), 0, 65535);
+    p.v = clamp(int'((vy >> 12) - (longint'(p.j) << 16)), 0, 65535);
     return p;
   endfunction
 
@@ -613,10 +614,12 @@ package tnr_model_pkg;
     return (longint'(1) << 34) / dq;
   endfunction
 
+  // rounded to the nearest 1/32 sample of the plane
   function automatic int map_axis(int offset, int along_u, int along_v, int u, int v,
-                                  longint reciprocal);
+                                  longint reciprocal, bit chroma);
     longint numerator = longint'(along_u) * longint'(u) + longint'(along_v) * longint'(v);
-    return int'((longint'(offset) >>> 11) + (((numerator >>> 21) * reciprocal) >>> 24));
+    longint sum = ((longint'(offset) >>> 11) << 24) + (numerator >>> 21) * reciprocal;
+    return chroma ? int'((sum + (longint'(1) << 24)) >>> 25) : int'((sum + (longint'(1) << 23)) >>> 24);
   endfunction
 
   function automatic position_t map_position(coeff_t k, int u, int v, bit chroma);
@@ -624,12 +627,8 @@ package tnr_model_pkg;
     cell_xform_t t = unpack_cell(k);
     position_t position;
     longint r = map_reciprocal(t.g, t.h, u, v);
-    position.x = map_axis(t.c, t.a, t.b, u, v, r);
-    position.y = map_axis(t.f, t.d, t.e, u, v, r);
-    if (chroma) begin
-      position.x = position.x >>> 1;
-      position.y = position.y >>> 1;
-    end
+    position.x = map_axis(t.c, t.a, t.b, u, v, r, chroma);
+    position.y = map_axis(t.f, t.d, t.e, u, v, r, chroma);
     return position;
   endfunction
 
@@ -878,12 +877,8 @@ package tnr_model_pkg;
     int v = w.row_v[ys];
     longint r = map_reciprocal(w.g[k], w.h[k], u, v);
     position_t position;
-    position.x = map_axis(w.c[k], w.a[k], w.b[k], u, v, r);
-    position.y = map_axis(w.f[k], w.d[k], w.e[k], u, v, r);
-    if (w.chroma) begin
-      position.x = position.x >>> 1;
-      position.y = position.y >>> 1;
-    end
+    position.x = map_axis(w.c[k], w.a[k], w.b[k], u, v, r, w.chroma);
+    position.y = map_axis(w.f[k], w.d[k], w.e[k], u, v, r, w.chroma);
     return position;
   endfunction
 

@@ -1074,13 +1074,13 @@ module tnr_tb;
     bit lost;
     bit [31:0] reply_header;
     bit [31:0] reply_data;
-    bit [11:0] unmapped [5] = '{12'h009, 12'h00f, 12'h018, 12'h022, 12'hfff};
+    bit [11:0] unmapped [5] = '{12'h00a, 12'h00f, 12'h018, 12'h022, 12'hfff};
 
     u_ring.read(REG_ID, value, error);
     if (error || value != ID_VALUE) begin
       fail($sformatf("ring: ID reads %h (error %b)", value, error));
     end
-    for (int k = 0; k < 17; k++) begin
+    for (int k = 0; k < 18; k++) begin
       u_ring.read(config_register(k), value, error);
       if (error || value != 32'd0) begin
         fail($sformatf("ring: register %h reads %h after reset", config_register(k), value));
@@ -1088,7 +1088,7 @@ module tnr_tb;
     end
 
     // writable bits
-    for (int k = 1; k < 17; k++) begin
+    for (int k = 1; k < 18; k++) begin
       u_ring.write(config_register(k), 32'hffff_ffff, refused);
       u_ring.read(config_register(k), value, error);
       if (refused || error || value != register_mask(config_register(k))) begin

@@ -135,7 +135,7 @@ package tnr_tb_pkg;
 
   // ring register file
   function automatic bit writable(bit [11:0] address);
-    return address <= REG_SOLVER || (address >= REG_BLEND0 && address < REG_BLEND0 + 12'd8);
+    return address <= REG_CELL_RCP_Y || (address >= REG_BLEND0 && address < REG_BLEND0 + 12'd8);
   endfunction
 
   function automatic bit mapped(bit [11:0] address);
@@ -147,6 +147,8 @@ package tnr_tb_pkg;
       REG_CTRL: return 32'h0000_0003;
       REG_FRAME_SIZE: return 32'h1fff_1fff;
       REG_SOLVER: return 32'hffff_001f;
+      REG_CELL_RCP_X: return 32'h00ff_ffff;
+      REG_CELL_RCP_Y: return 32'h0fff_ffff;
       default: return writable(address) ? 32'hffff_ffff : 32'h0;
     endcase
   endfunction
@@ -157,8 +159,8 @@ package tnr_tb_pkg;
     c.enable = regs[REG_CTRL[4:0]][0];
     c.width = regs[REG_FRAME_SIZE[4:0]][12:0];
     c.height = regs[REG_FRAME_SIZE[4:0]][28:16];
-    c.rcp_cw = regs[REG_CELL_RCP[4:0]][15:0];
-    c.rcp_ch = regs[REG_CELL_RCP[4:0]][31:16];
+    c.rcp_cw = regs[REG_CELL_RCP_X[4:0]][23:0];
+    c.rcp_ch = regs[REG_CELL_RCP_Y[4:0]][27:0];
     c.cell_w = regs[REG_CELL_SIZE[4:0]][15:0];
     c.cell_h = regs[REG_CELL_SIZE[4:0]][31:16];
     c.base_y = regs[REG_BASE_Y[4:0]];

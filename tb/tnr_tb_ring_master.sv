@@ -293,8 +293,8 @@ module tnr_tb_ring_master
   // frame-static registers that differ, then CTRL
   function automatic void configuration_writes(config_t setting, bit hold, ref bit [11:0] addresses [$],
                                                ref bit [31:0] values [$]);
-    for (int k = 1; k < 18; k++) begin
-      bit [11:0] address = config_register(k % 17);
+    for (int k = 1; k < 19; k++) begin
+      bit [11:0] address = config_register(k % 18);
       bit [31:0] value = register_value(setting, address, hold);
       if (regs[address[4:0]] != value) begin
         addresses.push_back(address);
