@@ -193,6 +193,95 @@ These cases were found by reading the plan after the first review.
        walker, the lanes and the reference model alike.
      - ``workload``; reference model self-test
 
+Formats review
+==============
+
+The number formats of the cell grid were changed after RTL freeze so that an
+identity mesh maps every sample onto itself (specification, Identity mesh).
+The changed sections were reviewed like the plan, with the requirements and
+the specification only, by working every allowed frame size through the
+formulas with a script of the reviewer's own. Every luma and chroma sample
+of every allowed size maps onto itself, with at most 0.00928 sample of
+error in x and 0.00635 in y before rounding, and no clamp acts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The interface asked only for W a multiple of 8 and H even. At
+       W = 384 RCP_CW is 2^24, which its 24-bit field holds as 0, so every
+       sample maps to X = 0; every width below 392 and every height below
+       18 overflows a field.
+     - moderate
+     - The interface states the ranges of the frame size (W a multiple of
+       8 from 512 to 7,680, H even from 32 to 4,320) and why.
+     - identity sweep (every allowed size)
+   * - F2
+     - The specification named two make targets of the sweep that did not
+       exist yet.
+     - moderate
+     - The targets were written with the sweep.
+     - ``make check-identity-sweep``, ``make check-identity-sweep-old``
+   * - F3
+     - The specification said H from 32 to 4,320 without its step; at
+       H = 33 the chroma plane is undefined.
+     - minor
+     - H is even, as in the interface.
+     - identity sweep (even heights)
+   * - F4
+     - A sweep of luma samples alone would not see a chroma rounding
+       fault: without it chroma sample 1 at 7,680 wide gives X = 31.
+     - minor
+     - The sweep maps the chroma planes too.
+     - identity sweep (chroma)
+   * - F5
+     - "The truncation of r costs less than 1/64 sample" fails in a cell
+       near the flag limit (7680 x 4320, cell (0, 0), gq = 2,011,712,
+       sample (308, 0): 0.01717 sample).
+     - minor
+     - The sentence is removed. No requirement bounds the accuracy of a
+       non-identity map; the RTL and the model compute the same bits.
+     - position map unit bench
+   * - F6
+     - The 23/32 sample given for the rounding of CELL_W alone could not
+       be reproduced; the largest is 17/32 (1,016 wide, sample 1,015).
+     - minor
+     - Figure corrected.
+     - identity sweep on the old formats
+   * - F7
+     - Where a reciprocal rounds down, a sample on a vertex line falls in
+       the cell before it with u or v = 65,535 (every inner vertex row at
+       4,320 high), so the two grids are one only up to that rounding.
+       With a non-identity mesh that sample is mapped by the other cell.
+     - minor
+     - Stated in the specification. The cell of every sample is defined
+       by the formula, which the RTL and the model share.
+     - position map unit bench (cell boundaries at 7680 x 4320)
+   * - F8
+     - The README and the model checking document still cited the
+       removed Known limits section.
+     - minor
+     - References removed.
+     - \-
+   * - F9
+     - The specification called the 1/8 sample bound and the size range
+       a requirement, which the requirements do not state in those words.
+     - minor
+     - Worded as the specification's bound and the interface's sizes.
+     - \-
+   * - F10
+     - "x R < 24 x 2^28" used x for both the position and the product,
+       and "i and j stay below their clamps" was loose (i reaches 23).
+     - minor
+     - Reworded: the clamps never act on a sample of an allowed frame.
+     - identity sweep
+
 Model checking
 ==============
 

@@ -73,8 +73,10 @@ Sample s of a row is sample s mod 4 of beat s div 4 of that row, and a row
 ends with a beat that has tlast set. A frame is sent as its luma plane
 (HEIGHT rows of WIDTH samples), then its Cb plane and then its Cr plane (each
 HEIGHT/2 rows of WIDTH/2 samples), so a frame has 2 HEIGHT rows. WIDTH must
-be a multiple of 8 and HEIGHT a multiple of 2, so that every row fills whole
-beats.
+be a multiple of 8 from 512 to 7,680 and HEIGHT even from 32 to 4,320. The
+steps make every row fill whole beats, and the ranges keep the cell
+reciprocals inside their fields (RCP_CW would need 25 bits below 392
+samples, RCP_CH 29 bits below 18 rows).
 
 The first beat of a frame has ``tuser[0]`` set and carries the frame's 4-bit
 number in ``tuser[4:1]``. The bits of ``tuser`` on other beats carry no

@@ -377,8 +377,7 @@ Stale part_ready across frames
 part_ready_any now falls once every lane has finished the frame, and the
 lanes start a new frame only after every lane has left the previous one.
 The fall is a reaction of the walker, though, and nothing orders it before
-the first sample of the next frame reaches a lane. The Known limits section
-records this window. In it a lane compares the first parts of frame N+1
+the first sample of the next frame reaches a lane. In this window a lane compares the first parts of frame N+1
 with the part_ready of frame N. When that number modulo 4096 lies in
 [0, 2047] they look ready, and the lane issues taps against the tags of
 frame N or applies its pass bits.

@@ -93,7 +93,10 @@ Software writes the cell sizes and their reciprocals::
 
 The reciprocals are taken of the rounded cell sizes, not of W and H, so
 that the cell grid of a position and the vertex positions of the
-homography (``i * CELL_W``, ``j * CELL_H``) are one grid. CELL_W is rounded
+homography (``i * CELL_W``, ``j * CELL_H``) are one grid, up to the
+rounding of the reciprocal: where it rounds down, a sample on a vertex line
+falls in the cell before it with u or v = 65,535 (every inner vertex row at
+4,320 high). CELL_W is rounded
 up so that the 24 cells cover the whole width. RCP_CW has 24 bits (342 to
 5,120 for CELL_W at W from 512 to 7,680) and RCP_CH 28 bits (2^27 at
 H = 32).
@@ -103,8 +106,8 @@ For a luma-equivalent position (x, y)::
    ux = x * RCP_CW      i = min(ux >> 28, 23)    u = min((ux >> 12) - (i << 16), 65535)
    vy = y * RCP_CH      j = min(vy >> 28, 15)    v = min((vy >> 12) - (j << 16), 65535)
 
-u and v are the unsigned Q0.16 coordinates inside cell c = 24 j + i. For
-every sample of an allowed frame, i and j stay below their clamps.
+u and v are the unsigned Q0.16 coordinates inside cell c = 24 j + i. The
+clamps never act on a sample of an allowed frame (section Identity mesh).
 
 Feature accumulation
 --------------------
@@ -212,16 +215,17 @@ For a sample of cell c with coordinates (u, v)::
 
 X and Y are positions with five fraction bits, rounded to the nearest
 1/32 sample of their plane. The numerators carry only the offset from
-corner p0, so the truncation of r costs less than 1/64 sample.
+corner p0, which keeps the products narrow.
 
 Identity mesh
 -------------
 
 A mesh whose solution is zero at every vertex must map every sample onto
 itself, so that a static scene is blended with its co-located previous
-sample. The requirement is 1/8 sample in both axes at every allowed frame
-size (W from 512 to 7,680 in steps of 8, H from 32 to 4,320). The formats
-above give the sample itself, X = 32 x and Y = 32 y, in both planes.
+sample. The bound is 1/8 sample in both axes at every allowed frame size
+(W a multiple of 8 from 512 to 7,680, H even from 32 to 4,320). The
+formats above give the sample itself, X = 32 x and Y = 32 y, in both
+planes.
 
 With a zero solution every cell is a rectangle, so gq = hq = 0, dq = 2^16,
 r = 2^18, A = CELL_W << 12, C = i CELL_W << 12 and B = 0. Let
@@ -245,15 +249,15 @@ in y are at most H^2 / 2^33 = 0.00217, H / 2^20 = 0.00412 and 0.00049
 (4,320 rows), so Y = 32 y. A chroma sample is evaluated at twice its
 index, its error in chroma samples is half of that in luma samples, and
 its rounding unit is 1/32 chroma sample, so it also maps onto itself. The
-grid covers the plane (CELL_W rounded up, and x R < 24 x 2^28 for
-x < W because 24 x 2^28 / W exceeds W / 2), so no sample meets the clamps of i
-or u.
+grid covers the plane (CELL_W is rounded up, and ux stays below 24 * 2^28
+for every x below W, because 24 * 2^28 / W exceeds W / 2), so the clamps of
+i and u never act on a sample of an allowed frame.
 
 The earlier formats (RCP_CW = round(2^16 x 24 / W) with 16 fraction bits,
 CELL_W = round(16 W / 24), truncated positions) were off by up to 239/32
 sample at 7,680 wide (RCP_CW = 205), 3.7 samples near the right edge at
-3,840 wide (410 for 409.6) and 23/32 sample from CELL_W alone at widths
-that are not multiples of 24. ``make check-identity-sweep`` maps every
+3,840 wide (410 for 409.6) and up to 17/32 sample from the rounding of
+CELL_W alone (1,016 wide, sample 1,015). ``make check-identity-sweep`` maps every
 luma sample of every allowed width and every row of every allowed height
 through the reference model with a zero solution, and fails when a
 position is more than 1/8 sample off or not the sample itself;
@@ -633,6 +637,18 @@ macro inputs unproved; runs/rtl_array_names.rst). The arrays are
 ``w_group`` of the tag lookup, and ``a2_product`` and ``a3_sum`` of the
 fetch address. Every use indexes them as before, so the function and the
 registers are unchanged; the bench gives the same figures.
+
+Commit e1afe19 changes the number formats of the cell grid, because an
+identity mesh blended a static scene against a shifted previous frame (up
+to 239/32 sample at 7,680 wide). The reciprocals RCP_CW and RCP_CH grow to
+24 and 28 bits with 28 fraction bits and are taken of the cell sizes,
+CELL_W is rounded up, RCP_CH moves to register 0x009, and positions are
+rounded to the nearest 1/32 sample (sections Cell of a position, Position
+of a sample and Identity mesh). The lane's and walker's position
+accumulators and the feature accumulator's scaling product widen to match.
+The formats were reviewed like the plan (design review document, formats
+review). Synthesis gives 110,271 cells with 34,165 registers, against
+108,025 and 33,904 before (runs/identity_mesh_formats.rst).
 
 Useful skew
 -----------

@@ -114,9 +114,6 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   per-sample maps, exact dividers, flip-flop tags). At one lane the walker
   leads by at most 128 samples, and at two lanes the nine-stage map makes
   the first beats after a frame start one cycle over the latency bound.
-- The identity mesh is off by up to 239/32 sample at 7680 wide, because the
-  cell reciprocals and cell sizes are rounded independently
-  (specification, Known limits).
 - Figures that touch the SRAMs rest on their typical-only timing views and
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
 
