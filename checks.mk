@@ -9,7 +9,10 @@ include tools/checks.mk
 # The layout's files are read, never made: no check target depends on a flow target.
 LAYOUT_DEF ?= $(FLOW_BUILD)/final/tnr.def
 LAYOUT_SPEF ?= $(FLOW_BUILD)/orfs/results/asap7/tnr/base/6_final.spef
-export LAYOUT_DEF LAYOUT_SPEF
+
+# given on each command line, not exported, so that a configuration's own checks
+# (signoff-NAME) take its layout and not the calling make's
+LAYOUT_FILES = LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF)
 
 .PHONY: check-cells check-cells-fault check-idle-power check-idle-power-fault check-clock-tree check-clock-tree-fault FORCE
 
@@ -53,7 +56,7 @@ define window_activity
 endef
 
 # power of one window: the report's name, the window, then settings
-window_power = LAYOUT_SDC=constraints/tnr_func.sdc LAYOUT_CORNERS=typical \
+window_power = $(LAYOUT_FILES) LAYOUT_SDC=constraints/tnr_func.sdc LAYOUT_CORNERS=typical \
 	POWER_ACTIVITY=$(POWER_BUILD)/$(2)_activity.tsv POWER_REPORT=$(POWER_BUILD)/$(1).power $(3) \
 	$(LAYOUT_TCL) scripts/window_power.tcl > $(POWER_BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(POWER_BUILD)/$(1).log; rm -f $(POWER_BUILD)/$(1).power; exit 1; }
@@ -85,7 +88,7 @@ TREE_RUNS = func:slow func:fast shift:slow shift:fast
 TREE_EXPECT = --expect clk:flop,gate,sram --expect ring_clk:flop
 
 # one session: the report's name, the SDC, the corner
-clock_tree = LAYOUT_SDC=$(2) LAYOUT_CORNERS=$(3) CLOCK_TREE_REPORT=$(TREE_BUILD)/$(1).tsv \
+clock_tree = $(LAYOUT_FILES) LAYOUT_SDC=$(2) LAYOUT_CORNERS=$(3) CLOCK_TREE_REPORT=$(TREE_BUILD)/$(1).tsv \
 	$(LAYOUT_TCL) scripts/clock_tree.tcl > $(TREE_BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(TREE_BUILD)/$(1).log; rm -f $(TREE_BUILD)/$(1).tsv; exit 1; }
 

@@ -1,16 +1,16 @@
 FLOW_BUILD ?= $(BUILD)/flow
-TNR_NETLIST = $(FLOW_BUILD)/synth/tnr.v
-TNR_OUTLINE = $(FLOW_BUILD)/outline.mk
-ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/tnr/base
-PLACED_DEF = $(FLOW_BUILD)/place/placed.def
+TNR_NETLIST ?= $(FLOW_BUILD)/synth/tnr.v
+TNR_OUTLINE ?= $(FLOW_BUILD)/outline.mk
+ORFS_RESULTS ?= $(FLOW_BUILD)/orfs/results/asap7/tnr/base
+PLACED_DEF ?= $(FLOW_BUILD)/place/placed.def
 
 # each later stage saves its database, and the next starts from it
 CTS_ODB = $(ORFS_RESULTS)/4_cts.odb
 GRT_ODB = $(ORFS_RESULTS)/5_1_grt.odb
 ROUTE_ODB = $(ORFS_RESULTS)/5_2_route.odb
 ECO_ODB = $(ORFS_RESULTS)/5_4_eco.odb
-FINAL_DEF = $(FLOW_BUILD)/final/tnr.def
-FINAL_GDS = $(FLOW_BUILD)/final/tnr.gds
+FINAL_DEF ?= $(FLOW_BUILD)/final/tnr.def
+FINAL_GDS ?= $(FLOW_BUILD)/final/tnr.gds
 
 RTL_SOURCES ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SCRIPTS = $(addprefix flow/scripts/,floorplan_setup.tcl scan_swap.tcl pins.tcl macros.tcl taps.tcl grid.tcl \
@@ -37,10 +37,14 @@ $(TNR_LANES): FORCE
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
+# with LAYOUT_READ_ONLY set, the netlist, the placed and the final DEF have no rule:
+# the own checks of a configuration read them and never start the flow
+ifndef LAYOUT_READ_ONLY
 $(TNR_NETLIST): $(RTL_SOURCES) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
 	$(call stage_start,synth)
 	$(call synthesize,$(@D),$(LANES),$(RTL_SOURCES))
 	$(call stage_end,synth)
+endif
 
 # outline: sized from the synthesized area until the RTL freeze, fixed in flow/config.mk since
 $(TNR_OUTLINE): $(TNR_NETLIST) flow/scripts/outline.tcl flow/config.mk
@@ -61,6 +65,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(TNR_OUTLINE) $(FLOW_SCRIPTS)
 
 place: $(PLACED_DEF)
 
+ifndef LAYOUT_READ_ONLY
 $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(LAYOUT_SETTINGS)
 	$(call stage_start,place)
 	mkdir -p $(@D)
@@ -71,6 +76,7 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(L
 	$(ORFS) 3_3_place_gp.odb.def > /dev/null
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(@D)/global_placed.def
 	$(call stage_end,place)
+endif
 
 # the committed pictures: the routed layout, and the congestion of a global route of the tree's placement
 pictures: $(ROUTE_ODB)
@@ -167,12 +173,14 @@ final: $(FINAL_GDS)
 $(STAMPS)/final.sha: $(ECO_ODB) FORCE
 	$(call stamp,$(ECO_ODB) flow/config.mk flow/route.mk flow/scripts/final.tcl flow/scripts/reports.tcl)
 
+ifndef LAYOUT_READ_ONLY
 $(FINAL_DEF): $(STAMPS)/final.sha
 	$(call stage_start,final)
 	$(call run_script,final,6_report)
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.def $@
 	$(call stage_end,final)
+endif
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(call stage_start,gds)

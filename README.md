@@ -141,10 +141,48 @@ the routed netlist and its fault case, and the reset and scan simulations.
 
     make signoff
 
-builds the final layout and its views, runs the whole sign-off and then
-every check of the project's own, and fails if any of them failed. It took
-3 h 7 min at `SIGNOFF_JOBS=3` (commit ca22772; 4 h 9 min at b5a0e02), and
-in the run of 8a2f916 the whole make reached 45.4 GB resident (sign-off's
-own process about 40 GB) while the rtl check ran: on the 47 GB host it runs
-with 40 GB of swap added, after an earlier run's rtl check had been killed
-for memory.
+runs every sign-off configuration in turn and fails if any of them failed;
+each runs to its end whatever the others gave. A configuration is a file
+signoff/NAME.toml (limits files aside), and `make signoff-NAME` runs it
+alone: it builds the layout and its views, runs `signoff run
+signoff/NAME.toml` into build/signoff/NAME, then every check of the
+project's own on that layout, and fails if any of them failed. `SIGNOFF_JOBS`
+(default 4) and `SIGNOFF_ARGS` (`--record` renews runs/signoff.csv) go to
+the sign-off, and `make -n signoff-NAME` lists the commands without running
+them. The base configuration, `make signoff-tnr`, took 3 h 7 min at
+`SIGNOFF_JOBS=3` (commit ca22772; 4 h 9 min at b5a0e02), and in the run of
+8a2f916 the whole make reached 45.4 GB resident (sign-off's own process
+about 40 GB) while the rtl check ran: on the 47 GB host it runs with 40 GB
+of swap added, after an earlier run's rtl check had been killed for memory.
+
+### Sign-off configurations
+
+A configuration other than `tnr` takes its settings from signoff/NAME.mk,
+a makefile of plain assignments that is read ahead of every other where its
+sign-off and own checks run. Its layout goals are made without these
+settings, so the flow's folders keep their usual names there. The own
+checks run with `LAYOUT_READ_ONLY=1`, under which the netlist, the placed
+DEF and the final DEF have no rule: a missing file fails the check and never
+starts the flow in the configuration's folder.
+
+| variable | default | use |
+|---|---|---|
+| `SIGNOFF_LAYOUT` | `final views` | make goals that build what the sign-off reads, each made in turn; a goal that needs settings (such as `views VIEW_SOURCE=DIR`) is written as a target of its own |
+| `SIGNOFF_OWN_CHECKS` | `check-floorplan check-layout check-cells check-clock-tree check-idle-power check-scan check-xprop equivalence` | the own checks of the configuration |
+| `SIGNOFF_JOBS`, `SIGNOFF_ARGS` | 4, none | a value in the file is the configuration's own; one on the command line holds for every configuration |
+| `FLOW_BUILD` | build/flow | the flow build folder that the own checks read: final/tnr.def with the reports in final/ and final.log, orfs/results/asap7/tnr/base/6_final.spef, synth/tnr.v with its register record and hints, lanes.txt, outline.mk, place/placed.def and the stitch log of the placement |
+| `TNR_NETLIST`, `TNR_OUTLINE`, `PLACED_DEF`, `FINAL_DEF` | under `FLOW_BUILD` | single files, where the folder lacks them |
+| `LAYOUT_DEF`, `LAYOUT_SPEF` | final DEF and 6_final.spef under `FLOW_BUILD` | the layout of the cell, clock tree and idle power checks |
+| `SCAN_REPORT`, `SCAN_DEF` | stitch log under `FLOW_BUILD`, final DEF | the scan shift simulation |
+| `EQ_DEF`, `RTL_SOURCES` | `FINAL_DEF`, rtl/*.sv | the equivalence proof and the reset check, for a revision whose RTL lies elsewhere |
+| `CHECK_BUILD`, `SIM_BUILD` | build/NAME/checks, build/NAME/sim | where the own checks write; build/checks and build/sim for `tnr` |
+
+An ECO that keeps the base placement and writes its own flow build folder
+would, for example, set:
+
+    FLOW_BUILD = $(BUILD)/flow_eco1
+    TNR_OUTLINE = $(BUILD)/flow/outline.mk
+    PLACED_DEF = $(BUILD)/flow/place/placed.def
+    SCAN_REPORT = $(BUILD)/flow/orfs/logs/asap7/tnr/base/3_1_place_gp_skip_io.log
+
+with `SIGNOFF_LAYOUT` naming the goals that build its layout and views.
