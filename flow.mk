@@ -188,20 +188,43 @@ $(FINAL_GDS): $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 	$(call stage_end,gds)
 
-# hand-off views of the final layout, one session a corner: with both corners
-# loaded, the fast view took the slow clock-to-output
-VIEWS = $(FLOW_BUILD)/views
+# hand-off views of a final database, one session a corner: with both corners
+# loaded, the fast view took the slow clock-to-output. VIEW_SOURCE names another
+# database folder (6_final.odb, .spef and .gds), whose views go beside it.
+ifdef VIEW_SOURCE
+VIEWS ?= $(VIEW_SOURCE)/views
+VIEW_INPUTS = $(addprefix $(VIEW_SOURCE)/,6_final.odb 6_final.spef 6_final.gds)
+else
+VIEW_SOURCE = $(ORFS_RESULTS)
+VIEWS ?= $(FLOW_BUILD)/views
+VIEW_INPUTS = $(FINAL_GDS)
+endif
+VIEW_THREADS ?= 4
 
-views: $(VIEWS)/tnr.lef
+# sessions as flow corner, view corner and mode
+VIEW_SESSIONS = slow:ss:func typical:tt:func fast:ff:func slow:ss:shift
+VIEW_FILES = tnr.lef tnr.v tnr.spef tnr.gds tnr_ss.lib tnr_tt.lib tnr_ff.lib tnr_func.sdc tnr_shift.sdc
 
-$(VIEWS)/tnr.lef: $(FINAL_DEF) flow/scripts/views.tcl constraints/tnr_func.sdc
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/tnr_func.sdc > $(VIEWS)/tnr_views.sdc
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
-	    TNR_VIEW_CORNER=$$corner TNR_VIEWS=$(abspath $(VIEWS)) > $(VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+views: $(VIEWS)/manifest.txt
+
+# the flow itself reads no typical Liberty, so the views name its files
+$(VIEWS)/manifest.txt: $(VIEW_INPUTS) flow/scripts/views.tcl constraints/tnr_func.sdc constraints/tnr_shift.sdc
+	rm -rf $(VIEWS)/work $(addprefix $(VIEWS)/,$(VIEW_FILES) manifest.txt)
+	mkdir -p $(VIEWS)/work
+	for mode in func shift; do grep -v set_driving_cell constraints/tnr_$$mode.sdc > $(VIEWS)/work/views_$$mode.sdc; done
+	for session in $(VIEW_SESSIONS); do \
+	  IFS=: read corner name mode <<< "$$session"; \
+	  start=$$(date +%s); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$name \
+	    NUM_CORES=$(VIEW_THREADS) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    TNR_VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) TNR_VIEWS=$(abspath $(VIEWS)) TNR_VIEW_NAME=$$name TNR_VIEW_MODE=$$mode \
+	    TNR_VIEW_SDC=$(abspath $(VIEWS))/work/views_$$mode.sdc > $(VIEWS)/work/$${mode}_$$name.log 2>&1 \
+	    || { tail -20 $(VIEWS)/work/$${mode}_$$name.log; exit 1; }; \
+	  echo "$$mode $$name $$(( $$(date +%s) - start )) s" >> $(VIEWS)/work/times.txt; \
 	done
+	cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/tnr.spef
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/tnr.gds
+	cd $(VIEWS) && sha256sum $(VIEW_FILES) > manifest.txt.new && mv manifest.txt.new manifest.txt
 
 # the routed layout: constraints, macros, supplies, wires, router DRC and slack against the pending list
 CHECK_LAYOUT = python3 scripts/check_layout.py --reports $(FLOW_BUILD)/final

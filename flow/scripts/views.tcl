@@ -1,21 +1,29 @@
-# hand-off views of the final layout at one corner: Liberty and SPEF, and at the
-# first corner also the abstract LEF, netlist and constraints
+# hand-off views of a final database in one mode at one corner: Liberty in the
+# functional mode, the mode's constraints at the slow corner, and with the slow
+# functional session also the abstract LEF and the netlist
 source $::env(SCRIPTS_DIR)/load.tcl
-set view_corner $::env(TNR_VIEW_CORNER)
+set source $::env(TNR_VIEW_SOURCE)
 set out $::env(TNR_VIEWS)
+set name $::env(TNR_VIEW_NAME)
+set mode $::env(TNR_VIEW_MODE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $source/6_final.odb
+read_spef $source/6_final.spef
 
 # constraints without the input drivers, which would count into every arc
 set ::clock_tree_built 1
-source $out/tnr_views.sdc
+source $::env(TNR_VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
-write_timing_model -library_name tnr_$view_corner $out/tnr_$view_corner.lib
-file copy -force $::env(RESULTS_DIR)/6_final.spef $out/tnr_$view_corner.spef
 
-if {$view_corner eq "slow"} {
+if {$mode eq "func"} {
+  write_timing_model -library_name tnr_$name $out/tnr_$name.lib
+}
+
+if {$name eq "ss"} {
+  write_sdc -no_timestamp $out/tnr_$mode.sdc
+}
+
+if {$mode eq "func" && $name eq "ss"} {
   write_abstract_lef $out/tnr.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/tnr.v
-  write_sdc -no_timestamp $out/tnr.sdc
 }

@@ -186,3 +186,28 @@ would, for example, set:
     SCAN_REPORT = $(BUILD)/flow/orfs/logs/asap7/tnr/base/3_1_place_gp_skip_io.log
 
 with `SIGNOFF_LAYOUT` naming the goals that build its layout and views.
+
+### Hand-off views
+
+    make views
+
+writes the hand-off views of the final layout to build/flow/views, every
+Liberty corner in a session of its own, on four threads (`VIEW_THREADS`).
+With several corners loaded in one session, the fast view took the slow
+clock-to-output.
+
+| file | content |
+|---|---|
+| tnr.lef | abstract LEF |
+| tnr.v | netlist, without physical-only cells |
+| tnr.gds | final layout |
+| tnr.spef | parasitics of the final layout; the kit has one set of extraction rules, so one file serves every corner |
+| tnr_ss.lib, tnr_tt.lib, tnr_ff.lib | timing models of the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) |
+| tnr_func.sdc, tnr_shift.sdc | the constraints of each mode as read on the final layout at SS, without the input drivers; port budgets refer to a register's clock pin at the mean arrival |
+| manifest.txt | SHA-256 of each file above (`sha256sum -c manifest.txt`) |
+
+`make views VIEW_SOURCE=DIR` writes the views of another database folder
+(6_final.odb, 6_final.spef and 6_final.gds), such as an ECO's, to DIR/views
+or to `VIEWS=OUT`; it reads that folder as it stands and builds nothing. On
+a copy of the layout of the whole run of commit ca22772 the four sessions
+took 52 s in all.
