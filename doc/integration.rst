@@ -1,0 +1,366 @@
+=======================
+Raiatea-TNR integration
+=======================
+
+``tnr`` is a flat ASAP7 block of 357.48 x 180.36 um that filters one camera
+stream. It takes the current frame and its matched features as AXI4-Streams,
+reads the previous output frame over an AXI read port and sends the filtered
+frame out. The core runs on ``clk`` at 1.5 GHz and the configuration ring
+node on ``ring_clk`` at 200 MHz. The block holds one warp lane and 28 SRAM
+macros (20 ``fakeram_256x64`` and 8 ``fakeram_256x128``). Its function,
+ports and registers are given in the Raiatea-TNR specification and the
+Raiatea-TNR interface.
+
+Figures come from the whole sign-off run of commit ca22772, which ended in
+SIGNOFF PASS, and from the project's own checks in that run, unless another
+source is named. That run built the same layout as the whole run of
+commit b5a0e02.
+
+Outline and pins
+================
+
+The die has its origin at the lower left corner, and the core lies 1.08 um
+inside it (355.32 x 178.20 um). The macros stand in two rows along the north
+and south edges with the logic between them. Signals use M1 to M7, and M8
+and M9 carry the supply mesh only.
+
+Every signal pin is a 24 x 84 nm shape on the die edge, on M4 at the west
+and east edges and on M5 at the north and south edges. The floorplan's pin
+constraints assign each group to its edge, keep the side pins in the logic
+band between the macro rows, put the read port above the tile banks and
+bring ``clk`` in within 10 um of the middle of the south edge. The spans
+below are those of the final DEF. The abstract LEF of the hand-off views
+gives every pin's exact place.
+
+.. table:: Signal pins by edge
+
+   =====  =====  ======================================  ====  ====================
+   edge   layer  ports                                   pins  span (um)
+   =====  =====  ======================================  ====  ====================
+   west   M4     ``s_axis_pix_*``, ``s_axis_feat_*``     120   y 45.1 to 62.9
+   east   M4     ``m_axis_pix_*``                        48    y 87.1 to 99.2
+   north  M5     ``m_axi_*``                             183   x 172.9 to 234.3
+   south  M5     ``clk``                                 1     x 178.8
+   south  M5     ``ring_clk``, ``ring_rst_n``,           70    x 173.5 to 184.2
+                 ``ring_in_*``, ``ring_out_*``
+   south  M5     ``rst_n``                               1     x 224.5
+   south  M5     ``scan_en``, ``scan_in``, ``scan_out``  33    x 19.0 to 332.4
+   =====  =====  ======================================  ====  ====================
+
+Clocks and resets
+=================
+
+The two clocks are asynchronous to each other. Every signal that crosses
+between them inside the block goes through a two-stage synchronizer or is a
+held word sampled under a synchronized enable (Raiatea-TNR interface, Clock
+crossings). In the shift mode both clocks run at 100 MHz.
+
+.. table:: Clocks
+
+   ============  ==========  =======  ===========  =================  =================
+   port          function    shift    uncertainty  insertion at SS    insertion at FF
+   ============  ==========  =======  ===========  =================  =================
+   ``clk``       666.7 ps    10 ns    20 ps setup  362.8 to 459.0 ps  212.1 to 273.2 ps
+                                      8 ps hold    mean 381.0 ps      mean 225.1 ps
+   ``ring_clk``  5 ns        10 ns    20 ps setup  170.8 to 176.6 ps  97.0 to 103.6 ps
+                                      8 ps hold    mean 174.7 ps      mean 99.5 ps
+   ============  ==========  =======  ===========  =================  =================
+
+The insertion delays are those of the flip-flops on extracted parasitics
+(``make check-clock-tree``). The SRAM clock pins of ``clk`` lie at 358.1 to
+387.2 ps at SS. Most of the spread above the mean is useful skew, and the
+registers on port paths lie within 30.8 ps of the mean at SS (sign-off
+clocks check, at most 33.3 ps). The timing views carry these delays in their
+arcs.
+
+Both resets are active low and asynchronous, and each is synchronized in its
+own domain. Both clocks must run during either reset. The interconnect's
+read port must be reset together with ``rst_n``.
+
+.. table:: Minimum reset lengths (Raiatea-TNR interface, Resets)
+
+   ==============  ==========================
+   reset low       minimum
+   ==============  ==========================
+   ``rst_n``       32 ``clk`` cycles and
+                   6 ``ring_clk`` cycles
+   ``ring_rst_n``  8 ``ring_clk`` cycles
+   ==============  ==========================
+
+The ports accept transfers within 8 ``clk`` cycles after ``rst_n`` rises.
+The ring node forwards the flit presented at the third ``ring_clk`` edge
+after ``ring_rst_n`` rises.
+
+Port budgets
+============
+
+The constraints give each port group a share of its clock's period for the
+logic outside the block. An input budget is the latest arrival at the pin
+after the clock edge, and an output budget is the time that the outside
+needs before the next edge. Both count from the clock as it arrives at the
+block's registers (the mean arrival of the clock's flip-flops), so the
+block's insertion delay is not part of the budget. The minimum input and
+output delays are 0 ps for every group.
+
+.. table:: Budgets in the function mode
+
+   ==========================================  ============  ======  ======
+   ports                                       clock         input   output
+   ==========================================  ============  ======  ======
+   ``s_axis_pix_*``, ``m_axis_pix_*``          ``clk``       270 ps  270 ps
+   ``s_axis_feat_*``                           ``clk``       300 ps  300 ps
+   ``m_axi_*``                                 ``clk``       330 ps  330 ps
+   ``scan_en``, ``scan_in[14:0]``,             ``clk``       200 ps  200 ps
+   ``scan_out[14:0]``
+   ``ring_in_*``, ``ring_out_*``               ``ring_clk``  2.5 ns  2.5 ns
+   ``scan_in[15]``, ``scan_out[15]``           ``ring_clk``  1.5 ns  1.5 ns
+   ==========================================  ============  ======  ======
+
+In the shift mode every port has 3 ns of the 10 ns period, against
+``ring_clk`` for the ring ports and chain 15 and against ``clk`` for the
+rest. ``rst_n`` and ``ring_rst_n`` have no hold check and a maximum delay of
+one period of their clock (666.7 ps and 5 ns, 10 ns in shift). The budgets
+assume that a ``BUFx2_ASAP7_75t_L`` drives each input and that each output
+drives 5 fF. Cell and net delays are derated by 5% early and late, and the
+SRAM macros by 10%. ``scan_en`` is held low in the function mode.
+``m_axi_arlen`` is a constant 1.
+
+Supplies and grid
+=================
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V
+at TT and 0.77 V at FF. Their pins are the M9 straps of the grid. Each net
+has 17 vertical straps of 1.6 um at a pitch of 21.6 um across the core
+height, ``VDD`` centred at x = 9.68 + 21.6 k um and ``VSS`` 3.2 um to the
+west of each, k from 0 to 16.
+
+.. table:: Power grid
+
+   =====  ==========  ==========  ============  ==========  =================================
+   layer  direction   width (um)  spacing (um)  pitch (um)  use
+   =====  ==========  ==========  ============  ==========  =================================
+   M1     horizontal  0.018                     0.54        rails on the cell rows
+   M2     horizontal  0.018                     0.54        rails on the cell rows
+   M5     vertical    0.12        0.072         5.4         straps, joined by the SRAMs' M4
+                                                            rails
+   M6     horizontal  0.288       0.096         5.4         straps
+   M7     vertical    0.544       0.544         10.8        straps
+   M8     horizontal  1.6         1.6           21.6        mesh
+   M9     vertical    1.6         1.6           21.6        mesh and supply pins
+   =====  ==========  ==========  ============  ==========  =================================
+
+The M7 pitch was halved from 21.6 um at commit e02db2e, after the top of the
+channels between the north SRAMs dropped 3.02% at sign-off against the 3%
+limit (Raiatea-TNR specification, Floorplan).
+
+Power and IR drop
+=================
+
+.. table:: Power and static drop
+
+   =====================================  =========================================  =================================
+   figure                                 value                                      source
+   =====================================  =========================================  =================================
+   power at TT, the workload's activity   226.1 mW, of which 189.3 mW is the         sign-off power, whole runs of
+                                          SRAMs' stated power                        b5a0e02 and ca22772
+   standard cells, busy and idle windows  65.5 and 3.569 mW (idle 5.4%, at most      ``make check-idle-power``,
+                                          15%)                                       whole run of ca22772
+   static drop on ``VDD``                 1.97% (13.8 mV), at most 3%                sign-off ir, whole runs of
+                                                                                     b5a0e02 and ca22772
+   static drop on ``VSS``                 1.49%, at most 3%                          as above
+   =====================================  =========================================  =================================
+
+The workload is the 1024 x 32 frame rotated 2 degrees of the sign-off
+bench. The drop analysis fed the grid from sign-off's default sources,
+since the configuration gives no bump positions. The drop with the chip's
+own feed of the M9 straps has not been analysed.
+
+Scan
+====
+
+All flip-flops are ASAP7 scan flip-flops (SDFH) on 16 chains. Chains 0 to
+14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain. Bit k of
+``scan_in`` and ``scan_out`` is the head and the tail of chain k. With
+``scan_en`` high the chains shift and every clock gate is open. SDFH has only
+an inverted output, so a chain of odd length delivers the complement of
+what entered it.
+
+.. table:: Chains (``make check-scan``, final netlist)
+
+   ======================  ============  ==========  ========  ======
+   chains                  clock         flip-flops  output    result
+   ======================  ============  ==========  ========  ======
+   0, 5, 10                ``clk``       2,221       inverted  shifts
+   1 to 4, 6 to 9,         ``clk``       2,222       as fed    shifts
+   11 to 14
+   15                      ``ring_clk``  577         inverted  shifts
+   ======================  ============  ==========  ========  ======
+
+The shift simulation holds ``scan_en`` high and both resets low, drives
+every ``scan_in`` bit with its own random sequence and compares each
+``scan_out`` bit after as many shifts as its chain has flip-flops. No test
+patterns for capture have been generated.
+
+Configuration ring
+==================
+
+The ring carries two-flit packets, a header and a data flit (Raiatea-TNR
+interface, Configuration ring). The block is node 0, and it passes every
+flit on through one ``ring_clk`` register stage. A write request has opcode
+01 and leaves as a write acknowledge, whose error bit is set when the write
+was refused. A refused write leaves its register unchanged and must be
+sent again. After both resets the ring master programs the block as below.
+
+.. table:: Programming sequence
+
+   ====  ======================  ==================================================
+   step  packet                  purpose
+   ====  ======================  ==================================================
+   1     read 0x021              ``ID`` reads 0x5452_0001, so node 0 answers
+   2     write 0x000 = 0x2       ``CTRL.HOLD`` set, so no snapshot is taken
+                                 between the writes that follow
+   3     write 0x001 to 0x003    frame size, cell reciprocals and cell sizes of
+                                 the luma plane, by the formulas of Raiatea-TNR
+                                 interface, Registers
+   4     write 0x004 to 0x007    bases of the three planes (byte address bits
+                                 [39:8]) and the strides
+   5     write 0x008             Jacobi sweeps and the solver's data term weight
+   6     write 0x010 to 0x017    the 32 blend weights, byte m of ``BLENDn`` for
+                                 index 4n + m
+   7     write 0x000 = 0x1       ``CTRL.ENABLE`` set and ``HOLD`` cleared in one
+                                 write
+   ====  ======================  ==================================================
+
+A list whose snapshot is taken after step 7 uses the new values. The first
+frame after ``ENABLE`` rises is passed through, since the block has no
+history yet. While ``HOLD`` is set, a new list waits for its snapshot, so
+the group of writes should be short. ``STATUS`` (0x020) reports errors and
+dropped features and counts output frames.
+
+Memory read traffic
+===================
+
+The previous output frame is read in INCR bursts of two 16-byte beats
+(``m_axi_arlen`` = 1) at 32-byte aligned 40-bit addresses. The port has no
+ID, size or burst signals, so the interconnect must take every request as
+such a burst and return the data of all bursts in request order. At most 32
+bursts are outstanding, and ``m_axi_rready`` is high outside reset, so
+read data is never held back. A response other than OKAY is written like
+data and sets ``STATUS.AXI_ERROR``. The system must store each output frame
+in the tile word layout of the interface (Raiatea-TNR interface, Memory
+read port), since the block reads it as the next frame's previous frame.
+
+.. table:: Read traffic in the sign-off bench (whole run of ca22772)
+
+   =====================================  ==============================================
+   test                                   reads
+   =====================================  ==============================================
+   workload, 1024 x 32 rotated 2 degrees  4,186 bursts (133,952 bytes) for 49,152
+                                          samples, 2.7 bytes a sample; at most 19
+                                          outstanding; 53,699 cycles
+   wide, 7680 x 32                        45,902 bursts for 15,360 line rows of the
+                                          previous frame
+   =====================================  ==============================================
+
+At the required rate of 0.5 samples a cycle (750 Msample/s), 2.7 bytes a
+sample come to about 2.0 GB/s of read data. This is an estimate from the
+workload's figure. Other motion and frame heights fetch lines again at
+other rates, which has not been measured.
+
+SRAM views
+==========
+
+The 28 macros use the ASAP7 platform's fakeram views, which have a typical
+Liberty view only. That view serves the SS, TT and FF analyses alike, with
+a 10% derate on the macros' cell delays against 5% for the cells. Every
+timing figure of a path through an SRAM is therefore an estimate, among
+them the worst setup path of the sign-off (+12.2 ps at SS, from the read
+data of ``u_vertex_1`` to ``u_feat_accum.sum_x[33]``), and so are the arcs
+of the hand-off timing views that pass through a macro. The SRAMs' power is
+the power stated in the sign-off configuration, not a measured figure.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final layout, each timing view in a
+session of its own with one corner loaded. The constraints of both modes
+are read without their input drivers, since a driver would be counted into
+every arc. ``manifest.txt`` lists the SHA-256 of each file.
+``make views VIEW_SOURCE=DIR`` writes the same set for another final
+database, such as the revision's.
+
+.. table:: Views (``make views`` on a copy of the layout of the whole run of ca22772)
+
+   =================  ================  =================================================
+   file               bytes             content
+   =================  ================  =================================================
+   ``tnr.lef``        5,492,042         abstract LEF
+   ``tnr.v``          18,789,241        netlist without physical-only cells
+   ``tnr.gds``        191,316,666       final layout
+   ``tnr.spef``       173,145,566       parasitics; the kit has one set of extraction
+                                        rules, so one file serves every corner
+   ``tnr_ss.lib``     1,233,641         timing view of the function mode at SS,
+                                        0.63 V, 100 C
+   ``tnr_tt.lib``     1,233,935         the same at TT, 0.70 V, 25 C
+   ``tnr_ff.lib``     1,247,448         the same at FF, 0.77 V, 0 C
+   ``tnr_func.sdc``   171,367           function mode constraints as read on the layout
+   ``tnr_shift.sdc``  171,720           shift mode constraints as read on the layout
+   =================  ================  =================================================
+
+The constraint files give the port budgets against a clock pin inside the
+block, at the mean arrival, so they serve a top level that times the block
+from its netlist and SPEF. The four
+sessions took 52 s on four threads. The late clock-to-output of the timing
+views orders SS above TT above FF for all 141 outputs with arcs. Some of
+them, at a clock slew of 20 ps and a load of 5 fF:
+
+.. table:: Clock to output in the timing views (ps, early and late)
+
+   ========================  ===========  ===========  ===========
+   output                    SS           TT           FF
+   ========================  ===========  ===========  ===========
+   ``m_axis_pix_tvalid``     524.8 562.7  387.6 413.1  309.2 327.3
+   ``m_axis_pix_tdata[0]``   470.8 502.8  340.8 360.4  266.6 280.0
+   ``s_axis_pix_tready``     474.0 505.2  346.9 366.5  273.5 287.0
+   ``s_axis_feat_tready``    533.3 558.6  390.7 407.1  308.4 320.9
+   ``m_axi_arvalid``         500.9 531.6  370.2 390.0  295.3 309.9
+   ``m_axi_araddr[5]``       473.3 504.4  343.0 362.2  268.7 281.9
+   ``ring_out_valid``        263.0 278.7  188.2 197.9  145.2 151.6
+   ``scan_out[15]``          248.1 263.6  179.5 188.1  139.0 145.8
+   ========================  ===========  ===========  ===========
+
+The SS and FF views equal those that the whole run wrote but for the
+library's name. The views have not been read by a top level yet.
+
+Differences of the revision
+===========================
+
+The revision's differences are described with its ECOs, together with the
+views of the revised layout. ECO 1 makes the start of the tap crossbar's
+arbitration rotate. In the base layout the order is fixed, lane 0 first and
+within a lane channel 0 first (Raiatea-TNR interface, Shared resources).
+ECO 2 adds a blend threshold register. Its address, reset value and effect
+are given with the ECO.
+
+Known limits
+============
+
+- One warp lane carries 4K at 60 frames per second, not the planned 8K60,
+  because the full sign-off fits about 110,000 synthesized cells on its
+  build host.
+- The identity mesh is off by up to 239/32 sample at 7680 wide, because
+  the cell reciprocals and the cell sizes are rounded independently
+  (Raiatea-TNR specification, Known limits).
+- Paths through the SRAMs are timed on typical views (SRAM views).
+- The DRC deck ran on 137 of the die's 684 windows.
+- The rtl check of the sign-off proves all but 267 of its 104,450 compare
+  points. Those points rest on its random runs, and on the project's
+  equivalence proof and the bench on the final netlist.
+- Four mutants survive with no functional test that can see them.
+- The RTL was changed twice after its freeze, for slow-corner setup paths
+  and for the naming of five register arrays.
+- The drop was analysed with sign-off's default sources, not the chip's
+  feed, and the timing views, which cover the function mode only, have not
+  been read by a top level.
+- The timing views leave out the path exceptions given with ``-through``
+  or ``-to``, so they may be tighter than the block.

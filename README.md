@@ -20,7 +20,9 @@ and the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst), the model checking of the
 tile cache is in [doc/model_checking.rst](doc/model_checking.rst), and the
 project's own checks are in [doc/verification.rst](doc/verification.rst)
-and [doc/layout_checks.rst](doc/layout_checks.rst). Run records are in
+and [doc/layout_checks.rst](doc/layout_checks.rst). What the chip needs to
+place, connect, time and power the block, with the hand-off views, is in
+[doc/integration.rst](doc/integration.rst) (a draft). Run records are in
 [runs/](runs/).
 
 ## Status
