@@ -72,16 +72,25 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(L
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(@D)/global_placed.def
 	$(call stage_end,place)
 
-# the committed pictures: the routed layout, and the congestion of a global route of the tree's placement
-pictures: $(ROUTE_ODB)
-	@for picture in layout:route congestion:grt; do \
+# the committed pictures: the routed layout, the congestion of a global route of the
+# tree's placement, and the final placement with its cells coloured by unit
+PICTURE_THREADS ?= 4
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+pictures: $(ROUTE_ODB) $(FINAL_DEF)
+	@for picture in routed:route congestion:grt; do \
 	  kind=$${picture%%:*}; stage=$${picture##*:}; \
 	  QT_QPA_PLATFORM=offscreen TNR_PICTURE=$$kind TNR_PICTURE_DEF=$(abspath $(FLOW_BUILD))/$$stage/$$stage.def \
 	  TNR_PICTURE_PNG=$(abspath $(FLOW_BUILD))/$$stage/$$kind.png \
-	  openroad -exit -no_init -threads 8 flow/scripts/pictures.tcl > $(FLOW_BUILD)/$$stage/$$kind.log 2>&1 \
+	  openroad -exit -no_init -threads $(PICTURE_THREADS) flow/scripts/pictures.tcl > $(FLOW_BUILD)/$$stage/$$kind.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$$stage/$$kind.log; exit 1; }; \
 	  cp $(FLOW_BUILD)/$$stage/$$kind.png doc/$$kind.png; \
 	done
+	python3 scripts/placement_picture.py $(FINAL_DEF) $(FLOW_BUILD)/final/placement.png \
+	  --counts $(FLOW_BUILD)/final/placement.txt --run "$(PICTURE_RUN)" \
+	  > $(FLOW_BUILD)/final/placement.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/placement.log; exit 1; }
+	cp $(FLOW_BUILD)/final/placement.png doc/placement.png
+	cp $(FLOW_BUILD)/final/placement.txt doc/placement.txt
 
 SIGNOFF_JOBS ?= 4
 

@@ -1,4 +1,4 @@
-# one picture a run, drawn by openroad from a DEF: the layout, or the congestion of a global route
+# one picture a run, drawn by openroad from a DEF: the routed layout, or the congestion of a global route
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -8,7 +8,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(TNR_PICTURE_DEF)
 
-if {$::env(TNR_PICTURE) eq "layout"} {
+if {$::env(TNR_PICTURE) eq "routed"} {
   # supply straps hidden, so that the signal and clock wires show
   save_image -width 800 \
     -display_option {{Instances/Physical/*} false} \
