@@ -38,7 +38,7 @@ read data of ``u_xform_0``. The usage over all layers is 25%. The congestion
 map (doc/congestion.png, commit 58841d6) is drawn by openroad, which routes the
 DEF of the global route stage again with the same layers and adjustments; the
 macros show as full because they block M1 to M4. The layout picture
-(doc/layout.png) is the routed DEF of the same run, with the supply straps
+(doc/routed.png) is the routed DEF of the same run, with the supply straps
 hidden.
 
 Detailed route and repair

@@ -7,12 +7,16 @@ output frame onto the current one through a 16-bank tile cache, and blends
 each sample with its warped predecessor. It is one flat ASAP7 block, `tnr`,
 at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
-![routed layout](doc/layout.png)
+![placement by unit](doc/placement.png)
 
-The routed layout of commit b5a0e02, from the whole run of that commit
-(`make pictures`); the congestion map of its global route is
-doc/congestion.png. The whole run of commit ca22772 built the same layout
-(runs/signoff_whole_r4.rst).
+The final layout of commit ca22772 from its whole run
+(runs/signoff_whole_r4.rst), with the standard cells coloured by unit, the
+SRAM groups named and the pins drawn at their edges. Cells whose names lost
+their hierarchy in synthesis are given the unit of their nearest named
+neighbours through the nets, and doc/placement.txt counts the cells of each
+class. The routed layout of the same run is doc/routed.png and the
+congestion map of its global route is doc/congestion.png. `make pictures`
+draws all three from a flow build.
 
 The plan is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review findings
