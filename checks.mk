@@ -14,7 +14,7 @@ LAYOUT_SPEF ?= $(FLOW_BUILD)/orfs/results/asap7/tnr/base/6_final.spef
 # (signoff-NAME) take its layout and not the calling make's
 LAYOUT_FILES = LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF)
 
-.PHONY: check-cells check-cells-fault check-idle-power check-idle-power-fault check-clock-tree check-clock-tree-fault FORCE
+.PHONY: check-cells check-cells-fault check-idle-power check-idle-power-fault check-clock-tree check-clock-tree-fault compare-builds FORCE
 
 # cell counts and SLVT share on the final DEF
 CHECK_CELLS = python3 scripts/check_cells.py --config flow/config.mk --outline $(TNR_OUTLINE)
@@ -114,5 +114,12 @@ check-clock-tree-fault:
 	@grep -q '^FAIL slew' $(CHECK_BUILD)/fault/clock_slew.log || { cat $(CHECK_BUILD)/fault/clock_slew.log; exit 1; }
 	@grep '^FAIL slew' $(CHECK_BUILD)/fault/clock_slew.log | cut -c 1-200
 	@echo "a 5 ps clock slew limit: failed as expected"
+
+# two flow builds of the same inputs must hold the same database, DEF, netlists and GDS
+COMPARE_WITH ?=
+
+compare-builds:
+	@test -n "$(COMPARE_WITH)" || { echo "compare-builds needs COMPARE_WITH=FLOW_BUILD_FOLDER"; exit 1; }
+	python3 scripts/compare_builds.py $(FLOW_BUILD) $(COMPARE_WITH)
 
 FORCE:
