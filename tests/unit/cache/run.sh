@@ -5,8 +5,11 @@ cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)"
 build="${BUILD_DIR:-build/h_cache}/unit_cache"
 mkdir -p "$build"
 
-# four lanes, and one lane, where the walker has a single position map
+# four lanes, and one lane, where the walker has a single position map; each build starts
+# in an empty folder because a rebuild over older objects stopped the elaboration with an
+# internal error on the hierarchical enum reference u_dut.IDLE
 for lanes in 4 1; do
+  rm -rf "$build/obj$lanes"
   verilator --binary --timing -j 2 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -GLANES=$lanes \
     --top-module tb_cache -f tests/unit/cache/cache.f \
     --Mdir "$build/obj$lanes" -o tb_cache > "$build/build$lanes.log" 2>&1 || {

@@ -19,7 +19,7 @@ module tb_cache;
   endtask
 
   // frame and transform set-up, shared by the models
-  int  width = 384;
+  int  width = 512;
   int  height = 32;
   int  image = 1;
   real m00 [2] = '{1.0, 1.0};
@@ -33,8 +33,13 @@ module tb_cache;
   bit  sheared [2][384];
   int  frame_slot = 0;
 
-  function automatic int rcp(int cells, int size);
-    return int'((real'(65536 * cells) / real'(size)) + 0.5);
+  // cell sizes in 1/16 luma sample and their reciprocals
+  function automatic longint cell_width(int frame_width);
+    return longint'((2 * frame_width + 2) / 3);
+  endfunction
+
+  function automatic longint rcp(longint size);
+    return ((64'sd1 <<< 32) + size / 2) / size;
   endfunction
 
   function automatic logic [255:0] coeff_word(int slot, int cell_index);
@@ -50,7 +55,7 @@ module tb_cache;
     if (flagged[slot][cell_index]) return {1'b1, 255'd0};
     i = cell_index % 24;
     j = cell_index / 24;
-    cw = real'(width) / 24.0;
+    cw = real'(cell_width(width)) / 16.0;
     ch = real'(height) / 16.0;
     x0 = i * cw;
     y0 = j * ch;
@@ -83,11 +88,14 @@ module tb_cache;
     if (dq < 32768) dq = 32768;
     if (dq > 131071) dq = 131071;
     r = (64'sd1 <<< 34) / dq;
-    xx = (c >>> 11) + (((p >>> 21) * r) >>> 24);
-    yy = (f >>> 11) + (((q >>> 21) * r) >>> 24);
+    xx = ((c >>> 11) <<< 24) + (p >>> 21) * r;
+    yy = ((f >>> 11) <<< 24) + (q >>> 21) * r;
     if (chroma) begin
-      xx = xx >>> 1;
-      yy = yy >>> 1;
+      xx = (xx + (64'sd1 <<< 24)) >>> 25;
+      yy = (yy + (64'sd1 <<< 24)) >>> 25;
+    end else begin
+      xx = (xx + (64'sd1 <<< 23)) >>> 24;
+      yy = (yy + (64'sd1 <<< 23)) >>> 24;
     end
     x = int'(xx);
     y = int'(yy);
@@ -115,12 +123,12 @@ module tb_cache;
   function automatic void locate(int plane, int row, int s, output int cell_index, output int u, output int v);
     longint ux, vy;
     int     i, j;
-    ux = longint'(plane == 0 ? s : 2 * s) * rcp(24, width);
-    vy = longint'(plane == 0 ? row : 2 * row) * rcp(16, height);
-    i = int'(ux >>> 16) > 23 ? 23 : int'(ux >>> 16);
-    j = int'(vy >>> 16) > 15 ? 15 : int'(vy >>> 16);
-    u = int'(ux - (longint'(i) <<< 16)) > 65535 ? 65535 : int'(ux - (longint'(i) <<< 16));
-    v = int'(vy - (longint'(j) <<< 16)) > 65535 ? 65535 : int'(vy - (longint'(j) <<< 16));
+    ux = longint'(plane == 0 ? s : 2 * s) * rcp(cell_width(width));
+    vy = longint'(plane == 0 ? row : 2 * row) * rcp(height);
+    i = (ux >>> 28) > 23 ? 23 : int'(ux >>> 28);
+    j = (vy >>> 28) > 15 ? 15 : int'(vy >>> 28);
+    u = (ux >>> 12) - (longint'(i) <<< 16) > 65535 ? 65535 : int'((ux >>> 12) - (longint'(i) <<< 16));
+    v = (vy >>> 12) - (longint'(j) <<< 16) > 65535 ? 65535 : int'((vy >>> 12) - (longint'(j) <<< 16));
     cell_index = 24 * j + i;
   endfunction
 
@@ -736,8 +744,10 @@ module tb_cache;
     cfg_copy[slot].enable = 1'b1;
     cfg_copy[slot].width = 13'(width);
     cfg_copy[slot].height = 13'(height);
-    cfg_copy[slot].rcp_cw = 16'(rcp(24, width));
-    cfg_copy[slot].rcp_ch = 16'(rcp(16, height));
+    cfg_copy[slot].cell_w = 16'(cell_width(width));
+    cfg_copy[slot].cell_h = 16'(height);
+    cfg_copy[slot].rcp_cw = 24'(rcp(cell_width(width)));
+    cfg_copy[slot].rcp_ch = 28'(rcp(height));
     cfg_copy[slot].base_y = BASE[0];
     cfg_copy[slot].base_cb = BASE[1];
     cfg_copy[slot].base_cr = BASE[2];
@@ -833,7 +843,7 @@ module tb_cache;
     sheared[1][300] = 1;
     lane_stall_percent = 40;
     lane_hold[LANES > 2 ? 2 : LANES - 1] = 3000;
-    width = 408;
+    width = 520;
     configure(1);
     stops_on_use = 0;
     replacements = 0;
