@@ -50,7 +50,7 @@ for name in nominal wide; do
   if finished "$name"; then
     passed=$((passed + 1))
     echo "pass  $name"
-    grep -E '^figures|samples per' "$build/$name.log" | sed 's/^/      /'
+    grep -E '^figures|^corners|samples per' "$build/$name.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     echo "FAIL  $name"
@@ -58,8 +58,9 @@ for name in nominal wide; do
   fi
 done
 
-# the checks must catch a wrong reciprocal, a wrong blend weight and a walker
-# that shows its frame bit before it drops the last frame's watermark
+# the checks must catch a wrong reciprocal, a wrong blend weight, corner
+# positions 1/32 sample off and a walker that shows its frame bit before it
+# drops the last frame's watermark
 launch bad_reciprocal +skew=1
 launch bad_weight +mutate=1
 for name in bad_reciprocal bad_weight; do
@@ -71,6 +72,18 @@ for name in bad_reciprocal bad_weight; do
     echo "pass  $name is caught"
   fi
 done
+
+launch bad_corner +corner_fault=1
+if finished bad_corner; then
+  failed=$((failed + 1))
+  echo "FAIL  bad_corner passed, the check is blind"
+elif grep -q '^corner 7680 x 4320 identity luma sample (0, 0) ' "$build/bad_corner.log"; then
+  passed=$((passed + 1))
+  echo "pass  bad_corner is caught"
+else
+  failed=$((failed + 1))
+  echo "FAIL  bad_corner failed for another reason (see $build/bad_corner.log)"
+fi
 
 launch early_frame +early_frame=1
 if finished early_frame; then

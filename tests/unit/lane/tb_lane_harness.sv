@@ -79,8 +79,8 @@ module lane_harness
     real xc;
     real yc;
     logic [255:0] k;
-    cw = real'(width) / 24.0;
-    ch = real'(height) / 16.0;
+    cw = real'(frm_cfg.cell_w) / 16.0;
+    ch = real'(frm_cfg.cell_h) / 16.0;
     xc = real'(i) * cw;
     yc = real'(j) * ch;
     k = '0;
@@ -95,10 +95,12 @@ module lane_harness
     return k;
   endfunction
 
-  // reference position
+  // reference position, rounded to 1/32 sample of the plane
   function automatic longint axis(longint offset, longint along_u, longint along_v,
-                                  longint uu, longint vv, longint r);
-    return (offset >>> 11) + ((((along_u * uu + along_v * vv) >>> 21) * r) >>> 24);
+                                  longint uu, longint vv, longint r, bit chroma);
+    longint sum;
+    sum = ((offset >>> 11) <<< 24) + ((along_u * uu + along_v * vv) >>> 21) * r;
+    return chroma ? (sum + (longint'(1) <<< 24)) >>> 25 : (sum + (longint'(1) <<< 23)) >>> 24;
   endfunction
 
   function automatic void position(logic [255:0] k, int uu, int vv, bit chroma,
@@ -113,13 +115,9 @@ module lane_harness
     if (dq > 131071) dq = 131071;
     r = (longint'(1) <<< 34) / dq;
     px = int'(axis(longint'($signed(k[95:64])), longint'($signed(k[31:0])),
-                   longint'($signed(k[63:32])), uu, vv, r));
+                   longint'($signed(k[63:32])), uu, vv, r, chroma));
     py = int'(axis(longint'($signed(k[191:160])), longint'($signed(k[127:96])),
-                   longint'($signed(k[159:128])), uu, vv, r));
-    if (chroma) begin
-      px = px >>> 1;
-      py = py >>> 1;
-    end
+                   longint'($signed(k[159:128])), uu, vv, r, chroma));
   endfunction
 
   function automatic int clamp(int value, int low, int high);
@@ -134,10 +132,10 @@ module lane_harness
     int j;
     ux = longint'(x) * longint'(frm_cfg.rcp_cw);
     vy = longint'(y) * longint'(frm_cfg.rcp_ch);
-    i = clamp(int'(ux >> 16), 0, 23);
-    j = clamp(int'(vy >> 16), 0, 15);
-    uu = clamp(int'(ux - (longint'(i) << 16)), 0, 65535);
-    vv = clamp(int'(vy - (longint'(j) << 16)), 0, 65535);
+    i = ux >> 28 > 23 ? 23 : int'(ux >> 28);
+    j = vy >> 28 > 15 ? 15 : int'(vy >> 28);
+    uu = (ux >> 12) - (longint'(i) << 16) > 65535 ? 65535 : int'((ux >> 12) - (longint'(i) << 16));
+    vv = (vy >> 12) - (longint'(j) << 16) > 65535 ? 65535 : int'((vy >> 12) - (longint'(j) << 16));
     cell_index = 24 * j + i;
   endfunction
 
@@ -539,8 +537,8 @@ module lane_harness
     if (!$value$plusargs("loss=%d", tap_loss)) tap_loss = 10;
     if (!$value$plusargs("lag=%d", walker_lag)) walker_lag = 8;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 20;
-    if (!$value$plusargs("width=%d", width)) width = 148;
-    if (!$value$plusargs("height=%d", height)) height = 24;
+    if (!$value$plusargs("width=%d", width)) width = 512;
+    if (!$value$plusargs("height=%d", height)) height = 32;
     if (!$value$plusargs("stale=%d", stale_cycles)) stale_cycles = 150;
     if (!$value$plusargs("early_frame=%d", early_frame)) early_frame = 0;
     done = 1'b0;
@@ -567,8 +565,10 @@ module lane_harness
     frm_cfg.enable = 1'b1;
     frm_cfg.width = 13'(width);
     frm_cfg.height = 13'(height);
-    frm_cfg.rcp_cw = 16'((65536 * 24 + width / 2) / width);
-    frm_cfg.rcp_ch = 16'((65536 * 16 + height / 2) / height);
+    frm_cfg.cell_w = 16'((2 * width + 2) / 3);
+    frm_cfg.cell_h = 16'(height);
+    frm_cfg.rcp_cw = 24'(((longint'(1) << 32) + longint'(frm_cfg.cell_w / 2)) / longint'(frm_cfg.cell_w));
+    frm_cfg.rcp_ch = 28'(((longint'(1) << 32) + longint'(frm_cfg.cell_h / 2)) / longint'(frm_cfg.cell_h));
     for (int k = 0; k < 32; k++) begin
       frm_cfg.blend[8*k +: 8] = k < 20 ? 8'(200 - 9 * k) : 8'(k);
     end
@@ -621,8 +621,8 @@ module lane_harness
       run_frame(1'b1, 1'b0, 50, cycles);
     end
 
-    $display({"figures LANES=%0d LANE=%0d: %0d outputs, %0d interpolated, %0d passed, ",
-              "%0d near or past an edge, %0d transfers, %0d late, %0d transform requests"},
+    // one format string, because the simulator printed a concatenated one as a number
+    $display("figures LANES=%0d LANE=%0d: %0d outputs, %0d interpolated, %0d passed, %0d near or past an edge, %0d transfers, %0d late, %0d transform requests",
              LANES, LANE, received, expected_taps, expected_passed, expected_clamped, transfers,
              lost, requests);
     $display("warp_lane LANES=%0d LANE=%0d: %0d errors", LANES, LANE, errors);

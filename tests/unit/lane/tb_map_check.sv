@@ -37,12 +37,14 @@ module map_check
     .out_tag   (out_tag)
   );
 
-  // straight evaluation of the position formulas
+  // straight evaluation of the position formulas, rounded to 1/32 sample of the plane
   function automatic longint axis(longint offset, longint along_u, longint along_v,
-                                  longint uu, longint vv, longint r);
+                                  longint uu, longint vv, longint r, logic half);
     longint numerator;
+    longint sum;
     numerator = along_u * uu + along_v * vv;
-    return (offset >>> 11) + (((numerator >>> 21) * r) >>> 24);
+    sum = ((offset >>> 11) <<< 24) + (numerator >>> 21) * r;
+    return half ? (sum + (longint'(1) <<< 24)) >>> 25 : (sum + (longint'(1) <<< 23)) >>> 24;
   endfunction
 
   function automatic logic [19:0] saturate(longint value);
@@ -75,12 +77,8 @@ module map_check
     if (dq < 32768) dq = 32768;
     if (dq > 131071) dq = 131071;
     r = (longint'(1) <<< 34) / dq + longint'(skew);
-    px = axis(c, a, b, longint'(uu), longint'(vv), r);
-    py = axis(f, d, e, longint'(uu), longint'(vv), r);
-    if (half) begin
-      px = px >>> 1;
-      py = py >>> 1;
-    end
+    px = axis(c, a, b, longint'(uu), longint'(vv), r, half);
+    py = axis(f, d, e, longint'(uu), longint'(vv), r, half);
     return {saturate(py), saturate(px)};
   endfunction
 
@@ -173,6 +171,115 @@ module map_check
     return k;
   endfunction
 
+  // corners of the largest frames through the model's own mesh, cells and map
+  int corner_checked;
+  int corner_identity;
+  int corner_moved;
+  int corner_errors;
+  int corner_fault;
+
+  function automatic void corner_mesh(tnr_model_pkg::config_t c, bit moved,
+                                      ref tnr_model_pkg::solution_t solution);
+    real angle;
+    real center_x;
+    real center_y;
+    angle = 0.005;
+    center_x = 0.5 * real'(CELLS_X) * real'(c.cell_w);
+    center_y = 0.5 * real'(CELLS_Y) * real'(c.cell_h);
+    for (int j = 0; j < MESH_Y; j++) begin
+      for (int i = 0; i < MESH_X; i++) begin
+        real vx;
+        real vy;
+        vx = real'(i) * real'(c.cell_w) - center_x;
+        vy = real'(j) * real'(c.cell_h) - center_y;
+        solution.x[MESH_X * j + i] = moved ? $rtoi((($cos(angle) - 1.0) * vx - $sin(angle) * vy) + 84.5) : 0;
+        solution.y[MESH_X * j + i] = moved ? $rtoi(($sin(angle) * vx + ($cos(angle) - 1.0) * vy) - 55.5) : 0;
+      end
+    end
+  endfunction
+
+  // the sample indices at the plane's ends and at the cell boundaries next to them
+  function automatic void corner_samples(tnr_model_pkg::config_t c, int plane, bit along_y,
+                                         ref int picks [$]);
+    int size;
+    int previous;
+    size = along_y ? tnr_model_pkg::plane_height(c, plane) : tnr_model_pkg::plane_width(c, plane);
+    picks.delete();
+    picks.push_back(0);
+    previous = 0;
+    for (int s = 1; s < size; s++) begin
+      tnr_model_pkg::cell_pos_t p;
+      int cell_index;
+      p = along_y ? tnr_model_pkg::sample_cell_pos(c, plane, 0, s)
+                  : tnr_model_pkg::sample_cell_pos(c, plane, s, 0);
+      cell_index = along_y ? p.j : p.i;
+      if (cell_index != previous && (cell_index == 1 || cell_index == (along_y ? CELLS_Y : CELLS_X) - 1)) begin
+        picks.push_back(s - 1);
+        picks.push_back(s);
+      end
+      previous = cell_index;
+    end
+    picks.push_back(size - 1);
+  endfunction
+
+  task automatic corner_case(int width, int height, bit moved);
+    tnr_model_pkg::config_t    c;
+    tnr_model_pkg::solution_t  solution;
+    tnr_model_pkg::transform_t xf;
+    int                        columns [$];
+    int                        rows [$];
+    c = tnr_model_pkg::config_for(width, height);
+    corner_mesh(c, moved, solution);
+    tnr_model_pkg::transforms(c, solution, xf);
+    for (int plane = 0; plane < 2; plane++) begin
+      corner_samples(c, plane, 1'b0, columns);
+      corner_samples(c, plane, 1'b1, rows);
+      foreach (rows[m]) begin
+        foreach (columns[n]) begin
+          tnr_model_pkg::cell_pos_t p;
+          tnr_model_pkg::position_t want;
+          tnr_model_pkg::coeff_t    k;
+          int                       cell_index;
+          p = tnr_model_pkg::sample_cell_pos(c, plane, columns[n], rows[m]);
+          cell_index = CELLS_X * p.j + p.i;
+          k = xf[cell_index];
+          want = tnr_model_pkg::map_position(k, p.u, p.v, plane != 0);
+          @(negedge clk);
+          advance = 1'b1;
+          in_valid = 1'b1;
+          coeff = k;
+          if (corner_fault != 0) begin
+            coeff[95:64] = coeff[95:64] + 32'(1 << 11);
+          end
+          u = 16'(p.u);
+          v = 16'(p.v);
+          chroma = plane != 0;
+          in_tag = TAG_W'(n);
+          @(negedge clk);
+          in_valid = 1'b0;
+          repeat (MAP_LATENCY - 1) @(negedge clk);
+          corner_checked++;
+          if (k[255] || !out_valid || x !== 20'(want.x) || y !== 20'(want.y) ||
+              (!moved && (want.x != 32 * columns[n] || want.y != 32 * rows[m]))) begin
+            string mesh_name;
+            string plane_name;
+            string flag_note;
+            mesh_name = moved ? "moved" : "identity";
+            plane_name = plane == 0 ? "luma" : "chroma";
+            flag_note = k[255] ? " flagged" : "";
+            corner_errors++;
+            $display("corner %0d x %0d %s %s sample (%0d, %0d) cell %0d u %0d v %0d: map (%0d, %0d), model (%0d, %0d)%s",
+                     width, height, mesh_name, plane_name,
+                     columns[n], rows[m], cell_index, p.u, p.v, $signed(x), $signed(y), want.x, want.y,
+                     flag_note);
+          end
+          corner_identity += int'(!moved);
+          corner_moved += int'(moved && (want.x != 32 * columns[n] || want.y != 32 * rows[m]));
+        end
+      end
+    end
+  endtask
+
   logic [39:0]      queue_expected [$];
   logic [TAG_W-1:0] queue_tag [$];
   int               skew;
@@ -187,6 +294,9 @@ module map_check
   initial begin
     if (!$value$plusargs("skew=%d", skew)) begin
       skew = 0;
+    end
+    if (!$value$plusargs("corner_fault=%d", corner_fault)) begin
+      corner_fault = 0;
     end
     done = 1'b0;
     advance = 1'b1;
@@ -310,6 +420,23 @@ module map_check
       $display("%0d inputs have G or H out of range", clamped);
       errors++;
     end
+
+    // corners of 7680 x 4320 and 3840 x 2160, bit for bit with the model
+    corner_checked = 0;
+    corner_identity = 0;
+    corner_moved = 0;
+    corner_errors = 0;
+    corner_case(7680, 4320, 1'b0);
+    corner_case(7680, 4320, 1'b1);
+    corner_case(3840, 2160, 1'b0);
+    corner_case(3840, 2160, 1'b1);
+    if (corner_moved == 0) begin
+      $display("the moved mesh left every corner sample in place");
+      corner_errors++;
+    end
+    errors += corner_errors;
+    $display("corners: %0d positions of luma and chroma, %0d of an identity mesh, %0d moved off the sample, %0d wrong",
+             corner_checked, corner_identity, corner_moved, corner_errors);
 
     $display("figures: %0d evaluations (%0d a sweep of dq), %0d stalled cycles, %0d saturated, %s",
              checked, SWEEP, stalls, saturated,
