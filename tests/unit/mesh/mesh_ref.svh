@@ -50,10 +50,10 @@
       int vertex [4];
       ux = longint'(list[k].x) * rcp_cw;
       vy = longint'(list[k].y) * rcp_ch;
-      i = ux >> 16;
-      j = vy >> 16;
-      fu = (ux >> 8) & 255;
-      fv = (vy >> 8) & 255;
+      i = ux >> 28;
+      j = vy >> 28;
+      fu = (ux >> 20) & 255;
+      fv = (vy >> 20) & 255;
       if (i > 23) begin
         i = 23;
         fu = 255;

@@ -235,12 +235,15 @@ module tb_mesh
   function automatic cfg_t make_cfg(int width, int height, int cell_w, int cell_h,
                                     int sweeps, int rigidity, logic enable);
     cfg_t c;
+    int   frame_cell_w;
     c = '0;
     c.enable = enable;
     c.width = 13'(width);
     c.height = 13'(height);
-    c.rcp_cw = 16'((65536 * 24 + width / 2) / width);
-    c.rcp_ch = 16'((65536 * 16 + height / 2) / height);
+    // reciprocals of the frame's cell sizes, also where a list writes other cell sizes
+    frame_cell_w = (2 * width + 2) / 3;
+    c.rcp_cw = 24'(((64'd1 << 32) + 64'(frame_cell_w / 2)) / 64'(frame_cell_w));
+    c.rcp_ch = 28'(((64'd1 << 32) + 64'(height / 2)) / 64'(height));
     c.cell_w = 16'(cell_w);
     c.cell_h = 16'(cell_h);
     c.sweeps = 5'(sweeps);
