@@ -47,18 +47,23 @@ module model_tb;
 
   task automatic test_config();
     config_t c = config_for(1024, 32);
-    check("rcp_cw 1024", int'(c.rcp_cw), 1536);
-    check("rcp_ch 32", int'(c.rcp_ch), 32768);
+    check("rcp_cw 1024", int'(c.rcp_cw), 6288385);
+    check("rcp_ch 32", int'(c.rcp_ch), 134217728);
     check("cell_w 1024", int'(c.cell_w), 683);
     check("cell_h 32", int'(c.cell_h), 32);
+    check("rcp register x", int'(register_value(c, REG_CELL_RCP_X)), 32'h005f_f401);
+    check("rcp register y", int'(register_value(c, REG_CELL_RCP_Y)), 32'h0800_0000);
+    check("cell register", int'(register_value(c, REG_CELL_SIZE)), 32'h0020_02ab);
     check("stride_y 1024", int'(c.stride_y), 1376);
     check("stride_c 1024", int'(c.stride_c), 704);
     check("frame size", int'(register_value(c, REG_FRAME_SIZE)), 32'h0020_0400);
     check("ctrl", int'(register_value(c, REG_CTRL, 1'b1)), 3);
     check("blend1", int'(register_value(c, REG_BLEND0 + 12'd1)), 32'h6c78_8490);
-    check("id", int'(register_value(c, REG_ID)), 32'h5452_0001);
+    check("id", int'(register_value(c, REG_ID)), 32'h5452_0002);
     check("solver", int'(register_value(c, REG_SOLVER)), 32'h0400_0008);
-    check("register 16", int'(config_register(16)), 32'h017);
+    check("register 9", int'(config_register(9)), 32'h009);
+    check("register 10", int'(config_register(10)), 32'h010);
+    check("register 17", int'(config_register(17)), 32'h017);
     check("copy", int'(from_copy(to_copy(c)) == c), 1);
     check("copy width", int'(to_copy(c).width), 1024);
     check("copy rigidity", int'(to_copy(c).rigidity), 1024);
@@ -66,16 +71,23 @@ module model_tb;
     check("copy base", int'(to_copy(c).base_cr), int'(c.base_cr));
 
     c = config_for(7680, 32);
-    check("rcp_cw 7680", int'(c.rcp_cw), 205);
+    check("rcp_cw 7680", int'(c.rcp_cw), 838861);
     check("cell_w 7680", int'(c.cell_w), 5120);
     check("stride_y 7680", int'(c.stride_y), 10240);
     check("stride_c 7680", int'(c.stride_c), 5120);
 
     c = config_for(512, 4320);
-    check("rcp_cw 512", int'(c.rcp_cw), 3072);
-    check("rcp_ch 4320", int'(c.rcp_ch), 243);
-    check("cell_w 512", int'(c.cell_w), 341);
+    check("rcp_cw 512", int'(c.rcp_cw), 12558384);
+    check("rcp_ch 4320", int'(c.rcp_ch), 994205);
+    check("cell_w 512", int'(c.cell_w), 342);
     check("stride_c 512", int'(c.stride_c), 352);
+
+    // the example of the interface's register table
+    c = config_for(3840, 2160);
+    check("cell_w 3840", int'(c.cell_w), 2560);
+    check("rcp_cw 3840", int'(c.rcp_cw), 1677722);
+    check("cell_h 2160", int'(c.cell_h), 2160);
+    check("rcp_ch 2160", int'(c.rcp_ch), 1988411);
 
     begin
       status_t s;
@@ -95,15 +107,18 @@ module model_tb;
     cell_pos_t p = cell_of(c, 1023, 31);
     check("cell i", p.i, 23);
     check("cell j", p.j, 15);
-    check("cell u", p.u, 64000);
+    check("cell u", p.u, 63232);
     check("cell v", p.v, 32768);
     p = cell_of(c, 42, 0);
     check("cell 42 i", p.i, 0);
-    check("cell 42 u", p.u, 64512);
+    check("cell 42 u", p.u, 64480);
     p = cell_of(c, 43, 0);
     check("cell 43 i", p.i, 1);
-    check("cell 43 u", p.u, 512);
+    check("cell 43 u", p.u, 479);
     p = cell_of(config_for(7680, 32), 7679, 0);
+    check("last i", p.i, 23);
+    check("last u", p.u, 65331);
+    p = cell_of(config_for(7680, 32), 8191, 0);
     check("clamped i", p.i, 23);
     check("clamped u", p.u, 65535);
   endtask
@@ -114,13 +129,13 @@ module model_tb;
     feature_list_t list;
     vertex_sums_t sums;
     check("spread vertex", s.vertex, 26);
-    check("spread w00", s.w00, 4032);
-    check("spread w11", s.w11, 4032);
+    check("spread w00", s.w00, 4063);
+    check("spread w11", s.w11, 4000);
 
     s = feature_spread(c, make_feature(100, 2, 0, 0, 40));
     check("spread2 vertex", s.vertex, 27);
-    check("spread2 w00", s.w00, 6720);
-    check("spread2 w10", s.w10, 3520);
+    check("spread2 w00", s.w00, 6760);
+    check("spread2 w10", s.w10, 3480);
     check("spread2 w01", s.w01, 0);
 
     s = feature_spread(config_for(7680, 48), make_feature(1000, 5, 0, 0, 37));
@@ -144,13 +159,13 @@ module model_tb;
     end
     list[512] = make_feature(100, 2, 1000, 1000, 63);
     accumulate(c, list, sums);
-    check_long("sum w 27", sums.weight[27], 10752);
-    check_long("sum x 27", sums.sum_x[27], 95424);
-    check_long("sum y 27", sums.sum_y[27], -17472);
-    check_long("sum w 28", sums.weight[28], 3520);
-    check_long("sum x 28", sums.sum_x[28], -17600);
-    check_long("sum y 28", sums.sum_y[28], 24640);
-    check_long("sum w 52", sums.weight[52], 4032);
+    check_long("sum w 27", sums.weight[27], 10760);
+    check_long("sum x 27", sums.sum_x[27], 94200);
+    check_long("sum y 27", sums.sum_y[27], -16680);
+    check_long("sum w 28", sums.weight[28], 3480);
+    check_long("sum x 28", sums.sum_x[28], -17400);
+    check_long("sum y 28", sums.sum_y[28], 24360);
+    check_long("sum w 52", sums.weight[52], 4000);
     check_long("sum w 0", sums.weight[0], 0);
   endtask
 
@@ -247,8 +262,8 @@ module model_tb;
     check("identity map x", p.x, 3415);
     check("identity map y", p.y, 208);
     p = map_position(k, 65535, 65535, 1'b0);
-    check("identity end x", p.x, 4097);
-    check("identity end y", p.y, 255);
+    check("identity end x", p.x, 4098);
+    check("identity end y", p.y, 256);
 
     t = homography(0, 0, 64, 0, 62, 64, 2, 64);
     check("trapezoid a", t.a, 262144);
@@ -258,15 +273,15 @@ module model_tb;
     k = pack_cell(t);
     check("trapezoid h field", int'(k[251:224]), 1118481);
     p = map_position(k, 65535, 65535, 1'b0);
-    check("trapezoid corner x", p.x, 123);
-    check("trapezoid corner y", p.y, 127);
+    check("trapezoid corner x", p.x, 124);
+    check("trapezoid corner y", p.y, 128);
     p = map_position(k, 32768, 32768, 1'b0);
-    check("trapezoid middle x", p.x, 63);
+    check("trapezoid middle x", p.x, 64);
     check("trapezoid middle y", p.y, 66);
     p = map_position(k, 0, 65535, 1'b0);
-    check("trapezoid left x", p.x, 3);
+    check("trapezoid left x", p.x, 4);
     p = map_position(k, 32768, 32768, 1'b1);
-    check("trapezoid chroma x", p.x, 31);
+    check("trapezoid chroma x", p.x, 32);
     check("trapezoid chroma y", p.y, 33);
 
     t = homography(100, 50, 170, 47, 176, 110, 98, 106);
@@ -280,11 +295,11 @@ module model_tb;
     check("general g field", int'(k[219:192]), 266671962);
     check("unpack g", unpack_cell(k).g, -1763494);
     p = map_position(k, 20000, 50000, 1'b0);
-    check("general x", p.x, 239);
-    check("general y", p.y, 184);
+    check("general x", p.x, 240);
+    check("general y", p.y, 185);
     p = map_position(k, 65535, 0, 1'b0);
-    check("general right x", p.x, 339);
-    check("general right y", p.y, 93);
+    check("general right x", p.x, 340);
+    check("general right y", p.y, 94);
     p = map_position(k, 40000, 40000, 1'b1);
     check("general chroma x", p.x, 142);
     check("general chroma y", p.y, 83);
@@ -309,13 +324,13 @@ module model_tb;
 
     // denominator clamp, reachable only with coefficients no cell produces
     p = map_position(coeff_of(262144, 0, 0, 0, 0, 0, -(1 << 27), 0), 65535, 0, 1'b0);
-    check("clamped dq", p.x, 255);
+    check("clamped dq", p.x, 256);
     p = map_position(coeff_of(32'h7fff_ffff, 0, 0, 0, 0, 0, -(1 << 27), 0), 65535, 0, 1'b0);
-    check("clamped dq low", p.x, 2097119);
+    check("clamped dq low", p.x, 2097120);
     p = map_position(coeff_of(32'h7fff_ffff, 0, 0, 0, 0, 0, (1 << 27) - 1, 0), 65535, 0, 1'b0);
-    check("clamped dq high", p.x, 524283);
+    check("clamped dq high", p.x, 524284);
     p = map_position(coeff_of(32'h7fff_ffff, 0, 0, 0, 0, 0, -32769 * 512, 0), 32768, 0, 1'b0);
-    check("dq just under", p.x, 1048575);
+    check("dq just under", p.x, 1048576);
 
     check("macro", xform_macro(1'b1, 7), 4);
     check("address word 1", int'(xform_address(7, 1)), 5);
@@ -430,8 +445,8 @@ module model_tb;
     check("box wide", int'(lines_collide(box)), 1);
   endtask
 
-  task automatic identity_positions(int width, int sx, int sy, string name);
-    config_t c = config_for(width, 32);
+  task automatic identity_positions(int width, int height, int sx, int sy, string name);
+    config_t c = config_for(width, height);
     solution_t solution;
     transform_t xf;
     int mismatches = 0;
@@ -451,56 +466,27 @@ module model_tb;
   endtask
 
   task automatic test_positions();
-    config_t c = config_for(1024, 32);
+    config_t c;
     solution_t solution;
     transform_t xf;
-    int worst = 0;
-    int mismatches = 0;
-    identity_positions(1536, 0, 0, "identity 1536");
-    identity_positions(768, 0, 0, "identity 768");
-    identity_positions(1536, 38, -22, "translation 1536");
-    identity_positions(768, -64, 16, "translation 768");
+    identity_positions(1536, 32, 0, 0, "identity 1536");
+    identity_positions(768, 32, 0, 0, "identity 768");
+    identity_positions(1536, 32, 38, -22, "translation 1536");
+    identity_positions(768, 32, -64, 16, "translation 768");
 
-    // rounded CELL_W leaves a drift that grows with the cell column
+    // every sample maps onto itself, also where W is not a multiple of 24 and at the largest sizes
+    identity_positions(1024, 32, 0, 0, "identity 1024");
+    identity_positions(1000, 34, 0, 0, "identity 1000");
+    identity_positions(7680, 32, 0, 0, "identity 7680");
+    identity_positions(512, 4320, 0, 0, "identity 4320");
     uniform_solution(solution, 0, 0);
+    c = config_for(7680, 4320);
     transforms(c, solution, xf);
-    for (int x = 0; x < 1024; x++) begin
-      position_t p = sample_position(c, xf, 0, x, 5);
-      int error = p.x - 32 * x;
-      if (error < 0) begin
-        error = -error;
-      end
-      if (error > worst) begin
-        worst = error;
-      end
-      mismatches += int'(p.y != 32 * 5);
-    end
-    check("identity 1024 y", mismatches, 0);
-    $display("identity mesh at 1024 wide: worst position error %0d/32 sample", worst);
-    check("identity 1024 drift", int'(worst <= 16), 1);
-
-    // the 8-bit RCP_CW at 7680 wide and RCP_CH at 4320 high drift against CELL_W and CELL_H
-    c = config_for(7680, 32);
-    transforms(c, solution, xf);
-    worst = 0;
-    for (int x = 0; x < 7680; x++) begin
-      position_t p = sample_position(c, xf, 0, x, 0);
-      worst = p.x - 32 * x > worst ? p.x - 32 * x : worst;
-    end
-    $display("identity mesh at 7680 wide: worst position error %0d/32 sample", worst);
-    check("identity 7680 drift", worst, 239);
-    check("identity 7680 x 7672", sample_position(c, xf, 0, 7672, 0).x, 245743);
-    check("identity 7680 x 7679", sample_position(c, xf, 0, 7679, 0).x, 245759);
-    c = config_for(512, 4320);
-    transforms(c, solution, xf);
-    worst = 0;
-    for (int y = 0; y < 4320; y++) begin
-      position_t p = sample_position(c, xf, 0, 0, y);
-      worst = p.y - 32 * y > worst ? p.y - 32 * y : worst;
-    end
-    $display("identity mesh at 4320 high: worst position error %0d/32 row", worst);
-    check("identity 4320 drift", worst, 155);
-    check("identity 4320 y 4315", sample_position(c, xf, 0, 0, 4315).y, 138235);
+    check("identity 7680 x 7672", sample_position(c, xf, 0, 7672, 0).x, 245504);
+    check("identity 7680 x 7679", sample_position(c, xf, 0, 7679, 4319).x, 245728);
+    check("identity 4320 y 4315", sample_position(c, xf, 0, 0, 4315).y, 138080);
+    check("identity 4320 chroma y 2159", sample_position(c, xf, 1, 3839, 2159).y, 69088);
+    check("identity 7680 chroma x 3839", sample_position(c, xf, 2, 3839, 2159).x, 122848);
   endtask
 
   task automatic test_pipeline();
@@ -529,8 +515,9 @@ module model_tb;
     check("translation transforms", mismatches, 0);
   endtask
 
+  // at 1536 wide the vertex falls on a sample, so every feature lands on the one vertex
   task automatic test_r3();
-    config_t c = config_for(1024, 32);
+    config_t c = config_for(1536, 32);
     feature_list_t list = dense_features(c, 12, 8);
     vertex_sums_t sums;
     data_terms_t terms;

@@ -14,12 +14,28 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def registers(width, height):
+    cell_w = (2 * width + 2) // 3
+    cell_h = height
+    return {"cell_w": cell_w, "cell_h": cell_h,
+            "rcp_cw": ((1 << 32) + cell_w // 2) // cell_w,
+            "rcp_ch": ((1 << 32) + cell_h // 2) // cell_h}
+
+
 def cell_of(config, x, y):
     ux = x * config["rcp_cw"]
     vy = y * config["rcp_ch"]
-    i = min(ux >> 16, 23)
-    j = min(vy >> 16, 15)
-    return i, j, min(ux - (i << 16), 65535), min(vy - (j << 16), 65535)
+    i = min(ux >> 28, 23)
+    j = min(vy >> 28, 15)
+    return i, j, min((ux >> 12) - (i << 16), 65535), min((vy >> 12) - (j << 16), 65535)
+
+
+def fractions(config, x, y):
+    ux = x * config["rcp_cw"]
+    vy = y * config["rcp_ch"]
+    fu = 255 if ux >> 28 > 23 else (ux >> 20) & 255
+    fv = 255 if vy >> 28 > 15 else (vy >> 20) & 255
+    return fu, fv
 
 
 def data_term(total, weight):
@@ -47,9 +63,8 @@ def solve(config, features):
     sum_y = [0] * 425
     weight = [0] * 425
     for x, y, dx, dy, w in features[:512]:
-        i, j, u, v = cell_of(config, x, y)
-        fu = u >> 8
-        fv = v >> 8
+        i, j, _, _ = cell_of(config, x, y)
+        fu, fv = fractions(config, x, y)
         vertex = 25 * j + i
         shares = [(vertex, (w * (256 - fu) * (256 - fv)) >> 8),
                   (vertex + 1, (w * fu * (256 - fv)) >> 8),
@@ -116,9 +131,11 @@ def position(transform, u, v, chroma):
     a, b, c, d, e, f, g, h = transform if transform else [0] * 8
     dq = clamp((g * u + h * v + (1 << 40)) >> 24, 32768, 131071)
     r = (1 << 34) // dq
-    x = (c >> 11) + ((((a * u + b * v) >> 21) * r) >> 24)
-    y = (f >> 11) + ((((d * u + e * v) >> 21) * r) >> 24)
-    return (x >> 1, y >> 1) if chroma else (x, y)
+    sx = ((c >> 11) << 24) + ((a * u + b * v) >> 21) * r
+    sy = ((f >> 11) << 24) + ((d * u + e * v) >> 21) * r
+    if chroma:
+        return (sx + (1 << 24)) >> 25, (sy + (1 << 24)) >> 25
+    return (sx + (1 << 23)) >> 24, (sy + (1 << 23)) >> 24
 
 
 def warp(config, transforms, lanes, previous, current, blend):
@@ -199,6 +216,9 @@ def check_case(header, lines):
     expected = [int(value) for value in next(lines).split()]
     pass_bits = [value == "1" for value in next(lines).strip()]
 
+    register_errors = sum(config[name] != value
+                          for name, value in registers(config["width"], config["height"]).items())
+
     solution = solve(config, features)
 
     def corner(i, j):
@@ -212,9 +232,9 @@ def check_case(header, lines):
     word_errors = sum(cell_word(t) != w for t, w in zip(transforms, words))
     sample_errors = sum(a != b for a, b in zip(output, expected)) + abs(len(output) - len(expected))
     pass_errors = sum(a != b for a, b in zip(passes, pass_bits)) + abs(len(passes) - len(pass_bits))
-    print(f"reference: {config['width']} x {config['height']}, {word_errors} cell words, "
-          f"{sample_errors} samples and {pass_errors} pass bits differ")
-    return word_errors + sample_errors + pass_errors
+    print(f"reference: {config['width']} x {config['height']}, {register_errors} cell registers, "
+          f"{word_errors} cell words, {sample_errors} samples and {pass_errors} pass bits differ")
+    return register_errors + word_errors + sample_errors + pass_errors
 
 
 def main():

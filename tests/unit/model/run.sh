@@ -75,6 +75,15 @@ else
   fail "a changed sample was not caught"
 fi
 
+# a dump whose RCP_CW is one off the register formula
+awk '/^case / && !done { $4 = $4 + 1; done = 1 } { print }' "$build/random.txt" > "$build/register.txt"
+if ! python3 tests/unit/model/reference.py "$build/register.txt" > "$build/register_reference.log" &&
+   grep -q " 1 cell registers" "$build/register_reference.log"; then
+  pass
+else
+  fail "a wrong reciprocal register was not caught"
+fi
+
 # one workload frame must take well under a second
 for width in 1024 7680; do
   start=$(date +%s%N)
