@@ -178,11 +178,15 @@ module tb;
   end
 
   // register map
+  localparam logic [31:0] ID_WORD = 32'h5452_0002;
+
   function automatic logic [31:0] reg_mask(int addr);
     if (addr == 'h000) return 32'h0000_0003;
     if (addr == 'h001) return 32'h1fff_1fff;
-    if (addr >= 'h002 && addr <= 'h007) return 32'hffff_ffff;
+    if (addr == 'h002) return 32'h00ff_ffff;
+    if (addr >= 'h003 && addr <= 'h007) return 32'hffff_ffff;
     if (addr == 'h008) return 32'hffff_001f;
+    if (addr == 'h009) return 32'h0fff_ffff;
     if (addr >= 'h010 && addr <= 'h017) return 32'hffff_ffff;
     return 32'h0;
   endfunction
@@ -213,8 +217,8 @@ module tb;
     value.enable = model_reg[0][0];
     value.width = model_reg[1][12:0];
     value.height = model_reg[1][28:16];
-    value.rcp_cw = model_reg[2][15:0];
-    value.rcp_ch = model_reg[2][31:16];
+    value.rcp_cw = model_reg[2][23:0];
+    value.rcp_ch = model_reg[9][27:0];
     value.cell_w = model_reg[3][15:0];
     value.cell_h = model_reg[3][31:16];
     value.base_y = model_reg[4];
@@ -317,7 +321,7 @@ module tb;
   function automatic logic [31:0] model_read(logic [11:0] addr);
     if (writable(int'(addr))) return model_reg[addr[4:0]];
     if (addr == 12'h020) return status_word(ring_status);
-    if (addr == 12'h021) return 32'h5452_0001;
+    if (addr == 12'h021) return ID_WORD;
     return 32'h0;
   endfunction
 
@@ -925,7 +929,7 @@ module tb;
   // every register, read-only and unmapped addresses
   task automatic check_registers();
     logic [31:0] values [24];
-    logic [11:0] unmapped [9] = '{12'h009, 12'h00f, 12'h018, 12'h01f, 12'h022, 12'h0ff,
+    logic [11:0] unmapped [9] = '{12'h00a, 12'h00f, 12'h018, 12'h01f, 12'h022, 12'h0ff,
                                   12'h100, 12'h800, 12'hfff};
     begin_check("register reads and writes");
     for (int a = 0; a < 24; a++) begin
@@ -954,9 +958,14 @@ module tb;
     expect_write(REG_SOLVER, 32'habcd_ffff, 1'b0);
     expect_write(REG_BLEND0 + 12'd3, 32'h4433_2211, 1'b0);
     expect_write(REG_STRIDE, 32'h0200_0140, 1'b0);
+    expect_write(REG_CELL_RCP_X, 32'hab12_3456, 1'b0);
+    expect_write(REG_CELL_RCP_Y, 32'hf9ab_cdef, 1'b0);
+    expect_write(REG_CELL_SIZE, 32'h0870_0a00, 1'b0);
     expect_write(REG_CTRL, 32'h0000_0001, 1'b0);
     ring_quiet();
     if (ring_cfg.width !== 13'h1fff || ring_cfg.height !== 13'h1fff
+        || ring_cfg.rcp_cw !== 24'h12_3456 || ring_cfg.rcp_ch !== 28'h9ab_cdef
+        || ring_cfg.cell_w !== 16'h0a00 || ring_cfg.cell_h !== 16'h0870
         || ring_cfg.sweeps !== 5'h1f || ring_cfg.rigidity !== 16'habcd
         || ring_cfg.blend[8 * 12 +: 8] !== 8'h11 || ring_cfg.blend[8 * 15 +: 8] !== 8'h44
         || ring_cfg.stride_y !== 16'h0140 || ring_cfg.stride_c !== 16'h0200
@@ -965,11 +974,14 @@ module tb;
     end
     expect_read(REG_FRAME_SIZE, 32'h1fff_1fff, 1'b0);
     expect_read(REG_SOLVER, 32'habcd_001f, 1'b0);
+    expect_read(REG_CELL_RCP_X, 32'h0012_3456, 1'b0);
+    expect_read(REG_CELL_RCP_Y, 32'h09ab_cdef, 1'b0);
+    expect_read(REG_CELL_SIZE, 32'h0870_0a00, 1'b0);
     expect_read(REG_CTRL, 32'h0000_0001, 1'b0);
-    expect_read(REG_ID, 32'h5452_0001, 1'b0);
+    expect_read(REG_ID, ID_WORD, 1'b0);
     expect_write(REG_ID, 32'h0, 1'b1);
     expect_write(REG_STATUS, 32'hffff_ffff, 1'b1);
-    expect_read(REG_ID, 32'h5452_0001, 1'b0);
+    expect_read(REG_ID, ID_WORD, 1'b0);
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], 32'h0, 1'b1);
       expect_write(unmapped[i], 32'hffff_ffff, 1'b1);
@@ -998,7 +1010,7 @@ module tb;
 
     // reserved header bits pass, the request's error bit is replaced
     expect_packet({OP_READ, 1'b1, 1'b1, 8'd0, 8'h5a, REG_ID}, 32'h0,
-                  {OP_READ_RESP, 1'b0, 1'b1, 8'd0, 8'h5a, REG_ID}, 32'h5452_0001);
+                  {OP_READ_RESP, 1'b0, 1'b1, 8'd0, 8'h5a, REG_ID}, ID_WORD);
     expect_packet({OP_WRITE, 1'b1, 1'b0, 8'd0, 8'h00, REG_BASE_CR}, 32'h0000_7777,
                   {OP_WRITE_ACK, 1'b0, 1'b0, 8'd0, 8'h00, REG_BASE_CR}, 32'h0000_7777);
     expect_read(REG_BASE_CR, 32'h0000_7777, 1'b0);
@@ -1099,6 +1111,24 @@ module tb;
     if (freeze_rises - rises != 1) begin
       fail($sformatf("freeze rose %0d times for one snapshot", freeze_rises - rises));
     end
+
+    // RCP_CH, alone in register 0x009, freezes like the others
+    wait_idle();
+    expect_write(REG_CELL_RCP_Y, value_a, 1'b0);
+    expect_write(REG_CTRL, 32'h3, 1'b0);
+    ring_sync();
+    snap_request(1'b1);
+    repeat (60) @(posedge ring_clk);
+    expect_write(REG_CTRL, 32'h1, 1'b0);
+    @(posedge u_cfg_snap.snap_ack);
+    post(STEP_WRITE, REG_CELL_RCP_Y, 32'h0, value_c, 0, 0, 1'b0, 1'b0, '0, 1'b0, '0, 1'b1, 1'b1);
+    wait_done(count + 4);
+    ring_sync();
+    if (cfg_copy[1].rcp_ch !== value_a[27:0]) begin
+      fail("copy does not hold the RCP_CH written before the freeze");
+    end
+    wait_idle();
+    expect_read(REG_CELL_RCP_Y, value_a & 32'h0fff_ffff, 1'b0);
     wait_idle();
     $display("  writes refused while frozen: %0d", writes_frozen);
     end_check("HOLD and writes around the freeze");
@@ -1136,7 +1166,7 @@ module tb;
       if (i == clear_packet) begin
         void'(send_packet(OP_WRITE, 8'd0, REG_CTRL, 32'h1, 0, 0));
       end else begin
-        addr = below(2) == 0 ? 12'(1 + below(8)) : REG_BLEND0 + 12'(below(8));
+        addr = below(2) == 0 ? 12'(1 + below(9)) : REG_BLEND0 + 12'(below(8));
         void'(send_packet(OP_WRITE, 8'd0, addr, rand32(), 0, 0));
       end
     end
