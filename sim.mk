@@ -111,3 +111,13 @@ probe-random-inputs:
 	  grep -q '^RANDOM_RUN ' $(RANDOM_BUILD)/seed$$seed.log || { echo "seed $$seed: no figures"; exit 1; }; \
 	  echo "seed $$seed: $$(grep '^RANDOM_RUN ' $(RANDOM_BUILD)/seed$$seed.log)"; \
 	done
+
+# every luma and chroma sample of every allowed frame size through the reference model with an
+# identity mesh; the old target runs the same sweep on the model of the frozen RTL, and passes
+# only when that sweep fails (make unit runs both)
+.PHONY: check-identity-sweep check-identity-sweep-old
+check-identity-sweep:
+	bash tests/unit/identity/run.sh new
+
+check-identity-sweep-old:
+	bash tests/unit/identity/run.sh old
