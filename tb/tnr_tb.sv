@@ -817,6 +817,92 @@ module tnr_tb;
     warped("split", c, shifted(c, 24, 8), 4, split_history_list, split, split_list);
     wait_frame(split, 200000);
     check_split_parts(split, 111);
+
+    // sign-off takes twelve runs at most, so the static scene follows here
+    core_reset();
+    static_frames();
+  endtask
+
+  // identity mesh on a static scene: every sample must blend with its co-located previous
+  // sample; +static_dx=N moves the mesh by N/16 sample, which the check must report
+  int static_dx = 0;
+
+  initial begin
+    void'($value$plusargs("static_dx=%d", static_dx));
+  end
+
+  function automatic void check_static(frame_record frame);
+    config_t c = frame.list.copy;
+    int samples = 0;
+    int moved = 0;
+    int differ = 0;
+    int changed = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      int wp = plane_width(c, plane);
+      int hp = plane_height(c, plane);
+      for (int y = 0; y < hp; y++) begin
+        for (int x = 0; x < wp; x++) begin
+          int index = plane_offset(c, plane) + y * wp + x;
+          position_t p = sample_position(c, frame.transforms, plane, x, y);
+          footprint_t f = footprint(p, wp, hp);
+          moved += int'(p.x != 32 * x || p.y != 32 * y || f.xa != x || f.ya != y || f.fx != 0 ||
+                        f.fy != 0);
+          differ += int'(frame.seen_previous[index] != frame.current[index]);
+          changed += int'(frame.received[index] != frame.current[index]);
+          samples++;
+        end
+      end
+    end
+    $display("static: %0d x %0d frame %0d, %0d samples, %0d not blended with their co-located previous sample, %0d previous samples differ, %0d outputs differ from the input, %0d passed",
+             c.width, c.height, frame.number, samples, moved, differ, changed, frame.stats.passed);
+    if (moved != 0 || differ != 0 || changed != 0 || frame.mismatches != 0 ||
+        frame.stats.passed != 0 || frame.stats.flagged != 0 || samples != frame.samples()) begin
+      fail($sformatf("static: frame %0d (%s) is not its own previous frame blended in place",
+                     frame.number, frame.name));
+    end
+  endfunction
+
+  task automatic static_frames();
+    frame_record first;
+    frame_record still;
+    frame_record narrow;
+    list_record first_list;
+    list_record still_list;
+    list_record narrow_list;
+    config_t c;
+    frame_t previous;
+
+    // 1000 is not a multiple of 24; its previous frame waits in region 2
+    c = region_config(1000, 32, 2);
+    pattern_frame(c, 9, previous);
+    image_frame(c, previous, memory);
+
+    // the history picture again, under features that do not move
+    history(1024, 32, first, first_list);
+    c = list_config(1024, 32);
+    warped("static", c, shifted(c, static_dx, 0), 1, first_list, still, still_list);
+
+    // no features at all
+    wait_copy(still_list);
+    c = region_config(1000, 32, 2);
+    configure(c);
+    narrow_list = send_list(number, empty_list());
+    last_store = 1 - last_store;
+    narrow = make_frame("static 1000", number, 1000, 32, 9, last_store);
+    narrow.expect_warp = 1;
+    narrow.own_previous = 1'b1;
+    narrow.previous = previous;
+    queue_frame(narrow);
+    number++;
+    wait_frame(still, 200000);
+    wait_frame(narrow, 200000);
+    check_static(still);
+    check_static(narrow);
+  endtask
+
+  task automatic test_static();
+    start_clean();
+    static_frames();
   endtask
 
   task automatic test_b2b();
@@ -1561,7 +1647,7 @@ module tnr_tb;
 
   initial begin
     string runs [$];
-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover"};
+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
     #(1ns);
     $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
     if (runs.find(name) with (name == test) .size() == 0) begin
@@ -1713,6 +1799,14 @@ module tnr_tb;
     #(1ns);
     if (test == "tall") begin
       test_tall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "static") begin
+      test_static();
       finish_run();
     end
   end
