@@ -142,6 +142,73 @@ points still rest on those random runs (runs/rtl_packed_arrays.rst), and
 (runs/signoff_whole_r4.rst), so the probe shows that the lane's and the
 maps' points among them are not reached by them.
 
+Identity mesh
+=============
+
+An identity mesh must map every sample onto itself (specification, Identity
+mesh). Three checks cover this: a sweep of the reference model over every
+allowed frame size, the position map of the RTL at the corners of the
+largest frames, and a static scene in the sign-off bench.
+
+``make check-identity-sweep`` (tests/unit/identity, also part of ``make
+unit``) builds the transforms of a zero solution with the model's own
+functions and maps every luma and chroma column of each of the 897 allowed
+widths (512 to 7,680 in steps of 8) and every row of each of the 2,145
+allowed heights (32 to 4,320 in steps of 2). A chroma sample is evaluated at
+twice its index. Every cell of a zero solution is a rectangle (B = D = 0),
+so X depends on the column alone and Y on the row alone, and the sweep
+checks that before it takes one row per width and one column per height. A
+position fails when it is not the sample itself (X not 32 x) and is counted
+again when it is more than 1/8 sample off. The sweep also fails a plane
+whose columns or rows do not pass through all 24 or 16 cells.
+
+``make check-identity-sweep-old`` runs the same source, unchanged, on the
+model and package of commit 77cffad, read from the repository history into
+the build folder. It passes only when that sweep fails with the errors that
+the specification gives for the earlier formats.
+
+.. table:: Identity sweep, commit 0d1b273
+
+   ===================================  ====================  ======================
+   item                                 reference model       model of 77cffad
+   ===================================  ====================  ======================
+   positions (luma and chroma)          12,512,448            12,512,448
+   first samples of a cell              105,612               105,612
+   last samples of a plane              6,084                 6,084
+   positions not on their sample        0                     12,081,800
+   positions more than 4/32 off         0                     9,941,615
+   worst error at 7,680 wide            0                     239/32 (x = 7,648)
+   worst error at 4,320 high            0                     155/32 (y = 4,290)
+   worst error of all sizes             0                     586/32 (7,544 wide,
+                                                              x = 7,536)
+   result                               pass                  fail, as required
+   ===================================  ====================  ======================
+
+Each sweep takes 5 s, and both builds and runs 19 s. A copy of the model
+that truncates chroma positions instead of rounding them failed the sweep
+with 3,911,042 chroma samples 1/32 off.
+
+The lane unit bench (tests/unit/lane) compares ``tnr_warp_map`` with the
+model bit for bit at the corners of 7680 x 4320 and 3840 x 2160: the four
+corners of the luma and of the chroma plane crossed with the samples on
+both sides of the cell boundaries next to them, under a zero solution and
+under a mesh translated by about 5.3 and -3.5 samples and rotated by
+0.005 rad.
+All 288 positions match, and the 144 of the zero solution are 32 x and
+32 y. Its fault case adds 1/32 sample to C and must be reported.
+
+The sign-off bench ends the ``dense`` run with a static scene, because
+sign-off takes twelve runs at most. A history frame of 1024 x 32 is followed
+by the same picture under 384 features of zero displacement, and a 1000 x 32
+frame (not a multiple of 24) with no features is warped over the same
+picture placed in memory. For every luma and chroma sample of both frames
+the bench requires the model position to be the sample itself with
+fx = fy = 0, the previous sample to equal the current one, no sample to be
+passed, and the output to equal both the model and the input. Both frames
+pass (97,152 samples). ``+test=static`` runs them alone, and with
+``+static_dx=1``, a mesh moved by 1/16 sample, the check failed with every
+sample off its place and 34,212 of 49,152 outputs changed by the blend.
+
 Coverage and mutants
 ====================
 
@@ -183,3 +250,8 @@ survivors as they were: ``signoff run --only
 lock,design,bench,coverage,mutants`` on that commit passed, with lines
 97.56% (2,758 of 2,827), branches 94.07% (1,095 of 1,164), 27 of 30 mutants
 over all modules and 19 of 20 in control logic, the same four survivors.
+
+On commit f03def6 (the formats of ID 0x5452_0002 and the static scene in
+the ``dense`` run), ``signoff run --only design,coverage`` passed with
+lines 97.95% and branches 94.51%, and ``--only bench`` passed its 12 runs.
+The mutant draw was not run on that commit.

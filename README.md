@@ -62,6 +62,7 @@ they name another run; flow figures name their run.
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
 | latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
+| identity mesh | every sample within 1/8 sample of itself | all 12,512,448 luma and chroma positions of every allowed size exactly on their sample (586/32 at worst in the formats of 77cffad); a static scene blends every sample in place | `make check-identity-sweep`, bench `test=dense`, doc/verification.rst |
 | size | about 82,000 placed cells (ceiling 164,000) | 108,025 synthesized (33,904 registers) at LANES = 1; 139,442 standard cells routed (runs of b5a0e02 and ca22772); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
 | outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.7% of the free core (runs of b5a0e02 and ca22772) | `make check-floorplan`, specification (RTL freeze) |
 | SLVT share | at most 32% of cells | 18.8% of 139,442 routed standard cells | `make check-cells` in the runs of b5a0e02 and ca22772 |
