@@ -348,9 +348,6 @@ Known limits
 - One warp lane carries 4K at 60 frames per second, not the planned 8K60,
   because the full sign-off fits about 110,000 synthesized cells on its
   build host.
-- The identity mesh is off by up to 239/32 sample at 7680 wide, because
-  the cell reciprocals and the cell sizes are rounded independently
-  (Raiatea-TNR specification, Known limits).
 - Paths through the SRAMs are timed on typical views (SRAM views).
 - The DRC deck ran on 137 of the die's 684 windows.
 - The rtl check of the sign-off proves all but 267 of its 104,450 compare

@@ -254,8 +254,9 @@ for every x below W, because 24 * 2^28 / W exceeds W / 2), so the clamps of
 i and u never act on a sample of an allowed frame.
 
 The earlier formats (RCP_CW = round(2^16 x 24 / W) with 16 fraction bits,
-CELL_W = round(16 W / 24), truncated positions) were off by up to 239/32
-sample at 7,680 wide (RCP_CW = 205), 3.7 samples near the right edge at
+CELL_W = round(16 W / 24), truncated positions) were off by up to 586/32
+sample over the allowed widths (7,544 wide, sample 7,536), 239/32 sample
+at 7,680 wide (RCP_CW = 205), 3.7 samples near the right edge at
 3,840 wide (410 for 409.6) and up to 17/32 sample from the rounding of
 CELL_W alone (1,016 wide, sample 1,015). ``make check-identity-sweep`` maps every
 luma sample of every allowed width and every row of every allowed height
@@ -640,7 +641,7 @@ registers are unchanged; the bench gives the same figures.
 
 Commit e1afe19 changes the number formats of the cell grid, because an
 identity mesh blended a static scene against a shifted previous frame (up
-to 239/32 sample at 7,680 wide). The reciprocals RCP_CW and RCP_CH grow to
+to 586/32 sample at 7,544 wide and 239/32 at 7,680). The reciprocals RCP_CW and RCP_CH grow to
 24 and 28 bits with 28 fraction bits and are taken of the cell sizes,
 CELL_W is rounded up, RCP_CH moves to register 0x009, and positions are
 rounded to the nearest 1/32 sample (sections Cell of a position, Position

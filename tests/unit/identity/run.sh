@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# new: the sweep on the reference model must pass; old: the same sweep on the model and
-# package of the frozen RTL must fail; no argument runs both
-mode="${1:-all}"
+# new (the default, as in make unit): the sweep on the reference model must pass; old: the
+# same sweep on the model and package of the frozen RTL, read from the repository's
+# history, must fail; all runs both
+mode="${1:-new}"
 cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)"
 build="${BUILD_DIR:-build/h_identity}/unit_identity"
 frozen=77cffad
