@@ -488,6 +488,36 @@ reset and for one cycle after it, and are woken by an arriving tvalid. The
 first beat is held in an ungated input register meanwhile. In ``shift``,
 ``scan_en`` drives the test enable of every gate.
 
+The block is idle when no stream beat is offered at either input or the
+output, every accepted input beat has left the output port, no read burst
+is outstanding and no list is held. A list is held from its first feature
+until a frame start pairs it or drops it, unless it lay behind the last
+frame on arrival. A list dropped by a later frame can still be in the mesh
+units, so the block counts as idle only 12,288 cycles (one mesh run, within
+the smallest frame) after the last drop. Counted from the first idle cycle
+after a frame or after the core reset is released, each gate passes no
+clock edge once the block has been idle for the cycles below.
+
+.. table:: Gate closing after the block becomes idle
+
+   ================  ======  ==================================================
+   gate              cycles  what must finish first
+   ================  ======  ==================================================
+   sample path       13      after reset: two synchronizer stages, the lane's
+                             map flush (``MAP_LATENCY`` cycles and one to end
+                             it) and the enable register
+   cache controller  7       after the last read beat of an aborted walk: the
+                             crossbar's fill buffer, the bank write, the
+                             registered write, the fill count, ABORT to CLEAR,
+                             CLEAR to IDLE and the enable register
+   mesh units        4       after reset: two synchronizer stages, the reset
+                             tail and the enable register
+   ================  ======  ==================================================
+
+After a warped frame the walker has already returned to IDLE by the frame's
+last output beat, since the lanes retire their last sample at least 11
+cycles before it.
+
 Scan
 ====
 

@@ -43,4 +43,5 @@ tb/tnr_tb_axi_memory.sv
 tb/tnr_tb_ring_master.sv
 tb/tnr_tb_scoreboard.sv
 tb/tnr_tb_port_checker.sv
+tb/tnr_tb_assertions.sv
 tb/tnr_tb.sv
