@@ -153,6 +153,102 @@ module tnr_tb_gate_check (
 
 endmodule
 
+// walker: pass bits and the end of the walk
+module tnr_tb_walk_check
+  import tnr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  int                    lanes,
+  input  logic [12:0]           width,
+  input  logic [12:0]           height,
+  input  logic                  confirm_valid,
+  input  logic [11:0]           confirm_part,
+  input  logic                  confirm_pass,
+  input  logic [PASS_DEPTH-1:0] walk_pass,
+  input  logic                  finish_next
+);
+
+  bit                    armed;
+  bit                    started;
+  logic [PASS_DEPTH-1:0] pass_before;
+  logic [PASS_DEPTH-1:0] written;
+  logic                  written_pass;
+  int                    groups;
+  logic [11:0]           last_part;
+
+  // the resets run starts from random registers, so nothing is judged before a reset
+  initial begin
+    armed = 1'b0;
+    started = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) armed <= 1'b1;
+  end
+
+  // only the confirmed part's bit changes, and it takes that part's pass bit
+  always @(posedge clk) begin
+    if (started) begin
+      if ((walk_pass & written) != (written_pass ? written : '0)) begin
+        $error("walk_pass[%0d] is %b after its part was confirmed with pass bit %b", $clog2(written),
+               |(walk_pass & written), written_pass);
+      end
+      if (((walk_pass ^ pass_before) & ~written) != '0) begin
+        for (int bit_index = 0; bit_index < PASS_DEPTH; bit_index++) begin
+          if (!written[bit_index] && walk_pass[bit_index] != pass_before[bit_index]) begin
+            $error("walk_pass[%0d] changed to %b with no part of that index confirmed", bit_index,
+                   walk_pass[bit_index]);
+          end
+        end
+      end
+    end
+    started <= 1'b1;
+    pass_before <= walk_pass;
+    written <= confirm_valid ? PASS_DEPTH'(1) << confirm_part[7:0] : '0;
+    written_pass <= confirm_pass;
+  end
+
+  // groups of a frame: luma rows, then the Cb and Cr rows at half width
+  always_comb begin
+    groups = int'(height) * ((int'(width) + lanes - 1) / lanes) +
+             2 * int'(height >> 1) * ((int'(width >> 1) + lanes - 1) / lanes);
+    last_part = 12'(2 * (groups - 1));
+  end
+
+  always @(posedge clk) begin
+    if (armed && !rst && finish_next && confirm_part[11:1] != last_part[11:1]) begin
+      $error("walker finished at part %0d, the last part of a %0d x %0d frame is %0d", confirm_part,
+             width, height, last_part);
+    end
+  end
+
+endmodule
+
+// no two live slots hold one list number
+module tnr_tb_slot_check (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [1:0] live,
+  input  logic [3:0] number_0,
+  input  logic [3:0] number_1
+);
+
+  bit armed;
+
+  initial begin
+    armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) armed <= 1'b1;
+    if (armed && !rst && live == 2'b11 && number_0 == number_1) begin
+      $error("both list slots hold list %0d", number_0);
+    end
+  end
+
+endmodule
+
 // binds reach inside the design, which the sign-off bench may not, so this file
 // is listed in tb/bench.f alone
 bind tnr_tb tnr_tb_idle_watch u_idle_watch (
@@ -178,4 +274,27 @@ bind tnr_tb tnr_tb_idle_watch u_idle_watch (
 bind ICGx2_ASAP7_75t_R tnr_tb_gate_check u_gate_check (
   .CLK  (CLK),
   .GCLK (GCLK)
+);
+
+// the RTL only: a flattened netlist has no such module
+bind tnr_cache_ctrl tnr_tb_walk_check u_walk_check (
+  .clk           (clk),
+  .rst           (rst),
+  .lanes         (LANES),
+  .width         (width),
+  .height        (height),
+  .confirm_valid (confirm_valid),
+  .confirm_part  (confirm_part),
+  .confirm_pass  (confirm_pass),
+  .walk_pass     (walk_pass),
+  .finish_next   (state == WALK && state_next == FINISH)
+);
+
+bind tnr_feat_in tnr_tb_slot_check u_slot_check (
+  .clk      (clk),
+  .rst      (rst),
+  .live     ({state[1] != FREE && !(state[1] == MESH && killed[1]),
+                state[0] != FREE && !(state[0] == MESH && killed[0])}),
+  .number_0 (number[0]),
+  .number_1 (number[1])
 );
