@@ -27,7 +27,7 @@ include tools/equivalence.mk
 # the function checks run beside the flow, which takes eight threads
 CI_SIM_CHECKS = check-xprop check-xprop-fault check-scan check-scan-fault
 
-ci: unit
+ci: unit bench
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory signoff-function > $(BUILD)/signoff-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory flow-ci $(CI_SIM_CHECKS); flow=$$?; \

@@ -145,32 +145,100 @@ maps' points among them are not reached by them.
 Coverage and mutants
 ====================
 
-The sign-off bench covers 97.55% of the RTL's lines and 94.05% of its
-branches at one lane (bar 90%), with no exclusion
-(``signoff run --only coverage``, RTL of commit ac14873). Two branches of
-``tnr_cfg_snap`` cannot be reached, because the feature input lets only
-one snapshot request be pending at a time.
+The sign-off bench covers 97.56% of the RTL's lines (2,758 of 2,827) and
+94.07% of its branches (1,095 of 1,164) at one lane (bar 90%), with no
+exclusion. Two branches of ``tnr_cfg_snap`` cannot be reached, because the
+feature input lets only one snapshot request be pending at a time.
 
 The mutant draw over all modules catches 27 of 30 (bar 85%) and the draw in
-control logic 19 of 20 (bar 70%), on the RTL of commit ac14873 with the
-testbench of commit 19a0e41. Each survivor was read, and none can be seen
-at the block's ports:
+control logic 19 of 20 (bar 70%). These figures and the coverage above are
+from ``signoff run signoff/tnr.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit b994afd, which passed
+all five checks in 22 minutes. The RTL is that of commit 5a3986e, and the
+draw and its four survivors are the same as in the whole sign-off of commit
+ca22772.
+
+Sign-off simulates each mutant in a netlist that Yosys has flattened, in
+which the bench sees only the block's ports and its cell instances, and its
+design check counts every ``bind`` or hierarchical reference into the
+design as reaching inside it. White-box assertions therefore stand in
+``tb/tnr_tb_assertions.sv``, which ``tb/bench.f`` lists and ``design.json``
+does not. They run in ``make bench`` (``tests/bench/run.sh``), which
+``make ci`` runs, and not in sign-off's bench, coverage or mutant runs.
+
+.. table:: Assertions of tb/tnr_tb_assertions.sv
+
+   ====================  ============================================  ==========================
+   assertion             rule                                          specification section
+   ====================  ============================================  ==========================
+   gate closing          each root gate passes no clock edge once the  Clock gating and idle
+                         block has been idle for 13 (sample path),     power
+                         7 (cache controller) or 4 (mesh units)
+                         cycles, with idle judged from the ports
+   pass bits             ``walk_pass`` changes only at index p mod     Tile cache, Walker
+                         256 of a confirmed part p, and takes its
+                         pass bit
+   walk end              the walker enters FINISH only on the          Warp lanes, Groups and
+                         confirmation of the frame's last part,        parts
+                         2 (G - 1) mod 4096 for G groups
+   list slots            no two slots that are neither free nor        Frames, lists and slots,
+                         dropped by a later frame hold one list        Lists and frames
+                         number
+   ====================  ============================================  ==========================
+
+Each survivor was applied by hand to a copy of the RTL in the build folder,
+and the twelve runs of ``tests/bench/run.sh`` were repeated with the RTL
+files of ``tb/bench.f`` taken from the copy. With the unchanged RTL all
+twelve pass. The copies differ from the RTL in one line each:
+
+* pass bit 111: ``walk_pass[111] <= confirm_pass`` added at every
+  confirmation (``tnr_cache_ctrl``),
+* duplicate: slot 0's term of ``duplicate`` tied to 0 (``tnr_feat_in``),
+  which is the drawn mutant's place in the flattened netlist,
+* cache gate: the enable of ``u_gate_cache`` tied to 1 (``tnr_clock_ctrl``),
+* plane end: ``plane_end = 1'b1 && last_row`` (``tnr_walk_parts``).
 
 .. table:: Surviving mutants
 
-   ===================================  =============================================
-   mutant                               why no functional test sees it
-   ===================================  =============================================
-   write of pass bit 111 stuck on       at one lane every part number is even, so
-                                        odd pass bits are never read
-   duplicate list check after a kill    needs two frame starts within one mesh run
-                                        (11,937 cycles), shorter than the smallest
-                                        frame allowed
-   cache clock gate enable held on      a walk starts one cycle earlier after the
-                                        gate wakes; outputs and data are unchanged
-   plane end on the last row (control)  the walker enters FINISH early, but FINISH
-                                        acts as WALK until the real last part
-   ===================================  =============================================
+   ===================================  =========================================  ==========================================
+   mutant                               sign-off                                   make bench, on the mutated copy
+   ===================================  =========================================  ==========================================
+   write of pass bit 111 stuck on       survives: at one lane every part number    caught by the pass bits in 4 of 12 runs
+                                        is even, so odd pass bits are never read   (resets, extreme, altbase, dense)
+   duplicate list check after a kill    survives: no run sends a list whose        survives: the list slots check never
+                                        number a live slot holds                   sees two lists of one number
+   cache clock gate enable held on      survives: a walk starts one cycle earlier  caught by the gate closing in 12 of 12
+                                        after the gate wakes; outputs and data     runs, at the first idle period after
+                                        are unchanged                              reset
+   plane end on the last row (control)  survives: the walker enters FINISH early,  caught by the walk end in 12 of 12 runs
+                                        but FINISH acts as WALK until the real
+                                        last part
+   ===================================  =========================================  ==========================================
+
+The first failing line of the workload run, or of the first failing run::
+
+   gate:  %Error: tnr_tb_assertions.sv:148: Assertion failed in tnr_tb.dut.u_clock_ctrl.u_gate_cache.u_icg.u_gate_check: cache controller clock gate passed an edge after 7 idle cycles, it must be closed after 7
+   pass:  %Error: tnr_tb_assertions.sv:200: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check.unnamedblk1: walk_pass[111] changed to 0 with no part of that index confirmed
+   plane: %Error: tnr_tb_assertions.sv:221: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check: walker finished at part 3072, the last part of a 1024 x 32 frame is 4094
+
+The duplicate survivor removes the check of slot 0 against a new list's
+number, so a list that repeats the number of a list held in slot 0 takes
+slot 1. No run repeats a list number. In a copy of the workload run that
+sends list 1 again after its copy was taken, the list slots check failed on
+the mutant (``both list slots hold list 1``) and passed on the unchanged
+RTL. A port-level test of this case needs a rule first: the specification
+does not say which list a repeated number pairs with, the RTL discards the
+repeat, and the scoreboard pairs the frame with the repeat's features. With
+different features in the repeat, the unchanged RTL fails the scoreboard at
+the first beat of the frame.
+
+The cache controller's bound of 7 cycles is set by an aborted walk whose
+last read beat comes after its frame has left, which no run of the bench
+does. A copy of the workload run with a read latency of 20,000 cycles and a
+frame that aborts the walk passed the gate check, and the cache gate passed
+its last edge after 6 idle cycles. The sample path's bound of 13 and the
+mesh units' bound of 4 are met exactly after every core reset: with bounds
+of 12 and 3 the workload run fails.
 
 The crossbar's forced fill write was caught only after the ``conflicts``
 run gained a frame zoomed out four times, and it is caught through a

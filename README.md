@@ -106,8 +106,11 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 - The RTL was changed after freeze (commits e611b9c and 77cffad), with its
   reasons in the specification (RTL freeze), runs/rtl_after_freeze.rst and
   runs/rtl_packed_arrays.rst.
-- Four mutants survive with no functional test that can see them
-  (doc/verification.rst).
+- Four mutants survive sign-off's mutant check, which sees only the ports
+  of a flattened netlist. White-box assertions in `make bench` catch three
+  of them on hand-mutated copies of the RTL; the lost duplicate-list check
+  needs a run that repeats a list number, and the specification gives no
+  rule for that case yet (doc/verification.rst).
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
   synthesized cells on this host; one lane carries 4K60, not the planned
   8K60. The block is still about 1.3 times its planned cells (exact
@@ -132,7 +135,8 @@ rumur, which it installs.
 
     make ci
 
-runs the unit benches, then `signoff run signoff/tnr.toml --only
+runs the unit benches and `make bench` (the sign-off bench with the
+white-box assertions of tb/tnr_tb_assertions.sv), then `signoff run signoff/tnr.toml --only
 lock,design,bench,coverage,mutants` beside the flow at full size through
 detailed routing, with the early sign-off on the placed layout, the
 floorplan and layout checks and their fault cases, the equivalence proof of
