@@ -34,6 +34,12 @@ module tb_cache;
   int  frame_slot = 0;
 
   // cell sizes in 1/16 luma sample and their reciprocals
+  // IDLE is the walker's first state; the enum item is not named across the hierarchy,
+  // because Verilator 5.046 stopped with an internal error on it in some build folders
+  function automatic bit walker_idle();
+    return 3'(u_dut.state) == 3'd0;
+  endfunction
+
   function automatic longint cell_width(int frame_width);
     return longint'((2 * frame_width + 2) / 3);
   endfunction
@@ -784,7 +790,7 @@ module tb_cache;
     for (int l = 0; l < LANES; l++) lane_start(l);
     while (cycle - start < limit) begin
       bit done;
-      done = u_dut.state == u_dut.IDLE;
+      done = walker_idle();
       for (int l = 0; l < LANES; l++) done = done && lane_finished[l];
       if (done) break;
       @(negedge clk);
@@ -870,8 +876,8 @@ module tb_cache;
     repeat (3) @(negedge clk);
     count = accepted;
     start = cycle;
-    while (u_dut.state != u_dut.IDLE && cycle - start < 5000) @(negedge clk);
-    if (u_dut.state != u_dut.IDLE) fail("abort: walker did not stop");
+    while (!walker_idle() && cycle - start < 5000) @(negedge clk);
+    if (!walker_idle()) fail("abort: walker did not stop");
     if (accepted != count) fail($sformatf("abort: %0d bursts sent after the abort", accepted - count));
     if (accepted != completed) fail("abort: bursts left outstanding");
     repeat (4) @(negedge clk);
