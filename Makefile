@@ -35,6 +35,7 @@ include tools/equivalence.mk
 -include sim.mk
 -include checks.mk
 -include model/model.mk
+include eco.mk
 
 # the function checks run beside the flow, which takes eight threads
 CI_SIM_CHECKS = check-xprop check-xprop-fault check-scan check-scan-fault
