@@ -87,13 +87,13 @@ index 1ae507a..d522fc7 100644
          end
        end
 diff --git a/tb/bench.f b/tb/bench.f
-index ea2b3b5..10ac849 100644
+index c499c61..f1e08dc 100644
 --- a/tb/bench.f
 +++ b/tb/bench.f
-@@ -43,4 +43,5 @@ tb/tnr_tb_axi_memory.sv
- tb/tnr_tb_ring_master.sv
+@@ -44,4 +44,5 @@ tb/tnr_tb_ring_master.sv
  tb/tnr_tb_scoreboard.sv
  tb/tnr_tb_port_checker.sv
+ tb/tnr_tb_assertions.sv
 +tb/tnr_tb_tap_waits.sv
  tb/tnr_tb.sv
 diff --git a/tb/tnr_tb_tap_waits.sv b/tb/tnr_tb_tap_waits.sv

@@ -92,7 +92,7 @@ index 5b50b97..5ba9ab5 100644
    end
  
 diff --git a/tb/tnr_model_pkg.sv b/tb/tnr_model_pkg.sv
-index 47fcfe8..1e95513 100644
+index d49b77b..9babc44 100644
 --- a/tb/tnr_model_pkg.sv
 +++ b/tb/tnr_model_pkg.sv
 @@ -45,6 +45,7 @@ package tnr_model_pkg;
@@ -176,10 +176,21 @@ index 47fcfe8..1e95513 100644
              end
            end
 diff --git a/tb/tnr_tb.sv b/tb/tnr_tb.sv
-index 3a3e898..38658ac 100644
+index 26befe6..2ad6fcc 100644
 --- a/tb/tnr_tb.sv
 +++ b/tb/tnr_tb.sv
-@@ -1074,27 +1074,27 @@ module tnr_tb;
+@@ -729,6 +729,10 @@ module tnr_tb;
+     if (u_memory.region_bursts[0] == 0 || u_memory.region_bursts[1] == 0) begin
+       fail("altbase: the frames did not read from both bases");
+     end
++
++    // sign-off takes twelve runs at most, so the blend limit frames follow here
++    core_reset();
++    limit_frames();
+   endtask
+ 
+   // warped samples of the second parts whose index is walk_index, and those the blend changes
+@@ -1160,27 +1164,27 @@ module tnr_tb;
      bit lost;
      bit [31:0] reply_header;
      bit [31:0] reply_data;
@@ -212,7 +223,7 @@ index 3a3e898..38658ac 100644
      end
      u_ring.write(REG_CTRL, 32'hffff_fffc, refused);
      u_ring.read(REG_CTRL, value, error);
-@@ -1533,6 +1533,84 @@ module tnr_tb;
+@@ -1619,6 +1623,91 @@ module tnr_tb;
      pairing_cases();
    endtask
  
@@ -224,18 +235,20 @@ index 3a3e898..38658ac 100644
 +    return count;
 +  endfunction
 +
-+  // blend limit in the middle of the range, at 0 and at 1023, then written during a frame
-+  task automatic test_limit();
++  // blend limit in the middle of the range, at 0 and at 1023, then written during a frame.
++  // +limit_at_write=1 makes the bench take the write as applying at once, which must fail
++  int limit_at_write = 0;
++
++  initial begin
++    void'($value$plusargs("limit_at_write=%d", limit_at_write));
++  end
++
++  task automatic limit_frames();
 +    int limits [3] = '{40, 0, 1023};
 +    config_t c;
 +    config_t copy;
 +    bit refused;
-+    int early = 0;
 +
-+    // a bench that takes the write as applying at once must fail
-+    void'($value$plusargs("limit_at_write=%d", early));
-+
-+    start_clean();
 +    history(512, 32, frames[0], lists[0]);
 +    foreach (limits[n]) begin
 +      c = list_config(512, 32);
@@ -274,7 +287,7 @@ index 3a3e898..38658ac 100644
 +    end
 +    $display("limit: 0 written at cycle %0d, during frame %0d (output beat %0d of %0d)", cycle,
 +             frames[4].number, u_scoreboard.out_beat, frames[4].beats());
-+    if (early != 0) begin
++    if (limit_at_write != 0) begin
 +      copy = lists[5].copy;
 +      copy.blend_limit = 10'd0;
 +      lists[5].copy = copy;
@@ -294,19 +307,24 @@ index 3a3e898..38658ac 100644
 +    end
 +  endtask
 +
++  task automatic test_limit();
++    start_clean();
++    limit_frames();
++  endtask
++
    // watchdog and verdict
    // verilator lint_off ZERODLY
    initial begin
-@@ -1561,7 +1639,7 @@ module tnr_tb;
+@@ -1647,7 +1736,7 @@ module tnr_tb;
  
    initial begin
      string runs [$];
--    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover"};
-+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "limit"};
+-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
++    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "limit"};
      #(1ns);
      $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
      if (runs.find(name) with (name == test) .size() == 0) begin
-@@ -1717,4 +1795,12 @@ module tnr_tb;
+@@ -1795,6 +1884,14 @@ module tnr_tb;
      end
    end
  
@@ -318,7 +336,9 @@ index 3a3e898..38658ac 100644
 +    end
 +  end
 +
- endmodule
+   initial begin
+     #(1ns);
+     if (test == "tall") begin
 diff --git a/tb/tnr_tb_pkg.sv b/tb/tnr_tb_pkg.sv
 index d564f9f..b86f8dc 100644
 --- a/tb/tnr_tb_pkg.sv
@@ -399,37 +419,11 @@ index ea61a13..b3207e0 100644
        bit [31:0] value = register_value(setting, address, hold);
        if (regs[address[4:0]] != value) begin
          addresses.push_back(address);
-diff --git a/tests/bench/run.sh b/tests/bench/run.sh
-index 1311af6..c724a53 100755
---- a/tests/bench/run.sh
-+++ b/tests/bench/run.sh
-@@ -6,7 +6,7 @@ cd "$root"
- 
- build=build/h_tb
- binary=$build/obj/tnr_tb
--runs=(workload latency conflicts misses resets ring wide b2b extreme altbase dense handover)
-+runs=(workload latency conflicts misses resets ring wide b2b extreme altbase dense handover limit)
- selected=${1:-all}
- shift || true
- 
-diff --git a/tests/unit/lane/run.sh b/tests/unit/lane/run.sh
-index c1400d5..9b1c919 100755
---- a/tests/unit/lane/run.sh
-+++ b/tests/unit/lane/run.sh
-@@ -50,7 +50,7 @@ for name in nominal wide; do
-   if finished "$name"; then
-     passed=$((passed + 1))
-     echo "pass  $name"
--    grep -E '^figures|samples per' "$build/$name.log" | sed 's/^/      /'
-+    grep -E '^figures|samples per|blend limit' "$build/$name.log" | sed 's/^/      /'
-   else
-     failed=$((failed + 1))
-     echo "FAIL  $name"
 diff --git a/tests/unit/lane/tb_lane_harness.sv b/tests/unit/lane/tb_lane_harness.sv
-index 12d4710..103eb44 100644
+index ad3e6f5..032e39b 100644
 --- a/tests/unit/lane/tb_lane_harness.sv
 +++ b/tests/unit/lane/tb_lane_harness.sv
-@@ -148,6 +148,25 @@ module lane_harness
+@@ -146,6 +146,25 @@ module lane_harness
    int         expected_passed;
    int         expected_clamped;
  
@@ -455,7 +449,7 @@ index 12d4710..103eb44 100644
    function automatic void plan_frame(bit warp, bit slot, logic [255:0] pass_bits);
      int group;
      group = 0;
-@@ -209,9 +228,18 @@ module lane_harness
+@@ -207,9 +226,18 @@ module lane_harness
                top = int'(image(xa, ya)) * (32 - fx) + int'(image(xb, ya)) * fx;
                bottom = int'(image(xa, yb)) * (32 - fx) + int'(image(xb, yb)) * fx;
                prev = (top * (32 - fy) + bottom * fy + 512) >> 10;
@@ -513,20 +507,20 @@ index 12d4710..103eb44 100644
        for (int c = 0; c < CELLS; c++) begin
          coeff_table[0][c][95:64] = 32'(-400 * 65536);
 diff --git a/tests/unit/model/model_tb.sv b/tests/unit/model/model_tb.sv
-index df84fae..7cdb57b 100644
+index 4791e2e..0932cec 100644
 --- a/tests/unit/model/model_tb.sv
 +++ b/tests/unit/model/model_tb.sv
-@@ -59,6 +59,9 @@ module model_tb;
-     check("id", int'(register_value(c, REG_ID)), 32'h5452_0001);
-     check("solver", int'(register_value(c, REG_SOLVER)), 32'h0400_0008);
-     check("register 16", int'(config_register(16)), 32'h017);
+@@ -69,6 +69,9 @@ module model_tb;
+     check("copy rigidity", int'(to_copy(c).rigidity), 1024);
+     check("copy blend", int'(to_copy(c).blend[15:8]), 180);
+     check("copy base", int'(to_copy(c).base_cr), int'(c.base_cr));
 +    check("register 18", int'(config_register(18)), 32'h018);
 +    check("blend limit", int'(register_value(c, REG_BLEND_LIMIT)), 1023);
 +    check("copy blend limit", int'(to_copy(c).blend_limit), 1023);
-     check("copy", int'(from_copy(to_copy(c)) == c), 1);
-     check("copy width", int'(to_copy(c).width), 1024);
-     check("copy rigidity", int'(to_copy(c).rigidity), 1024);
-@@ -366,6 +369,13 @@ module model_tb;
+ 
+     c = config_for(7680, 32);
+     check("rcp_cw 7680", int'(c.rcp_cw), 838861);
+@@ -381,6 +384,13 @@ module model_tb;
      check("blend equal", blend(c, 1023, 1023), 1023);
      c.blend[31] = 8'd128;
      check("blend far", blend(c, 0, 1023), 512);
@@ -540,7 +534,7 @@ index df84fae..7cdb57b 100644
    endtask
  
    task automatic test_parts();
-@@ -847,6 +857,7 @@ module model_tb;
+@@ -834,6 +844,7 @@ module model_tb;
      for (int k = 0; k < 32; k++) begin
        c.blend[k] = 8'($urandom_range(0, 255));
      end
@@ -548,7 +542,7 @@ index df84fae..7cdb57b 100644
      foreach (list[k]) begin
        list[k] = make_feature($urandom_range(0, n % 2 == 0 ? 8191 : int'(c.width) - 1),
                               $urandom_range(0, n % 2 == 0 ? 8191 : int'(c.height) - 1),
-@@ -867,7 +878,7 @@ module model_tb;
+@@ -854,7 +865,7 @@ module model_tb;
      for (int k = 0; k < 32; k++) begin
        $fwrite(fd, "%0d ", c.blend[k]);
      end
@@ -558,11 +552,11 @@ index df84fae..7cdb57b 100644
        $fdisplay(fd, "%0d %0d %0d %0d %0d", list[k].x, list[k].y, list[k].dx, list[k].dy,
                  list[k].weight);
 diff --git a/tests/unit/model/reference.py b/tests/unit/model/reference.py
-index b37e078..0bbeaef 100644
+index a6eb857..6fc18dd 100644
 --- a/tests/unit/model/reference.py
 +++ b/tests/unit/model/reference.py
-@@ -121,7 +121,7 @@ def position(transform, u, v, chroma):
-     return (x >> 1, y >> 1) if chroma else (x, y)
+@@ -138,7 +138,7 @@ def position(transform, u, v, chroma):
+     return (sx + (1 << 23)) >> 24, (sy + (1 << 23)) >> 24
  
  
 -def warp(config, transforms, lanes, previous, current, blend):
@@ -570,7 +564,7 @@ index b37e078..0bbeaef 100644
      width = config["width"]
      height = config["height"]
      output = list(current)
-@@ -180,7 +180,8 @@ def warp(config, transforms, lanes, previous, current, blend):
+@@ -197,7 +197,8 @@ def warp(config, transforms, lanes, previous, current, blend):
                          bottom = sample(xa, yb) * (32 - fx) + sample(xb, yb) * fx
                          prior = (top * (32 - fy) + bottom * fy + 512) >> 10
                          present = current[base + y * plane_width + s]
@@ -580,7 +574,7 @@ index b37e078..0bbeaef 100644
                          mixed = (present * (256 - weight) + prior * weight + 128) >> 8
                          output[base + y * plane_width + s] = mixed
                  passes += [bits[0], len(bits) > 1 and bits[1]]
-@@ -191,7 +192,7 @@ def check_case(header, lines):
+@@ -208,7 +209,7 @@ def check_case(header, lines):
      fields = [int(value) for value in header.split()[1:]]
      names = "width height rcp_cw rcp_ch cell_w cell_h sweeps rigidity lanes count".split()
      config = dict(zip(names, fields))
@@ -589,7 +583,7 @@ index b37e078..0bbeaef 100644
      features = [tuple(int(value) for value in next(lines).split()) for _ in range(config["count"])]
      words = [int(next(lines), 16) for _ in range(384)]
      previous = [int(value) for value in next(lines).split()]
-@@ -208,7 +209,7 @@ def check_case(header, lines):
+@@ -228,7 +229,7 @@ def check_case(header, lines):
      transforms = [homography([corner(c % 24, c // 24), corner(c % 24 + 1, c // 24),
                                corner(c % 24 + 1, c // 24 + 1), corner(c % 24, c // 24 + 1)])
                    for c in range(384)]
@@ -621,12 +615,12 @@ index 402c32d..19a6a50 100644
  
      rst = 1'b1;
 diff --git a/tests/unit/ring/tb_ring.sv b/tests/unit/ring/tb_ring.sv
-index 137c6f8..6c59266 100644
+index 1d3b9a9..99ecbd7 100644
 --- a/tests/unit/ring/tb_ring.sv
 +++ b/tests/unit/ring/tb_ring.sv
-@@ -184,9 +184,20 @@ module tb;
-     if (addr >= 'h002 && addr <= 'h007) return 32'hffff_ffff;
+@@ -188,9 +188,20 @@ module tb;
      if (addr == 'h008) return 32'hffff_001f;
+     if (addr == 'h009) return 32'h0fff_ffff;
      if (addr >= 'h010 && addr <= 'h017) return 32'hffff_ffff;
 +    if (addr == 'h018) return 32'h0000_03ff;
      return 32'h0;
@@ -645,7 +639,7 @@ index 137c6f8..6c59266 100644
    function automatic bit writable(int addr);
      return reg_mask(addr) != 32'h0;
    endfunction
-@@ -206,7 +217,7 @@ module tb;
+@@ -210,7 +221,7 @@ module tb;
      return word;
    endfunction
  
@@ -654,7 +648,7 @@ index 137c6f8..6c59266 100644
  
    function automatic cfg_t model_cfg();
      cfg_t value;
-@@ -227,6 +238,7 @@ module tb;
+@@ -231,6 +242,7 @@ module tb;
      for (int n = 0; n < 8; n++) begin
        value.blend[32 * n +: 32] = model_reg['h10 + n];
      end
@@ -662,7 +656,7 @@ index 137c6f8..6c59266 100644
      return value;
    endfunction
  
-@@ -308,8 +320,8 @@ module tb;
+@@ -312,8 +324,8 @@ module tb;
    int          freeze_delay = -1;
  
    function automatic void model_ring_reset();
@@ -673,7 +667,7 @@ index 137c6f8..6c59266 100644
      end
      open_kind = 0;
    endfunction
-@@ -460,7 +472,7 @@ module tb;
+@@ -464,7 +476,7 @@ module tb;
            if (cfg_copy[slot] !== acked_cfg) begin
              fail($sformatf("copy %0d differs from the frozen registers", slot));
            end
@@ -682,14 +676,14 @@ index 137c6f8..6c59266 100644
              fail($sformatf("copy %0d taken after a ring reset is not the reset state", slot));
            end
            if (expect_either && cfg_copy[slot] !== '0 && cfg_copy[slot] !== acked_cfg) begin
-@@ -924,17 +936,17 @@ module tb;
+@@ -928,17 +940,17 @@ module tb;
  
    // every register, read-only and unmapped addresses
    task automatic check_registers();
 -    logic [31:0] values [24];
--    logic [11:0] unmapped [9] = '{12'h009, 12'h00f, 12'h018, 12'h01f, 12'h022, 12'h0ff,
+-    logic [11:0] unmapped [9] = '{12'h00a, 12'h00f, 12'h018, 12'h01f, 12'h022, 12'h0ff,
 +    logic [31:0] values [25];
-+    logic [11:0] unmapped [9] = '{12'h009, 12'h00f, 12'h019, 12'h01f, 12'h022, 12'h0ff,
++    logic [11:0] unmapped [9] = '{12'h00a, 12'h00f, 12'h019, 12'h01f, 12'h022, 12'h0ff,
                                    12'h100, 12'h800, 12'hfff};
      begin_check("register reads and writes");
 -    for (int a = 0; a < 24; a++) begin
@@ -705,7 +699,7 @@ index 137c6f8..6c59266 100644
          if (writable(a)) begin
            values[a] = pass == 1 ? 32'hffff_ffff : pass == 3 ? 32'h0 : rand32();
            if (a == 0) begin
-@@ -943,7 +955,7 @@ module tb;
+@@ -947,7 +959,7 @@ module tb;
            expect_write(12'(a), values[a], 1'b0, below(3));
          end
        end
@@ -714,17 +708,3 @@ index 137c6f8..6c59266 100644
          if (writable(a)) begin
            expect_read(12'(a), values[a] & reg_mask(a), 1'b0);
          end
-diff --git a/design.json b/design.json
-index 71e274a..f9afaca 100644
---- a/design.json
-+++ b/design.json
-@@ -91,7 +91,8 @@
-       "+test=extreme",
-       "+test=altbase",
-       "+test=dense",
--      "+test=handover"
-+      "+test=handover",
-+      "+test=limit"
-     ]
-   },
-   "spec": "doc/specification.rst",
