@@ -431,3 +431,42 @@ is sampled under an enable derived from such a synchronizer.
 Both held words are stable for at least one ``ring_clk`` period before they
 are sampled, so a maximum delay of one ``ring_clk`` period (5 ns) on their
 paths is enough.
+
+Revision 1: ECO 1 and ECO 2
+===========================
+
+Revision 1 adds one frame-static register and changes how taps that meet on
+a bank are ordered. Everything else in this document holds for it.
+
+.. table:: Register added by ECO 2
+
+   ==============  =========================  =======  ======  =====  ===============================================
+   address         field                      bits     access  reset  description
+   ==============  =========================  =======  ======  =====  ===============================================
+   0x018           BLEND_LIMIT.LIMIT          9:0      rw      1023   a warped sample whose \|cur - prev\| exceeds
+                                                                      LIMIT gets blend weight 0
+   ==============  =========================  =======  ======  =====  ===============================================
+
+BLEND_LIMIT is the one writable register that does not reset to 0 on a ring
+reset, because 1023 keeps the blend of the base design. Bits 31:10 read 0
+and ignore writes. Like every frame-static register it is copied at each
+list start under the snapshot rules, so a write applies to the next list
+whose copy is taken after it, and a frame whose list was copied before the
+write is blended with the old limit even if it starts after the write. A
+core reset clears the shadow copies to all zeros, which leaves ENABLE clear,
+so no frame is blended with the cleared limit.
+
+.. table:: Requests that meet, revised by ECO 1
+
+   ===============================================  ==============================================
+   requests                                         outcome
+   ===============================================  ==============================================
+   two taps for one bank, different addresses       rotating priority, the order begins at a
+                                                    start that moves on by one every cycle, over
+                                                    the lanes with channel 0 first within a lane,
+                                                    or at one lane over its four tap channels.
+                                                    The loser is held and asks again in the next
+                                                    cycle
+   ===============================================  ==============================================
+
+The other rows of the table of requests that meet are unchanged.

@@ -723,3 +723,84 @@ The models settle these rules, which the RTL follows:
   only after the take or abort handshake is complete. Otherwise a take in
   flight could leave the walker on the freed slot while the lanes of the
   next frame use its parts and pass bits.
+
+Revision 1: ECO 1 and ECO 2
+===========================
+
+Revision 1 is the frozen design with two functional ECOs. The frozen RTL
+and testbench stay as they are, so the base database is rebuilt from them,
+and each ECO is a patch on them (``eco/eco1.patch``, and ``eco/eco2.patch``
+on top of it) that the build applies to a copy. ECO 1 is awaiting the
+customer's approval, and ECO 2 is meant for the next stepping.
+
+Rotating arbitration start (ECO 1)
+----------------------------------
+
+Per bank and cycle the crossbar grants, in order: a forced fill write, then
+taps in an order that begins at a start that moves on by one every cycle,
+then a waiting fill write. With two or more lanes the start is a lane, the
+lanes follow it in ascending order modulo LANES, and within a lane channel
+0 comes first. With one lane the bank's requesters are the four tap channels
+of that lane, so the start is a channel and the channels follow it modulo 4.
+The start is a register of two bits at one lane and at four lanes
+(ceil(log2 LANES) bits at other counts). It is 0 during reset and counts on
+every edge of the crossbar's clock, which is the gated clock of the lanes,
+so it stands still while that gate is closed. Taps asking one bank for one
+address are still granted together, and the grant still drives the SRAM
+address in the same cycle.
+
+The change was asked for because under strong rotation fixed lane order lets
+lanes 0 to 2 hold a bank against lane 3. Lane starvation cannot arise at one
+lane, since there is no other lane. The four taps of one sample always lie in
+four different banks, so at one lane two taps meet on a bank only when a
+channel that lags still holds a tap of an earlier sample. The rotating start
+then decides which of them goes first, where the base let the lower channel
+win. Words still return in request order on each channel, so the output of
+the block does not change and the reference model needs no change for ECO 1.
+
+Blend limit (ECO 2)
+-------------------
+
+A warped sample whose difference from its warped previous sample exceeds
+the 10-bit frame-static limit ``BLEND_LIMIT`` gets zero blend weight, to
+stop ghosting at occlusions::
+
+   d     = |cur - prev|                        (0 to 1023)
+   index = d >> 5
+   w     = 0 if d > BLEND_LIMIT, else BLEND[index]
+   out   = (cur * (256 - w) + prev * w + 128) >> 8
+
+With the reset value 1023 no sample is cut and the block behaves as the
+base. With 0 every warped sample leaves as cur, since a sample equal to its
+predecessor blends to itself. A sample exactly at the limit keeps its weight.
+
+The limit is compared beside the weight look-up (cycle 15 of the cycle
+budget of a beat), from the signed difference that the blend already
+registers, so the latency does not change. It is snapshotted like every
+other frame-static register: written in the ring domain, copied into the
+shadow copy of a list's slot at the list start, and copied with the rest of
+that copy into the sample path's frame copy when the frame starts.
+
+Added registers
+---------------
+
+.. table:: Flip-flops added by the revision
+
+   =====  =====  ======================================================
+   ECO    flops  held in
+   =====  =====  ======================================================
+   1      2      arbitration start of the crossbar (at one and at four
+                 lanes)
+   2      40     ring register (10), the shadow copies of both list slots
+                 (2 x 10), the sample path's frame copy (10)
+   =====  =====  ======================================================
+
+ECO 2 takes four times the 10 flip-flops of the estimate, which counted the
+ring register alone. The limit must be copied as the other frame-static
+fields are. The ring register can change at any time in another clock
+domain, a list's copy is taken at its start while an earlier frame may still
+be in the lanes, and a freed slot may take a new list's copy before the last
+samples of its frame have left the lanes, which is why the lanes read only
+the frame copy. The existing copies have no spare bits, since every field is
+exactly as wide as its register field. The compare itself is combinational
+and adds no register.
