@@ -127,6 +127,25 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 - Figures that touch the SRAMs rest on their typical-only timing views and
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
 
+## Revision 1
+
+Two functional ECOs are kept as patches on the frozen sources in eco/, so
+that the frozen RTL and testbench still rebuild the base database. ECO 1,
+awaiting the customer's approval, moves the bank arbitration from fixed
+priority to a start that rotates every cycle. The customer asked for it
+because lane 3 starves under strong rotation, which cannot happen at one
+lane. At one lane the start rotates over the lane's four tap channels, and
+in the bench's conflicts run no tap ever waited for another, before or after
+the change. ECO 2, for the next stepping, gives zero blend weight to a sample
+further than the new register BLEND_LIMIT (reset 1023) from its warped
+previous sample, and its frames close the bench's altbase run. `make eco1-src` and `make rev-src` build the copies with
+ECO 1 and with both ECOs under build/eco/, and `make eco1-unit eco1-bench
+rev-unit rev-bench` run the unit benches and the bench in them. `make
+eco1-waits` compares the tap waits with those of fixed priority, and `make
+eco-faults` shows every new check failing on its fault. The revision is
+described in the specification and the interface (Revision 1: ECO 1 and
+ECO 2), and its results are in runs/eco_revision.rst.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges
