@@ -197,3 +197,6 @@ Not run or open
   and scan simulations and the random-input probe were not run on the copies.
 - The four-lane waits come from a bench build outside the design's lane
   count and were taken in one run of one case.
+- The syntheses and the generic gate counts were run by hand on the copies
+  (the synthesis script with its thread count set to four, Yosys with ABC),
+  not by a make target.
