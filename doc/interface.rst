@@ -304,6 +304,11 @@ numbers lie behind a new frame are freed.
    first frame after a core reset                   passed through, since there is no history
    first frame after ENABLE rises                   passed through, since there is no history
    both slots in use at a list start                ``s_axis_feat_tready`` low until one is free
+   list whose number a slot holds, that is, an      consumed at one feature per cycle and
+   earlier list of that number took a slot that no  discarded, and the frame pairs with the
+   frame start has paired or freed yet              earlier list. Its first feature waits as at
+                                                    any list start. No copy is taken, and
+                                                    ``STATUS.DROPPED`` does not count its features.
    ===============================================  ==============================================
 
 Within a warped frame, samples of a flagged cell and of a part whose

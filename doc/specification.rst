@@ -308,10 +308,11 @@ are processed one at a time.
 When the first word of a list (tuser[0]) is accepted, the list takes a free
 slot and the configuration snapshot of that slot is started. If no slot is
 free, ``s_axis_feat_tready`` is low. A list whose number n lies behind the
-last frame that started (``(last - n) mod 16`` from 0 to 7) is consumed and
-discarded. Features after the 512th are dropped and counted. At tlast the
-list is complete; the accumulator, solver and homography unit then process
-the slots in list order, and the slot becomes ready.
+last frame that started (``(last - n) mod 16`` from 0 to 7), or whose number
+a slot already holds, is consumed and discarded. Features after the 512th
+are dropped and counted. At tlast the list is complete; the accumulator,
+solver and homography unit then process the slots in list order, and the
+slot becomes ready.
 
 A frame's first beat decides its mode. If a slot holds the list of the same
 number (in any state), the frame waits until that slot is ready and is then

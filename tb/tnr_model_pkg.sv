@@ -1016,11 +1016,12 @@ package tnr_model_pkg;
       return 1'b0;
     end
 
-    // a second list of a held number is taken, but the frame pairs with the older one
-    if (!state.held[number]) begin
-      state.held[number] = 1'b1;
-      state.held_enable[number] = enable;
+    // a second list of a held number is discarded, and the frame pairs with the first
+    if (state.held[number]) begin
+      return 1'b0;
     end
+    state.held[number] = 1'b1;
+    state.held_enable[number] = enable;
     return 1'b1;
   endfunction
 

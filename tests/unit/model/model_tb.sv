@@ -726,7 +726,7 @@ module model_tb;
     check("frame 10 warped", int'(pair_frame_start(state, 4'd10)), 1);
     check("frame 1 kept", int'(pair_frame_start(state, 4'd1)), 1);
     check("list 2 twice", int'(pair_list_start(state, 4'd2, 1'b0)), 1);
-    check("list 2 again", int'(pair_list_start(state, 4'd2, 1'b1)), 1);
+    check("list 2 again", int'(pair_list_start(state, 4'd2, 1'b1)), 0);
     check("frame 2 older list", int'(pair_frame_start(state, 4'd2)), 0);
     state = pairing_reset();
     check("list after reset", int'(pair_list_start(state, 4'd1, 1'b1)), 1);
