@@ -1408,8 +1408,10 @@ module tnr_tb;
     list_record late;
     list_record first_list;
     list_record list;
+    list_record repeated;
     config_t c;
     longint start;
+    longint stalls;
 
     c = list_config(512, 32);
     configure(c);
@@ -1426,9 +1428,26 @@ module tnr_tb;
     end
     wait_frame(lonely, 60000);
 
+    // with both slots free the next list takes slot 0, and its number comes again with
+    // other features while it is held
     history(512, 32, first, first_list);
+    wait_frame(first, 60000);
     c = list_config(512, 32);
-    warped("recovered", c, rotated(c, 1.0), 12, first_list, measured, list);
+    configure(c);
+    list = send_list(number, rotated(c, 1.0));
+    wait_copy(list);
+    stalls = u_feat.stall_cycles;
+    repeated = send_list(number, shifted(c, 16, 0));
+    start = cycle;
+    while (!(repeated.complete && u_feat.idle()) && cycle - start < 4000) begin
+      @(posedge clk);
+    end
+    if (!repeated.complete || !u_feat.idle() || repeated.kept || u_feat.stall_cycles != stalls) begin
+      fail($sformatf("pairing: a second list %0d was not consumed at full rate and discarded (%0d stalls)",
+                     repeated.number, u_feat.stall_cycles - stalls));
+    end
+    measured = send_frame("recovered", number, 512, 32, 12, 1);
+    number++;
     wait_frame(measured, 200000);
   endtask
 
