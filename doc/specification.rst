@@ -335,7 +335,10 @@ complete, that is once the walker has taken the slot and been told to abort,
 or has not taken it and no longer sees the offer.
 No slot is offered while a frame that was passed through but gave the block
 history has not yet left the output port, because the walker would read
-the previous-frame buffer before that frame is written into it.
+the previous-frame buffer before that frame is written into it. The
+walker's first read request then comes at least 39 cycles after that
+frame's last output beat, which is the margin given to the path that
+writes the output stream into memory.
 
 Pipeline budget
 ---------------

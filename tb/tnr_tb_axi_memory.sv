@@ -97,6 +97,11 @@ module tnr_tb_axi_memory
       rlast <= 1'b0;
     end else begin
       // address channel
+      if (armed && arvalid === 1'b1 && !waiting && cycle < reads_from) begin
+        fail($sformatf("m_axi: read request at cycle %0d, %0d cycles after the last output beat of frame %0d, which gave history; the walker may start %0d cycles after it",
+                       cycle, cycle - reads_from + longint'(HISTORY_READ_GAP), reads_from_frame,
+                       HISTORY_READ_GAP));
+      end
       if (armed && waiting && (arvalid !== 1'b1 || araddr !== waiting_address)) begin
         fail($sformatf("m_axi: arvalid or araddr changed before arready (%h)", waiting_address));
       end

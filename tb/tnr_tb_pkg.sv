@@ -6,6 +6,7 @@ package tnr_tb_pkg;
   // lanes of tnr at its default, or +lanes=N
   int lanes = 1;
   localparam int LATENCY_BOUND = 22;
+  localparam int HISTORY_READ_GAP = 39;
 
   localparam bit [9:0] ERROR_PATTERN = 10'h2a5;
 
@@ -45,6 +46,10 @@ package tnr_tb_pkg;
 
   // copies the read port may address
   config_t read_regions [$];
+
+  // first cycle of a new read request after a frame that gave history has left
+  longint reads_from = 0;
+  int     reads_from_frame = 0;
 
   function automatic bit [63:0] load_word(bit [39:0] address);
     if (memory.exists(address)) begin
@@ -350,6 +355,7 @@ package tnr_tb_pkg;
     int         expect_warp;
 
     bit         warp;
+    bit         gave_history;
     list_record list;
     bit         started;
     bit         output_started;
@@ -381,6 +387,7 @@ package tnr_tb_pkg;
       check_latency = 1'b0;
       expect_warp = -1;
       warp = 1'b0;
+      gave_history = 1'b0;
       list = null;
       started = 1'b0;
       output_started = 1'b0;

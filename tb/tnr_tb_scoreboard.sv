@@ -81,6 +81,7 @@ module tnr_tb_scoreboard
     in_frame = null;
     out_frame = null;
     last_frame = null;
+    reads_from = 0;
     output_frames = 0;
     first_beat_stalls = 0;
   endfunction
@@ -155,6 +156,7 @@ module tnr_tb_scoreboard
       end
       in_frame.list = held[in_frame.number];
       in_frame.warp = pair_frame_start(pairing, in_frame.number);
+      in_frame.gave_history = !in_frame.warp && pairing.history;
       release_freed();
       if (in_frame.expect_warp >= 0 && in_frame.warp != in_frame.expect_warp[0]) begin
         fail($sformatf("bench: frame %0d (%s) is %s by the pairing rules, the test expects %s",
@@ -349,6 +351,10 @@ module tnr_tb_scoreboard
       out_frame.last_out_cycle = cycle;
       out_frame.last_out_ns = $realtime;
       out_frame.out_beats = out_beat;
+      if (out_frame.gave_history) begin
+        reads_from = cycle + HISTORY_READ_GAP;
+        reads_from_frame = out_frame.number;
+      end
       if (out_frame.mismatches > 0) begin
         fail($sformatf("output: frame %0d has %0d mismatching beats", out_frame.number,
                        out_frame.mismatches));
