@@ -212,18 +212,19 @@ sample off its place and 34,212 of 49,152 outputs changed by the blend.
 Coverage and mutants
 ====================
 
-The sign-off bench covers 97.56% of the RTL's lines (2,758 of 2,827) and
-94.07% of its branches (1,095 of 1,164) at one lane (bar 90%), with no
+The sign-off bench covers 97.95% of the RTL's lines (2,769 of 2,827) and
+94.51% of its branches (1,102 of 1,166) at one lane (bar 90%), with no
 exclusion. Two branches of ``tnr_cfg_snap`` cannot be reached, because the
 feature input lets only one snapshot request be pending at a time.
 
-The mutant draw over all modules catches 27 of 30 (bar 85%) and the draw in
+The mutant draw over all modules catches 28 of 30 (bar 85%) and the draw in
 control logic 19 of 20 (bar 70%). These figures and the coverage above are
 from ``signoff run signoff/tnr.toml --only
-lock,design,bench,coverage,mutants -j 4`` on commit b994afd, which passed
-all five checks in 22 minutes. The RTL is that of commit 5a3986e, and the
-draw and its four survivors are the same as in the whole sign-off of commit
-ca22772.
+lock,design,bench,coverage,mutants -j 3`` on commit 981ea7e, which passed
+all five checks in 27 minutes, with the twelve runs taking 19.3 s together.
+It is the first draw on the RTL of commit e1afe19. On commit b994afd, with
+the RTL of commit 5a3986e, the same command caught 27 of 30 and 19 of 20,
+with the four survivors of the whole sign-off of commit ca22772.
 
 Sign-off simulates each mutant in a netlist that Yosys has flattened, in
 which the bench sees only the block's ports and its cell instances, and its
@@ -255,49 +256,87 @@ does not. They run in ``make bench`` (``tests/bench/run.sh``), which
 
 Each survivor was applied by hand to a copy of the RTL in the build folder,
 and the twelve runs of ``tests/bench/run.sh`` were repeated with the RTL
-files of ``tb/bench.f`` taken from the copy. With the unchanged RTL all
-twelve pass. The copies differ from the RTL in one line each:
+files of ``tb/bench.f`` taken from the copy, once as they stand and once
+without ``tb/tnr_tb_assertions.sv``, which leaves sign-off's port-level
+bench. With the unchanged RTL all twelve pass both ways. The copies differ
+from the RTL in one line each, or two for the row step:
 
 * pass bit 111: ``walk_pass[111] <= confirm_pass`` added at every
   confirmation (``tnr_cache_ctrl``),
 * duplicate: slot 0's term of ``duplicate`` tied to 0 (``tnr_feat_in``),
   which is the drawn mutant's place in the flattened netlist,
 * cache gate: the enable of ``u_gate_cache`` tied to 1 (``tnr_clock_ctrl``),
-* plane end: ``plane_end = 1'b1 && last_row`` (``tnr_walk_parts``).
+* plane end: ``plane_end = 1'b1 && last_row`` (``tnr_walk_parts``),
+* row step: bit 15 of ``row_step`` set at both its loads (``tnr_walk_parts``).
 
-.. table:: Surviving mutants
+.. table:: Surviving mutants of earlier draws and of the draw of commit 981ea7e
 
    ===================================  =========================================  ==========================================
-   mutant                               sign-off                                   make bench, on the mutated copy
+   mutant                               sign-off, commit 981ea7e                   make bench, on the mutated copy
    ===================================  =========================================  ==========================================
    write of pass bit 111 stuck on       survives: at one lane every part number    caught by the pass bits in 4 of 12 runs
                                         is even, so odd pass bits are never read   (resets, extreme, altbase, dense)
-   duplicate list check after a kill    survives: no run sends a list whose        survives: the list slots check never
-                                        number a live slot holds                   sees two lists of one number
-   cache clock gate enable held on      survives: a walk starts one cycle earlier  caught by the gate closing in 12 of 12
-                                        after the gate wakes; outputs and data     runs, at the first idle period after
-                                        are unchanged                              reset
+   duplicate list check after a kill    caught by ``test=resets``: the second      caught in ``resets`` by the list slots,
+                                        list 9 of the pairing cases takes slot 1   and without the assertions by the
+                                        and frame 9 is warped with its features    scoreboard at frame 9's first sample
+   cache clock gate enable held on      caught by ``test=workload``: the walker's  caught by the gate closing in 12 of 12
+                                        first read comes 38 cycles after the       runs, and without the assertions by the
+                                        history frame's last output beat           read check in 10 of 12
    plane end on the last row (control)  survives: the walker enters FINISH early,  caught by the walk end in 12 of 12 runs
                                         but FINISH acts as WALK until the real
                                         last part
+   row step bit 15 stuck on (new)       survives: the walker's row position        survives: 12 of 12 runs pass
+                                        gains 2^15 a row against 2^28 a cell, so
+                                        it fetches other lines, but every output
+                                        is right
    ===================================  =========================================  ==========================================
 
 The first failing line of the workload run, or of the first failing run::
 
-   gate:  %Error: tnr_tb_assertions.sv:148: Assertion failed in tnr_tb.dut.u_clock_ctrl.u_gate_cache.u_icg.u_gate_check: cache controller clock gate passed an edge after 7 idle cycles, it must be closed after 7
-   pass:  %Error: tnr_tb_assertions.sv:200: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check.unnamedblk1: walk_pass[111] changed to 0 with no part of that index confirmed
-   plane: %Error: tnr_tb_assertions.sv:221: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check: walker finished at part 3072, the last part of a 1024 x 32 frame is 4094
+   gate:       %Error: tnr_tb_assertions.sv:148: Assertion failed in tnr_tb.dut.u_clock_ctrl.u_gate_cache.u_icg.u_gate_check: cache controller clock gate passed an edge after 7 idle cycles, it must be closed after 7
+   gate, port: %Error: tnr_tb_pkg.sv:38: Assertion failed in tnr_tb_pkg.fail: m_axi: read request at cycle 53275, 38 cycles after the last output beat of frame 1, which gave history; the walker may start 39 cycles after it
+   duplicate:  %Error: tnr_tb_assertions.sv:246: Assertion failed in tnr_tb.dut.u_feat_in.u_slot_check: both list slots hold list 9
+   dup., port: %Error: tnr_tb_pkg.sv:38: Assertion failed in tnr_tb_pkg.fail: output: frame 9 (recovered, warped) cycle 250382 beat 0: sample Y (0, 0) is 44, expected 30 (current 23; cell 0 at (8, -136)/32, taps x 0 1 y 0 0 f 8 24, previous 25 51 25 51)
+   pass:       %Error: tnr_tb_assertions.sv:200: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check.unnamedblk1: walk_pass[111] changed to 0 with no part of that index confirmed
+   plane:      %Error: tnr_tb_assertions.sv:221: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check: walker finished at part 3072, the last part of a 1024 x 32 frame is 4094
 
-The duplicate survivor removes the check of slot 0 against a new list's
+The duplicate mutant removes the check of slot 0 against a new list's
 number, so a list that repeats the number of a list held in slot 0 takes
-slot 1. No run repeats a list number. In a copy of the workload run that
-sends list 1 again after its copy was taken, the list slots check failed on
-the mutant (``both list slots hold list 1``) and passed on the unchanged
-RTL. A port-level test of this case needs a rule first: the specification
-does not say which list a repeated number pairs with, the RTL discards the
-repeat, and the scoreboard pairs the frame with the repeat's features. With
-different features in the repeat, the unchanged RTL fails the scoreboard at
-the first beat of the frame.
+slot 1, and the frame pairs with slot 1. Raiatea-TNR interface (Frames and
+lists) now gives the outcome of such a list: it is consumed and discarded,
+and the frame pairs with the earlier list. The reference model's
+pairing used to hand the frame the repeat's features instead. The pairing
+cases of the ``resets`` run now send list 9 with rotated features, wait for
+its copy, send list 9 again with shifted features, check that it is
+consumed with no stall, and expect frame 9 warped with the rotated ones.
+
+To see what the other survivors change at the ports, a scratch module in
+the build folder, bound to the bench top, wrote every change of the block's
+outputs with its cycle (both streams' tready, the output beat with its data
+in every cycle, the read address channel and ``rready``, the ring output and
+``scan_out``) together with the handshakes of the first and last beats. The
+twelve runs of the unchanged RTL give 2,150,632 changes in ``clk`` and 2,688
+in ``ring_clk``. The pass bit and plane end copies give the same files in
+all twelve runs, so neither mutant is visible at the ports of any run.
+With the cache gate held on, every run differs. The cache controller sees
+the walker's offer one cycle earlier than it would through the closed gate,
+so the first read request and all later events of a walk come one cycle
+earlier, the output beats included. In the twelve runs of the unchanged
+RTL, 27 frames that were passed through with history are followed by a read
+request. It came 39 cycles after the frame's last output beat in 21 cases,
+in ten runs, and 83 to 9,050 cycles after it in the other six. The mutant
+makes it 38. Raiatea-TNR specification (Frames, lists and slots) now gives
+39 cycles as the least, and
+``tnr_tb_axi_memory`` fails a new read request that comes earlier. The
+``latency`` and ``extreme`` runs have no walk at the least distance, so
+they pass on the mutant.
+
+The row step copy changes the read addresses and the output timing in 10
+of 12 runs but no output value. In the workload it reads 4,178 bursts
+instead of 4,174, and the frame leaves in 53,914 cycles instead of 53,698
+(0.9117 samples per lane and cycle). A port-level test of it needs either
+the walker's exact line fetches or a cycle figure for a whole frame, and
+neither is in the specification.
 
 The cache controller's bound of 7 cycles is set by an aborted walk whose
 last read beat comes after its frame has left, which no run of the bench
