@@ -660,6 +660,7 @@ module tnr_tb;
     frame_record first;
     frame_record folded;
     frame_record sheared;
+    frame_record tall;
     list_record first_list;
     list_record folded_list;
     list_record sheared_list;
@@ -692,6 +693,10 @@ module tnr_tb;
     if (lanes > 1) begin
       check_warp_stats(sheared, sheared.stats.flagged + 1, 0);
     end
+
+    // 448 rows, so that a small error in the walker's row step adds up over the frame
+    core_reset();
+    tall_frame(448, tall);
   endtask
 
   task automatic test_altbase();
@@ -998,16 +1003,15 @@ module tnr_tb;
              (7680 / 24) * 32 + 2 * (3840 / 24) * 16);
   endtask
 
-  task automatic test_tall();
+  // the previous picture of a tall frame is placed in memory, so its history frame is small
+  task automatic tall_frame(int height, output frame_record measured);
     frame_record first;
-    frame_record measured;
     list_record first_list;
     list_record list;
     config_t c;
     frame_t previous;
 
-    start_clean();
-    c = region_config(512, 4320, 0);
+    c = region_config(512, height, 0);
     pattern_frame(c, 5, previous);
     image_frame(c, previous, memory);
     c = region_config(512, 32, 2);
@@ -1019,17 +1023,24 @@ module tnr_tb;
     queue_frame(first);
     number++;
 
-    c = region_config(512, 4320, 0);
+    c = region_config(512, height, 0);
     wait_copy(first_list);
     configure(c);
     list = send_list(number, rotated(c, 1.0));
-    measured = make_frame("tall", number, 512, 4320, 2, 1);
+    measured = make_frame("tall", number, 512, height, 2, 1);
     measured.expect_warp = 1;
     measured.own_previous = 1'b1;
     measured.previous = previous;
     queue_frame(measured);
     number++;
     wait_frame(measured, 8000000);
+  endtask
+
+  task automatic test_tall();
+    frame_record measured;
+
+    start_clean();
+    tall_frame(4320, measured);
     $display("FIGURE tall_samples_per_lane_cycle %0.4f", lane_rate(measured));
   endtask
 
