@@ -217,13 +217,15 @@ The sign-off bench covers 97.95% of the RTL's lines (2,769 of 2,827) and
 exclusion. Two branches of ``tnr_cfg_snap`` cannot be reached, because the
 feature input lets only one snapshot request be pending at a time.
 
-The mutant draw over all modules catches 28 of 30 (bar 85%) and the draw in
+The mutant draw over all modules catches 29 of 30 (bar 85%) and the draw in
 control logic 19 of 20 (bar 70%). These figures and the coverage above are
 from ``signoff run signoff/tnr.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit 981ea7e, which passed
-all five checks in 27 minutes, with the twelve runs taking 19.3 s together.
-It is the first draw on the RTL of commit e1afe19. On commit b994afd, with
-the RTL of commit 5a3986e, the same command caught 27 of 30 and 19 of 20,
+lock,design,bench,coverage,mutants -j 3`` on commit f0594ab, which passed
+all five checks in 26 minutes, with the twelve runs taking 22.1 s together.
+The draw is that of the RTL of commit e1afe19. The same command on commit
+981ea7e, before the ``extreme`` run gained its 448-row frame, caught 28 of
+30 and 19 of 20 (lines and branches as above, runs 19.3 s). On commit
+b994afd, with the RTL of commit 5a3986e, it caught 27 of 30 and 19 of 20,
 with the four survivors of the whole sign-off of commit ca22772.
 
 Sign-off simulates each mutant in a netlist that Yosys has flattened, in
@@ -269,26 +271,26 @@ from the RTL in one line each, or two for the row step:
 * plane end: ``plane_end = 1'b1 && last_row`` (``tnr_walk_parts``),
 * row step: bit 15 of ``row_step`` set at both its loads (``tnr_walk_parts``).
 
-.. table:: Surviving mutants of earlier draws and of the draw of commit 981ea7e
+.. table:: Survivors of the earlier draws and of the draw of commit 981ea7e
 
    ===================================  =========================================  ==========================================
-   mutant                               sign-off, commit 981ea7e                   make bench, on the mutated copy
+   mutant                               sign-off, commit f0594ab                   make bench, on the mutated copy
    ===================================  =========================================  ==========================================
    write of pass bit 111 stuck on       survives: at one lane every part number    caught by the pass bits in 4 of 12 runs
                                         is even, so odd pass bits are never read   (resets, extreme, altbase, dense)
    duplicate list check after a kill    caught by ``test=resets``: the second      caught in ``resets`` by the list slots,
                                         list 9 of the pairing cases takes slot 1   and without the assertions by the
                                         and frame 9 is warped with its features    scoreboard at frame 9's first sample
-   cache clock gate enable held on      caught by ``test=workload``: the walker's  caught by the gate closing in 12 of 12
-                                        first read comes 38 cycles after the       runs, and without the assertions by the
-                                        history frame's last output beat           read check in 10 of 12
+   cache clock gate enable held on      caught by ``test=conflicts``: the          caught by the gate closing in 12 of 12
+                                        walker's first read comes 38 cycles after  runs, and without the assertions by the
+                                        the history frame's last output beat       read check in 11 of 12
    plane end on the last row (control)  survives: the walker enters FINISH early,  caught by the walk end in 12 of 12 runs
                                         but FINISH acts as WALK until the real
                                         last part
-   row step bit 15 stuck on (new)       survives: the walker's row position        survives: 12 of 12 runs pass
-                                        gains 2^15 a row against 2^28 a cell, so
-                                        it fetches other lines, but every output
-                                        is right
+   row step bit 15 stuck on (new at     caught by ``test=extreme``: the walker's   caught in ``extreme`` by the scoreboard
+   981ea7e)                             row position gains 2^15 a row against      at row 256 of the 512 x 448 frame
+                                        2^28 a cell, and over 448 rows a warped
+                                        sample comes out wrong
    ===================================  =========================================  ==========================================
 
 The first failing line of the workload run, or of the first failing run::
@@ -299,6 +301,7 @@ The first failing line of the workload run, or of the first failing run::
    dup., port: %Error: tnr_tb_pkg.sv:38: Assertion failed in tnr_tb_pkg.fail: output: frame 9 (recovered, warped) cycle 250382 beat 0: sample Y (0, 0) is 44, expected 30 (current 23; cell 0 at (8, -136)/32, taps x 0 1 y 0 0 f 8 24, previous 25 51 25 51)
    pass:       %Error: tnr_tb_assertions.sv:200: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check.unnamedblk1: walk_pass[111] changed to 0 with no part of that index confirmed
    plane:      %Error: tnr_tb_assertions.sv:221: Assertion failed in tnr_tb.dut.u_cache_ctrl.u_walk_check: walker finished at part 3072, the last part of a 1024 x 32 frame is 4094
+   row step:   %Error: tnr_tb_pkg.sv:38: Assertion failed in tnr_tb_pkg.fail: output: frame 5 (tall, warped) cycle 315457 beat 32774: sample Y (24, 256) is 842, expected 841 (current 867; cell 217 at (750, 8063)/32, taps x 23 24 y 251 252 f 14 31, previous 847 816 811 855)
 
 The duplicate mutant removes the check of slot 0 against a new list's
 number, so a list that repeats the number of a list held in slot 0 takes
@@ -315,28 +318,31 @@ the build folder, bound to the bench top, wrote every change of the block's
 outputs with its cycle (both streams' tready, the output beat with its data
 in every cycle, the read address channel and ``rready``, the ring output and
 ``scan_out``) together with the handshakes of the first and last beats. The
-twelve runs of the unchanged RTL give 2,150,632 changes in ``clk`` and 2,688
-in ``ring_clk``. The pass bit and plane end copies give the same files in
-all twelve runs, so neither mutant is visible at the ports of any run.
+twelve runs of commit f0594ab on the unchanged RTL give 2,517,026 changes in
+``clk`` and 2,724 in ``ring_clk``. The pass bit and plane end copies give
+the same files in all twelve runs, so neither mutant is visible at the
+ports of any run.
 With the cache gate held on, every run differs. The cache controller sees
 the walker's offer one cycle earlier than it would through the closed gate,
 so the first read request and all later events of a walk come one cycle
 earlier, the output beats included. In the twelve runs of the unchanged
-RTL, 27 frames that were passed through with history are followed by a read
-request. It came 39 cycles after the frame's last output beat in 21 cases,
-in ten runs, and 83 to 9,050 cycles after it in the other six. The mutant
-makes it 38. Raiatea-TNR specification (Frames, lists and slots) now gives
+RTL, 28 frames that were passed through with history are followed by a read
+request. It came 39 cycles after the frame's last output beat in 22 cases,
+in eleven runs, and 83 to 9,050 cycles after it in the other six. The
+mutant makes it 38. Raiatea-TNR specification (Frames, lists and slots) now gives
 39 cycles as the least, and
 ``tnr_tb_axi_memory`` fails a new read request that comes earlier. The
-``latency`` and ``extreme`` runs have no walk at the least distance, so
-they pass on the mutant.
+``latency`` run has no walk at the least distance, so it passes on the
+mutant.
 
 The row step copy changes the read addresses and the output timing in 10
-of 12 runs but no output value. In the workload it reads 4,178 bursts
-instead of 4,174, and the frame leaves in 53,914 cycles instead of 53,698
-(0.9117 samples per lane and cycle). A port-level test of it needs either
-the walker's exact line fetches or a cycle figure for a whole frame, and
-neither is in the specification.
+of 12 runs of commit 981ea7e but no output value. In the workload it reads
+4,178 bursts instead of 4,174, and the frame leaves in 53,914 cycles
+instead of 53,698 (0.9117 samples per lane and cycle). Its error grows with
+the rows: the tall run (512 x 4320) fails at row 29, a 512 x 448 frame at
+row 256 and a 512 x 512 frame at row 178, while 512 x 64, 128 and 256
+pass. The ``extreme`` run therefore ends with the tall run's case at 448
+rows after a core reset, which adds about 3.3 s.
 
 The cache controller's bound of 7 cycles is set by an aborted walk whose
 last read beat comes after its frame has left, which no run of the bench

@@ -113,12 +113,11 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 - The RTL was changed after freeze (commits e611b9c and 77cffad), with its
   reasons in the specification (RTL freeze), runs/rtl_after_freeze.rst and
   runs/rtl_packed_arrays.rst.
-- Three mutants survive the draw of commit 981ea7e in sign-off's mutant
-  check, which sees only the ports of a flattened netlist (28 of 30 and
-  19 of 20 caught). White-box assertions in `make bench` catch the pass
-  bit and plane end survivors on hand-mutated copies of the RTL. The new
-  survivor in the walker's row step changes read addresses and timing but
-  no output, and nothing in the bench catches it (doc/verification.rst).
+- Two mutants survive sign-off's mutant check on commit f0594ab, which
+  sees only the ports of a flattened netlist (29 of 30 and 19 of 20
+  caught). White-box assertions in `make bench` catch both on
+  hand-mutated copies of the RTL, and neither changes any port in any run
+  (doc/verification.rst).
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
   synthesized cells on this host; one lane carries 4K60, not the planned
   8K60. The block is still about 1.3 times its planned cells (exact
