@@ -660,6 +660,7 @@ module tnr_tb;
     frame_record first;
     frame_record folded;
     frame_record sheared;
+    frame_record tall;
     list_record first_list;
     list_record folded_list;
     list_record sheared_list;
@@ -692,6 +693,10 @@ module tnr_tb;
     if (lanes > 1) begin
       check_warp_stats(sheared, sheared.stats.flagged + 1, 0);
     end
+
+    // 448 rows, so that a small error in the walker's row step adds up over the frame
+    core_reset();
+    tall_frame(448, tall);
   endtask
 
   task automatic test_altbase();
@@ -998,16 +1003,15 @@ module tnr_tb;
              (7680 / 24) * 32 + 2 * (3840 / 24) * 16);
   endtask
 
-  task automatic test_tall();
+  // the previous picture of a tall frame is placed in memory, so its history frame is small
+  task automatic tall_frame(int height, output frame_record measured);
     frame_record first;
-    frame_record measured;
     list_record first_list;
     list_record list;
     config_t c;
     frame_t previous;
 
-    start_clean();
-    c = region_config(512, 4320, 0);
+    c = region_config(512, height, 0);
     pattern_frame(c, 5, previous);
     image_frame(c, previous, memory);
     c = region_config(512, 32, 2);
@@ -1019,17 +1023,24 @@ module tnr_tb;
     queue_frame(first);
     number++;
 
-    c = region_config(512, 4320, 0);
+    c = region_config(512, height, 0);
     wait_copy(first_list);
     configure(c);
     list = send_list(number, rotated(c, 1.0));
-    measured = make_frame("tall", number, 512, 4320, 2, 1);
+    measured = make_frame("tall", number, 512, height, 2, 1);
     measured.expect_warp = 1;
     measured.own_previous = 1'b1;
     measured.previous = previous;
     queue_frame(measured);
     number++;
     wait_frame(measured, 8000000);
+  endtask
+
+  task automatic test_tall();
+    frame_record measured;
+
+    start_clean();
+    tall_frame(4320, measured);
     $display("FIGURE tall_samples_per_lane_cycle %0.4f", lane_rate(measured));
   endtask
 
@@ -1408,8 +1419,10 @@ module tnr_tb;
     list_record late;
     list_record first_list;
     list_record list;
+    list_record repeated;
     config_t c;
     longint start;
+    longint stalls;
 
     c = list_config(512, 32);
     configure(c);
@@ -1426,9 +1439,26 @@ module tnr_tb;
     end
     wait_frame(lonely, 60000);
 
+    // with both slots free the next list takes slot 0, and its number comes again with
+    // other features while it is held
     history(512, 32, first, first_list);
+    wait_frame(first, 60000);
     c = list_config(512, 32);
-    warped("recovered", c, rotated(c, 1.0), 12, first_list, measured, list);
+    configure(c);
+    list = send_list(number, rotated(c, 1.0));
+    wait_copy(list);
+    stalls = u_feat.stall_cycles;
+    repeated = send_list(number, shifted(c, 16, 0));
+    start = cycle;
+    while (!(repeated.complete && u_feat.idle()) && cycle - start < 4000) begin
+      @(posedge clk);
+    end
+    if (!repeated.complete || !u_feat.idle() || repeated.kept || u_feat.stall_cycles != stalls) begin
+      fail($sformatf("pairing: a second list %0d was not consumed at full rate and discarded (%0d stalls)",
+                     repeated.number, u_feat.stall_cycles - stalls));
+    end
+    measured = send_frame("recovered", number, 512, 32, 12, 1);
+    number++;
     wait_frame(measured, 200000);
   endtask
 
