@@ -685,6 +685,29 @@ The formats were reviewed like the plan (design review document, formats
 review). Synthesis gives 110,271 cells with 34,165 registers, against
 108,025 and 33,904 before (runs/identity_mesh_formats.rst).
 
+Netlist freeze
+--------------
+
+The netlist is frozen with the RTL, constraints and flow of commit
+e1afe19, whose number formats were the last base change. Its base
+database is ``build/flow/orfs/results/asap7/tnr/base/6_final.odb``, which
+``make final`` builds from committed files at the flow's fixed eight
+threads (``NUM_CORES``), with its DEF, netlist, SPEF and GDS beside it in
+``build/flow/final``. The ECO scripts of the revision start from it.
+
+Two builds of these inputs were compared with ``make compare-builds``: the
+flow of commit e1afe19 in a working checkout and the flow of the whole
+sign-off of commit 5c2dfe7 in a clean clone. The database, the DEF and both
+netlists are equal byte for byte, and the GDS record by record apart from
+the dates in its headers (runs/signoff_whole_r5.rst). The frozen netlist
+has 110,243 synthesized cells (34,165 registers) and 139,450 routed
+standard cells; sign-off gives setup +10.2 ps at SS, hold +9.4 ps at FF,
+a static IR drop of 2.50% and 225.0 mW at the typical corner.
+
+From the freeze on, the base's RTL, constraints and flow change only for a
+reason from a report, a review or a failing test, and the revision's
+changes are patches in ``eco/`` on copies of the frozen sources.
+
 Useful skew
 -----------
 

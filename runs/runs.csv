@@ -59,3 +59,5 @@ signoff_whole_r2,2026-12-25,commit 8a2f916 (flow of e02db2e),signoff,11.4,0.0,9.
 rtl_array_names,2026-12-25,commit 78f13cd (array bits named as Yosys with slang),final; whole signoff stopped after rtl,7.0,0.0,6.6,0,0,23966,135751,rtl_array_names.rst
 signoff_whole_r3,2026-12-25,commit b5a0e02 (five arrays packed; array bits named as Yosys with slang),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r3.rst
 signoff_whole_r4,2026-12-25,commit ca22772 (idle power script with the register record),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r4.rst
+identity_mesh_formats,2026-12-25,commit e1afe19 (24- and 28-bit cell reciprocals; positions rounded),final,7.3,0.0,9.5,0,0,,110271,identity_mesh_formats.rst
+signoff_whole_r5,2026-12-25,commit 5c2dfe7 (netlist of e1afe19; rtl check failed on a short write and passed alone),signoff,10.2,0.0,9.4,0,0,24163,139450,signoff_whole_r5.rst
