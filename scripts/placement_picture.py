@@ -228,6 +228,17 @@ def assign_units(design, seeds, neutral):
         for cell, _ in connections:
             if units and cell != "PIN" and cell not in label and cell not in neutral:
                 label[cell] = Counter(units).most_common(1)[0][0]
+
+    # a cell whose every net is above the fanout limit takes the unit of most cells on its nets
+    votes = defaultdict(Counter)
+    for _, connections in design["nets"]:
+        units = Counter(label[cell] for cell, _ in connections if cell in label)
+        for cell, _ in connections:
+            if cell != "PIN" and cell not in label and cell not in neutral:
+                votes[cell].update(units)
+    for cell, units in votes.items():
+        if units:
+            label[cell] = units.most_common(1)[0][0]
     return label, ports
 
 
@@ -378,7 +389,9 @@ def main():
         with open(args.counts, "w") as handle:
             handle.write("\n".join(report) + "\n")
     if counts["other/unreached"]:
-        sys.exit("placement_picture: cells without a unit that are neither clock, repair nor physical cells")
+        unreached = sorted(name for name, kind in classes.items() if kind == "other/unreached")
+        sys.exit("placement_picture: cells without a unit that are neither clock, repair nor physical cells: "
+                 + ", ".join(unreached[:10]))
 
     canvas = Canvas()
     left, bottom, right, top = [value / dbu for value in design["die"]]

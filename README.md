@@ -9,8 +9,8 @@ at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
 ![placement by unit](doc/placement.png)
 
-The final layout of commit ca22772 from its whole run
-(runs/signoff_whole_r4.rst), with the standard cells coloured by unit, the
+The final layout of commit 5c2dfe7 from its whole run
+(runs/signoff_whole_r5.rst), with the standard cells coloured by unit, the
 SRAM groups named and the pins drawn at their edges. Cells whose names lost
 their hierarchy in synthesis are given the unit of their nearest named
 neighbours through the nets, and doc/placement.txt counts the cells of each
