@@ -45,16 +45,17 @@ log_file: eqcheck.log
 endef
 export eq_job
 
-# one proof in its own folder, given the netlist and the folder; eqcheck
-# refuses paths through a link and inputs in its working folder, so it runs
-# in the resolved folder with every input one level below
+# one proof in its own folder, given the netlist and the folder, and for an ECO
+# its sources and the hints of its synthesis; eqcheck refuses paths through a
+# link and inputs in its working folder, so it runs in the resolved folder with
+# every input one level below
 define eq_prove
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top tnr -G LANES=$(LANES) --names slang $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --threads $(EQ_THREADS) --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SOURCES) \
+	  --threads $(EQ_THREADS) --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(or $(3),$(RTL_SOURCES)) \
 	  > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
 	$(call EQ_CANDIDATE,$(1)) > $(2)/in/net.v
-	cp -rl $(EQ_HINTS) $(2)/in/hints 2>/dev/null || { rm -rf $(2)/in/hints; cp -r $(EQ_HINTS) $(2)/in/hints; }
+	cp -rl $(or $(4),$(EQ_HINTS)) $(2)/in/hints 2>/dev/null || { rm -rf $(2)/in/hints; cp -r $(or $(4),$(EQ_HINTS)) $(2)/in/hints; }
 	echo "$$eq_job" > $(2)/job.yaml
 	@folder=$$(realpath $(2)) && start=$$(date +%s) && \
 	  (cd $$folder && eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > exit.txt) && \
@@ -68,7 +69,7 @@ endef
 # the netlist of the last layout, written by openroad from its DEF
 EQ_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-$(EQ_BUILD)/tnr.v: $(EQ_DEF)
+define eq_netlist
 	mkdir -p $(@D)
 	printf '%s\n' "read_lef $(EQ_PLATFORM)/lef/asap7_tech_1x_201209.lef" \
 	  $(foreach vt,R L SL,"read_lef $(EQ_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef") \
@@ -76,6 +77,10 @@ $(EQ_BUILD)/tnr.v: $(EQ_DEF)
 	  "read_def $(abspath $<)" "write_verilog $(abspath $@)" > $(@D)/netlist.tcl
 	openroad -exit -no_init -threads $(EQ_THREADS) $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; exit 1; }
+endef
+
+$(EQ_BUILD)/tnr.v: $(EQ_DEF)
+	$(eq_netlist)
 
 # only exit 0 is a proof; 1 is a difference and 2 no answer
 equivalence: $(EQ_NETLIST) $(TNR_NETLIST)
@@ -104,3 +109,20 @@ equivalence-fault: $(EQ_NETLIST) $(TNR_NETLIST)
 
 # the proof and its fault case close the flow in CI
 flow-ci: equivalence equivalence-fault
+
+# each ECO's final netlist against its patched sources, with the hints of its own synthesis
+.PHONY: equivalence-eco1 equivalence-rev
+
+$(ECO1)/equivalence/tnr.v: $(ECO1)/final/tnr.def
+	$(eq_netlist)
+
+$(ECO_REV)/equivalence/tnr.v: $(ECO_REV)/final/tnr.def
+	$(eq_netlist)
+
+equivalence-eco1: $(ECO1)/equivalence/tnr.v $(ECO1)/synth/tnr.v
+	$(call eq_prove,$<,$(ECO1)/equivalence/pass,$(ECO1_RTL),$(ECO1)/synth/hints)
+	@test "$$(cat $(ECO1)/equivalence/pass/exit.txt)" = 0 || { tail -20 $(ECO1)/equivalence/pass/eqcheck.out; exit 1; }
+
+equivalence-rev: $(ECO_REV)/equivalence/tnr.v $(ECO_REV)/synth/tnr.v
+	$(call eq_prove,$<,$(ECO_REV)/equivalence/pass,$(ECO_REV_RTL),$(ECO_REV)/synth/hints)
+	@test "$$(cat $(ECO_REV)/equivalence/pass/exit.txt)" = 0 || { tail -20 $(ECO_REV)/equivalence/pass/eqcheck.out; exit 1; }
