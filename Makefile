@@ -19,6 +19,7 @@ signoff-function:
 	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/function
 
 -include flow.mk
+include flow_eco.mk
 include tools/equivalence.mk
 -include sim.mk
 -include checks.mk

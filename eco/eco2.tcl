@@ -1,0 +1,61 @@
+# ECO 2 on the database of ECO 1: the blend path's threshold, a ring register with its
+# snapshot copy, copied in from the revised synthesized netlist by the edit list that
+# the patch generator writes
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(TNR_SCRIPTS)/reports.tcl
+source $::env(TNR_SCRIPTS)/eco_edits.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(TNR_SCRIPTS)/grt_setup.tcl
+
+# the edits, with the global router following each change
+global_route -start_incremental
+source $::env(TNR_ECO_PATCH)
+
+# new cells only are placed, clocked beside their siblings and stitched into the scan
+# chains; the rest stay where they are
+eco_place
+eco_join
+eco_drop_empty_nets
+eco_legalize [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
+
+# the touched nets are routed again
+eco_unroute
+global_route -end_incremental
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+tnr_extract eco_route
+tnr_report eco_route
+
+# one round of incremental repair where the new logic misses setup, hold or a limit;
+# the cells that it adds or resizes are the only ones placed again
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) || $misses > 0} {
+  set masters [eco_masters]
+  global_route -start_incremental
+  if {[info exists ::env(TNR_ECO_REPAIR_SETTINGS)]} {
+    source $::env(TNR_ECO_REPAIR_SETTINGS)
+  } else {
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  eco_legalize [eco_changed $masters]
+  eco_unroute
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  tnr_extract eco_repair
+  tnr_report eco_repair
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

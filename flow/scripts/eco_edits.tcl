@@ -1,0 +1,381 @@
+# the edits of a functional ECO, as the patch generator lists them, on the loaded database.
+# New cells are placed, clocked and stitched once all of them exist; every net whose pins
+# change is kept for the router.
+
+set ::eco_new {}
+set ::eco_nets [dict create]
+set ::eco_pending {}
+set ::eco_locked {}
+
+# the database escapes brackets in instance names
+proc eco_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 971 "no net $name"
+  }
+  return $net
+}
+
+proc eco_find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_touch {net} {
+  dict set ::eco_nets [$net getName] 1
+}
+
+proc eco_rename {name new} {
+  [eco_find_inst $name] rename [eco_escape $new]
+}
+
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master pins} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 973 "no cell $master for $name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $cell [eco_escape $name]]
+  foreach {pin name} $pins {
+    set net [eco_find_net $name]
+    [$inst findITerm $pin] connect $net
+    eco_touch $net
+  }
+  lappend ::eco_new $inst
+  return $inst
+}
+
+# siblings are found now, since renames follow
+proc eco_siblings {names} {
+  return [lmap name $names {expr {[string match net:* $name] ? $name : [eco_find_inst $name]}}]
+}
+
+proc eco_register {name master data output siblings} {
+  set inst [eco_cell $name $master [list D $data QN $output]]
+  lappend ::eco_pending [list register $inst [eco_siblings $siblings]]
+}
+
+proc eco_clock_gate {name master enable clock siblings} {
+  set inst [eco_cell $name $master [list ENA $enable GCLK $clock]]
+  lappend ::eco_pending [list gate $inst [eco_siblings $siblings]]
+}
+
+proc eco_reclock {name siblings} {
+  lappend ::eco_pending [list reclock [eco_find_inst $name] [eco_siblings $siblings]]
+}
+
+proc eco_connect {name pin net} {
+  set iterm [[eco_find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  set net [eco_find_net $net]
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc eco_connect_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  eco_touch [$bterm getNet]
+  $bterm disconnect
+  set net [eco_find_net $net]
+  $bterm connect $net
+  eco_touch $net
+}
+
+proc eco_remove {name} {
+  set inst [eco_find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      eco_touch [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# the scan chain closes over a removed register
+proc eco_remove_register {name} {
+  set inst [eco_find_inst $name]
+  set scan_in [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $scan_in
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_in
+  }
+  eco_remove $name
+}
+
+# nets that the edits left without pins
+proc eco_drop_empty_nets {} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $::eco_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      dict unset ::eco_nets $name
+    }
+  }
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_placed {inst} {
+  return [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+}
+
+# new cells start in the middle of the placed cells that they share a net with, those
+# next to placed cells first; nets of more than 24 pins are left out of the middle
+proc eco_place {} {
+  set todo $::eco_new
+  while {[llength $todo]} {
+    set left {}
+    foreach inst $todo {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [eco_placed $neighbour]} {
+            lassign [eco_centre $neighbour] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs]} {
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setPlacementStatus PLACED
+      } else {
+        lappend left $inst
+      }
+    }
+    if {[llength $left] == [llength $todo]} {
+      utl::error FLW 974 "[llength $left] new cells have no placed neighbour"
+    }
+    set todo $left
+  }
+}
+
+proc eco_distance {one two} {
+  lassign [eco_centre $one] x1 y1
+  lassign [eco_centre $two] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc eco_nearest {inst others} {
+  set best ""
+  foreach other $others {
+    set distance [eco_distance $inst $other]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# clock port of a pin, followed back through buffers, inverters and clock gates
+proc eco_clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# the scan flip-flops of the database by distance from an instance
+proc eco_flops_by_distance {inst} {
+  set flops {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other ne $inst && [string match SDFH* [[$other getMaster] getName]] && [lsearch -exact $::eco_new $other] < 0} {
+      lappend flops [list [eco_distance $inst $other] $other]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}]
+}
+
+# a new register goes into the chain of its clock domain right after the nearest
+# flip-flop of that domain, which the chain then reaches through it
+proc eco_stitch {inst} {
+  set domain [eco_clock_port [$inst findITerm CLK]]
+  foreach flop [eco_flops_by_distance $inst] {
+    if {[eco_clock_port [$flop findITerm CLK]] ne $domain} {
+      continue
+    }
+    set output [[$flop findITerm QN] getNet]
+    set next [lmap iterm [$output getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+    set ports [$output getBTerms]
+    if {![llength $next] && ![llength $ports]} {
+      continue
+    }
+    # a chain must not end on the first stage of a synchronizer
+    if {[llength $ports] && [regexp {(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]} {
+      continue
+    }
+    set own [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $output
+    foreach iterm $next {
+      $iterm disconnect
+      $iterm connect $own
+    }
+    foreach bterm $ports {
+      $bterm disconnect
+      $bterm connect $own
+    }
+    eco_touch $output
+    eco_touch $own
+    utl::info FLW 975 "[$inst getName] follows [$flop getName] in the scan chain of $domain"
+    return
+  }
+  utl::error FLW 976 "no scan chain of $domain for [$inst getName]"
+}
+
+# new registers and gates take the clock and scan enable nets of their nearest sibling
+# in the tree (a new gate's own clock where that is their parent); new registers then
+# join a scan chain
+proc eco_join {} {
+  foreach item $::eco_pending {
+    lassign $item kind inst siblings
+    if {[string match net:* [lindex $siblings 0]]} {
+      set clock [eco_find_net [string range [lindex $siblings 0] 4 end]]
+      set neighbour [lindex [eco_flops_by_distance $inst] 0]
+    } else {
+      set neighbour [eco_nearest $inst $siblings]
+      set clock [[$neighbour findITerm CLK] getNet]
+    }
+    set enable [[$neighbour findITerm SE] getNet]
+    foreach {pin net} [list CLK $clock SE $enable] {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        eco_touch [$iterm getNet]
+        $iterm disconnect
+      }
+      # the scan enable tree is kept as built, so it opens for the new load only
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm connect $net
+      $net setDoNotTouch $kept
+      eco_touch $net
+    }
+    utl::info FLW 977 "[$inst getName] is clocked by [$clock getName] beside [$neighbour getName]"
+  }
+  foreach item $::eco_pending {
+    lassign $item kind inst
+    if {$kind eq "register"} {
+      eco_stitch $inst
+    }
+  }
+}
+
+# every placed cell but the given ones is locked for the legalizer, and placed again after
+proc eco_lock {free} {
+  set ::eco_locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend ::eco_locked $inst
+    }
+  }
+}
+
+proc eco_unlock {} {
+  foreach inst $::eco_locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::eco_locked {}
+}
+
+proc eco_legalize {free} {
+  eco_lock $free
+  detailed_placement
+  eco_unlock
+  foreach inst [dict keys $free] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+}
+
+# the touched nets lose their wires, so the router draws them anew
+proc eco_unroute {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [dict keys $::eco_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 978 "$count touched nets unrouted"
+}
+
+# cells that a repair added or resized since a record of the masters
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc eco_changed {masters} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      dict set changed $inst 1
+    }
+  }
+  return $changed
+}

@@ -1,0 +1,138 @@
+# functional ECOs on the routed base. Each ECO synthesizes its patched copy of the
+# sources, compares that netlist with the one before it, copies the changed logic into
+# the database before it, routes it and finishes it as the flow's final stage does.
+# ECO 1 starts from the base flow build, ECO 2 from ECO 1; rev holds both.
+ECO_BUILD ?= $(BUILD)/eco
+ECO1 = $(ECO_BUILD)/eco1
+ECO_REV = $(ECO_BUILD)/rev
+ECO_THREADS ?= 4
+
+# the patched sources of each copy; eco.mk makes them
+ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL_SOURCES))
+ECO_REV_RTL = $(addprefix $(ECO_REV)/src/,$(RTL_SOURCES))
+
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram_256x128.lib
+
+# the router's own repair settings for an ECO, kept with the tool layer
+ECO_REPAIR_SETTINGS = tools/eco_repair.tcl
+
+# the flow run in an ECO's own folder, given the folder
+eco_orfs = $(ORFS) WORK_HOME=$(abspath $(1)/orfs) TNR_REPORTS=$(abspath $(1)) \
+	TNR_NETLIST=$(abspath $(1)/synth/tnr.v) TNR_OUTLINE=$(abspath $(1)/outline.mk) NUM_CORES=$(ECO_THREADS) \
+	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS)
+eco_results = $(1)/orfs/results/asap7/tnr/base
+
+.PHONY: eco1 rev
+
+eco1: $(ECO1)/final/tnr.gds $(ECO1)/design.json
+rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/design.json
+
+# design.json of each patched copy, for its sign-off configuration
+$(ECO1)/design.json: design.json scripts/eco_design.py $(ECO1_RTL)
+	python3 scripts/eco_design.py design.json $(ECO1)/src $@
+
+$(ECO_REV)/design.json: design.json scripts/eco_design.py $(ECO_REV_RTL)
+	python3 scripts/eco_design.py design.json $(ECO_REV)/src $@
+
+# synthesis of a patched copy, in the ECO's folder
+$(ECO1)/synth/tnr.v: $(ECO1_RTL) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL))
+
+$(ECO_REV)/synth/tnr.v: $(ECO_REV_RTL) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL))
+
+# the database that an ECO starts from, its connectivity, and the edit list against the
+# netlist before it; each step runs again only when the content of an input changes
+define eco_start
+	mkdir -p $(2)
+	cp $(1)/outline.mk $(2)/outline.mk
+	TNR_ECO_START=$(abspath $(call eco_results,$(1)))/6_final.odb TNR_ECO_DUMP=$(abspath $(2))/start.txt \
+	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/eco_dump.tcl \
+	  > $(2)/dump.log 2>&1 || (tail -20 $(2)/dump.log; exit 1)
+endef
+
+define eco_patch
+	python3 scripts/eco_patch.py --base $(1) --revised $(2)/synth/tnr.v --layout $(2)/start.txt \
+	  --liberty $(ECO_LIBERTY) --tag $(3) --out $(2)/patch.tcl --report $(2)/patch.txt \
+	  > $(2)/patch.log 2>&1 || (cat $(2)/patch.log; exit 1)
+	cat $(2)/patch.log
+endef
+
+# the ECO script on the start database, given the script, the ECO's folder, its name and
+# the start folder; it writes 5_4_eco.odb for the final stage
+define eco_run
+	mkdir -p $(call eco_results,$(2))
+	ln -sf $(abspath $(call eco_results,$(4)))/6_final.odb $(call eco_results,$(2))/eco_start.odb
+	ln -sf $(abspath $(call eco_results,$(4)))/6_final.sdc $(call eco_results,$(2))/eco_start.sdc
+	$(call eco_orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=5_5_$(3) \
+	  TNR_ECO_PATCH=$(abspath $(2))/patch.tcl > $(2)/eco.log 2>&1 || (tail -30 $(2)/eco.log; exit 1)
+	rm -f $(call eco_results,$(2))/eco_route.spef $(call eco_results,$(2))/eco_repair.spef
+endef
+
+# fillers, the final database, DEF, netlist, SPEF and reports, then the merged GDS
+define eco_final
+	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_report \
+	  > $(1)/final.log 2>&1 || (tail -30 $(1)/final.log; exit 1)
+	mkdir -p $(1)/final
+	ln -f $(call eco_results,$(1))/6_final.def $(1)/final/tnr.def
+	$(call eco_orfs,$(1)) do-gds > $(1)/gds.log 2>&1 || (tail -30 $(1)/gds.log; exit 1)
+	ln -f $(call eco_results,$(1))/6_final.gds $(1)/final/tnr.gds
+endef
+
+eco_time = @echo "$(1) $$(( $$(date +%s) - $$(cat $(2)/.start) )) s" >> $(2)/times.txt
+
+$(ECO1)/stamps/patch.sha: $(FINAL_DEF) $(ECO1)/synth/tnr.v FORCE
+	$(call stamp,$(call eco_results,$(FLOW_BUILD))/6_final.odb $(TNR_NETLIST) $(ECO1)/synth/tnr.v \
+	  scripts/eco_patch.py flow/scripts/eco_dump.tcl)
+
+$(ECO1)/patch.tcl: $(ECO1)/stamps/patch.sha
+	@date +%s > $(ECO1)/.start
+	$(call eco_start,$(FLOW_BUILD),$(ECO1))
+	$(call eco_patch,$(TNR_NETLIST),$(ECO1),eco1)
+	$(call eco_time,patch,$(ECO1))
+
+$(ECO1)/stamps/eco.sha: $(ECO1)/patch.tcl FORCE
+	$(call stamp,$(call eco_results,$(FLOW_BUILD))/6_final.odb $(ECO1)/patch.tcl eco/eco1.tcl flow/scripts/eco_edits.tcl flow/scripts/reports.tcl \
+	  flow/scripts/grt_setup.tcl flow/config.mk $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+
+$(call eco_results,$(ECO1))/5_4_eco.odb: $(ECO1)/stamps/eco.sha
+	@date +%s > $(ECO1)/.start
+	$(call eco_run,eco/eco1.tcl,$(ECO1),eco1,$(FLOW_BUILD))
+	$(call eco_time,eco,$(ECO1))
+
+$(ECO1)/final/tnr.def: $(call eco_results,$(ECO1))/5_4_eco.odb flow/scripts/final.tcl
+	@date +%s > $(ECO1)/.start
+	$(call eco_final,$(ECO1))
+	$(call eco_time,final,$(ECO1))
+
+$(ECO1)/final/tnr.gds: $(ECO1)/final/tnr.def
+
+$(ECO_REV)/stamps/patch.sha: $(ECO1)/final/tnr.def $(ECO_REV)/synth/tnr.v FORCE
+	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO1)/synth/tnr.v $(ECO_REV)/synth/tnr.v \
+	  scripts/eco_patch.py flow/scripts/eco_dump.tcl)
+
+$(ECO_REV)/patch.tcl: $(ECO_REV)/stamps/patch.sha
+	@date +%s > $(ECO_REV)/.start
+	$(call eco_start,$(ECO1),$(ECO_REV))
+	$(call eco_patch,$(ECO1)/synth/tnr.v,$(ECO_REV),eco2)
+	$(call eco_time,patch,$(ECO_REV))
+
+$(ECO_REV)/stamps/eco.sha: $(ECO_REV)/patch.tcl FORCE
+	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO_REV)/patch.tcl eco/eco2.tcl flow/scripts/eco_edits.tcl flow/scripts/reports.tcl \
+	  flow/scripts/grt_setup.tcl flow/config.mk $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+
+$(call eco_results,$(ECO_REV))/5_4_eco.odb: $(ECO_REV)/stamps/eco.sha
+	@date +%s > $(ECO_REV)/.start
+	$(call eco_run,eco/eco2.tcl,$(ECO_REV),eco2,$(ECO1))
+	$(call eco_time,eco,$(ECO_REV))
+
+$(ECO_REV)/final/tnr.def: $(call eco_results,$(ECO_REV))/5_4_eco.odb flow/scripts/final.tcl
+	@date +%s > $(ECO_REV)/.start
+	$(call eco_final,$(ECO_REV))
+	$(call eco_time,final,$(ECO_REV))
+
+$(ECO_REV)/final/tnr.gds: $(ECO_REV)/final/tnr.def
+
