@@ -25,10 +25,10 @@ eco_orfs = $(ORFS) WORK_HOME=$(abspath $(1)/orfs) TNR_REPORTS=$(abspath $(1)) \
 	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS)
 eco_results = $(1)/orfs/results/asap7/tnr/base
 
-.PHONY: eco1 rev
+.PHONY: eco1 rev eco-moves eco-moves-fault
 
-eco1: $(ECO1)/final/tnr.gds $(ECO1)/design.json
-rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/design.json
+eco1: $(ECO1)/final/tnr.gds $(ECO1)/moves.txt $(ECO1)/design.json
+rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/moves.txt $(ECO_REV)/design.json
 
 # design.json of each patched copy, for its sign-off configuration
 $(ECO1)/design.json: design.json scripts/eco_design.py $(ECO1_RTL)
@@ -136,3 +136,23 @@ $(ECO_REV)/final/tnr.def: $(call eco_results,$(ECO_REV))/5_4_eco.odb flow/script
 
 $(ECO_REV)/final/tnr.gds: $(ECO_REV)/final/tnr.def
 
+# cells added, removed, resized and moved against the base layout
+CHECK_ECO_MOVES = python3 scripts/check_eco_moves.py $(FINAL_DEF)
+
+$(ECO1)/moves.txt: $(ECO1)/final/tnr.def scripts/check_eco_moves.py
+	set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $@.new && mv $@.new $@
+
+$(ECO_REV)/moves.txt: $(ECO_REV)/final/tnr.def scripts/check_eco_moves.py
+	set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $@.new && mv $@.new $@
+	python3 scripts/check_eco_moves.py $(ECO1)/final/tnr.def $< > $(ECO_REV)/moves_after_eco1.txt
+
+eco-moves: $(ECO1)/moves.txt $(ECO_REV)/moves.txt
+
+# a copy of ECO 1's layout with 2% of the cells shifted by a site must fail the check
+eco-moves-fault: $(ECO1)/final/tnr.def
+	python3 scripts/check_eco_moves.py --shift 2 --out $(ECO1)/shifted.def $(FINAL_DEF) $<
+	@if $(CHECK_ECO_MOVES) $(ECO1)/shifted.def > $(ECO1)/shifted.log 2>&1; then \
+	  cat $(ECO1)/shifted.log; echo "check_eco_moves passed a layout with 2% of its cells shifted"; exit 1; \
+	fi
+	@grep '^FAIL moved' $(ECO1)/shifted.log || { cat $(ECO1)/shifted.log; exit 1; }
+	@echo "shifted cells: failed as expected"

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Cells that an ECO added, removed, resized and moved, against the base layout's DEF.
+Fill cells are counted apart, since the final stage places them anew."""
+
+import argparse
+import re
+import sys
+
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)")
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def read_components(path):
+    """Name to (master, status, x, y, orientation) from the COMPONENTS section."""
+    components = {}
+    with open(path) as handle:
+        inside = False
+        statement = ""
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.search(statement)
+            statement = ""
+            if not match:
+                continue
+            name, master, rest = match.groups()
+            place = PLACEMENT.search(rest)
+            if place:
+                status, x, y, orientation = place.groups()
+                components[name] = (master, status, int(x), int(y), orientation)
+            else:
+                components[name] = (master, "UNPLACED", 0, 0, "")
+    if not components:
+        raise SystemExit("no components in %s" % path)
+    return components
+
+
+def is_fill(master):
+    return master.startswith("FILLER")
+
+
+def compare(base, eco):
+    counts = {"added": [], "removed": [], "resized": [], "moved": [], "fill_added": 0, "fill_removed": 0}
+    for name, (master, status, x, y, orientation) in eco.items():
+        if name not in base:
+            if is_fill(master):
+                counts["fill_added"] += 1
+            else:
+                counts["added"].append(name)
+            continue
+        old = base[name]
+        if is_fill(master) or is_fill(old[0]):
+            if (old[0], old[2], old[3], old[4]) != (master, x, y, orientation):
+                counts["fill_removed"] += 1
+                counts["fill_added"] += 1
+            continue
+        if old[0] != master:
+            counts["resized"].append(name)
+        if (old[2], old[3], old[4]) != (x, y, orientation):
+            counts["moved"].append(name)
+    for name, (master, *_) in base.items():
+        if name not in eco:
+            if is_fill(master):
+                counts["fill_removed"] += 1
+            else:
+                counts["removed"].append(name)
+    return counts
+
+
+# a copy of the DEF in which the given share of the base's cells is shifted by one site
+def shift(path, out, share):
+    components = read_components(path)
+    cells = sorted(name for name, item in components.items() if not is_fill(item[0]) and item[1] == "PLACED")
+    count = int(len(cells) * share / 100.0) + 1
+    chosen = set(cells[:count])
+    with open(path) as source, open(out, "w") as target:
+        for line in source:
+            match = COMPONENT.search(line)
+            if match and match.group(1) in chosen:
+                line = PLACEMENT.sub(lambda m: "+ %s ( %d %s ) %s" % (m.group(1), int(m.group(2)) + 54, m.group(3), m.group(4)),
+                                     line)
+            target.write(line)
+    print("shifted %d cells of %s by one site into %s" % (count, path, out))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base", help="DEF of the base layout")
+    parser.add_argument("eco", help="DEF of the layout after the ECO")
+    parser.add_argument("--limit-pct", type=float, default=1.0, help="moved cells, share of the base's cells")
+    parser.add_argument("--list", type=int, default=10, help="names listed of each kind")
+    parser.add_argument("--shift", type=float, help="write a copy of ECO with this share of cells shifted, to OUT")
+    parser.add_argument("--out")
+    args = parser.parse_args()
+
+    if args.shift is not None:
+        shift(args.eco, args.out, args.shift)
+        return
+
+    base = read_components(args.base)
+    eco = read_components(args.eco)
+    cells = sum(1 for master, *_ in base.values() if not is_fill(master))
+    counts = compare(base, eco)
+    limit = cells * args.limit_pct / 100.0
+    print("base cells %d (fill cells apart), limit %.0f moved (%.1f%%)" % (cells, limit, args.limit_pct))
+    for kind in ("added", "removed", "resized", "moved"):
+        names = counts[kind]
+        print("%s %d (%.3f%%)" % (kind, len(names), 100.0 * len(names) / cells))
+        for name in sorted(names)[:args.list]:
+            print("  %s" % name)
+    print("fill cells added %d, removed %d" % (counts["fill_added"], counts["fill_removed"]))
+    if len(counts["moved"]) > limit:
+        print("FAIL moved: %d cells moved, over %.1f%% of the base's %d" % (len(counts["moved"]), args.limit_pct, cells))
+        sys.exit(1)
+    print("PASS moved")
+
+
+if __name__ == "__main__":
+    main()
