@@ -1,16 +1,16 @@
 FLOW_BUILD ?= $(BUILD)/flow
-TNR_NETLIST = $(FLOW_BUILD)/synth/tnr.v
-TNR_OUTLINE = $(FLOW_BUILD)/outline.mk
-ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/tnr/base
-PLACED_DEF = $(FLOW_BUILD)/place/placed.def
+TNR_NETLIST ?= $(FLOW_BUILD)/synth/tnr.v
+TNR_OUTLINE ?= $(FLOW_BUILD)/outline.mk
+ORFS_RESULTS ?= $(FLOW_BUILD)/orfs/results/asap7/tnr/base
+PLACED_DEF ?= $(FLOW_BUILD)/place/placed.def
 
 # each later stage saves its database, and the next starts from it
 CTS_ODB = $(ORFS_RESULTS)/4_cts.odb
 GRT_ODB = $(ORFS_RESULTS)/5_1_grt.odb
 ROUTE_ODB = $(ORFS_RESULTS)/5_2_route.odb
 ECO_ODB = $(ORFS_RESULTS)/5_4_eco.odb
-FINAL_DEF = $(FLOW_BUILD)/final/tnr.def
-FINAL_GDS = $(FLOW_BUILD)/final/tnr.gds
+FINAL_DEF ?= $(FLOW_BUILD)/final/tnr.def
+FINAL_GDS ?= $(FLOW_BUILD)/final/tnr.gds
 
 RTL_SOURCES ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SCRIPTS = $(addprefix flow/scripts/,floorplan_setup.tcl scan_swap.tcl pins.tcl macros.tcl taps.tcl grid.tcl \
@@ -37,10 +37,14 @@ $(TNR_LANES): FORCE
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
+# with LAYOUT_READ_ONLY set, the netlist, the placed and the final DEF have no rule:
+# the own checks of a configuration read them and never start the flow
+ifndef LAYOUT_READ_ONLY
 $(TNR_NETLIST): $(RTL_SOURCES) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
 	$(call stage_start,synth)
 	$(call synthesize,$(@D),$(LANES),$(RTL_SOURCES))
 	$(call stage_end,synth)
+endif
 
 # outline: sized from the synthesized area until the RTL freeze, fixed in flow/config.mk since
 $(TNR_OUTLINE): $(TNR_NETLIST) flow/scripts/outline.tcl flow/config.mk
@@ -61,6 +65,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(TNR_OUTLINE) $(FLOW_SCRIPTS)
 
 place: $(PLACED_DEF)
 
+ifndef LAYOUT_READ_ONLY
 $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(LAYOUT_SETTINGS)
 	$(call stage_start,place)
 	mkdir -p $(@D)
@@ -71,17 +76,27 @@ $(PLACED_DEF): $(ORFS_RESULTS)/2_floorplan.odb flow/scripts/report_place.tcl $(L
 	$(ORFS) 3_3_place_gp.odb.def > /dev/null
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb.def $(@D)/global_placed.def
 	$(call stage_end,place)
+endif
 
-# the committed pictures: the routed layout, and the congestion of a global route of the tree's placement
-pictures: $(ROUTE_ODB)
-	@for picture in layout:route congestion:grt; do \
+# the committed pictures: the routed layout, the congestion of a global route of the
+# tree's placement, and the final placement with its cells coloured by unit
+PICTURE_THREADS ?= 4
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+pictures: $(ROUTE_ODB) $(FINAL_DEF)
+	@for picture in routed:route congestion:grt; do \
 	  kind=$${picture%%:*}; stage=$${picture##*:}; \
 	  QT_QPA_PLATFORM=offscreen TNR_PICTURE=$$kind TNR_PICTURE_DEF=$(abspath $(FLOW_BUILD))/$$stage/$$stage.def \
 	  TNR_PICTURE_PNG=$(abspath $(FLOW_BUILD))/$$stage/$$kind.png \
-	  openroad -exit -no_init -threads 8 flow/scripts/pictures.tcl > $(FLOW_BUILD)/$$stage/$$kind.log 2>&1 \
+	  openroad -exit -no_init -threads $(PICTURE_THREADS) flow/scripts/pictures.tcl > $(FLOW_BUILD)/$$stage/$$kind.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$$stage/$$kind.log; exit 1; }; \
 	  cp $(FLOW_BUILD)/$$stage/$$kind.png doc/$$kind.png; \
 	done
+	python3 scripts/placement_picture.py $(FINAL_DEF) $(FLOW_BUILD)/final/placement.png \
+	  --counts $(FLOW_BUILD)/final/placement.txt --run "$(PICTURE_RUN)" \
+	  > $(FLOW_BUILD)/final/placement.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/placement.log; exit 1; }
+	cp $(FLOW_BUILD)/final/placement.png doc/placement.png
+	cp $(FLOW_BUILD)/final/placement.txt doc/placement.txt
 
 SIGNOFF_JOBS ?= 4
 
@@ -167,12 +182,14 @@ final: $(FINAL_GDS)
 $(STAMPS)/final.sha: $(ECO_ODB) FORCE
 	$(call stamp,$(ECO_ODB) flow/config.mk flow/route.mk flow/scripts/final.tcl flow/scripts/reports.tcl)
 
+ifndef LAYOUT_READ_ONLY
 $(FINAL_DEF): $(STAMPS)/final.sha
 	$(call stage_start,final)
 	$(call run_script,final,6_report)
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.def $@
 	$(call stage_end,final)
+endif
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(call stage_start,gds)
@@ -180,20 +197,43 @@ $(FINAL_GDS): $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 	$(call stage_end,gds)
 
-# hand-off views of the final layout, one session a corner: with both corners
-# loaded, the fast view took the slow clock-to-output
-VIEWS = $(FLOW_BUILD)/views
+# hand-off views of a final database, one session a corner: with both corners
+# loaded, the fast view took the slow clock-to-output. VIEW_SOURCE names another
+# database folder (6_final.odb, .spef and .gds), whose views go beside it.
+ifdef VIEW_SOURCE
+VIEWS ?= $(VIEW_SOURCE)/views
+VIEW_INPUTS = $(addprefix $(VIEW_SOURCE)/,6_final.odb 6_final.spef 6_final.gds)
+else
+VIEW_SOURCE = $(ORFS_RESULTS)
+VIEWS ?= $(FLOW_BUILD)/views
+VIEW_INPUTS = $(FINAL_GDS)
+endif
+VIEW_THREADS ?= 4
 
-views: $(VIEWS)/tnr.lef
+# sessions as flow corner, view corner and mode
+VIEW_SESSIONS = slow:ss:func typical:tt:func fast:ff:func slow:ss:shift
+VIEW_FILES = tnr.lef tnr.v tnr.spef tnr.gds tnr_ss.lib tnr_tt.lib tnr_ff.lib tnr_func.sdc tnr_shift.sdc
 
-$(VIEWS)/tnr.lef: $(FINAL_DEF) flow/scripts/views.tcl constraints/tnr_func.sdc
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/tnr_func.sdc > $(VIEWS)/tnr_views.sdc
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner \
-	    TNR_VIEW_CORNER=$$corner TNR_VIEWS=$(abspath $(VIEWS)) > $(VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+views: $(VIEWS)/manifest.txt
+
+# the flow itself reads no typical Liberty, so the views name its files
+$(VIEWS)/manifest.txt: $(VIEW_INPUTS) flow/scripts/views.tcl constraints/tnr_func.sdc constraints/tnr_shift.sdc
+	rm -rf $(VIEWS)/work $(addprefix $(VIEWS)/,$(VIEW_FILES) manifest.txt)
+	mkdir -p $(VIEWS)/work
+	for mode in func shift; do grep -v set_driving_cell constraints/tnr_$$mode.sdc > $(VIEWS)/work/views_$$mode.sdc; done
+	for session in $(VIEW_SESSIONS); do \
+	  IFS=: read corner name mode <<< "$$session"; \
+	  start=$$(date +%s); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$name \
+	    NUM_CORES=$(VIEW_THREADS) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    TNR_VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) TNR_VIEWS=$(abspath $(VIEWS)) TNR_VIEW_NAME=$$name TNR_VIEW_MODE=$$mode \
+	    TNR_VIEW_SDC=$(abspath $(VIEWS))/work/views_$$mode.sdc > $(VIEWS)/work/$${mode}_$$name.log 2>&1 \
+	    || { tail -20 $(VIEWS)/work/$${mode}_$$name.log; exit 1; }; \
+	  echo "$$mode $$name $$(( $$(date +%s) - start )) s" >> $(VIEWS)/work/times.txt; \
 	done
+	cp $(VIEW_SOURCE)/6_final.spef $(VIEWS)/tnr.spef
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS)/tnr.gds
+	cd $(VIEWS) && sha256sum $(VIEW_FILES) > manifest.txt.new && mv manifest.txt.new manifest.txt
 
 # the routed layout: constraints, macros, supplies, wires, router DRC and slack against the pending list
 CHECK_LAYOUT = python3 scripts/check_layout.py --reports $(FLOW_BUILD)/final
