@@ -110,14 +110,17 @@ equivalence-fault: $(EQ_NETLIST) $(TNR_NETLIST)
 # the proof and its fault case close the flow in CI
 flow-ci: equivalence equivalence-fault
 
-# each ECO's final netlist against its patched sources, with the hints of its own synthesis
+# each ECO's final netlist against its patched sources, with the hints of its own
+# synthesis; under an ECO's sign-off configuration, equivalence itself is that proof
 .PHONY: equivalence-eco1 equivalence-rev
 
+ifndef SIGNOFF_CONFIG
 $(ECO1)/equivalence/tnr.v: $(ECO1)/final/tnr.def
 	$(eq_netlist)
 
 $(ECO_REV)/equivalence/tnr.v: $(ECO_REV)/final/tnr.def
 	$(eq_netlist)
+endif
 
 equivalence-eco1: $(ECO1)/equivalence/tnr.v $(ECO1)/synth/tnr.v
 	$(call eq_prove,$<,$(ECO1)/equivalence/pass,$(ECO1_RTL),$(ECO1)/synth/hints)
