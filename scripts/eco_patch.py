@@ -645,8 +645,8 @@ class Patch:
         """Revised registers to the base registers that they stand for. Names pair them
         first; a register whose data input then differs, or that has no partner, pairs
         instead with the one register of the other netlist whose data input has the same
-        signature, where that is unique (a field added to a packed array shifts the bit
-        names of every later element). Each new pair renames the leaves of the revised
+        signature behind an equal clock gate (a field added to a packed array shifts the
+        bit names of every later element). Each new pair renames the leaves of the revised
         netlist, so the pairing runs again until it settles."""
         base_registers = {register_name(inst): inst for inst in self.base.insts
                           if not inst.startswith("<") and kind_of(self.base, self.cells, inst) == "register"}
@@ -654,32 +654,84 @@ class Patch:
                              if not inst.startswith("<") and kind_of(self.revised, self.cells, inst) == "register"}
         pairs = {name: name for name in revised_registers if name in base_registers}
         base = self.signatures["base"]
-        before = {name: base.of(self.base.insts[inst]["D"]) for name, inst in base_registers.items()}
-        for _ in range(8):
+        base_clocks = Clocks(self.base, self.cells)
+        revised_clocks = Clocks(self.revised, self.cells)
+        # clock gates go by the base gate that they equal, found once on the names as
+        # they stand: their enables seldom read a renamed register
+        gates = self.equal_gates(Signatures(self.revised, self.cells, self.functions), revised_clocks,
+                                 base, base_clocks, "base_gates")
+        # base gates that one revised gate equals are one class, named by its first
+        group = {}
+        for equal in gates.values():
+            names = sorted(set(group.get(other, other) for other in equal))
+            for other in list(group) + equal:
+                if group.get(other, other) in names:
+                    group[other] = names[0] if names else other
+        gate_names = {gate: (group.get(equal[0], equal[0]) if equal else "new:" + gate) for gate, equal in gates.items()}
+        before = {name: (base.of(self.base.insts[inst]["D"]),
+                         tuple(group.get(gate, gate) for gate in base_clocks.chain(inst)))
+                  for name, inst in base_registers.items()}
+        clock_after = {name: tuple(gate_names.get(gate, gate) for gate in revised_clocks.chain(inst))
+                       for name, inst in revised_registers.items()}
+        for _ in range(32):
             alias = {name: pairs.get(name, "new:" + name) for name in revised_registers}
             revised = Signatures(self.revised, self.cells, self.functions, alias)
-            after = {name: revised.of(self.revised.insts[inst]["D"]) for name, inst in revised_registers.items()}
+            after = {name: (revised.of(self.revised.insts[inst]["D"]), clock_after[name])
+                     for name, inst in revised_registers.items()}
             partner = {old: new for new, old in pairs.items()}
             pool_before = collections.defaultdict(list)
             pool_after = collections.defaultdict(list)
             for name, value in before.items():
-                if (name not in partner or after[partner[name]] != value) and quiet(value) >= ENTROPY:
+                if quiet(value[0]) >= ENTROPY:
                     pool_before[value].append(name)
             for name, value in after.items():
-                if (name not in pairs or before[pairs[name]] != value) and quiet(value) >= ENTROPY:
+                if quiet(value[0]) >= ENTROPY:
                     pool_after[value].append(name)
+            # a key held by as many registers on each side that are not paired with
+            # their like yet, where every register that the data inputs read is paired
+            # and agrees. Registers of one key are alike, so several pair in the order
+            # of their names
+            confirmed = {name for name, old in pairs.items() if after[name] == before[old]}
             moves = 0
             for value, names in pool_after.items():
-                olds = pool_before.get(value, [])
-                if len(names) != 1 or len(olds) != 1 or pairs.get(names[0]) == olds[0]:
+                names = [name for name in names if name not in confirmed]
+                olds = [old for old in pool_before.get(value, []) if partner.get(old) not in confirmed]
+                if not names or len(names) != len(olds):
                     continue
-                new, old = names[0], olds[0]
-                pairs.pop(new, None)
-                if old in partner:
-                    pairs.pop(partner[old], None)
-                pairs[new] = old
-                partner = {b: a for a, b in pairs.items()}
-                moves += 1
+                support = self.support(revised, self.revised.insts[revised_registers[names[0]]]["D"])
+                own = {"register:" + alias[name] for name in names}
+                if support is None or any(leaf.startswith("register:") and leaf not in own
+                                          and partner.get(leaf[9:]) not in confirmed for leaf in support):
+                    continue
+                for new, old in zip(sorted(names, key=natural), sorted(olds, key=natural)):
+                    if pairs.get(new) == old:
+                        continue
+                    if new in pairs:
+                        partner.pop(pairs.pop(new), None)
+                    if old in partner:
+                        pairs.pop(partner.pop(old), None)
+                    pairs[new] = old
+                    partner[old] = new
+                    moves += 1
+            if moves:
+                continue
+
+            # a register that holds its value by a loop through its own data input is
+            # known by that input with its own output as a common leaf
+            lonely_before = collections.defaultdict(list)
+            for name, inst in base_registers.items():
+                if name not in partner:
+                    looped = Signatures(self.base, self.cells, self.functions, {name: "self"})
+                    lonely_before[(looped.of(self.base.insts[inst]["D"]), before[name][1])].append(name)
+            for name, inst in revised_registers.items():
+                if name in pairs:
+                    continue
+                looped = Signatures(self.revised, self.cells, self.functions, dict(alias, **{name: "self"}))
+                olds = lonely_before.get((looped.of(self.revised.insts[inst]["D"]), after[name][1]), [])
+                if len(olds) == 1 and olds[0] not in partner:
+                    pairs[name] = olds[0]
+                    partner[olds[0]] = name
+                    moves += 1
             if not moves:
                 break
         self.renames = sorted((base_registers[old], revised_registers[new]) for new, old in pairs.items()
@@ -751,44 +803,63 @@ class Patch:
             return revised_parent == layout_parent
         return layout_parent in self.gate_equal.get(revised_parent, ())
 
-    def match_gates(self):
-        """Each revised clock gate to the layout gates with the same enable under an
-        equal parent, root gates first; near-constant enables go to the solver."""
-        revised = self.signatures["revised"]
-        layout = self.signatures["layout"]
-        clocks = self.clocks["revised"]
-        layout_clocks = self.clocks["layout"]
+    def equal_gates(self, source, source_clocks, target, target_clocks, name):
+        """Each clock gate of one netlist to the gates of another with the same enable
+        under an equal parent, root gates first; near-constant enables go to the solver."""
         by_value = collections.defaultdict(list)
-        for gate in sorted(layout_clocks.gates):
-            by_value[layout.of(self.layout.insts[gate]["ENA"])].append(gate)
+        for gate in sorted(target_clocks.gates):
+            by_value[target.of(target.netlist.insts[gate]["ENA"])].append(gate)
         levels = collections.defaultdict(list)
-        for gate in clocks.gates:
-            levels[len(clocks.chain(gate))].append(gate)
-        self.gate_equal = {}
+        for gate in source_clocks.gates:
+            levels[len(source_clocks.chain(gate))].append(gate)
+        equal = {}
         for level in sorted(levels):
             pairs = []
             for gate in sorted(levels[level]):
-                parent = clocks.parent.get(gate)
+                parent = source_clocks.parent.get(gate)
                 if parent is None:
                     continue
-                parents = {parent} if parent.startswith("port:") else set(self.gate_equal.get(parent, ()))
-                enable = self.revised.insts[gate]["ENA"]
-                value = revised.of(enable)
-                candidates = [other for other in by_value.get(value, ()) if layout_clocks.parent.get(other) in parents]
-                self.gate_equal[gate] = []
+                parents = {parent} if parent.startswith("port:") else set(equal.get(parent, ()))
+                enable = source.netlist.insts[gate]["ENA"]
+                value = source.of(enable)
+                candidates = [other for other in by_value.get(value, ()) if target_clocks.parent.get(other) in parents]
+                equal[gate] = []
                 if quiet(value) >= ENTROPY:
-                    self.gate_equal[gate] = candidates
+                    equal[gate] = candidates
                     continue
-                support = self.support(revised, enable)
+                support = self.support(source, enable)
                 for other in candidates:
-                    if support is not None and self.support(layout, self.layout.insts[other]["ENA"]) == support:
-                        pairs.append(((gate, other), enable, self.layout.insts[other]["ENA"]))
-            proved = prove_equal(pairs, revised, layout, self.folder, "gates_%d" % level)
-            for (gate, other), equal in sorted(proved.items()):
-                if equal:
-                    self.gate_equal[gate].append(other)
-        self.counts["clock gates without an equal"] = sum(1 for gate, equal in self.gate_equal.items()
-                                                         if not equal and clocks.members[gate])
+                    if support is not None and self.support(target, target.netlist.insts[other]["ENA"]) == support:
+                        pairs.append(((gate, other), enable, target.netlist.insts[other]["ENA"]))
+            proved = prove_equal(pairs, source, target, self.folder, "%s_%d" % (name, level))
+            for (gate, other), same in sorted(proved.items()):
+                if same:
+                    equal[gate].append(other)
+        return equal
+
+    def match_gates(self):
+        """Each revised clock gate to the layout gates that it equals."""
+        clocks = self.clocks["revised"]
+        layout_clocks = self.clocks["layout"]
+        self.gate_equal = self.equal_gates(self.signatures["revised"], clocks, self.signatures["layout"],
+                                           layout_clocks, "gates")
+        # a gate whose enable changed keeps its place where it still holds exactly the
+        # same registers as one layout gate that no revised gate equals; its enable input
+        # is then rewired
+        taken = {other for equal in self.gate_equal.values() for other in equal}
+        by_members = {}
+        for other in layout_clocks.gates:
+            if other not in taken and layout_clocks.members[other]:
+                by_members.setdefault(frozenset(layout_clocks.members[other]), []).append(other)
+        self.gate_rewired = {}
+        for gate in sorted(clocks.gates):
+            if self.gate_equal.get(gate) or not clocks.members[gate]:
+                continue
+            candidates = by_members.get(frozenset(clocks.members[gate]), [])
+            if len(candidates) == 1:
+                self.gate_equal[gate] = candidates
+                self.gate_rewired[gate] = candidates[0]
+        self.counts["clock gates with a new enable"] = len(self.gate_rewired)
 
     # copies of the revised logic, joined to the layout's nets
 
@@ -860,6 +931,8 @@ class Patch:
             elif key[0] == "output":
                 target = self.copy(self.found["revised"][key])
                 self.output(key[1], target)
+        for gate, other in sorted(self.gate_rewired.items()):
+            self.connects.append((other, "ENA", self.copy(self.revised.insts[gate].get("ENA"))))
         for gate, name in sorted(new_gate_names.items()):
             enable = self.copy(self.revised.insts[gate].get("ENA"))
             parent = clocks.parent.get(gate)
@@ -879,7 +952,7 @@ class Patch:
         layout = self.signatures["layout"]
         roots = [self.found["revised"][key] for key in self.changed + self.added if self.found["revised"].get(key)]
         for gate in self.clocks["revised"].gates:
-            if not self.gate_equal.get(gate):
+            if not self.gate_equal.get(gate) or gate in self.gate_rewired:
                 roots.append(self.revised.insts[gate].get("ENA"))
         pairs = []
         seen = set()
@@ -1212,6 +1285,7 @@ class Patch:
         lines.append("reclocked %d" % len(self.reclocked))
         lines.append("new registers %d" % len(self.new_registers))
         lines.append("new clock gates %d" % len(self.new_gates))
+        lines.append("clock gates with a new enable %d" % len(self.gate_rewired))
         lines.append("cells copied %d" % self.counts["cells copied"])
         lines.append("nets reused %d" % self.counts["nets reused"])
         lines.append("near-constant nets matched by proof %d" % self.counts["rare nets proved"])
@@ -1230,6 +1304,10 @@ class Patch:
             handle.write("\n".join(lines) + "\n")
         print("\n".join(line for line in lines if not line.startswith(("changed ", "added ", "removed ", "reclocked "))
                         or line.split()[1].isdigit()))
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def quiet(value):
