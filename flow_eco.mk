@@ -1,15 +1,18 @@
 # functional ECOs on the routed base. Each ECO synthesizes its patched copy of the
 # sources, compares that netlist with the one before it, copies the changed logic into
 # the database before it, routes it and finishes it as the flow's final stage does.
-# ECO 1 starts from the base flow build, ECO 2 from ECO 1; rev holds both.
+# ECO 1 starts from the base flow build (ECO_BASE), ECO 2 from ECO 1; rev holds both.
 ECO_BUILD ?= $(BUILD)/eco
+ECO_BASE ?= $(FLOW_BUILD)
 ECO1 = $(ECO_BUILD)/eco1
 ECO_REV = $(ECO_BUILD)/rev
 ECO_THREADS ?= 4
 
-# the patched sources of each copy; eco.mk makes them
-ECO1_RTL = $(addprefix $(ECO1)/src/,$(RTL_SOURCES))
-ECO_REV_RTL = $(addprefix $(ECO_REV)/src/,$(RTL_SOURCES))
+# the patched copies of the sources (rtl, tb, tests, design.json), which eco.mk makes;
+# their file lists are read once the copy exists
+eco_rtl = $(1)/src/rtl/tnr_pkg.sv $(filter-out %/tnr_pkg.sv,$(sort $(wildcard $(1)/src/rtl/*.sv)))
+ECO1_RTL = $(call eco_rtl,$(ECO1))
+ECO_REV_RTL = $(call eco_rtl,$(ECO_REV))
 
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
@@ -25,51 +28,42 @@ eco_orfs = $(ORFS) WORK_HOME=$(abspath $(1)/orfs) TNR_REPORTS=$(abspath $(1)) \
 	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS)
 eco_results = $(1)/orfs/results/asap7/tnr/base
 
-.PHONY: eco1 rev eco-moves eco-moves-fault
+.PHONY: eco1 rev eco1-moves rev-moves eco-moves-fault
 
-eco1: $(ECO1)/final/tnr.gds $(ECO1)/moves.txt $(ECO1)/design.json
-rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/moves.txt $(ECO_REV)/design.json
+eco1: $(ECO1)/final/tnr.gds $(ECO1)/design.json eco1-moves
+rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/design.json rev-moves
 
-# design.json of each patched copy, for its sign-off configuration
-$(ECO1)/design.json: design.json scripts/eco_design.py $(ECO1_RTL)
-	python3 scripts/eco_design.py design.json $(ECO1)/src $@
+# design.json of each patched copy, with its paths from the project's root, for its
+# sign-off configuration
+$(ECO1)/design.json: $(ECO1)/src/.patched scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO1)/src/design.json $(ECO1)/src $@
 
-$(ECO_REV)/design.json: design.json scripts/eco_design.py $(ECO_REV_RTL)
-	python3 scripts/eco_design.py design.json $(ECO_REV)/src $@
-
-# synthesis of a patched copy, in the ECO's folder
-$(ECO1)/synth/tnr.v: $(ECO1_RTL) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
-	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL))
-
-$(ECO_REV)/synth/tnr.v: $(ECO_REV_RTL) constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
-	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL))
+$(ECO_REV)/design.json: $(ECO_REV)/src/.patched scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_REV)/src/design.json $(ECO_REV)/src $@
 
 # the database that an ECO starts from, its connectivity, and the edit list against the
-# netlist before it; each step runs again only when the content of an input changes
-define eco_start
+# netlist before it, given the start folder, the ECO's folder and its name
+define eco_patch
 	mkdir -p $(2)
 	cp $(1)/outline.mk $(2)/outline.mk
 	TNR_ECO_START=$(abspath $(call eco_results,$(1)))/6_final.odb TNR_ECO_DUMP=$(abspath $(2))/start.txt \
 	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/eco_dump.tcl \
 	  > $(2)/dump.log 2>&1 || (tail -20 $(2)/dump.log; exit 1)
-endef
-
-define eco_patch
-	python3 scripts/eco_patch.py --base $(1) --revised $(2)/synth/tnr.v --layout $(2)/start.txt \
+	python3 scripts/eco_patch.py --base $(1)/synth/tnr.v --revised $(2)/synth/tnr.v --layout $(2)/start.txt \
 	  --liberty $(ECO_LIBERTY) --tag $(3) --out $(2)/patch.tcl --report $(2)/patch.txt \
 	  > $(2)/patch.log 2>&1 || (cat $(2)/patch.log; exit 1)
 	cat $(2)/patch.log
 endef
 
-# the ECO script on the start database, given the script, the ECO's folder, its name and
-# the start folder; it writes 5_4_eco.odb for the final stage
+# the ECO script on the start database, given the script, the start folder, the ECO's
+# folder and its name; it writes 5_4_eco.odb for the final stage
 define eco_run
-	mkdir -p $(call eco_results,$(2))
-	ln -sf $(abspath $(call eco_results,$(4)))/6_final.odb $(call eco_results,$(2))/eco_start.odb
-	ln -sf $(abspath $(call eco_results,$(4)))/6_final.sdc $(call eco_results,$(2))/eco_start.sdc
-	$(call eco_orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=5_5_$(3) \
-	  TNR_ECO_PATCH=$(abspath $(2))/patch.tcl > $(2)/eco.log 2>&1 || (tail -30 $(2)/eco.log; exit 1)
-	rm -f $(call eco_results,$(2))/eco_route.spef $(call eco_results,$(2))/eco_repair.spef
+	mkdir -p $(call eco_results,$(3))
+	ln -sf $(abspath $(call eco_results,$(2)))/6_final.odb $(call eco_results,$(3))/eco_start.odb
+	ln -sf $(abspath $(call eco_results,$(2)))/6_final.sdc $(call eco_results,$(3))/eco_start.sdc
+	$(call eco_orfs,$(3)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=5_5_$(4) \
+	  TNR_ECO_PATCH=$(abspath $(3))/patch.tcl > $(3)/eco.log 2>&1 || (tail -30 $(3)/eco.log; exit 1)
+	rm -f $(call eco_results,$(3))/eco_route.spef $(call eco_results,$(3))/eco_repair.spef
 endef
 
 # fillers, the final database, DEF, netlist, SPEF and reports, then the merged GDS
@@ -82,77 +76,95 @@ define eco_final
 	ln -f $(call eco_results,$(1))/6_final.gds $(1)/final/tnr.gds
 endef
 
+eco_start_time = @mkdir -p $(1) && date +%s > $(1)/.start
 eco_time = @echo "$(1) $$(( $$(date +%s) - $$(cat $(2)/.start) )) s" >> $(2)/times.txt
 
-$(ECO1)/stamps/patch.sha: $(FINAL_DEF) $(ECO1)/synth/tnr.v FORCE
-	$(call stamp,$(call eco_results,$(FLOW_BUILD))/6_final.odb $(TNR_NETLIST) $(ECO1)/synth/tnr.v \
+# the steps of both ECOs, each run again only when the content of an input changes. A
+# configuration's own sign-off checks (SIGNOFF_CONFIG) read what these built and make none of it.
+ifndef SIGNOFF_CONFIG
+$(ECO1)/synth/tnr.v: $(ECO1)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+	$(call eco_start_time,$(ECO1))
+	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL))
+	$(call eco_time,synth,$(ECO1))
+
+$(ECO1)/stamps/eco_patch.sha: $(ECO_BASE)/final/tnr.def $(ECO1)/synth/tnr.v FORCE
+	$(call stamp,$(call eco_results,$(ECO_BASE))/6_final.odb $(ECO_BASE)/synth/tnr.v $(ECO1)/synth/tnr.v \
 	  scripts/eco_patch.py flow/scripts/eco_dump.tcl)
 
-$(ECO1)/patch.tcl: $(ECO1)/stamps/patch.sha
-	@date +%s > $(ECO1)/.start
-	$(call eco_start,$(FLOW_BUILD),$(ECO1))
-	$(call eco_patch,$(TNR_NETLIST),$(ECO1),eco1)
+$(ECO1)/patch.tcl: $(ECO1)/stamps/eco_patch.sha
+	$(call eco_start_time,$(ECO1))
+	$(call eco_patch,$(ECO_BASE),$(ECO1),eco1)
 	$(call eco_time,patch,$(ECO1))
 
-$(ECO1)/stamps/eco.sha: $(ECO1)/patch.tcl FORCE
-	$(call stamp,$(call eco_results,$(FLOW_BUILD))/6_final.odb $(ECO1)/patch.tcl eco/eco1.tcl flow/scripts/eco_edits.tcl flow/scripts/reports.tcl \
-	  flow/scripts/grt_setup.tcl flow/config.mk $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+$(ECO1)/stamps/eco_run.sha: $(ECO1)/patch.tcl FORCE
+	$(call stamp,$(call eco_results,$(ECO_BASE))/6_final.odb $(ECO1)/patch.tcl eco/eco1.tcl \
+	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
+	  $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
 
-$(call eco_results,$(ECO1))/5_4_eco.odb: $(ECO1)/stamps/eco.sha
-	@date +%s > $(ECO1)/.start
-	$(call eco_run,eco/eco1.tcl,$(ECO1),eco1,$(FLOW_BUILD))
+$(call eco_results,$(ECO1))/5_4_eco.odb: $(ECO1)/stamps/eco_run.sha
+	$(call eco_start_time,$(ECO1))
+	$(call eco_run,eco/eco1.tcl,$(ECO_BASE),$(ECO1),eco1)
 	$(call eco_time,eco,$(ECO1))
 
 $(ECO1)/final/tnr.def: $(call eco_results,$(ECO1))/5_4_eco.odb flow/scripts/final.tcl
-	@date +%s > $(ECO1)/.start
+	$(call eco_start_time,$(ECO1))
 	$(call eco_final,$(ECO1))
 	$(call eco_time,final,$(ECO1))
 
-$(ECO1)/final/tnr.gds: $(ECO1)/final/tnr.def
+$(ECO_REV)/synth/tnr.v: $(ECO_REV)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+	$(call eco_start_time,$(ECO_REV))
+	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL))
+	$(call eco_time,synth,$(ECO_REV))
 
-$(ECO_REV)/stamps/patch.sha: $(ECO1)/final/tnr.def $(ECO_REV)/synth/tnr.v FORCE
+$(ECO_REV)/stamps/eco_patch.sha: $(ECO1)/final/tnr.def $(ECO_REV)/synth/tnr.v FORCE
 	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO1)/synth/tnr.v $(ECO_REV)/synth/tnr.v \
 	  scripts/eco_patch.py flow/scripts/eco_dump.tcl)
 
-$(ECO_REV)/patch.tcl: $(ECO_REV)/stamps/patch.sha
-	@date +%s > $(ECO_REV)/.start
-	$(call eco_start,$(ECO1),$(ECO_REV))
-	$(call eco_patch,$(ECO1)/synth/tnr.v,$(ECO_REV),eco2)
+$(ECO_REV)/patch.tcl: $(ECO_REV)/stamps/eco_patch.sha
+	$(call eco_start_time,$(ECO_REV))
+	$(call eco_patch,$(ECO1),$(ECO_REV),eco2)
 	$(call eco_time,patch,$(ECO_REV))
 
-$(ECO_REV)/stamps/eco.sha: $(ECO_REV)/patch.tcl FORCE
-	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO_REV)/patch.tcl eco/eco2.tcl flow/scripts/eco_edits.tcl flow/scripts/reports.tcl \
-	  flow/scripts/grt_setup.tcl flow/config.mk $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+$(ECO_REV)/stamps/eco_run.sha: $(ECO_REV)/patch.tcl FORCE
+	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO_REV)/patch.tcl eco/eco2.tcl \
+	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
+	  $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
 
-$(call eco_results,$(ECO_REV))/5_4_eco.odb: $(ECO_REV)/stamps/eco.sha
-	@date +%s > $(ECO_REV)/.start
-	$(call eco_run,eco/eco2.tcl,$(ECO_REV),eco2,$(ECO1))
+$(call eco_results,$(ECO_REV))/5_4_eco.odb: $(ECO_REV)/stamps/eco_run.sha
+	$(call eco_start_time,$(ECO_REV))
+	$(call eco_run,eco/eco2.tcl,$(ECO1),$(ECO_REV),eco2)
 	$(call eco_time,eco,$(ECO_REV))
 
 $(ECO_REV)/final/tnr.def: $(call eco_results,$(ECO_REV))/5_4_eco.odb flow/scripts/final.tcl
-	@date +%s > $(ECO_REV)/.start
+	$(call eco_start_time,$(ECO_REV))
 	$(call eco_final,$(ECO_REV))
 	$(call eco_time,final,$(ECO_REV))
+endif
 
+$(ECO1)/final/tnr.gds: $(ECO1)/final/tnr.def
 $(ECO_REV)/final/tnr.gds: $(ECO_REV)/final/tnr.def
 
 # cells added, removed, resized and moved against the base layout
-CHECK_ECO_MOVES = python3 scripts/check_eco_moves.py $(FINAL_DEF)
+CHECK_ECO_MOVES = python3 scripts/check_eco_moves.py $(ECO_BASE)/final/tnr.def
 
-$(ECO1)/moves.txt: $(ECO1)/final/tnr.def scripts/check_eco_moves.py
-	set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $@.new && mv $@.new $@
+eco1-moves: $(ECO1)/final/tnr.def
+	@set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $(ECO1)/moves.txt
 
-$(ECO_REV)/moves.txt: $(ECO_REV)/final/tnr.def scripts/check_eco_moves.py
-	set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $@.new && mv $@.new $@
-	python3 scripts/check_eco_moves.py $(ECO1)/final/tnr.def $< > $(ECO_REV)/moves_after_eco1.txt
-
-eco-moves: $(ECO1)/moves.txt $(ECO_REV)/moves.txt
+rev-moves: $(ECO_REV)/final/tnr.def
+	@set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $(ECO_REV)/moves.txt
+	@python3 scripts/check_eco_moves.py $(ECO1)/final/tnr.def $< > $(ECO_REV)/moves_after_eco1.txt \
+	  || { cat $(ECO_REV)/moves_after_eco1.txt; exit 1; }
 
 # a copy of ECO 1's layout with 2% of the cells shifted by a site must fail the check
 eco-moves-fault: $(ECO1)/final/tnr.def
-	python3 scripts/check_eco_moves.py --shift 2 --out $(ECO1)/shifted.def $(FINAL_DEF) $<
+	python3 scripts/check_eco_moves.py --shift 2 --out $(ECO1)/shifted.def $(ECO_BASE)/final/tnr.def $<
 	@if $(CHECK_ECO_MOVES) $(ECO1)/shifted.def > $(ECO1)/shifted.log 2>&1; then \
 	  cat $(ECO1)/shifted.log; echo "check_eco_moves passed a layout with 2% of its cells shifted"; exit 1; \
 	fi
 	@grep '^FAIL moved' $(ECO1)/shifted.log || { cat $(ECO1)/shifted.log; exit 1; }
 	@echo "shifted cells: failed as expected"
+	rm -f $(ECO1)/shifted.def
+
+# CI runs both ECOs on the database of its own flow, to their final DEFs without the GDS,
+# with the moves check, its fault case and the proof of each ECO's netlist
+flow-ci: eco1-moves rev-moves eco-moves-fault equivalence-eco1 equivalence-rev

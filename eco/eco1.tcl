@@ -20,6 +20,7 @@ source $::env(TNR_ECO_PATCH)
 eco_place
 eco_join
 eco_drop_empty_nets
+eco_report_chains
 eco_legalize [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
 
 # the touched nets are routed again
@@ -35,10 +36,11 @@ for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_anten
 tnr_extract eco_route
 tnr_report eco_route
 
-# one round of incremental repair where the new logic misses setup, hold or a limit;
-# the cells that it adds or resizes are the only ones placed again
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) || $misses > 0} {
+# incremental repair while the new logic misses setup, hold or a limit, up to eight
+# rounds and while a round gains 2 ps; the cells that it adds or resizes are the only ones
+# placed again
+for {set round 1} {$round <= 8 && [eco_misses]} {incr round} {
+  set before [worst_slack -max]
   set masters [eco_masters]
   global_route -start_incremental
   if {[info exists ::env(TNR_ECO_REPAIR_SETTINGS)]} {
@@ -53,7 +55,10 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) || 
   global_route -end_incremental
   detailed_route {*}$route_args
   tnr_extract eco_repair
-  tnr_report eco_repair
+  tnr_report eco_repair_$round
+  if {[worst_slack -max] < $before + 2} {
+    break
+  }
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

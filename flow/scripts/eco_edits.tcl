@@ -74,16 +74,26 @@ proc eco_reclock {name siblings} {
   lappend ::eco_pending [list reclock [eco_find_inst $name] [eco_siblings $siblings]]
 }
 
-proc eco_connect {name pin net} {
-  set iterm [[eco_find_inst $name] findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    eco_touch $old
+# the scan enable tree is kept as built, so its nets open for the change only
+proc eco_attach {iterm net} {
+  foreach other [list [$iterm getNet] $net] {
+    if {$other ne "NULL"} {
+      dict set kept $other [$other isDoNotTouch]
+      $other setDoNotTouch 0
+      eco_touch $other
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
-  set net [eco_find_net $net]
   $iterm connect $net
-  eco_touch $net
+  dict for {other flag} $kept {
+    $other setDoNotTouch $flag
+  }
+}
+
+proc eco_connect {name pin net} {
+  eco_attach [[eco_find_inst $name] findITerm $pin] [eco_find_net $net]
 }
 
 proc eco_connect_port {name net} {
@@ -95,14 +105,24 @@ proc eco_connect_port {name net} {
   eco_touch $net
 }
 
+# the scan enable tree is kept as built, so its nets open for a removed load only
 proc eco_remove {name} {
   set inst [eco_find_inst $name]
+  set kept {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      eco_touch [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      eco_touch $net
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept $net
+      }
     }
   }
   odb::dbInst_destroy $inst
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
 }
 
 # the scan chain closes over a removed register
@@ -293,19 +313,8 @@ proc eco_join {} {
       set clock [[$neighbour findITerm CLK] getNet]
     }
     set enable [[$neighbour findITerm SE] getNet]
-    foreach {pin net} [list CLK $clock SE $enable] {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne "NULL"} {
-        eco_touch [$iterm getNet]
-        $iterm disconnect
-      }
-      # the scan enable tree is kept as built, so it opens for the new load only
-      set kept [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      $iterm connect $net
-      $net setDoNotTouch $kept
-      eco_touch $net
-    }
+    eco_attach [$inst findITerm CLK] $clock
+    eco_attach [$inst findITerm SE] $enable
     utl::info FLW 977 "[$inst getName] is clocked by [$clock getName] beside [$neighbour getName]"
   }
   foreach item $::eco_pending {
@@ -378,4 +387,56 @@ proc eco_changed {masters} {
     }
   }
   return $changed
+}
+
+# the next scan flip-flop from a net, or "" at the chain's scan_out, through the buffers
+# that hold repair put on the way (a dozen in a row on some shift paths)
+proc eco_next_in_chain {net} {
+  set front [list $net]
+  for {set level 0} {$level < 32} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return ""
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  utl::error FLW 979 "no scan flip-flop or scan_out behind [[lindex $front 0] getName]"
+}
+
+# each scan chain from its scan_in to its scan_out, reported as the stitch step does
+proc eco_report_chains {} {
+  set block [ord::get_db_block]
+  for {set k 0} {$k < 16} {incr k} {
+    set count 0
+    set last ""
+    set flop [eco_next_in_chain [[$block findBTerm "scan_in\[$k\]"] getNet]]
+    while {$flop ne ""} {
+      incr count
+      set last [$flop getName]
+      set flop [eco_next_in_chain [[$flop findITerm QN] getNet]]
+    }
+    utl::info FLW 923 "scan chain $k: $count flip-flops, ends at $last"
+  }
+}
+
+# setup, hold short of the margin, slew or capacitance missed anywhere
+proc eco_misses {} {
+  return [expr {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN)
+                || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
