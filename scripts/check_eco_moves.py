@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Cells that an ECO added, removed, resized and moved, against the base layout's DEF.
-Fill cells are counted apart, since the final stage places them anew."""
+"""Cells that an ECO added, removed, resized, moved and renamed, against the base
+layout's DEF. Fill cells are counted apart, since the final stage places them anew."""
 
 import argparse
 import re
@@ -46,30 +46,47 @@ def is_fill(master):
 
 
 def compare(base, eco):
-    counts = {"added": [], "removed": [], "resized": [], "moved": [], "fill_added": 0, "fill_removed": 0}
+    """A cell of the ECO's layout is a base cell where that one stands in the same place
+    with the same master and orientation, whatever its name (an ECO renames registers);
+    else where the base has its name. The rest of each side is added or removed."""
+    counts = {"added": [], "removed": [], "resized": [], "moved": [], "renamed": [], "fill_added": 0, "fill_removed": 0}
+    by_place = {}
+    for name, (master, status, x, y, orientation) in base.items():
+        if not is_fill(master):
+            by_place[(master, x, y, orientation)] = name
+    kept = set()
+    pending = []
     for name, (master, status, x, y, orientation) in eco.items():
-        if name not in base:
-            if is_fill(master):
-                counts["fill_added"] += 1
-            else:
-                counts["added"].append(name)
-            continue
-        old = base[name]
-        if is_fill(master) or is_fill(old[0]):
-            if (old[0], old[2], old[3], old[4]) != (master, x, y, orientation):
-                counts["fill_removed"] += 1
+        if is_fill(master):
+            old = base.get(name)
+            if old is None or old[:1] + old[2:] != (master, x, y, orientation):
                 counts["fill_added"] += 1
             continue
+        old_name = by_place.get((master, x, y, orientation))
+        if old_name is not None and old_name not in kept:
+            kept.add(old_name)
+            if old_name != name:
+                counts["renamed"].append(name)
+        else:
+            pending.append(name)
+    for name in pending:
+        master, status, x, y, orientation = eco[name]
+        old = base.get(name)
+        if old is None or is_fill(old[0]) or name in kept:
+            counts["added"].append(name)
+            continue
+        kept.add(name)
         if old[0] != master:
             counts["resized"].append(name)
         if (old[2], old[3], old[4]) != (x, y, orientation):
             counts["moved"].append(name)
-    for name, (master, *_) in base.items():
-        if name not in eco:
-            if is_fill(master):
+    for name, (master, status, x, y, orientation) in base.items():
+        if is_fill(master):
+            new = eco.get(name)
+            if new is None or new[:1] + new[2:] != (master, x, y, orientation):
                 counts["fill_removed"] += 1
-            else:
-                counts["removed"].append(name)
+        elif name not in kept:
+            counts["removed"].append(name)
     return counts
 
 
@@ -109,7 +126,7 @@ def main():
     counts = compare(base, eco)
     limit = cells * args.limit_pct / 100.0
     print("base cells %d (fill cells apart), limit %.0f moved (%.1f%%)" % (cells, limit, args.limit_pct))
-    for kind in ("added", "removed", "resized", "moved"):
+    for kind in ("added", "removed", "resized", "moved", "renamed"):
         names = counts[kind]
         print("%s %d (%.3f%%)" % (kind, len(names), 100.0 * len(names) / cells))
         for name in sorted(names)[:args.list]:
