@@ -144,14 +144,23 @@ endif
 $(ECO1)/final/tnr.gds: $(ECO1)/final/tnr.def
 $(ECO_REV)/final/tnr.gds: $(ECO_REV)/final/tnr.def
 
+# hand-off views of each ECO's layout, beside its final database
+.PHONY: eco1-views rev-views
+
+eco1-views: $(ECO1)/final/tnr.gds
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(call eco_results,$(ECO1))
+
+rev-views: $(ECO_REV)/final/tnr.gds
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(call eco_results,$(ECO_REV))
+
 # cells added, removed, resized and moved against the base layout
 CHECK_ECO_MOVES = python3 scripts/check_eco_moves.py $(ECO_BASE)/final/tnr.def
 
 eco1-moves: $(ECO1)/final/tnr.def
-	@set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $(ECO1)/moves.txt
+	@set -o pipefail; $(CHECK_ECO_MOVES) $< --except-list $(ECO1)/frozen_except.toml | tee $(ECO1)/moves.txt
 
 rev-moves: $(ECO_REV)/final/tnr.def
-	@set -o pipefail; $(CHECK_ECO_MOVES) $< | tee $(ECO_REV)/moves.txt
+	@set -o pipefail; $(CHECK_ECO_MOVES) $< --except-list $(ECO_REV)/frozen_except.toml | tee $(ECO_REV)/moves.txt
 	@python3 scripts/check_eco_moves.py $(ECO1)/final/tnr.def $< > $(ECO_REV)/moves_after_eco1.txt \
 	  || { cat $(ECO_REV)/moves_after_eco1.txt; exit 1; }
 

@@ -67,6 +67,7 @@ def compare(base, eco):
             kept.add(old_name)
             if old_name != name:
                 counts["renamed"].append(name)
+                counts.setdefault("renamed_from", []).append(old_name)
         else:
             pending.append(name)
     for name in pending:
@@ -106,6 +107,20 @@ def shift(path, out, share):
     print("shifted %d cells of %s by one site into %s" % (count, path, out))
 
 
+def write_except(path, eco, counts):
+    """Removed, moved and renamed cells, and the added flip-flops and clock gates, by
+    the names that sign-off prints (brackets without the DEF's escapes)."""
+    names = counts["removed"] + counts["moved"] + counts["renamed"] + counts.get("renamed_from", [])
+    names += [name for name in counts["added"] if eco[name][0].startswith(("SDFH", "ICG"))]
+    with open(path, "w") as handle:
+        handle.write("# written by scripts/check_eco_moves.py: the cells that the ECO removed, moved,\n")
+        handle.write("# renamed, and its new flip-flops and clock gates\n")
+        handle.write("frozen.except = [\n")
+        for name in sorted(set(name.replace("\\", "") for name in names)):
+            handle.write('  "%s",\n' % name)
+        handle.write("]\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="DEF of the base layout")
@@ -114,6 +129,8 @@ def main():
     parser.add_argument("--list", type=int, default=10, help="names listed of each kind")
     parser.add_argument("--shift", type=float, help="write a copy of ECO with this share of cells shifted, to OUT")
     parser.add_argument("--out")
+    parser.add_argument("--except-list", help="write the names that the frozen sign-off check will name, "
+                        "as a TOML include of frozen.except")
     args = parser.parse_args()
 
     if args.shift is not None:
@@ -132,6 +149,8 @@ def main():
         for name in sorted(names)[:args.list]:
             print("  %s" % name)
     print("fill cells added %d, removed %d" % (counts["fill_added"], counts["fill_removed"]))
+    if args.except_list:
+        write_except(args.except_list, eco, counts)
     if len(counts["moved"]) > limit:
         print("FAIL moved: %d cells moved, over %.1f%% of the base's %d" % (len(counts["moved"]), args.limit_pct, cells))
         sys.exit(1)

@@ -166,7 +166,7 @@ def smt_code(tree, names):
 
 def compile_function(text, inputs):
     tree = parse_function(text, inputs)
-    return eval("lambda v, M=%d: %s" % (MASK, python_code(tree))), tree
+    return eval("lambda v, M=M: %s" % python_code(tree), {"M": MASK}), tree
 
 
 # netlists
@@ -570,18 +570,19 @@ def smt_cone(name, netlist, signatures, nets, lines, defined, leaves):
 
 
 def prove_equal(pairs, first, second, folder, name):
-    """For each (key, net of the first netlist, net of the second): True where the
-    solver proves the two functions equal."""
+    """For each (key, net of the first netlist, net of the second[, inverted]): True
+    where the solver proves the two functions equal (or complementary)."""
     if not pairs:
         return {}
     lines = ["(set-option :timeout 20000)"]
     defined = set()
     leaves = set()
-    for key, one, two in pairs:
+    for key, one, two, *inverted in pairs:
         smt_cone("a", first.netlist, first, [one], lines, defined, leaves)
         smt_cone("b", second.netlist, second, [two], lines, defined, leaves)
+        other = "(not |b:%s|)" % two if inverted and inverted[0] else "|b:%s|" % two
         lines.append("(push)")
-        lines.append("(assert (distinct |a:%s| |b:%s|))" % (one, two))
+        lines.append("(assert (distinct |a:%s| %s))" % (one, other))
         lines.append("(check-sat)")
         lines.append("(pop)")
     path = "%s/%s.smt2" % (folder, name)
@@ -591,7 +592,7 @@ def prove_equal(pairs, first, second, folder, name):
     answers = result.stdout.split()
     if len(answers) != len(pairs):
         raise SystemExit("the solver answered %d of %d queries: %s" % (len(answers), len(pairs), result.stderr[:200]))
-    return {key: answer == "unsat" for (key, _, _), answer in zip(pairs, answers)}
+    return {pair[0]: answer == "unsat" for pair, answer in zip(pairs, answers)}
 
 
 def main():
@@ -659,7 +660,7 @@ class Patch:
         # clock gates go by the base gate that they equal, found once on the names as
         # they stand: their enables seldom read a renamed register
         gates = self.equal_gates(Signatures(self.revised, self.cells, self.functions), revised_clocks,
-                                 base, base_clocks, "base_gates")
+                                 base, base_clocks, "base_gates", proved=False)
         # base gates that one revised gate equals are one class, named by its first
         group = {}
         for equal in gates.values():
@@ -757,12 +758,17 @@ class Patch:
                 self.signatures["revised"].shape.get(net)
             if same_shape:
                 self.counts["same structure"] += 1
-            elif before == after and quiet(after) >= ENTROPY:
-                self.counts["same function"] += 1
-            elif before == after:
-                doubtful.append((key, found["base"][key], net))
-            else:
+            elif before != after:
                 self.changed.append(key)
+            elif quiet(after) < ENTROPY:
+                doubtful.append((key, found["base"][key], net))
+            elif self.support(self.signatures["base"], found["base"][key], 256) != \
+                    self.support(self.signatures["revised"], net, 256):
+                self.changed.append(key)
+            else:
+                # the signature and the leaves agree; the proof of the final netlist
+                # judges these cones
+                self.counts["same function"] += 1
         for key in sorted(found["base"], key=str):
             if key not in found["revised"]:
                 self.removed.append(key)
@@ -803,9 +809,10 @@ class Patch:
             return revised_parent == layout_parent
         return layout_parent in self.gate_equal.get(revised_parent, ())
 
-    def equal_gates(self, source, source_clocks, target, target_clocks, name):
+    def equal_gates(self, source, source_clocks, target, target_clocks, name, proved=True):
         """Each clock gate of one netlist to the gates of another with the same enable
-        under an equal parent, root gates first; near-constant enables go to the solver."""
+        under an equal parent, root gates first, as the solver proves them; without
+        proved, a signature away from constant is enough (to pair registers)."""
         by_value = collections.defaultdict(list)
         for gate in sorted(target_clocks.gates):
             by_value[target.of(target.netlist.insts[gate]["ENA"])].append(gate)
@@ -824,7 +831,9 @@ class Patch:
                 value = source.of(enable)
                 candidates = [other for other in by_value.get(value, ()) if target_clocks.parent.get(other) in parents]
                 equal[gate] = []
-                if quiet(value) >= ENTROPY:
+                # an enable that differs only at one address agrees on random values
+                # nearly always, so a match that places registers goes to the solver
+                if not proved and quiet(value) >= ENTROPY:
                     equal[gate] = candidates
                     continue
                 support = self.support(source, enable)
@@ -885,7 +894,7 @@ class Patch:
                 self.by_value[value] = (net, on_port)
             if not on_port and len(self.all_by_value[value]) < 64:
                 self.all_by_value[value].append(net)
-        self.match_rare()
+        self.match_nets()
 
         self.net_map = {}
         self.new_nets = []
@@ -946,8 +955,11 @@ class Patch:
             inst = clocks.registers[register]
             self.new_reclock(layout_clocks.registers[register], clocks.parent[inst], new_gate_names)
 
-    def match_rare(self):
-        """Layout nets that carry a near-constant revised net, proved by the solver."""
+    def match_nets(self):
+        """Layout nets that carry a net of the copied cones, or its complement: a
+        candidate has the same signature and the same leaves, and only a proof by the
+        solver lets it stand in (a signature alone once matched a net whose function
+        differed in rare cases)."""
         revised = self.signatures["revised"]
         layout = self.signatures["layout"]
         roots = [self.found["revised"][key] for key in self.changed + self.added if self.found["revised"].get(key)]
@@ -969,20 +981,19 @@ class Patch:
             for name in revised.inputs(inst):
                 if self.revised.insts[inst].get(name) is not None:
                     stack.append(self.revised.insts[inst][name])
-            if quiet(value) >= ENTROPY:
-                continue
-            support = self.support(revised, net)
+            support = self.support(revised, net, 128)
             if support is None:
                 continue
-            for candidate in self.all_by_value.get(value, ()):
-                if self.support(layout, candidate) == support:
-                    pairs.append(((net, candidate), net, candidate))
-        self.rare = {}
-        proved = prove_equal(pairs, revised, layout, self.folder, "rare")
-        for (net, candidate), equal in sorted(proved.items()):
-            if equal and net not in self.rare:
-                self.rare[net] = candidate
-        self.counts["rare nets proved"] = len(self.rare)
+            for inverted, candidates in ((False, self.all_by_value.get(value, ())),
+                                         (True, self.all_by_value.get(value ^ MASK, ()))):
+                for candidate in candidates[:4]:
+                    if self.support(layout, candidate, 128) == support:
+                        pairs.append(((net, candidate, inverted), net, candidate, inverted))
+        self.proved = {}
+        for (net, candidate, inverted), equal in sorted(prove_equal(pairs, revised, layout, self.folder, "nets").items()):
+            if equal and (net not in self.proved or self.proved[net][1] and not inverted):
+                self.proved[net] = (candidate, inverted)
+        self.counts["nets proved"] = len(self.proved)
 
     def support(self, signatures, net, limit=64):
         """Leaves of a net's cone, or None past the limit."""
@@ -1071,37 +1082,36 @@ class Patch:
         if inst == "<const>":
             tie = "TIEHIx1_ASAP7_75t_R" if pin == "1" else "TIELOx1_ASAP7_75t_R"
             output = "H" if pin == "1" else "L"
-            name = self.name("tie_%d" % self.counts["ties"])
+            name = "tie_%d" % self.counts["ties"]
             self.counts["ties"] += 1
-            result = self.new_net(name)
+            result = self.new_net(name + "_net")
             self.new_cells.append((self.name(name), tie, {output: result}))
             return result
         value = signatures.of(net)
         leaf = signatures.shape.get(net, "")
         if leaf.startswith(("register:", "port:", "macro:")):
-            found = self.by_value.get(value)
-            if found is None:
-                raise SystemExit("no layout net for the leaf %s (%s)" % (net, leaf))
-            self.counts["leaves"] += 1
-            return found[0]
-        if quiet(value) < ENTROPY:
-            if net in self.rare:
-                self.counts["nets reused"] += 1
-                return self.rare[net]
+            # a net of one leaf with its signature is that leaf, buffered
+            layout = self.signatures["layout"]
+            candidates = list(self.all_by_value.get(value, ()))
+            if value in self.by_value:
+                candidates.append(self.by_value[value][0])
+            for candidate in candidates:
+                if self.support(layout, candidate, 2) == {leaf}:
+                    self.counts["leaves"] += 1
+                    return candidate
+            raise SystemExit("no layout net for the leaf %s (%s)" % (net, leaf))
+        if net not in self.proved:
             return None
-        found = self.by_value.get(value)
-        if found is not None:
-            self.counts["nets reused"] += 1
-            return found[0]
-        found = self.by_value.get(value ^ MASK)
-        if found is not None:
-            self.counts["nets reused through an inverter"] += 1
-            name = self.name("inv_%d" % self.counts["inverters"])
-            self.counts["inverters"] += 1
-            result = self.new_net(name)
-            self.new_cells.append((self.name(name), "INVx1_ASAP7_75t_R", {"A": found[0], "Y": result}))
-            return result
-        return None
+        candidate, inverted = self.proved[net]
+        self.counts["nets reused"] += 1
+        if not inverted:
+            return candidate
+        self.counts["nets reused through an inverter"] += 1
+        name = "inv_%d" % self.counts["inverters"]
+        self.counts["inverters"] += 1
+        result = self.new_net(name + "_net")
+        self.new_cells.append((self.name(name), "INVx1_ASAP7_75t_R", {"A": candidate, "Y": result}))
+        return result
 
     def siblings(self, parent, new_gate_names):
         """Layout registers whose clock comes from a gate equal to the given revised
@@ -1276,7 +1286,7 @@ class Patch:
         lines = []
         lines.append("endpoints %d" % self.counts["endpoints"])
         lines.append("unchanged by structure %d" % self.counts["same structure"])
-        lines.append("unchanged by function %d" % self.counts["same function"])
+        lines.append("unchanged by signature and leaves %d" % self.counts["same function"])
         lines.append("unchanged by proof %d" % self.counts["same function, proved"])
         lines.append("registers paired by function %d" % self.counts["registers paired by function"])
         lines.append("changed %d" % len(self.changed))
@@ -1288,7 +1298,7 @@ class Patch:
         lines.append("clock gates with a new enable %d" % len(self.gate_rewired))
         lines.append("cells copied %d" % self.counts["cells copied"])
         lines.append("nets reused %d" % self.counts["nets reused"])
-        lines.append("near-constant nets matched by proof %d" % self.counts["rare nets proved"])
+        lines.append("layout nets proved to carry a copied net %d" % self.counts["nets proved"])
         lines.append("nets reused through an inverter %d" % self.counts["nets reused through an inverter"])
         lines.append("clock gates removed %d" % len(self.dead_gates))
         lines.append("cells removed %d" % (len(self.dead) + len(self.registers_removed) + len(self.gates_removed)))
