@@ -110,8 +110,9 @@ def shift(path, out, share):
 def write_except(path, eco, counts):
     """Removed, moved and renamed cells, and the added flip-flops and clock gates, by
     the names that sign-off prints (brackets without the DEF's escapes)."""
-    names = counts["removed"] + counts["moved"] + counts["renamed"] + counts.get("renamed_from", [])
-    names += [name for name in counts["added"] if eco[name][0].startswith(("SDFH", "ICG"))]
+    sequential = ("SDFH", "ICG")
+    names = counts["removed"] + counts["moved"] + counts.get("renamed_from", [])
+    names += [name for name in counts["renamed"] + counts["added"] if eco[name][0].startswith(sequential)]
     with open(path, "w") as handle:
         handle.write("# written by scripts/check_eco_moves.py: the cells that the ECO removed, moved,\n")
         handle.write("# renamed, and its new flip-flops and clock gates\n")
