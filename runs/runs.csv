@@ -59,3 +59,4 @@ signoff_whole_r2,2026-12-25,commit 8a2f916 (flow of e02db2e),signoff,11.4,0.0,9.
 rtl_array_names,2026-12-25,commit 78f13cd (array bits named as Yosys with slang),final; whole signoff stopped after rtl,7.0,0.0,6.6,0,0,23966,135751,rtl_array_names.rst
 signoff_whole_r3,2026-12-25,commit b5a0e02 (five arrays packed; array bits named as Yosys with slang),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r3.rst
 signoff_whole_r4,2026-12-25,commit ca22772 (idle power script with the register record),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r4.rst
+eco_first_runs,2026-12-25,commit 72dc139 base with ECO 1 and 2 (generator of aca0128),ECO final,-244.9,-2434.8,5.4,0,0,,,eco_first_runs.rst

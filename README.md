@@ -122,6 +122,13 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   the first beats after a frame start one cycle over the latency bound.
 - Figures that touch the SRAMs rest on their typical-only timing views and
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
+- The functional ECOs (runs/eco_first_runs.rst) are proved equal to their
+  patched RTL and move 0.062% of the base's cells, but neither revised
+  layout meets setup at the flow's slow corner: ECO 1 misses by 17.6 ps and
+  both ECOs by 245 ps, at the blend limit's compare and weight select in one
+  cycle. No whole sign-off of an ECO configuration has run; the frozen
+  check passed on both, and sign-off's count of moved cells takes the
+  registers that ECO 2 renames for moved (a `tool:` row in signoff/pending).
 
 ## Tools
 
@@ -140,7 +147,9 @@ lock,design,bench,coverage,mutants` beside the flow at full size through
 detailed routing, with the early sign-off on the placed layout, the
 floorplan and layout checks and their fault cases, the equivalence proof of
 the routed netlist and its fault case, and the reset and scan simulations.
-`.ci/run` calls it.
+Both ECOs then run on the database of that flow to their final DEFs, with the
+moves checks, their fault case and the proof of each ECO's netlist against its
+patched RTL. `.ci/run` calls it.
 
     make signoff
 
@@ -214,3 +223,23 @@ clock-to-output.
 or to `VIEWS=OUT`; it reads that folder as it stands and builds nothing. On
 a copy of the layout of the whole run of commit ca22772 the four sessions
 took 52 s in all.
+
+### Functional ECOs
+
+    make eco1
+    make rev
+
+apply ECO 1 to the routed base, and ECO 2 to the result of ECO 1, each in a
+folder of its own (build/eco/eco1, build/eco/rev), from the base flow build
+(`ECO_BASE`, by default `FLOW_BUILD`). An ECO synthesizes its patched copy of
+the sources, compares that netlist with the one before it, copies the changed
+logic into the database with every other cell locked, routes the touched nets
+again, repairs, and then runs the flow's final stage and GDS merge. The ECO
+scripts are eco/eco1.tcl and eco/eco2.tcl, and the edit lists are generated
+by make. `make eco1-moves` and `rev-moves` count the cells added, removed,
+resized, moved and renamed against the base and fail over 1% moved,
+`make equivalence-eco1` and `equivalence-rev` prove each ECO's final netlist
+equal to its patched RTL, and `make signoff-tnr_eco1` and
+`make signoff-tnr_rev` sign each layout off with its own goals. The flow is
+described in [doc/eco_flow.rst](doc/eco_flow.rst), and its first runs in
+runs/eco_first_runs.rst.
