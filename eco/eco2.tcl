@@ -1,6 +1,6 @@
-# ECO 2 on the database of ECO 1: the blend path's threshold, a ring register with its
-# snapshot copy, copied in from the revised synthesized netlist by the edit list that
-# the patch generator writes
+# ECO 2 on the database of ECO 1: the blend limit, a ring register with its snapshot
+# copies and its compare in the blend path, copied in from the revised synthesized
+# netlist by the edit list that the patch generator writes
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source $::env(TNR_SCRIPTS)/reports.tcl
