@@ -61,3 +61,4 @@ signoff_whole_r3,2026-12-25,commit b5a0e02 (five arrays packed; array bits named
 signoff_whole_r4,2026-12-25,commit ca22772 (idle power script with the register record),signoff,12.2,0.0,9.1,0,0,24055,139442,signoff_whole_r4.rst
 identity_mesh_formats,2026-12-25,commit e1afe19 (24- and 28-bit cell reciprocals; positions rounded),final,7.3,0.0,9.5,0,0,,110271,identity_mesh_formats.rst
 signoff_whole_r5,2026-12-25,commit 5c2dfe7 (netlist of e1afe19; rtl check failed on a short write and passed alone),signoff,10.2,0.0,9.4,0,0,24163,139450,signoff_whole_r5.rst
+eco_first_runs,2026-12-25,commit 72dc139 base with ECO 1 and 2 (generator of aca0128),ECO final,-244.9,-2434.8,5.4,0,0,,,eco_first_runs.rst
