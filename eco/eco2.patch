@@ -1,5 +1,5 @@
 diff --git a/rtl/tnr_pkg.sv b/rtl/tnr_pkg.sv
-index afacf62..3859630 100644
+index afacf62..8b709e6 100644
 --- a/rtl/tnr_pkg.sv
 +++ b/rtl/tnr_pkg.sv
 @@ -42,6 +42,7 @@ package tnr_pkg;
@@ -10,14 +10,14 @@ index afacf62..3859630 100644
    localparam logic [11:0] REG_STATUS = 12'h020;
    localparam logic [11:0] REG_ID = 12'h021;
  
-@@ -68,6 +69,7 @@ package tnr_pkg;
-     logic [4:0]   sweeps;
-     logic [15:0]  rigidity;
-     logic [255:0] blend;
-+    logic [9:0]   blend_limit;
-   } cfg_t;
+@@ -53,6 +54,7 @@ package tnr_pkg;
  
-   // status gathered in the core domain
+   // frame-static configuration, one shadow copy per list slot
+   typedef struct packed {
++    logic [9:0]   blend_limit;
+     logic         enable;
+     logic [12:0]  width;
+     logic [12:0]  height;
 diff --git a/rtl/tnr_ring_node.sv b/rtl/tnr_ring_node.sv
 index 5d3e75f..a80bfd5 100644
 --- a/rtl/tnr_ring_node.sv
@@ -92,17 +92,17 @@ index 5b50b97..5ba9ab5 100644
    end
  
 diff --git a/tb/tnr_model_pkg.sv b/tb/tnr_model_pkg.sv
-index d49b77b..9babc44 100644
+index 61151b5..b4de9e9 100644
 --- a/tb/tnr_model_pkg.sv
 +++ b/tb/tnr_model_pkg.sv
-@@ -45,6 +45,7 @@ package tnr_model_pkg;
-     bit [4:0]       sweeps;
-     bit [15:0]      rigidity;
-     bit [31:0][7:0] blend;
-+    bit [9:0]       blend_limit;
-   } config_t;
+@@ -30,6 +30,7 @@ package tnr_model_pkg;
  
+   // same layout as tnr_pkg::cfg_t, in two-state bits
    typedef struct packed {
++    bit [9:0]       blend_limit;
+     bit             enable;
+     bit [12:0]      width;
+     bit [12:0]      height;
 @@ -127,6 +128,8 @@ package tnr_model_pkg;
      int passed;
      int flagged;
@@ -176,10 +176,10 @@ index d49b77b..9babc44 100644
              end
            end
 diff --git a/tb/tnr_tb.sv b/tb/tnr_tb.sv
-index 26befe6..2ad6fcc 100644
+index 9e80d58..b408d00 100644
 --- a/tb/tnr_tb.sv
 +++ b/tb/tnr_tb.sv
-@@ -729,6 +729,10 @@ module tnr_tb;
+@@ -734,6 +734,10 @@ module tnr_tb;
      if (u_memory.region_bursts[0] == 0 || u_memory.region_bursts[1] == 0) begin
        fail("altbase: the frames did not read from both bases");
      end
@@ -190,7 +190,7 @@ index 26befe6..2ad6fcc 100644
    endtask
  
    // warped samples of the second parts whose index is walk_index, and those the blend changes
-@@ -1160,27 +1164,27 @@ module tnr_tb;
+@@ -1171,27 +1175,27 @@ module tnr_tb;
      bit lost;
      bit [31:0] reply_header;
      bit [31:0] reply_data;
@@ -223,7 +223,7 @@ index 26befe6..2ad6fcc 100644
      end
      u_ring.write(REG_CTRL, 32'hffff_fffc, refused);
      u_ring.read(REG_CTRL, value, error);
-@@ -1619,6 +1623,91 @@ module tnr_tb;
+@@ -1649,6 +1653,91 @@ module tnr_tb;
      pairing_cases();
    endtask
  
@@ -315,7 +315,7 @@ index 26befe6..2ad6fcc 100644
    // watchdog and verdict
    // verilator lint_off ZERODLY
    initial begin
-@@ -1647,7 +1736,7 @@ module tnr_tb;
+@@ -1677,7 +1766,7 @@ module tnr_tb;
  
    initial begin
      string runs [$];
@@ -324,7 +324,7 @@ index 26befe6..2ad6fcc 100644
      #(1ns);
      $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
      if (runs.find(name) with (name == test) .size() == 0) begin
-@@ -1795,6 +1884,14 @@ module tnr_tb;
+@@ -1825,6 +1914,14 @@ module tnr_tb;
      end
    end
  
@@ -340,10 +340,10 @@ index 26befe6..2ad6fcc 100644
      #(1ns);
      if (test == "tall") begin
 diff --git a/tb/tnr_tb_pkg.sv b/tb/tnr_tb_pkg.sv
-index d564f9f..b86f8dc 100644
+index 4c25661..a823782 100644
 --- a/tb/tnr_tb_pkg.sv
 +++ b/tb/tnr_tb_pkg.sv
-@@ -10,7 +10,7 @@ package tnr_tb_pkg;
+@@ -11,7 +11,7 @@ package tnr_tb_pkg;
    localparam bit [9:0] ERROR_PATTERN = 10'h2a5;
  
    // register image by word address
@@ -352,7 +352,7 @@ index d564f9f..b86f8dc 100644
  
    typedef bit [31:0] register_image_t [IMAGE_WORDS];
  
-@@ -135,7 +135,8 @@ package tnr_tb_pkg;
+@@ -140,7 +140,8 @@ package tnr_tb_pkg;
  
    // ring register file
    function automatic bit writable(bit [11:0] address);
@@ -362,7 +362,7 @@ index d564f9f..b86f8dc 100644
    endfunction
  
    function automatic bit mapped(bit [11:0] address);
-@@ -149,10 +150,15 @@ package tnr_tb_pkg;
+@@ -154,10 +155,15 @@ package tnr_tb_pkg;
        REG_SOLVER: return 32'hffff_001f;
        REG_CELL_RCP_X: return 32'h00ff_ffff;
        REG_CELL_RCP_Y: return 32'h0fff_ffff;
@@ -378,7 +378,7 @@ index d564f9f..b86f8dc 100644
    function automatic config_t image_config(register_image_t regs);
      /* verilator no_inline_task */
      config_t c = '0;
-@@ -173,6 +179,7 @@ package tnr_tb_pkg;
+@@ -178,6 +184,7 @@ package tnr_tb_pkg;
      for (int k = 0; k < 32; k++) begin
        c.blend[k] = regs[5'(int'(REG_BLEND0) + k / 4)][8 * (k % 4) +: 8];
      end
@@ -507,7 +507,7 @@ index ad3e6f5..032e39b 100644
        for (int c = 0; c < CELLS; c++) begin
          coeff_table[0][c][95:64] = 32'(-400 * 65536);
 diff --git a/tests/unit/model/model_tb.sv b/tests/unit/model/model_tb.sv
-index 4791e2e..0932cec 100644
+index 5d0ab86..1c4854d 100644
 --- a/tests/unit/model/model_tb.sv
 +++ b/tests/unit/model/model_tb.sv
 @@ -69,6 +69,9 @@ module model_tb;
