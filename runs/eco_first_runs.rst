@@ -83,9 +83,7 @@ Cells
 The frozen check of sign-off passed 9 of 9 items on both layouts, with the
 names that ``make eco1-moves`` and ``rev-moves`` list as excepted. Its own
 figure of moved cells is 92 for ECO 1, but 1,964 for both ECOs, because it
-pairs cells by name and so counts the renamed registers as moved; that goal
-stands as a ``tool:`` row in signoff/pending, with ``make rev-moves`` in its
-place. In the same run of ``tnr_rev`` (``--only design,bench,frozen,goals``)
+pairs cells by name and so counts the renamed registers as moved. In the same run of ``tnr_rev`` (``--only design,bench,frozen,goals``)
 the bench passed 17 of 17 items and gave 0.9153 samples per lane and cycle
 (at least 0.5), while the design check failed because the ECO patch adds a
 thirteenth bench run (``+test=limit``), one over the twelve that sign-off
@@ -138,3 +136,15 @@ shifted by a site, and the check failed as it must::
 
    FAIL moved: 2882 cells moved, over 1.0% of the base's 147696
    shifted cells: failed as expected
+
+Since these runs
+----------------
+
+Two faults of the ECO 2 patch that these runs showed are mended in the
+patch itself: its limit frames now close the altbase run, so the bench keeps
+twelve runs, and BLEND_LIMIT now stands first in the packed configuration
+record (commit e239853), so that no register is renamed and the frozen
+check's count of moved cells needs no stand-in. The ECO flow has not been
+run on the mended patch in a run recorded here; CI runs it on its own
+flow. The setup misses above are unchanged by either fault and still open.
+

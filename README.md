@@ -31,108 +31,113 @@ place, connect, time and power the block, with the hand-off views, is in
 
 ## Status
 
-Sign-off's verdict is SIGNOFF PASS: `make signoff SIGNOFF_ARGS=--record`
-ran in full from a clean checkout of commit ca22772 and passed all 28
-checks that apply, in both modes at every corner, among them the rtl check,
-the bench, coverage, mutants, gate-level simulation of both netlists,
-equiv, crossings, power, static IR drop (VDD 1.97%), electrical, DRC, LVS,
-clocks and every timing item (setup +12.2 ps at SS, hold +9.1 ps at FF),
-and every check of the project's own passed in the same run, the idle
-power check included (5.4%); `make signoff` exited 0
-(runs/signoff_whole_r4.rst). The layout is the same as that of the whole
-run of commit b5a0e02 (runs/signoff_whole_r3.rst), whose RTL, constraints
-and flow it shares: runs/signoff.csv came out identical. signoff/pending
-is empty.
+The base is not signed off in one run since its last RTL change. The whole
+`make signoff SIGNOFF_ARGS=--record` of commit 5c2dfe7, the first on the
+new number formats (commit e1afe19), passed 27 of 28 checks in both modes
+at every corner (setup +10.2 ps at SS, hold +9.4 ps at FF, IR 2.50%,
+225.0 mW, DRC 0, LVS, equiv, gate-level simulation of both netlists,
+coverage and mutants) and every check of the project's own (idle power
+5.3%), but its rtl check stopped with an error of its own on a 5.8 GB file
+written while the shared disk was nearly full. The rtl check alone then
+passed on the same build (`--only rtl`, 268 of 105,233 points on its
+random runs), so every check has passed on this layout, in two runs
+(runs/signoff_whole_r5.rst). A whole run that ends in SIGNOFF PASS is still
+owed; signoff/pending is empty.
 
-The RTL was frozen at commit 58841d6 and changed after freeze twice: at
-commit e611b9c for the three groups of slow-corner setup paths that
-sign-off and the flow still missed (runs/rtl_after_freeze.rst), and at
-commit 77cffad, which declares five register arrays as packed vectors so
-that the rtl check's reading of the RTL names their registers as the
-netlist does (runs/rtl_packed_arrays.rst). Two earlier attempts at the rtl
-check failed (runs/signoff_whole_r2.rst, runs/rtl_array_names.rst).
+The RTL was frozen at commit 58841d6 and changed after freeze three times,
+each with its reason in the specification (RTL freeze): at e611b9c for
+slow-corner setup paths, at 77cffad for the rtl check's register names, and
+at e1afe19 for the number formats of the cell grid, after which an identity
+mesh maps every sample of every allowed frame size onto itself
+(runs/identity_mesh_formats.rst). The netlist is frozen at the RTL,
+constraints and flow of commit e1afe19 (specification, Netlist freeze): its
+base database, build/flow/orfs/results/asap7/tnr/base/6_final.odb from
+`make final`, rebuilt identically in a clean clone (`make compare-builds`).
 
-Sign-off figures below come from the whole run of commit ca22772, whose
-figures equal those of the run of commit b5a0e02 (same layout), unless
+Sign-off figures below come from the whole run of commit 5c2dfe7 unless
 they name another run; flow figures name their run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +12.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[33]`), +102.2 ps at TT, +150.6 ps at FF; hold +9.1 ps at FF, +14.1 ps at TT, +21.6 ps at SS; shift mode met | whole `make signoff` at ca22772 and at b5a0e02 (runs/signoff_whole_r4.rst, runs/signoff_whole_r3.rst) |
-| trial target, placed | worst slack no lower than -33 ps | -27.7 ps (TNS -1,111 ps) | `make place` at ac14873, runs/lanes1_placement.rst |
-| port registers | clocked within 33.3 ps of the mean | 30.8 ps at most (sign-off clocks, 16 of 16) | runs/signoff_whole_r4.rst |
-| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, commit 19a0e41 |
-| 7680 x 32 frame | (R2) | 0.8934 samples per lane and cycle | bench `test=wide`, commit 19a0e41 |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +10.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[37]`), +103.1 ps at TT, +149.7 ps at FF; hold +9.4 ps at FF, +15.0 ps at TT, +24.1 ps at SS; shift mode met | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| trial target, placed | worst slack no lower than -33 ps | -0.26 ps (TNS -0.26 ps) on the RTL of e1afe19; -27.7 ps at ac14873 | `make place` (runs/identity_mesh_formats.rst, runs/lanes1_placement.rst) |
+| port registers | clocked within 33.3 ps of the mean | 32.7 ps at most (`s_axis_feat_tready` at SS) | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| 7680 x 32 frame | (R2) | 0.8875 samples per lane and cycle (0.8934 in the formats before e1afe19) | bench `test=wide`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
-| latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency`, commit 19a0e41 |
+| latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency` |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
 | identity mesh | every sample within 1/8 sample of itself | all 12,512,448 luma and chroma positions of every allowed size exactly on their sample (586/32 at worst in the formats of 77cffad); a static scene blends every sample in place | `make check-identity-sweep`, bench `test=dense`, doc/verification.rst |
-| size | about 82,000 placed cells (ceiling 164,000) | 108,025 synthesized (33,904 registers) at LANES = 1; 139,442 standard cells routed (runs of b5a0e02 and ca22772); 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, runs/rtl_after_freeze.rst, runs/lanes1_placement.rst |
-| outline | 2:1 at 56% utilization of the free core | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 55.7% of the free core (runs of b5a0e02 and ca22772) | `make check-floorplan`, specification (RTL freeze) |
-| SLVT share | at most 32% of cells | 18.8% of 139,442 routed standard cells | `make check-cells` in the runs of b5a0e02 and ca22772 |
-| idle power | at most 15% of the workload's | 5.4% (3.6 of 65.5 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power` in the whole run of ca22772 (runs/signoff_whole_r4.rst) |
-| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow at global route; sign-off routing, drc (0 violations on 137 windows, stock markers only), lvs and grid pass | runs/signoff_whole_r3.rst |
-| static IR drop, power | at most 3% drop | VDD 1.97% (13.8 mV), VSS 1.49%; power 226.1 mW at the typical corner with the workload's activity | runs/signoff_whole_r3.rst |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.56%, branches 94.07%; 27 of 30 and 19 of 20 | whole runs of b5a0e02 and ca22772, `make ci`, doc/verification.rst |
-| equivalence | routed netlist equal to the RTL | sign-off `rtl` passes (267 of 104,450 points rest on its random runs at ca22772, 534 at b5a0e02) and `equiv` passes; own proof at every output from reset (45 to 55 s) | whole runs of ca22772 and b5a0e02, `make equivalence`, tools/README.rst |
-| clock tree | root gates at the entry, SRAMs on the register tree | at SS (runs of b5a0e02 and ca22772): 33,327 flip-flops of `clk` at 363 to 459 ps (mean 381 ps, 96 ps of spread, most of it useful skew), SRAM pins 358 to 387 ps, worst clock-tree slew 66.5 ps; sign-off skew 89.9 ps | `make check-clock-tree`, runs/useful_skew.rst |
-| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,221 to 2,222 flip-flops in chains 0 to 14, 577 in chain 15) | `make check-scan` in the runs of b5a0e02 and ca22772 |
-| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop` in the runs of b5a0e02 and ca22772 |
+| size | about 82,000 placed cells (ceiling 164,000) | 110,243 synthesized (34,165 registers) at LANES = 1; 139,450 standard cells routed; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size` and `make check-cells`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| outline | 2:1 at 56% utilization of the free core; die area at most 64,476 um2 | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 56.4% of the free core, 59.6% placed | `make check-floorplan`, sign-off goals, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| SLVT share | at most 32% of cells | 18.7% of 139,450 routed standard cells | `make check-cells`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| idle power | at most 15% of the workload's | 5.3% (3.6 of 68.3 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow; sign-off routing, drc (0 violations, stock markers only), lvs and grid pass | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| static IR drop, power | at most 3% drop | VDD 2.50% (17.5 mV), VSS 1.86%; power 225.0 mW at the typical corner with the workload's activity | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.95%, branches 94.51%; 29 of 30 and 19 of 20 (26 of 30 with the bench of 5c2dfe7) | `signoff run --only lock,design,bench,coverage,mutants` at f0594ab (doc/verification.rst); whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` passes; `rtl` failed in the whole run on a short-written file and passed alone on the same build (268 of 105,233 points rest on its random runs); own proof at every output from reset (48 s) | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst), `make equivalence` |
+| clock tree | root gates at the entry, SRAMs on the register tree | at SS: 33,568 flip-flops of `clk` at 372 to 456 ps (mean 386 ps, 83 ps of spread, most of it useful skew), SRAM pins 359 to 390 ps; sign-off skew 78.0 ps, worst clock slew 25.6 ps at TT | `make check-clock-tree`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,237 to 2,238 flip-flops in chains 0 to 14, 597 in chain 15) | `make check-scan`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
 
 ## Closed and open
 
 Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6,
-changed after freeze at e611b9c for setup and at 77cffad for the rtl check),
-the bit-exact reference model, the self-checking testbench with twelve
-sign-off runs, the unit benches, the Murphi models of the tile-cache
-protocol and the arbitration pipeline, the specification, interface and
-review documents, the constraints of both modes, and the flow from
+changed after freeze at e611b9c, 77cffad and e1afe19), the bit-exact
+reference model, the self-checking testbench with twelve sign-off runs and
+its white-box assertions, the unit benches with the identity sweep, the
+Murphi models of the tile-cache protocol and the arbitration pipeline, the
+specification, interface and review documents (with the review of the new
+number formats), the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run five times to its end
-(commits df54940, e611b9c, 8a2f916, b5a0e02 and ca22772); the last two
-ended in SIGNOFF PASS, and the last passed every own check as well. CI runs the flow at full size through detailed routing, the
-equivalence proof of the routed netlist, coverage and mutants. The own
-checks (floorplan, layout, cells and SLVT share, idle power, clock tree,
-scan shift, reset) each fail on a planted fault and run in `make signoff`.
+whole `make signoff` from a clean checkout has run six times to its end
+(commits df54940, e611b9c, 8a2f916, b5a0e02, ca22772 and 5c2dfe7); those of
+b5a0e02 and ca22772 ended in SIGNOFF PASS on the formats before e1afe19.
+`make signoff` runs each sign-off configuration on its own (`make
+signoff-NAME`). CI runs the flow at full size through detailed routing,
+both ECOs on it, the equivalence proofs of the routed netlist and of each
+ECO's netlist, coverage and mutants. The own checks (floorplan, layout,
+cells and SLVT share, idle power, clock tree, scan shift, reset, ECO moves,
+build comparison) each fail on a planted fault or a differing build.
 
 The design is one flat level, so no flat timing across a hierarchy is
 needed.
 
 Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
-- The rtl check proves all but 267 of its 104,450 compare points in the
-  whole run of commit ca22772 (534 in that of b5a0e02, on the same
-  netlist); the rest (products and what they feed, such as the lane's
-  queue entries) rest on its random runs, which never start a frame of
-  this design (`make probe-random-inputs`), so those points rest on the
-  project's equivalence proof and the bench on the final netlist
-  (runs/signoff_whole_r4.rst, runs/rtl_packed_arrays.rst).
-- The RTL was changed after freeze (commits e611b9c and 77cffad), with its
-  reasons in the specification (RTL freeze), runs/rtl_after_freeze.rst and
-  runs/rtl_packed_arrays.rst.
-- Two mutants survive sign-off's mutant check on commit f0594ab, which
-  sees only the ports of a flattened netlist (29 of 30 and 19 of 20
-  caught). White-box assertions in `make bench` catch both on
+- The base has no whole run ending in SIGNOFF PASS on the RTL of e1afe19:
+  the rtl check of the whole run of 5c2dfe7 failed on a short-written file
+  and passed when run alone on the same build (runs/signoff_whole_r5.rst).
+  The rtl check rests 268 of its 105,233 compare points on its random runs,
+  which never start a frame of this design (`make probe-random-inputs`);
+  those points rest on the project's equivalence proof and the bench on the
+  final netlist.
+- The bench of the whole run of 5c2dfe7 predates the static scene, the
+  repeated list and the walker start checks; `signoff run --only
+  lock,design,bench,coverage,mutants` passed with them at f0594ab (29 of 30
+  and 19 of 20 mutants), and gate-level simulation has not run with them.
+- Two mutants survive sign-off's mutant check, which sees only the ports of
+  a flattened netlist. White-box assertions in `make bench` catch both on
   hand-mutated copies of the RTL, and neither changes any port in any run
-  (doc/verification.rst).
+  (doc/verification.rst). The walker's start of at least 39 cycles after a
+  frame that gave history, which catches the cache clock gate mutant at the
+  ports, is what the design does, now written as a rule.
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
-  synthesized cells on this host; one lane carries 4K60, not the planned
-  8K60. The block is still about 1.3 times its planned cells (exact
-  per-sample maps, exact dividers, flip-flop tags). At one lane the walker
-  leads by at most 128 samples, and at two lanes the nine-stage map makes
-  the first beats after a frame start one cycle over the latency bound.
+  synthesized cells on this host (110,243 now); one lane carries 4K60, not
+  the planned 8K60. The block is still about 1.3 times its planned cells
+  (exact per-sample maps, exact dividers, flip-flop tags).
 - Figures that touch the SRAMs rest on their typical-only timing views and
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
-- The functional ECOs (runs/eco_first_runs.rst) are proved equal to their
-  patched RTL and move 0.062% of the base's cells, but neither revised
-  layout meets setup at the flow's slow corner: ECO 1 misses by 17.6 ps and
-  both ECOs by 245 ps, at the blend limit's compare and weight select in one
-  cycle. No whole sign-off of an ECO configuration has run; the frozen
-  check passed on both, and sign-off's count of moved cells takes the
-  registers that ECO 2 renames for moved (a `tool:` row in signoff/pending).
+- Revision 1 is not signed off: both ECOs are applied by their scripts,
+  proved equal to their patched RTL and move 0.062% of the base's cells,
+  but in their first runs neither revised layout met setup at the flow's
+  slow corner (ECO 1 -17.6 ps, both ECOs -245 ps at the blend limit's
+  compare and weight select in one cycle), and no whole sign-off of
+  `tnr_eco1` or `tnr_rev` has run (runs/eco_first_runs.rst). Release 1.0 is
+  not named.
 
 ## Revision 1
 
