@@ -11,10 +11,13 @@ macros (20 ``fakeram_256x64`` and 8 ``fakeram_256x128``). Its function,
 ports and registers are given in the Raiatea-TNR specification and the
 Raiatea-TNR interface.
 
-Figures come from the whole sign-off run of commit ca22772, which ended in
-SIGNOFF PASS, and from the project's own checks in that run, unless another
-source is named. That run built the same layout as the whole run of
-commit b5a0e02.
+Figures come from the whole sign-off run of commit 5c2dfe7 on the frozen
+netlist and from the project's own checks in that run, unless another
+source is named. That run passed every check but the rtl check, which
+failed on a short-written file and passed alone on the same build, so the
+block is not yet signed off in one run (README, Status). Figures marked
+ca22772 come from the earlier layout, before the number formats of commit
+e1afe19.
 
 Outline and pins
 ================
@@ -161,13 +164,13 @@ Power and IR drop
    =====================================  =========================================  =================================
    figure                                 value                                      source
    =====================================  =========================================  =================================
-   power at TT, the workload's activity   226.1 mW, of which 189.3 mW is the         sign-off power, whole runs of
-                                          SRAMs' stated power                        b5a0e02 and ca22772
-   standard cells, busy and idle windows  65.5 and 3.569 mW (idle 5.4%, at most      ``make check-idle-power``,
-                                          15%)                                       whole run of ca22772
-   static drop on ``VDD``                 1.97% (13.8 mV), at most 3%                sign-off ir, whole runs of
-                                                                                     b5a0e02 and ca22772
-   static drop on ``VSS``                 1.49%, at most 3%                          as above
+   power at TT, the workload's activity   225.0 mW, of which 189.3 mW is the         sign-off power, whole run of
+                                          SRAMs' stated power                        5c2dfe7
+   standard cells, busy and idle windows  68.3 and 3.617 mW (idle 5.3%, at most      ``make check-idle-power``,
+                                          15%)                                       whole run of 5c2dfe7
+   static drop on ``VDD``                 2.50% (17.5 mV), at most 3%                sign-off ir, whole run of
+                                                                                     5c2dfe7
+   static drop on ``VSS``                 1.86%, at most 3%                          as above
    =====================================  =========================================  =================================
 
 The workload is the 1024 x 32 frame rotated 2 degrees of the sign-off
@@ -274,8 +277,8 @@ The 28 macros use the ASAP7 platform's fakeram views, which have a typical
 Liberty view only. That view serves the SS, TT and FF analyses alike, with
 a 10% derate on the macros' cell delays against 5% for the cells. Every
 timing figure of a path through an SRAM is therefore an estimate, among
-them the worst setup path of the sign-off (+12.2 ps at SS, from the read
-data of ``u_vertex_1`` to ``u_feat_accum.sum_x[33]``), and so are the arcs
+them the worst setup path of the sign-off (+10.2 ps at SS, from the read
+data of ``u_vertex_1`` to ``u_feat_accum.sum_x[37]``), and so are the arcs
 of the hand-off timing views that pass through a macro. The SRAMs' power is
 the power stated in the sign-off configuration, not a measured figure.
 
@@ -335,12 +338,15 @@ library's name. The views have not been read by a top level yet.
 Differences of the revision
 ===========================
 
-The revision's differences are described with its ECOs, together with the
-views of the revised layout. ECO 1 makes the start of the tap crossbar's
-arbitration rotate. In the base layout the order is fixed, lane 0 first and
-within a lane channel 0 first (Raiatea-TNR interface, Shared resources).
-ECO 2 adds a blend threshold register. Its address, reset value and effect
-are given with the ECO.
+The revision (both ECOs on the base database) keeps the base's pins,
+outline, macros, power grid and clock tree. ECO 1 makes the start of the
+tap crossbar's arbitration rotate every cycle over the four tap channels of
+the one lane, where the base's order is fixed, channel 0 first (Raiatea-TNR
+interface, Revision 1). ECO 2 adds BLEND_LIMIT at ring address 0x018 (bits
+9:0, reset 1023, frame-static like the other configuration registers): a
+sample further than the limit from its warped previous sample gets zero
+blend weight, and the reset value keeps the base's behaviour. The
+revision's views, timing and power are not signed off yet.
 
 Known limits
 ============
@@ -350,12 +356,13 @@ Known limits
   build host.
 - Paths through the SRAMs are timed on typical views (SRAM views).
 - The DRC deck ran on 137 of the die's 684 windows.
-- The rtl check of the sign-off proves all but 267 of its 104,450 compare
-  points. Those points rest on its random runs, and on the project's
-  equivalence proof and the bench on the final netlist.
-- Four mutants survive with no functional test that can see them.
-- The RTL was changed twice after its freeze, for slow-corner setup paths
-  and for the naming of five register arrays.
+- The rtl check of the sign-off rests 268 of its 105,233 compare points on
+  its random runs; those points rest on the project's equivalence proof and
+  the bench on the final netlist.
+- Two mutants survive sign-off's mutant check with no port-level test that
+  can see them.
+- The RTL was changed three times after its freeze, with the reasons in the
+  specification (RTL freeze).
 - The drop was analysed with sign-off's default sources, not the chip's
   feed, and the timing views, which cover the function mode only, have not
   been read by a top level.
