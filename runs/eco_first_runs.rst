@@ -144,7 +144,23 @@ Two faults of the ECO 2 patch that these runs showed are mended in the
 patch itself: its limit frames now close the altbase run, so the bench keeps
 twelve runs, and BLEND_LIMIT now stands first in the packed configuration
 record (commit e239853), so that no register is renamed and the frozen
-check's count of moved cells needs no stand-in. The ECO flow has not been
-run on the mended patch in a run recorded here; CI runs it on its own
-flow. The setup misses above are unchanged by either fault and still open.
+check's count of moved cells needs no stand-in. A dry run of CI on a clean
+clone of commit e239853 (``.ci/run``, 1,626 s, passed) ran both ECOs with
+the mended patches on its own flow:
+
+.. table:: Both ECOs in the CI dry run of commit e239853
+
+   ==========================  ===============  ===============
+   figure                      ECO 1            both ECOs
+   ==========================  ===============  ===============
+   moved cells                 92 (0.062%)      93 (0.063%)
+   removed cells               713              876
+   setup at SS, flow           -17.6 ps         -16.8 ps
+   hold at FF, flow            +9.5 ps          +6.1 ps
+   proof against patched RTL   equivalent       equivalent
+   ==========================  ===============  ===============
+
+The 245 ps miss of the first run of both ECOs is gone with the mended
+patch; both revised layouts still miss setup at the slow corner by about
+17 ps, after the ECO's repair rounds, and that is open.
 

@@ -133,11 +133,11 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
 - Revision 1 is not signed off: both ECOs are applied by their scripts,
   proved equal to their patched RTL and move 0.062% of the base's cells,
-  but in their first runs neither revised layout met setup at the flow's
-  slow corner (ECO 1 -17.6 ps, both ECOs -245 ps at the blend limit's
-  compare and weight select in one cycle), and no whole sign-off of
-  `tnr_eco1` or `tnr_rev` has run (runs/eco_first_runs.rst). Release 1.0 is
-  not named.
+  but neither revised layout meets setup at the flow's slow corner (ECO 1
+  -17.6 ps, both ECOs -16.8 ps in the CI dry run of commit e239853, after
+  the ECOs' repair rounds), the idle power and floorplan checks are not yet
+  run on them, and no whole sign-off of `tnr_eco1` or `tnr_rev` has run
+  (runs/eco_first_runs.rst). Release 1.0 is not named.
 
 ## Revision 1
 
