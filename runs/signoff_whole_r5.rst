@@ -52,7 +52,12 @@ commit 5c2dfe7 (26 of 30 mutants, 2 proved equivalent and 1 set aside; 19
 of 20 in control logic). The bench has since gained the static scene, the
 repeated list and the walker start checks; ``signoff run --only
 lock,design,bench,coverage,mutants`` on commit f0594ab with that bench
-passed with 29 of 30 and 19 of 20 (doc/verification.rst).
+passed with 29 of 30 and 19 of 20 (doc/verification.rst). A run of ``--only
+lock,design,bench,coverage,mutants,gatesim`` with the bench of commit
+6e411f0 on the same build passed lock, design, coverage and bench (16 of 16
+items) and was stopped before its mutant and gate-level runs ended, to
+land within the session, so gate-level simulation has not run with the new
+bench cases.
 
 Own scripts of the same run
 ---------------------------
