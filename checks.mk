@@ -33,10 +33,12 @@ check-cells-fault:
 	@grep '^FAIL' $(CHECK_BUILD)/fault/all_slvt.log
 	@echo "every cell SLVT: failed as expected"
 
-# idle power: activity of the workload run's windows on the final netlist
+# idle power: activity of the workload run's windows on the final netlist. POWER_ROOT
+# holds the bench and the RTL that the netlist was synthesized from (an ECO's patched copy)
 POWER_BUILD = $(CHECK_BUILD)/power
-POWER_SOURCES = $(RTL_SOURCES) $(wildcard tb/*.sv tb/models/*.sv) tb/bench.f \
-	tests/power/main.cpp tests/power/power.vlt tests/power/run.sh
+POWER_ROOT ?= .
+POWER_SOURCES = $(RTL_SOURCES) $(wildcard $(POWER_ROOT)/tb/*.sv $(POWER_ROOT)/tb/models/*.sv) $(POWER_ROOT)/tb/bench.f \
+	$(addprefix $(POWER_ROOT)/tests/power/,main.cpp power.vlt run.sh)
 
 # the lane count of the netlist, copied from the flow's record only when it changes
 $(POWER_BUILD)/lanes.txt: FORCE
@@ -45,7 +47,7 @@ $(POWER_BUILD)/lanes.txt: FORCE
 	@cmp -s $(FLOW_BUILD)/lanes.txt $@ || cp $(FLOW_BUILD)/lanes.txt $@
 
 $(POWER_BUILD)/windows.txt: $(POWER_SOURCES) $(POWER_BUILD)/lanes.txt
-	bash tests/power/run.sh $(POWER_BUILD) $$(cat $(POWER_BUILD)/lanes.txt)
+	bash $(POWER_ROOT)/tests/power/run.sh $(abspath $(POWER_BUILD)) $$(cat $(POWER_BUILD)/lanes.txt)
 
 # register and port activity of one window on the layout's netlist
 define window_activity

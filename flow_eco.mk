@@ -30,8 +30,8 @@ eco_results = $(1)/orfs/results/asap7/tnr/base
 
 .PHONY: eco1 rev eco1-moves rev-moves eco-moves-fault
 
-eco1: $(ECO1)/final/tnr.gds $(ECO1)/design.json eco1-moves
-rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/design.json rev-moves
+eco1: $(ECO1)/final/tnr.gds $(ECO1)/design.json $(ECO1)/lanes.txt eco1-moves
+rev: $(ECO_REV)/final/tnr.gds $(ECO_REV)/design.json $(ECO_REV)/lanes.txt rev-moves
 
 # design.json of each patched copy, with its paths from the project's root, for its
 # sign-off configuration
@@ -87,6 +87,10 @@ $(ECO1)/synth/tnr.v: $(ECO1)/src/.patched constraints/tnr_func.sdc tools/synth.t
 	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL))
 	$(call eco_time,synth,$(ECO1))
 
+# the lane count that the ECO's netlist was synthesized with, for its own checks
+$(ECO1)/lanes.txt: $(ECO1)/synth/tnr.v
+	cp $(TNR_LANES) $@
+
 $(ECO1)/stamps/eco_patch.sha: $(ECO_BASE)/final/tnr.def $(ECO1)/synth/tnr.v FORCE
 	$(call stamp,$(call eco_results,$(ECO_BASE))/6_final.odb $(ECO_BASE)/synth/tnr.v $(ECO1)/synth/tnr.v \
 	  scripts/eco_patch.py flow/scripts/eco_dump.tcl)
@@ -115,6 +119,9 @@ $(ECO_REV)/synth/tnr.v: $(ECO_REV)/src/.patched constraints/tnr_func.sdc tools/s
 	$(call eco_start_time,$(ECO_REV))
 	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL))
 	$(call eco_time,synth,$(ECO_REV))
+
+$(ECO_REV)/lanes.txt: $(ECO_REV)/synth/tnr.v
+	cp $(TNR_LANES) $@
 
 $(ECO_REV)/stamps/eco_patch.sha: $(ECO1)/final/tnr.def $(ECO_REV)/synth/tnr.v FORCE
 	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO1)/synth/tnr.v $(ECO_REV)/synth/tnr.v \

@@ -1,12 +1,17 @@
-# both ECOs on the base: the layout goals, and the own checks that read its folder and its
-# patched sources (equivalence proves its netlist against them). The ECO takes the
-# floorplan as it is, so check-floorplan does not apply, and check-idle-power is left
-# out because its workload runs the bench of the project's root on the base RTL
+# both ECOs on the base: its layout goals, and the own checks that read its folder and its patched
+# sources (equivalence proves its netlist against them, the idle-power workload runs the
+# patched bench on them). The floorplan check reads the final layout, since the ECO keeps
+# the base's floorplan and has no placement stage of its own; checks and simulations
+# build in the ECO's folder
 ECO_BASE = $(BUILD)/flow
 FLOW_BUILD = $(BUILD)/eco/rev
 SIGNOFF_LAYOUT = rev rev-views
-SIGNOFF_OWN_CHECKS = check-layout check-cells check-clock-tree check-scan check-xprop equivalence \
-	rev-moves eco-moves-fault
+SIGNOFF_OWN_CHECKS = check-floorplan check-layout check-cells check-clock-tree check-idle-power \
+	check-scan check-xprop equivalence rev-moves eco-moves-fault
 RTL_SOURCES = $(FLOW_BUILD)/src/rtl/tnr_pkg.sv \
 	$(filter-out %/tnr_pkg.sv,$(sort $(wildcard $(FLOW_BUILD)/src/rtl/*.sv)))
 SCAN_REPORT = $(FLOW_BUILD)/eco.log
+PLACED_DEF = $(FLOW_BUILD)/final/tnr.def
+POWER_ROOT = $(FLOW_BUILD)/src
+CHECK_BUILD = $(FLOW_BUILD)/checks
+SIM_BUILD = $(FLOW_BUILD)/sim
