@@ -19,13 +19,19 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram_256x128.lib
 
-# the router's own repair settings for an ECO, kept with the tool layer
+# the router's own repair settings for an ECO, and its last repair on the routed design,
+# kept with the tool layer
 ECO_REPAIR_SETTINGS = tools/eco_repair.tcl
+ECO_ROUTED_REPAIR = tools/eco_routed_repair.tcl
+# setup slack (ps) that an ECO keeps at the slow corner, as the base's flow does (+7.3 ps
+# on the base database); below it the last repair runs and aims at it
+ECO_SETUP_AIM = 10
 
 # the flow run in an ECO's own folder, given the folder
 eco_orfs = $(ORFS) WORK_HOME=$(abspath $(1)/orfs) TNR_REPORTS=$(abspath $(1)) \
 	TNR_NETLIST=$(abspath $(1)/synth/tnr.v) TNR_OUTLINE=$(abspath $(1)/outline.mk) NUM_CORES=$(ECO_THREADS) \
-	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS)
+	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS) TNR_ECO_ROUTED_REPAIR=$(CURDIR)/$(ECO_ROUTED_REPAIR) \
+	TNR_ECO_SETUP_AIM=$(ECO_SETUP_AIM)
 eco_results = $(1)/orfs/results/asap7/tnr/base
 
 .PHONY: eco1 rev eco1-moves rev-moves eco-moves-fault
@@ -63,7 +69,8 @@ define eco_run
 	ln -sf $(abspath $(call eco_results,$(2)))/6_final.sdc $(call eco_results,$(3))/eco_start.sdc
 	$(call eco_orfs,$(3)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=5_5_$(4) \
 	  TNR_ECO_PATCH=$(abspath $(3))/patch.tcl > $(3)/eco.log 2>&1 || (tail -30 $(3)/eco.log; exit 1)
-	rm -f $(call eco_results,$(3))/eco_route.spef $(call eco_results,$(3))/eco_repair.spef
+	rm -f $(call eco_results,$(3))/eco_route.spef $(call eco_results,$(3))/eco_repair.spef \
+	  $(call eco_results,$(3))/eco_routed.spef
 endef
 
 # fillers, the final database, DEF, netlist, SPEF and reports, then the merged GDS
@@ -103,7 +110,7 @@ $(ECO1)/patch.tcl: $(ECO1)/stamps/eco_patch.sha
 $(ECO1)/stamps/eco_run.sha: $(ECO1)/patch.tcl FORCE
 	$(call stamp,$(call eco_results,$(ECO_BASE))/6_final.odb $(ECO1)/patch.tcl eco/eco1.tcl \
 	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
-	  $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) flow_eco.mk $(LAYOUT_SETTINGS))
 
 $(call eco_results,$(ECO1))/5_4_eco.odb: $(ECO1)/stamps/eco_run.sha
 	$(call eco_start_time,$(ECO1))
@@ -135,7 +142,7 @@ $(ECO_REV)/patch.tcl: $(ECO_REV)/stamps/eco_patch.sha
 $(ECO_REV)/stamps/eco_run.sha: $(ECO_REV)/patch.tcl FORCE
 	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO_REV)/patch.tcl eco/eco2.tcl \
 	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
-	  $(ECO_REPAIR_SETTINGS) $(LAYOUT_SETTINGS))
+	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) flow_eco.mk $(LAYOUT_SETTINGS))
 
 $(call eco_results,$(ECO_REV))/5_4_eco.odb: $(ECO_REV)/stamps/eco_run.sha
 	$(call eco_start_time,$(ECO_REV))

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source $::env(TNR_SCRIPTS)/reports.tcl
 source $::env(TNR_SCRIPTS)/eco_edits.tcl
+set start_masters [eco_masters]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -59,6 +60,16 @@ for {set round 1} {$round <= 8 && [eco_misses]} {incr round} {
   if {[worst_slack -max] < $before + 2} {
     break
   }
+}
+
+# where setup keeps less than the aim (TNR_ECO_SETUP_AIM, in ps), the router's repair on
+# the routed design, with every cell that the ECO neither added nor resized locked
+if {[info exists ::env(TNR_ECO_ROUTED_REPAIR)] && [worst_slack -max] < $::env(TNR_ECO_SETUP_AIM)} {
+  eco_lock [eco_changed $start_masters]
+  source $::env(TNR_ECO_ROUTED_REPAIR)
+  eco_unlock
+  tnr_extract eco_routed
+  tnr_report eco_routed
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
