@@ -1,0 +1,121 @@
+=====================================
+Setup closure of the functional ECOs
+=====================================
+
+Both ECOs were run on the base database of the clean clone of commit 16c3689
+that ran the whole base sign-off with ``--release`` (runs/signoff_release_r6.rst),
+with ``ECO_BASE`` pointing at that clone's flow build. That database is the one
+that the netlist freeze names, rebuilt from committed files (``make final``,
+setup +7.3 ps at the slow corner and hold +9.5 ps at the fast one in the flow's
+own report). Every ECO step ran on four threads, one or two layout runs at a
+time.
+
+Where the time went
+-------------------
+
+With the scripts of commit 16c3689, ECO 1 ended its repair rounds at -17.6 ps
+(TNS -364 ps) at the slow corner, the same figure as in the CI dry run of
+commit e239853. The router's report of failing paths on that final database
+split each failing end's path into logic, buffers, wire and skew, and gave the
+wire delay that the best buffering of the same distance would take:
+
+.. table:: Failing ends of ECO 1 after its repair rounds (slow corner, ps and um)
+
+   =============================================  ======  =====  =====  =========  ========  ======
+   end                                            slack   logic  wire   best wire  distance  length
+   =============================================  ======  =====  =====  =========  ========  ======
+   ``g_bank[8]`` SRAM ``addr_in``                 -17.6   276.8  225.6  85.6       262       342
+   ``g_bank[9]`` SRAM ``addr_in``                 -14.9   295.5  184.9  81.0       248       318
+   ``g_bank[13]`` SRAM ``addr_in``                -13.7   333.4  147.6  46.6       146       204
+   ``g_bank[2]`` SRAM ``addr_in``                 -12.8   341.5  169.6  19.9       62        102
+   ``g_queue[2]`` ``in_ready``                    -10.1   349.4  96.8   6.6        20        79
+   clock gate of a queue's centre registers       -9.3    284.7  65.6   0.9        3         62
+   =============================================  ======  =====  =====  =========  ========  ======
+
+Twenty-one registers and macro buses failed: 15 SRAM address buses, three
+queues' ``in_ready``, one queue's clock gate enable and two base paths of the
+feature accumulator. On each of the crossbar's ends the wire took 2.6 to 70
+times what the best buffering of its distance would: the copied arbitration logic drives the address
+buses from beside the queues, up to 262 um from the bank, unbuffered, and its
+gates are scattered along detours. The ECO's repair rounds only resized cells
+(151 in the first round, no buffer inserted), since their moves are restricted
+so that only new and resized cells are placed again.
+
+Attempts
+--------
+
+.. table:: ECO 1, setup at the slow corner after the ECO step (flow's report)
+
+   ==  ==============================================================  ==========  ======================================
+   #   change                                                          setup (ps)  outcome
+   ==  ==============================================================  ==========  ======================================
+   0   scripts of commit 16c3689                                       -17.6       92 cells moved
+   1   new cells drawn to macro pins instead of macro middles, then    -49.9       the relaxed cells piled up and the
+       40 rounds of moving each to the middle of its neighbours                    legalizer spread them 12 rows
+   2   macro pins and centred cells, no relaxation                     -43.0       worse on the same paths
+   3   repair at a higher price of area and the router's high effort   failed      4,684 cells resized (1,108 down),
+                                                                                   755 buffers; cells placed again
+                                                                                   without their wires, and the next
+                                                                                   extraction stopped on 657 shorts
+   4   repair with the base locked and cell moves allowed              -187.3      locked cells are not resized either
+   5   repair with an explicit move list (size, buffer, swap, Vt)      -43.0       the same five steps as attempt 2
+   6   the router's repair on the routed design after the rounds,      +16.5       945 cells of the base moved that
+       unlocked                                                                    were neither new nor resized
+   7   as 6, every cell that the ECO neither added nor resized         +0.4        99 cells moved (0.067%)
+       locked
+   8   as 7, aiming at +10 ps                                          +7.3        95 cells moved (0.064%)
+   ==  ==============================================================  ==========  ======================================
+
+Attempts 1 to 5 each changed one setting of the new cells' placement or of
+the repair rounds, and were dropped. A change of the revised RTL was tried as
+well: each bank's address picked from the one-hot banks of the requests, so
+that no compare of two banks lies on the way to the SRAM (the same function,
+and the crossbar's unit bench passed it). Its synthesis copied 803 cells into
+the layout instead of 655, global routing left an overflow of 914 around the
+crossbar, detailed routing ended with 1,252 violations and the extraction
+stopped on 300 shorts, so the patch was kept as it was.
+
+The ECO scripts now end with attempt 8: where setup keeps less than 10 ps
+after the repair rounds, the router's repair on the routed design runs with
+every base cell that the ECO neither added nor resized locked, and aims at
++10 ps. It reroutes late long nets on faster layers, buffers and sizes, and
+routes and extracts after each round.
+
+Results
+-------
+
+.. table:: Both ECOs with the scripts of commit 3ea6ba0 (``make eco1 rev``, four threads)
+
+   ==========================  ====================  ====================
+   figure                      ECO 1                 both ECOs
+   ==========================  ====================  ====================
+   setup at SS, flow           -17.6 -> +7.3 ps      +1.8 -> +7.3 ps
+   hold at FF, flow            +9.5 ps               +7.5 ps
+   routed repair rounds        2 kept                1 kept
+   added cells                 842 (0.570%)          1,154 (0.781%)
+   removed cells               713 (0.483%)          876 (0.593%)
+   resized cells               115 (0.078%)          129 (0.087%)
+   moved cells                 95 (0.064%)           101 (0.068%)
+   renamed registers           0                     518 (0.351%)
+   ECO step                    151 s                 63 s
+   ==========================  ====================  ====================
+
+In both ECOs the worst end at the slow corner is then a base path inside the
+feature accumulator's divider (``u_feat_accum.u_div.held``), at the base's own
++7.3 ps. The 518 renamed registers of ECO 2 are the second snapshot copy of the
+configuration record: ``cfg_copy`` is an array of two records, which synthesis
+flattens into one vector, so the ten new bits of the first record shift the
+names of the second record's bits; the patch generator pairs them by function.
+
+Sign-off's frozen check on both ECOs' layout (``signoff run
+signoff/tnr_rev.toml --only frozen,goals``, 178 s) passed 9 of 9 items: no
+change of placement, clock tree, ports, pins, pin order, outline or the M8 and
+M9 straps beyond the names that ``make rev-moves`` lists. Its own count of
+moved cells is 617 of the goal's 1,476, because it pairs cells by name and so
+counts the 518 renamed registers as moved. The goals check of that partial
+run failed only on the throughput and die-area figures, which the checks left
+out of it measure.
+
+The proof of each final netlist against its patched RTL (``make
+equivalence-eco1 equivalence-rev``) ended EQUIVALENT for both, 45 s each for
+the proof itself.
