@@ -23,6 +23,7 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
 # kept with the tool layer
 ECO_REPAIR_SETTINGS = tools/eco_repair.tcl
 ECO_ROUTED_REPAIR = tools/eco_routed_repair.tcl
+ECO_WIRING = tools/eco_wiring.tcl
 # setup slack (ps) that an ECO keeps at the slow corner, as the base's flow does (+7.3 ps
 # on the base database); below it the last repair runs and aims at it
 ECO_SETUP_AIM = 10
@@ -31,7 +32,7 @@ ECO_SETUP_AIM = 10
 eco_orfs = $(ORFS) WORK_HOME=$(abspath $(1)/orfs) TNR_REPORTS=$(abspath $(1)) \
 	TNR_NETLIST=$(abspath $(1)/synth/tnr.v) TNR_OUTLINE=$(abspath $(1)/outline.mk) NUM_CORES=$(ECO_THREADS) \
 	TNR_ECO_REPAIR_SETTINGS=$(CURDIR)/$(ECO_REPAIR_SETTINGS) TNR_ECO_ROUTED_REPAIR=$(CURDIR)/$(ECO_ROUTED_REPAIR) \
-	TNR_ECO_SETUP_AIM=$(ECO_SETUP_AIM)
+	TNR_ECO_SETUP_AIM=$(ECO_SETUP_AIM) TNR_ECO_WIRING=$(CURDIR)/$(ECO_WIRING)
 eco_results = $(1)/orfs/results/asap7/tnr/base
 
 .PHONY: eco1 rev eco1-moves rev-moves eco-moves-fault
@@ -110,7 +111,7 @@ $(ECO1)/patch.tcl: $(ECO1)/stamps/eco_patch.sha
 $(ECO1)/stamps/eco_run.sha: $(ECO1)/patch.tcl FORCE
 	$(call stamp,$(call eco_results,$(ECO_BASE))/6_final.odb $(ECO1)/patch.tcl eco/eco1.tcl \
 	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
-	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) flow_eco.mk $(LAYOUT_SETTINGS))
+	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) $(ECO_WIRING) flow_eco.mk $(LAYOUT_SETTINGS))
 
 $(call eco_results,$(ECO1))/5_4_eco.odb: $(ECO1)/stamps/eco_run.sha
 	$(call eco_start_time,$(ECO1))
@@ -142,7 +143,7 @@ $(ECO_REV)/patch.tcl: $(ECO_REV)/stamps/eco_patch.sha
 $(ECO_REV)/stamps/eco_run.sha: $(ECO_REV)/patch.tcl FORCE
 	$(call stamp,$(call eco_results,$(ECO1))/6_final.odb $(ECO_REV)/patch.tcl eco/eco2.tcl \
 	  flow/scripts/eco_edits.tcl flow/scripts/reports.tcl flow/scripts/grt_setup.tcl flow/config.mk \
-	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) flow_eco.mk $(LAYOUT_SETTINGS))
+	  $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) $(ECO_WIRING) flow_eco.mk $(LAYOUT_SETTINGS))
 
 $(call eco_results,$(ECO_REV))/5_4_eco.odb: $(ECO_REV)/stamps/eco_run.sha
 	$(call eco_start_time,$(ECO_REV))

@@ -73,5 +73,11 @@ if {[info exists ::env(TNR_ECO_ROUTED_REPAIR)] && [worst_slack -max] < $::env(TN
   tnr_report eco_routed
 }
 
+# nets with wiring faults that the incremental routes left (rings of wire) are routed
+# again, by the router's own wiring check
+if {[info exists ::env(TNR_ECO_WIRING)]} {
+  source $::env(TNR_ECO_WIRING)
+}
+
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
