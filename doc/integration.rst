@@ -345,8 +345,16 @@ the one lane, where the base's order is fixed, channel 0 first (Raiatea-TNR
 interface, Revision 1). ECO 2 adds BLEND_LIMIT at ring address 0x018 (bits
 9:0, reset 1023, frame-static like the other configuration registers): a
 sample further than the limit from its warped previous sample gets zero
-blend weight, and the reset value keeps the base's behaviour. The
-revision's views, timing and power are not signed off yet.
+blend weight, and the reset value keeps the base's behaviour.
+
+The ECO scripts place only the new and resized cells (101 of the base's
+147,696 cells moved, 0.068%) and keep the base's setup slack in the flow's
+own timing: +7.3 ps at the slow corner, hold +7.5 ps at the fast one
+(runs/eco_timing.rst). ``make rev-views`` writes the revision's views as
+``make views`` writes the base's, beside its final database
+(build/eco/rev/orfs/results/asap7/tnr/base/views). Every own check of the
+base passes on the revised layout (idle power 5.3% of busy). The revision's
+views, timing and power are not yet signed off by a whole sign-off run.
 
 Known limits
 ============

@@ -216,17 +216,23 @@ starts the flow in the configuration's folder.
 | `LAYOUT_DEF`, `LAYOUT_SPEF` | final DEF and 6_final.spef under `FLOW_BUILD` | the layout of the cell, clock tree and idle power checks |
 | `SCAN_REPORT`, `SCAN_DEF` | stitch log under `FLOW_BUILD`, final DEF | the scan shift simulation |
 | `EQ_DEF`, `RTL_SOURCES` | `FINAL_DEF`, rtl/*.sv | the equivalence proof and the reset check, for a revision whose RTL lies elsewhere |
-| `CHECK_BUILD`, `SIM_BUILD` | build/NAME/checks, build/NAME/sim | where the own checks write; build/checks and build/sim for `tnr` |
+| `CHECK_BUILD`, `SIM_BUILD` | build/checks, build/sim | where the own checks write |
+| `POWER_ROOT` | . | the folder whose bench and RTL the idle-power workload runs |
 
-An ECO that keeps the base placement and writes its own flow build folder
-would, for example, set:
+The revision's configuration (signoff/tnr_rev.mk) sets, beside its layout
+goals and its list of own checks:
 
-    FLOW_BUILD = $(BUILD)/flow_eco1
-    TNR_OUTLINE = $(BUILD)/flow/outline.mk
-    PLACED_DEF = $(BUILD)/flow/place/placed.def
-    SCAN_REPORT = $(BUILD)/flow/orfs/logs/asap7/tnr/base/3_1_place_gp_skip_io.log
+    FLOW_BUILD = $(BUILD)/eco/rev
+    RTL_SOURCES = the patched copy's rtl/*.sv
+    SCAN_REPORT = $(FLOW_BUILD)/eco.log
+    PLACED_DEF = $(FLOW_BUILD)/final/tnr.def
+    POWER_ROOT = $(FLOW_BUILD)/src
+    CHECK_BUILD = $(FLOW_BUILD)/checks
+    SIM_BUILD = $(FLOW_BUILD)/sim
 
-with `SIGNOFF_LAYOUT` naming the goals that build its layout and views.
+so that every own check of the base runs on the ECO's layout, netlist and
+patched sources: the floorplan check reads the final DEF, since an ECO keeps
+the base's floorplan and places nothing else.
 
 ### Hand-off views
 
