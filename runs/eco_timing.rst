@@ -119,3 +119,36 @@ out of it measure.
 The proof of each final netlist against its patched RTL (``make
 equivalence-eco1 equivalence-rev``) ended EQUIVALENT for both, 45 s each for
 the proof itself.
+
+Own checks on the ECO layouts
+-----------------------------
+
+After the ECO scripts of commit 1952abf, which route again the nets with
+wiring faults (ECO 2 had left two rings of wire on scan enable nets, which
+failed ``check-layout``), every own check of each configuration ran on its
+layout with ``make SIGNOFF_CONFIG=NAME LAYOUT_READ_ONLY=1 CHECK``, as
+``make signoff-NAME`` runs them:
+
+.. table:: Own checks of ``tnr_eco1`` and ``tnr_rev``
+
+   ======================  ===================================  ===================================
+   check                   ECO 1                                both ECOs
+   ======================  ===================================  ===================================
+   ``check-floorplan``     pass (chains 2237 to 2240 flops)     pass (chains 2237 to 2258 flops,
+                                                                0.94%; chain 15 607 flops)
+   ``check-layout``        pass (0 wiring faults, setup +7.3    pass (0 wiring faults, setup +7.3
+                           ps at SS, hold +9.5 ps at FF)        ps at SS, hold +7.5 ps at FF)
+   ``check-cells``         pass (18.9% SLVT of 139,579)         pass (18.9% SLVT of 139,728)
+   ``check-clock-tree``    pass                                 pass
+   ``check-idle-power``    pass (idle 5.3% of busy, 3.62 of     pass (idle 5.3% of busy, 3.62 of
+                           68.5 mW)                             68.5 mW)
+   ``check-scan``          16 of 16 chains shift                16 of 16 chains shift
+   ``check-xprop``         14 of 14 outputs known after reset   14 of 14 outputs known after reset
+   ``equivalence-*``       EQUIVALENT                           EQUIVALENT
+   ``*-moves``             95 moved (0.064%)                    101 moved (0.068%)
+   ======================  ===================================  ===================================
+
+The idle-power workload ran the patched bench of each ECO's copy on its
+netlist. ``make eco1-views rev-views`` wrote both revisions' views (GDS, LEF,
+netlist, SPEF, Liberty at SS, TT and FF, each corner in a session of its own,
+and both modes' SDC).
