@@ -132,12 +132,13 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 - Figures that touch the SRAMs rest on their typical-only timing views and
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
 - Revision 1 is not signed off: both ECOs are applied by their scripts,
-  proved equal to their patched RTL and move 0.062% of the base's cells,
-  but neither revised layout meets setup at the flow's slow corner (ECO 1
-  -17.6 ps, both ECOs -16.8 ps in the CI dry run of commit e239853, after
-  the ECOs' repair rounds), the idle power and floorplan checks are not yet
-  run on them, and no whole sign-off of `tnr_eco1` or `tnr_rev` has run
-  (runs/eco_first_runs.rst). Release 1.0 is not named.
+  proved equal to their patched RTL, move 95 and 101 of the base's cells
+  (0.064%, 0.068%), keep the base's +7.3 ps of setup at the flow's slow
+  corner (ECO 1 missed by 17.6 ps before the ECO scripts gained their last
+  repair on the routed design) and pass every own check
+  (runs/eco_timing.rst), but no whole sign-off of `tnr_eco1` or `tnr_rev`
+  has run, and neither configuration has its figures in runs/signoff.csv
+  yet, which a release run compares with. Release 1.0 is not named.
 
 ## Revision 1
 
