@@ -152,3 +152,14 @@ The idle-power workload ran the patched bench of each ECO's copy on its
 netlist. ``make eco1-views rev-views`` wrote both revisions' views (GDS, LEF,
 netlist, SPEF, Liberty at SS, TT and FF, each corner in a session of its own,
 and both modes' SDC).
+
+CI
+--
+
+A dry run of CI on a clean clone of commit 7e7061d (``.ci/run`` with an
+empty environment, 27 min 55 s, passed) built the base at full size and ran
+both ECOs on it with the routed repair and the wiring step: the same figures
+as above (setup +7.3 ps at SS after each ECO, 95 and 101 cells moved, 518
+renamed), the two scan enable nets of ECO 2 routed again, and the proofs of
+the routed netlist and of both ECO netlists EQUIVALENT, with the fault case's
+netlist NOT-EQUIVALENT as it must be.
