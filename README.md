@@ -9,7 +9,7 @@ at 1.5 GHz, with 28 SRAM macros and one warp lane (`LANES` = 1).
 
 ![placement by unit](doc/placement.png)
 
-The final layout of commit 5c2dfe7 from its whole run
+The final layout of commit 5c2dfe7 from its whole run, the same layout that the release run of 16c3689 read
 (runs/signoff_whole_r5.rst), with the standard cells coloured by unit, the
 SRAM groups named and the pins drawn at their edges. Cells whose names lost
 their hierarchy in synthesis are given the unit of their nearest named
@@ -31,18 +31,19 @@ place, connect, time and power the block, with the hand-off views, is in
 
 ## Status
 
-The base is not signed off in one run since its last RTL change. The whole
-`make signoff SIGNOFF_ARGS=--record` of commit 5c2dfe7, the first on the
-new number formats (commit e1afe19), passed 27 of 28 checks in both modes
-at every corner (setup +10.2 ps at SS, hold +9.4 ps at FF, IR 2.50%,
-225.0 mW, DRC 0, LVS, equiv, gate-level simulation of both netlists,
-coverage and mutants) and every check of the project's own (idle power
-5.3%), but its rtl check stopped with an error of its own on a 5.8 GB file
-written while the shared disk was nearly full. The rtl check alone then
-passed on the same build (`--only rtl`, 268 of 105,233 points on its
-random runs), so every check has passed on this layout, in two runs
-(runs/signoff_whole_r5.rst). A whole run that ends in SIGNOFF PASS is still
-owed; signoff/pending is empty.
+The base is signed off with the release bars. The whole `make signoff-tnr
+SIGNOFF_ARGS=--release` of commit 16c3689 on a clean clone ended in
+SIGNOFF PASS (29 checks passed, the release flag set, every figure within
+its bound of the record) and every check of the project's own passed
+(runs/signoff_release_r6.rst): setup +10.2 ps at SS, hold +9.4 ps at FF,
+IR 2.50%, 225.0 mW, idle power 5.3%, DRC 0, LVS, equiv, rtl, gate-level
+simulation of both netlists with the bench's newest cases, coverage and
+mutants (29 of 30, 19 of 20). The 46 committed files that run read are
+byte for byte the same at every later commit, so it stands as the base's
+half of release 1.0 until one of them changes. signoff/pending is empty.
+
+Revision 1 (both ECOs) is closed in the flow but not yet signed off: see
+the open list below.
 
 The RTL was frozen at commit 58841d6 and changed after freeze three times,
 each with its reason in the specification (RTL freeze): at e611b9c for
@@ -54,33 +55,35 @@ constraints and flow of commit e1afe19 (specification, Netlist freeze): its
 base database, build/flow/orfs/results/asap7/tnr/base/6_final.odb from
 `make final`, rebuilt identically in a clean clone (`make compare-builds`).
 
-Sign-off figures below come from the whole run of commit 5c2dfe7 unless
-they name another run; flow figures name their run.
+Sign-off figures below come from the whole release run of commit 16c3689
+unless they name another run; flow figures name their run. That run read
+the same layout as the whole run of commit 5c2dfe7 and gave the same
+figures, bar the mutants.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +10.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[37]`), +103.1 ps at TT, +149.7 ps at FF; hold +9.4 ps at FF, +15.0 ps at TT, +24.1 ps at SS; shift mode met | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| core clock at SS, 0.63 V, 100 C | 666.7 ps, slack not negative in every mode and corner | setup +10.2 ps at SS (`u_vertex_1` read data to `u_feat_accum.sum_x[37]`), +103.1 ps at TT, +149.7 ps at FF; hold +9.4 ps at FF, +15.0 ps at TT, +24.1 ps at SS; shift mode met | release run of 16c3689 (runs/signoff_release_r6.rst) |
 | trial target, placed | worst slack no lower than -33 ps | -0.26 ps (TNS -0.26 ps) on the RTL of e1afe19; -27.7 ps at ac14873 | `make place` (runs/identity_mesh_formats.rst, runs/lanes1_placement.rst) |
-| port registers | clocked within 33.3 ps of the mean | 32.7 ps at most (`s_axis_feat_tready` at SS) | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| 7680 x 32 frame | (R2) | 0.8875 samples per lane and cycle (0.8934 in the formats before e1afe19) | bench `test=wide`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| port registers | clocked within 33.3 ps of the mean | 32.7 ps at most (`s_axis_feat_tready` at SS) | release run of 16c3689 (runs/signoff_release_r6.rst) |
+| throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| 7680 x 32 frame | (R2) | 0.8875 samples per lane and cycle (0.8934 in the formats before e1afe19) | bench `test=wide`, release run of 16c3689 (runs/signoff_release_r6.rst) |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
 | latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first beats | bench `test=latency` |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
 | identity mesh | every sample within 1/8 sample of itself | all 12,512,448 luma and chroma positions of every allowed size exactly on their sample (586/32 at worst in the formats of 77cffad); a static scene blends every sample in place | `make check-identity-sweep`, bench `test=dense`, doc/verification.rst |
-| size | about 82,000 placed cells (ceiling 164,000) | 110,243 synthesized (34,165 registers) at LANES = 1; 139,450 standard cells routed; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size` and `make check-cells`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| outline | 2:1 at 56% utilization of the free core; die area at most 64,476 um2 | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 56.4% of the free core, 59.6% placed | `make check-floorplan`, sign-off goals, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| SLVT share | at most 32% of cells | 18.7% of 139,450 routed standard cells | `make check-cells`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| idle power | at most 15% of the workload's | 5.3% (3.6 of 68.3 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow; sign-off routing, drc (0 violations, stock markers only), lvs and grid pass | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| static IR drop, power | at most 3% drop | VDD 2.50% (17.5 mV), VSS 1.86%; power 225.0 mW at the typical corner with the workload's activity | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; lines 97.95%, branches 94.51%; 29 of 30 and 19 of 20 (26 of 30 with the bench of 5c2dfe7) | `signoff run --only lock,design,bench,coverage,mutants` at f0594ab (doc/verification.rst); whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| equivalence | routed netlist equal to the RTL | sign-off `equiv` passes; `rtl` failed in the whole run on a short-written file and passed alone on the same build (268 of 105,233 points rest on its random runs); own proof at every output from reset (48 s) | whole run of 5c2dfe7 (runs/signoff_whole_r5.rst), `make equivalence` |
-| clock tree | root gates at the entry, SRAMs on the register tree | at SS: 33,568 flip-flops of `clk` at 372 to 456 ps (mean 386 ps, 83 ps of spread, most of it useful skew), SRAM pins 359 to 390 ps; sign-off skew 78.0 ps, worst clock slew 25.6 ps at TT | `make check-clock-tree`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,237 to 2,238 flip-flops in chains 0 to 14, 597 in chain 15) | `make check-scan`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
-| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop`, whole run of 5c2dfe7 (runs/signoff_whole_r5.rst) |
+| size | about 82,000 placed cells (ceiling 164,000) | 110,243 synthesized (34,165 registers) at LANES = 1; 139,450 standard cells routed; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size` and `make check-cells`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| outline | 2:1 at 56% utilization of the free core; die area at most 64,476 um2 | core 355.32 x 178.20 um, die 357.48 x 180.36 um (64,475 um2), fixed at RTL freeze; the synthesized netlist with scan is 56.4% of the free core, 59.6% placed | `make check-floorplan`, sign-off goals, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| SLVT share | at most 32% of cells | 18.7% of 139,450 routed standard cells | `make check-cells`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| idle power | at most 15% of the workload's | 5.3% (3.6 of 68.3 mW in standard cells); typical corner, SAIF of the workload's windows on the routed netlist | `make check-idle-power`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| routing | M1 to M7 signals, M8 and M9 power, no overflow or DRC | 0 router violations and no overflow; sign-off routing, drc (0 violations, stock markers only), lvs and grid pass | release run of 16c3689 (runs/signoff_release_r6.rst) |
+| static IR drop, power | at most 3% drop | VDD 2.50% (17.5 mV), VSS 1.86%; power 225.0 mW at the typical corner with the workload's activity | release run of 16c3689 (runs/signoff_release_r6.rst) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, gate-level simulation of both netlists 24 of 24; lines 97.95%, branches 94.51%; 29 of 30 and 19 of 20 | release run of 16c3689 (runs/signoff_release_r6.rst) |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl` pass (268 of 105,233 rtl compare points rest on its random runs); own proof at every output from reset (43 s) | release run of 16c3689 (runs/signoff_release_r6.rst), `make equivalence` |
+| clock tree | root gates at the entry, SRAMs on the register tree | at SS: 33,568 flip-flops of `clk` at 372 to 456 ps (mean 386 ps, 83 ps of spread, most of it useful skew), SRAM pins 359 to 390 ps; sign-off skew 78.0 ps, worst clock slew 25.6 ps at TT | `make check-clock-tree`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,237 to 2,238 flip-flops in chains 0 to 14, 597 in chain 15) | `make check-scan`, release run of 16c3689 (runs/signoff_release_r6.rst) |
+| reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop`, release run of 16c3689 (runs/signoff_release_r6.rst) |
 
 ## Closed and open
 
@@ -93,9 +96,11 @@ specification, interface and review documents (with the review of the new
 number formats), the constraints of both modes, and the flow from
 synthesis through clock tree, routing, routed repair, fill and GDS, with
 scan, clock gates, the SRAM clocks on the register tree and useful skew. A
-whole `make signoff` from a clean checkout has run six times to its end
-(commits df54940, e611b9c, 8a2f916, b5a0e02, ca22772 and 5c2dfe7); those of
-b5a0e02 and ca22772 ended in SIGNOFF PASS on the formats before e1afe19.
+whole `make signoff` from a clean checkout has run seven times to its end
+(commits df54940, e611b9c, 8a2f916, b5a0e02, ca22772, 5c2dfe7 and
+16c3689); those of b5a0e02 and ca22772 ended in SIGNOFF PASS on the formats
+before e1afe19, and that of 16c3689, with the release bars, on the formats
+of the netlist freeze.
 `make signoff` runs each sign-off configuration on its own (`make
 signoff-NAME`). CI runs the flow at full size through detailed routing,
 both ECOs on it, the equivalence proofs of the routed netlist and of each
@@ -108,17 +113,10 @@ needed.
 
 Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
-- The base has no whole run ending in SIGNOFF PASS on the RTL of e1afe19:
-  the rtl check of the whole run of 5c2dfe7 failed on a short-written file
-  and passed when run alone on the same build (runs/signoff_whole_r5.rst).
-  The rtl check rests 268 of its 105,233 compare points on its random runs,
-  which never start a frame of this design (`make probe-random-inputs`);
-  those points rest on the project's equivalence proof and the bench on the
-  final netlist.
-- The bench of the whole run of 5c2dfe7 predates the static scene, the
-  repeated list and the walker start checks; `signoff run --only
-  lock,design,bench,coverage,mutants` passed with them at f0594ab (29 of 30
-  and 19 of 20 mutants), and gate-level simulation has not run with them.
+- The rtl check rests 268 of its 105,233 compare points on its random
+  runs, which never start a frame of this design (`make
+  probe-random-inputs`); those points rest on the project's equivalence
+  proof and the bench on the final netlist.
 - Two mutants survive sign-off's mutant check, which sees only the ports of
   a flattened netlist. White-box assertions in `make bench` catch both on
   hand-mutated copies of the RTL, and neither changes any port in any run
