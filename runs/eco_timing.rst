@@ -163,3 +163,40 @@ as above (setup +7.3 ps at SS after each ECO, 95 and 101 cells moved, 518
 renamed), the two scan enable nets of ECO 2 routed again, and the proofs of
 the routed netlist and of both ECO netlists EQUIVALENT, with the fault case's
 netlist NOT-EQUIVALENT as it must be.
+
+Recorded figures
+----------------
+
+A release run compares its main figures with runs/signoff.csv, and sign-off
+refuses ``--record`` together with ``--release``, so the figures of both ECO
+configurations were recorded first, on the layouts above, by runs that left
+out every check that gives no main figure::
+
+   signoff run signoff/tnr_rev.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 3
+   signoff run signoff/tnr_eco1.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 3
+
+Each took about 52 minutes, passed its eight checks (SIGNOFF PARTIAL) and
+wrote 22 figures:
+
+.. table:: Sign-off's figures of the base and the revisions
+
+   ==============================  ===============  ===============  ===============
+   figure                          base             ECO 1            both ECOs
+   ==============================  ===============  ===============  ===============
+   synthesized cells (registers)   110,243          109,787          111,322
+                                   (34,165)         (34,167)         (34,207)
+   placed standard cells           139,450          139,579          139,728
+   cell area                       24,163.1 um2     24,188.9 um2     24,214.9 um2
+   wire length                     1.138 m          1.148 m          1.153 m
+   setup, SS                       +10.2 ps         +10.2 ps         +10.2 ps
+   hold, FF                        +9.4 ps          +9.4 ps          +6.7 ps
+   power, typical, workload        225.0 mW         225.1 mW         225.1 mW
+   throughput (workload)           0.9153           0.9153           0.9153
+   ==============================  ===============  ===============  ===============
+
+The base column is the release run of commit 16c3689
+(runs/signoff_release_r6.rst). These are partial runs: lock, design,
+coverage, mutants, gate-level simulation, equiv, rtl, structure, crossings,
+frozen, macros, grid, DRC, LVS, IR, corners, parasitics, clocks, electrical,
+sdc and goals have not run on either revision in one whole run, and neither
+revision is signed off.

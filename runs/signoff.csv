@@ -21,3 +21,47 @@ tnr,setup_slack_ns,0.010212
 tnr,synth_cells,110243
 tnr,timed_endpoints,146696
 tnr,wire_length_um,1.13798e+06
+tnr_eco1,bench_b2b_stall_cycles_1,99
+tnr_eco1,bench_b2b_stall_cycles_2,105
+tnr_eco1,bench_busy_end_ns,71303.1
+tnr_eco1,bench_busy_start_ns,35486.5
+tnr_eco1,bench_cycles,53698
+tnr_eco1,bench_idle_end_ns,73446.8
+tnr_eco1,bench_idle_start_ns,71346.4
+tnr_eco1,bench_samples_per_lane_cycle,0.9153
+tnr_eco1,bench_wide_samples_per_lane_cycle,0.8875
+tnr_eco1,cell_area_um2,24188.9
+tnr_eco1,core_area_um2,63318
+tnr_eco1,die_area_um2,64475.1
+tnr_eco1,excepted_endpoints,4244
+tnr_eco1,exceptions,18
+tnr_eco1,hold_slack_ns,0.009441
+tnr_eco1,max_delays_ns,15.6667
+tnr_eco1,period_ns,0.6667
+tnr_eco1,power_mw,225.063
+tnr_eco1,setup_slack_ns,0.010167
+tnr_eco1,synth_cells,109787
+tnr_eco1,timed_endpoints,146704
+tnr_eco1,wire_length_um,1.14768e+06
+tnr_rev,bench_b2b_stall_cycles_1,99
+tnr_rev,bench_b2b_stall_cycles_2,105
+tnr_rev,bench_busy_end_ns,71303.1
+tnr_rev,bench_busy_start_ns,35486.5
+tnr_rev,bench_cycles,53698
+tnr_rev,bench_idle_end_ns,73446.8
+tnr_rev,bench_idle_start_ns,71346.4
+tnr_rev,bench_samples_per_lane_cycle,0.9153
+tnr_rev,bench_wide_samples_per_lane_cycle,0.8875
+tnr_rev,cell_area_um2,24214.9
+tnr_rev,core_area_um2,63318
+tnr_rev,die_area_um2,64475.1
+tnr_rev,excepted_endpoints,4324
+tnr_rev,exceptions,18
+tnr_rev,hold_slack_ns,0.006749
+tnr_rev,max_delays_ns,15.6667
+tnr_rev,period_ns,0.6667
+tnr_rev,power_mw,225.076
+tnr_rev,setup_slack_ns,0.010169
+tnr_rev,synth_cells,111322
+tnr_rev,timed_endpoints,146866
+tnr_rev,wire_length_um,1.15284e+06

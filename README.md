@@ -131,12 +131,15 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   are estimates; the DRC deck ran on 137 of the die's 684 windows.
 - Revision 1 is not signed off: both ECOs are applied by their scripts,
   proved equal to their patched RTL, move 95 and 101 of the base's cells
-  (0.064%, 0.068%), keep the base's +7.3 ps of setup at the flow's slow
-  corner (ECO 1 missed by 17.6 ps before the ECO scripts gained their last
-  repair on the routed design) and pass every own check
-  (runs/eco_timing.rst), but no whole sign-off of `tnr_eco1` or `tnr_rev`
-  has run, and neither configuration has its figures in runs/signoff.csv
-  yet, which a release run compares with. Release 1.0 is not named.
+  (0.064%, 0.068%), keep the base's setup (ECO 1 missed by 17.6 ps at the
+  flow's slow corner before the ECO scripts gained their last repair on the
+  routed design) and pass every own check (runs/eco_timing.rst). Their
+  figures are recorded in runs/signoff.csv by partial recording runs, in
+  which sign-off's slack, power, bench, size, placement, routing and
+  constraint checks passed (table below), but no whole sign-off of
+  `tnr_eco1` or `tnr_rev` has run: each takes about 3 h 15 min and did not
+  fit after the base's release run. Release 1.0 is not named; the base's
+  half of it stands while its 46 committed inputs are unchanged.
 
 ## Revision 1
 
@@ -156,6 +159,16 @@ eco1-waits` compares the tap waits with those of fixed priority, and `make
 eco-faults` shows every new check failing on its fault. The revision is
 described in the specification and the interface (Revision 1: ECO 1 and
 ECO 2), and its results are in runs/eco_revision.rst.
+
+| figure | base | ECO 1 | both ECOs |
+|---|---|---|---|
+| synthesized cells (registers) | 110,243 (34,165) | 109,787 (34,167) | 111,322 (34,207) |
+| placed standard cells, moved by the ECO | 139,450 | 139,579, 95 moved (0.064%) | 139,728, 101 moved (0.068%) |
+| setup at SS, hold at FF | +10.2 ps, +9.4 ps | +10.2 ps, +9.4 ps | +10.2 ps, +6.7 ps |
+| power, typical, workload | 225.0 mW | 225.1 mW | 225.1 mW |
+| idle power share | 5.3% | 5.3% | 5.3% |
+| throughput (workload) | 0.9153 | 0.9153 | 0.9153 |
+| sign-off | SIGNOFF PASS with the release bars (runs/signoff_release_r6.rst) | partial recording run, 8 of 8 checks (runs/eco_timing.rst) | partial recording run, 8 of 8 checks (runs/eco_timing.rst) |
 
 ## Tools
 
@@ -189,11 +202,23 @@ signoff/NAME.toml` into build/signoff/NAME, then every check of the
 project's own on that layout, and fails if any of them failed. `SIGNOFF_JOBS`
 (default 4) and `SIGNOFF_ARGS` (`--record` renews runs/signoff.csv) go to
 the sign-off, and `make -n signoff-NAME` lists the commands without running
-them. The base configuration, `make signoff-tnr`, took 3 h 7 min at
-`SIGNOFF_JOBS=3` (commit ca22772; 4 h 9 min at b5a0e02), and in the run of
+them. The base configuration, `make signoff-tnr`, took 3 h 15 min at
+`SIGNOFF_JOBS=3` with `--release` (commit 16c3689; 3 h 7 min at ca22772,
+4 h 9 min at b5a0e02), and in the run of
 8a2f916 the whole make reached 45.4 GB resident (sign-off's own process
 about 40 GB) while the rtl check ran: on the 47 GB host it runs with 40 GB
 of swap added, after an earlier run's rtl check had been killed for memory.
+
+A run with `--release` compares its main figures with those that
+runs/signoff.csv holds for its configuration, and sign-off refuses
+`--record` and `--release` together, so a configuration's figures are
+recorded first in a run of their own. That run may leave out the checks
+that give no main figure: the figures of `tnr_eco1` and `tnr_rev` were
+recorded with
+
+    signoff run signoff/tnr_rev.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions
+
+on their layouts from the ECO scripts of commit 1952abf (runs/eco_timing.rst).
 
 ### Sign-off configurations
 
