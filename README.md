@@ -293,12 +293,17 @@ folder of its own (build/eco/eco1, build/eco/rev), from the base flow build
 (`ECO_BASE`, by default `FLOW_BUILD`). An ECO synthesizes its patched copy of
 the sources, compares that netlist with the one before it, copies the changed
 logic into the database with every other cell locked, routes the touched nets
-again, repairs, and then runs the flow's final stage and GDS merge. The ECO
+again, repairs in rounds, ends with the router's repair on the routed design
+where setup keeps less than 10 ps (every cell that the ECO neither added nor
+resized locked), routes again any net with a wiring fault, and then runs the
+flow's final stage and GDS merge. `make eco1-views rev-views` write each
+revision's hand-off views beside its final database. The ECO
 scripts are eco/eco1.tcl and eco/eco2.tcl, and the edit lists are generated
 by make. `make eco1-moves` and `rev-moves` count the cells added, removed,
 resized, moved and renamed against the base and fail over 1% moved,
 `make equivalence-eco1` and `equivalence-rev` prove each ECO's final netlist
 equal to its patched RTL, and `make signoff-tnr_eco1` and
 `make signoff-tnr_rev` sign each layout off with its own goals. The flow is
-described in [doc/eco_flow.rst](doc/eco_flow.rst), and its first runs in
-runs/eco_first_runs.rst.
+described in [doc/eco_flow.rst](doc/eco_flow.rst), its first runs in
+runs/eco_first_runs.rst, and its setup closure with the own checks on both
+revisions in runs/eco_timing.rst.
