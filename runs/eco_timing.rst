@@ -200,3 +200,37 @@ coverage, mutants, gate-level simulation, equiv, rtl, structure, crossings,
 frozen, macros, grid, DRC, LVS, IR, corners, parasitics, clocks, electrical,
 sdc and goals have not run on either revision in one whole run, and neither
 revision is signed off.
+
+A further partial run on both ECOs' layout
+------------------------------------------
+
+``signoff run signoff/tnr_rev.toml --only
+lock,design,structure,crossings,grid,lvs,equiv,macros,clocks,sdc,electrical,parasitics,corners
+-j 3`` (44 minutes) passed 12 of these 13 checks and failed one::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   PASS  crossings    6 of 6 items passed, 140 s
+   PASS  lvs          7 of 7 items passed, 205 s
+   PASS  macros       11 of 11 items passed, 404 s
+   PASS  electrical   13 of 13 items passed, 673 s
+   PASS  parasitics   3 of 3 items passed, 679 s
+   PASS  corners      11 of 11 items passed, 680 s
+   FAIL  clocks       14 of 16 items passed, 2661 s
+           fail slew/func/TT: 74.541 ps (at most 60), u_ring_node.cfg[521]$_DFFE_PP_/CLK; 10 of 34207 pins over
+           fail slew/shift/TT: 74.541 ps (at most 60), u_ring_node.cfg[521]$_DFFE_PP_/CLK; 10 of 34207 pins over
+   PASS  sdc          21 of 21 items passed, 2661 s
+
+The ten pins are the clock pins of BLEND_LIMIT's ring register. ECO 2 gives
+that register a clock gate of its own, which the edit list makes anew, and
+the gate's output net (``eco2_037384_``) drives the ten flip-flops directly,
+with no tree below it, where they were placed beside their data. The base's
+gates drive their flip-flops through the tree's leaf buffers, built to 60 ps
+of sink slew. The ECO's repair does not see the miss, because the
+constraints set no slew limit on clock pins and the project's clock-tree
+check judges slew only against the constraints' own limits. This is open:
+the new gate's flip-flops must sit on a net that meets 60 ps, by placing
+them beside the gate, by a stronger gate, or by a leaf buffer of its own.

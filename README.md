@@ -138,7 +138,13 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   which sign-off's slack, power, bench, size, placement, routing and
   constraint checks passed (table below), but no whole sign-off of
   `tnr_eco1` or `tnr_rev` has run: each takes about 3 h 15 min and did not
-  fit after the base's release run. Release 1.0 is not named; the base's
+  fit after the base's release run. A further partial run of `tnr_rev`
+  passed 12 of 13 checks and failed `clocks`: the ten clock pins of
+  BLEND_LIMIT's ring register reach 74.5 ps of slew at TT (at most 60),
+  because ECO 2's new clock gate drives them with no leaf buffer, and
+  neither the ECO's repair nor the project's clock-tree check judges clock
+  slew without a limit in the constraints (runs/eco_timing.rst). ECO 2
+  needs that mended before its whole sign-off. Release 1.0 is not named; the base's
   half of it stands while its 46 committed inputs are unchanged.
 
 ## Revision 1
