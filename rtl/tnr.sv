@@ -142,6 +142,7 @@ module tnr
   logic        frame_resp_slot;
   logic        frame_done_valid;
   logic        frame_done_slot;
+  logic        out_first;
   logic        walk_offer_valid;
   logic        walk_offer_slot;
   logic        walk_offer_take;
@@ -190,7 +191,7 @@ module tnr
     .frame_done_valid   (frame_done_valid),
     .frame_done_slot    (frame_done_slot),
     .output_beat        (m_axis_pix_tvalid && m_axis_pix_tready),
-    .output_first       (m_axis_pix_tuser[0]),
+    .output_first       (out_first),
     .output_last        (m_axis_pix_tlast),
     .walk_offer_valid   (walk_offer_valid),
     .walk_offer_slot    (walk_offer_slot),
@@ -325,6 +326,7 @@ module tnr
   logic        meta_last;
   logic [4:0]  meta_user;
   logic        meta_frame_end;
+  logic        meta_first;
   logic        out_valid [LANES];
   logic        out_ready [LANES];
   logic [9:0]  out_data [LANES];
@@ -359,6 +361,7 @@ module tnr
     .meta_last         (meta_last),
     .meta_user         (meta_user),
     .meta_frame_end    (meta_frame_end),
+    .meta_first        (meta_first),
     .active            (pix_in_active)
   );
 
@@ -424,12 +427,14 @@ module tnr
     .meta_last         (meta_last),
     .meta_user         (meta_user),
     .meta_frame_end    (meta_frame_end),
+    .meta_first        (meta_first),
     .frm_slot          (frm_slot),
     .m_axis_pix_tdata  (m_axis_pix_tdata),
     .m_axis_pix_tvalid (m_axis_pix_tvalid),
     .m_axis_pix_tready (m_axis_pix_tready),
     .m_axis_pix_tlast  (m_axis_pix_tlast),
     .m_axis_pix_tuser  (m_axis_pix_tuser),
+    .out_first         (out_first),
     .frame_done_valid  (frame_done_valid),
     .frame_done_slot   (frame_done_slot),
     .frame_count       (frame_count),

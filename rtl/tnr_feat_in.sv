@@ -316,10 +316,30 @@ module tnr_feat_in
   logic take_now;
   logic take_slot;
 
+  // the walker takes in the cycle after it saw the offer, so the take is of that
+  // cycle's slot, even where the offer has moved to the other slot since
   always_comb begin
     take_now = walk_offer_take && (walk_offer_valid || offer_prev) && !walk_busy;
-    take_slot = walk_offer_valid ? walk_offer_slot : offer_prev_slot;
+    take_slot = offer_prev ? offer_prev_slot : walk_offer_slot;
   end
+
+  // a frame warps with the slot it pairs with, which need not be the oldest ready
+  // one, so a walk or offer of the other slot is withdrawn at that decision
+  logic claimed [2];
+  logic unwanted [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      claimed[s] = in_use[s] || (respond_warp && respond_slot == 1'(s));
+    end
+    for (int s = 0; s < 2; s++) begin
+      unwanted[s] = claimed[1 - s] && !claimed[s];
+    end
+  end
+
+  logic offer_slot;
+
+  assign offer_slot = claimed[0] ? 1'b0 : (claimed[1] ? 1'b1 : oldest);
 
   // slot states
   logic freed [2];
@@ -333,10 +353,10 @@ module tnr_feat_in
                                          && !(handoff && list_slot == 1'(s)))));
     end
     abort_now = 1'b0;
-    if (walk_busy && freed[walk_slot]) begin
+    if (walk_busy && (freed[walk_slot] || unwanted[walk_slot])) begin
       abort_now = 1'b1;
     end
-    if (take_now && (freed[take_slot] || state[take_slot] != READY)) begin
+    if (take_now && (freed[take_slot] || unwanted[take_slot] || state[take_slot] != READY)) begin
       abort_now = 1'b1;
     end
   end
@@ -345,7 +365,8 @@ module tnr_feat_in
   // so that no lane starts on the walk of a dead slot
   logic walk_unsettled;
 
-  assign walk_unsettled = abort_now || (walk_offer_valid && freed[walk_offer_slot]);
+  assign walk_unsettled = abort_now ||
+                          (walk_offer_valid && (freed[walk_offer_slot] || unwanted[walk_offer_slot]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -415,6 +436,7 @@ module tnr_feat_in
         snap_slot <= free_pick;
         snap_pending <= 1'b1;
         snap_target <= free_pick;
+        dropped <= '0;
       end
       if (store) begin
         count[store_slot] <= store_index + 10'd1;
@@ -518,9 +540,9 @@ module tnr_feat_in
         walk_busy <= 1'b0;
       end
       walk_offer_valid <= !walk_busy && !take_now && !walk_offer_take && !leaving
-                        && state[oldest] == READY && !freed[oldest]
-                        && cfg_copy[oldest].enable && history;
-      walk_offer_slot <= oldest;
+                        && state[offer_slot] == READY && !freed[offer_slot] && !unwanted[offer_slot]
+                        && cfg_copy[offer_slot].enable && history;
+      walk_offer_slot <= offer_slot;
 
       tready_q <= tready_next;
     end

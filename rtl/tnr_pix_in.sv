@@ -35,6 +35,7 @@ module tnr_pix_in
   output logic        meta_last,
   output logic [4:0]  meta_user,
   output logic        meta_frame_end,
+  output logic        meta_first,
 
   output logic        active
 );
@@ -123,7 +124,12 @@ module tnr_pix_in
   logic        broadcast;
   logic        slots_empty;
 
-  assign head_sof = head_valid && head_user[0];
+  // tuser[0] starts a frame only outside one, so later beats may carry any tuser
+  logic        in_frame;
+  logic        frame_last;
+  logic        meta_push;
+
+  assign head_sof = head_valid && head_user[0] && !in_frame;
   assign start = head_sof && !sof_open && !start_sent;
   assign broadcast = head_sof && !sof_open && start_sent && resp_seen && drained;
 
@@ -148,6 +154,10 @@ module tnr_pix_in
       if (start) begin
         dropping <= 1'b0;
         start_sent <= 1'b1;
+      end
+      // beats between a frame's last beat and the next frame start belong to no frame
+      if (meta_push && frame_last) begin
+        dropping <= 1'b1;
       end
       if (frame_resp_valid && start_sent) begin
         resp_seen <= 1'b1;
@@ -289,17 +299,77 @@ module tnr_pix_in
   end
 
   // meta entries
-  logic [6:0] meta_head;
-  logic       meta_push;
+  logic [7:0] meta_head;
 
   assign meta_push = head_pop && !dropping;
 
-  tnr_lane_fifo #(.WIDTH(7), .DEPTH(META_DEPTH)) u_meta (
+  // frame extent: the luma rows are those as long as the first row, and the frame
+  // ends with the row that brings its chroma rows to the same number
+  logic        first_row;
+  logic        chroma;
+  logic [10:0] row_beats;
+  logic [10:0] luma_beats;
+  logic [12:0] rows_open;
+  logic        frame_first;
+  logic [10:0] beats_before;
+  logic [10:0] row_length;
+  logic [12:0] rows_before;
+  logic        luma_row;
+
+  assign frame_first = head_sof;
+  assign beats_before = frame_first ? '0 : row_beats;
+  assign row_length = beats_before + 11'd1;
+  assign rows_before = frame_first ? '0 : rows_open;
+  assign luma_row = frame_first || first_row ||
+                    (!chroma && row_length == luma_beats);
+  assign frame_last = head_last && !luma_row && rows_before == 13'd1;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      in_frame <= 1'b0;
+    end else if (meta_push) begin
+      if (frame_first) begin
+        in_frame <= 1'b1;
+      end
+      if (frame_last) begin
+        in_frame <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (meta_push) begin
+      if (frame_first) begin
+        first_row <= 1'b1;
+        chroma <= 1'b0;
+      end
+      if (head_last) begin
+        row_beats <= '0;
+        first_row <= 1'b0;
+        if (frame_first || first_row) begin
+          luma_beats <= row_length;
+        end
+        if (luma_row) begin
+          rows_open <= rows_before + 13'd1;
+        end else begin
+          chroma <= 1'b1;
+          rows_open <= rows_before - 13'd1;
+        end
+      end else begin
+        row_beats <= row_length;
+        if (frame_first) begin
+          rows_open <= '0;
+        end
+      end
+    end
+  end
+
+  tnr_lane_fifo #(.WIDTH(8), .DEPTH(META_DEPTH)) u_meta (
     .clk        (gclk),
     .rst        (rst),
     .flush      (1'b0),
     .push       (meta_push),
-    .push_data  ({frm_warp && head_last && rows_left == 14'd1, head_user, head_last}),
+    .push_data  ({frame_first, frm_warp && head_last && rows_left == 14'd1, head_user, head_last}),
     .pop        (meta_valid && meta_ready),
     .head_valid (meta_valid),
     .head       (meta_head),
@@ -309,6 +379,7 @@ module tnr_pix_in
   assign meta_last = meta_head[0];
   assign meta_user = meta_head[5:1];
   assign meta_frame_end = meta_head[6];
+  assign meta_first = meta_head[7];
 
   assign active = s_axis_pix_tvalid || hold_count != 2'd0 || head_valid || !slots_empty ||
                   meta_valid || start_sent || frame_start_valid || frm_valid;

@@ -15,6 +15,7 @@ module tnr_pix_out
   input  logic        meta_last,
   input  logic [4:0]  meta_user,
   input  logic        meta_frame_end,
+  input  logic        meta_first,
   input  logic        frm_slot,
 
   output logic [39:0] m_axis_pix_tdata,
@@ -23,6 +24,7 @@ module tnr_pix_out
   output logic        m_axis_pix_tlast,
   output logic [4:0]  m_axis_pix_tuser,
 
+  output logic        out_first,
   output logic        frame_done_valid,
   output logic        frame_done_slot,
   output logic [11:0] frame_count,
@@ -30,7 +32,7 @@ module tnr_pix_out
 );
 
   localparam int LANE_W = LANES > 1 ? $clog2(LANES) : 1;
-  localparam int BEAT_W = 48;
+  localparam int BEAT_W = 49;
 
   function automatic logic [LANE_W-1:0] lane_of(logic [LANE_W-1:0] base, int offset);
     int sum;
@@ -95,7 +97,7 @@ module tnr_pix_out
   end
 
   // after a cycle without meta_valid, meta_ready high means no beat is held here
-  logic [6:0] meta_stage [2];
+  logic [7:0] meta_stage [2];
   logic [1:0] meta_count;
   logic [1:0] meta_kept;
   logic [1:0] meta_next;
@@ -120,7 +122,7 @@ module tnr_pix_out
       meta_stage[0] <= meta_stage[1];
     end
     if (meta_push) begin
-      meta_stage[meta_kept[0]] <= {meta_frame_end, meta_user, meta_last};
+      meta_stage[meta_kept[0]] <= {meta_first, meta_frame_end, meta_user, meta_last};
     end
   end
 
@@ -173,7 +175,7 @@ module tnr_pix_out
     .rst        (rst),
     .flush      (1'b0),
     .push       (fire),
-    .push_data  ({frm_slot, meta_stage[0], beat}),
+    .push_data  ({meta_stage[0][7], frm_slot, meta_stage[0][6:0], beat}),
     .pop        (out_pop),
     .head_valid (m_axis_pix_tvalid),
     .head       (out_head),
@@ -184,6 +186,7 @@ module tnr_pix_out
   // the head register has no reset, so the control bits are held low while no beat is offered
   assign m_axis_pix_tlast = m_axis_pix_tvalid && out_head[40];
   assign m_axis_pix_tuser = {5{m_axis_pix_tvalid}} & out_head[45:41];
+  assign out_first = m_axis_pix_tvalid && out_head[48];
 
   // frame end and frame count
   always_ff @(posedge clk) begin
@@ -192,7 +195,7 @@ module tnr_pix_out
       frame_count <= '0;
     end else begin
       frame_done_valid <= out_pop && out_head[46];
-      if (out_pop && out_head[41]) begin
+      if (out_pop && out_head[48]) begin
         frame_count <= frame_count + 12'd1;
       end
     end

@@ -707,6 +707,11 @@ module tb_mesh
             repeat (rand_range(20, 100)) @(negedge clk);
           end
           send_list(lists[n]);
+          // DROPPED counts the latest list only
+          repeat (2) @(negedge clk);
+          if (dropped != 8'(lists[n].extra > 255 ? 255 : lists[n].extra)) begin
+            fail($sformatf("list %0d: dropped %0d, expected %0d", n, dropped, lists[n].extra));
+          end
         end
       end
     join_none
@@ -719,7 +724,7 @@ module tb_mesh
     join_any
     disable fork;
     repeat (50) @(negedge clk);
-    if (dropped != 8'd20 || !feature_overflow) fail($sformatf("dropped %0d overflow %0d", dropped, feature_overflow));
+    if (dropped != 8'd0 || !feature_overflow) fail($sformatf("dropped %0d overflow %0d", dropped, feature_overflow));
     if (responses != lists.size()) fail($sformatf("%0d responses", responses));
     if (aborts != 0) fail($sformatf("%0d walker aborts", aborts));
     if (mesh_enable && !feat_active && !accum_active) fail("mesh gate left open when idle");

@@ -52,6 +52,8 @@ module pix_harness
   logic        meta_last;
   logic [4:0]  meta_user;
   logic        meta_frame_end;
+  logic        meta_first;
+  logic        out_first;
   logic        out_valid [LANES];
   logic        out_ready [LANES];
   logic [9:0]  out_data [LANES];
@@ -94,6 +96,7 @@ module pix_harness
     .meta_last         (meta_last),
     .meta_user         (meta_user),
     .meta_frame_end    (meta_frame_end),
+    .meta_first        (meta_first),
     .active            (in_active)
   );
 
@@ -108,12 +111,14 @@ module pix_harness
     .meta_last         (meta_last),
     .meta_user         (meta_user),
     .meta_frame_end    (meta_frame_end),
+    .meta_first        (meta_first),
     .frm_slot          (frm_slot),
     .m_axis_pix_tdata  (m_tdata),
     .m_axis_pix_tvalid (m_tvalid),
     .m_axis_pix_tready (m_tready),
     .m_axis_pix_tlast  (m_tlast),
     .m_axis_pix_tuser  (m_tuser),
+    .out_first         (out_first),
     .frame_done_valid  (frame_done_valid),
     .frame_done_slot   (frame_done_slot),
     .frame_count       (frame_count),
