@@ -46,8 +46,25 @@ read_sdc -read_dir /opt/signoff $sdc
 # the instantiated root clock gates stay as placed
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# leaf gates for enabled register banks, the same cell as the root gates
-set_clock_gating -cells ICGx2_ASAP7_75t_R
+# leaf gates for enabled register banks, the same cell as the root gates. An ECO
+# names in TNR_UNGATED the registers that must keep their enable as a multiplexer,
+# because a gate of their own would add a cell to the frozen clock tree
+set ungated {}
+if {[info exists ::env(TNR_UNGATED)] && $::env(TNR_UNGATED) ne ""} {
+  set handle [open $::env(TNR_UNGATED)]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend ungated $line
+    }
+  }
+  close $handle
+}
+if {[llength $ungated]} {
+  set_clock_gating -cells ICGx2_ASAP7_75t_R -except $ungated
+} else {
+  set_clock_gating -cells ICGx2_ASAP7_75t_R
+}
 
 # inner stages and clock gating hints guide the equivalence check. The goal is
 # speed: under the balanced goal one path that the estimate misses by over 15%
