@@ -209,6 +209,86 @@ pass (97,152 samples). ``+test=static`` runs them alone, and with
 ``+static_dx=1``, a mesh moved by 1/16 sample, the check failed with every
 sample off its place and 34,212 of 49,152 outputs changed by the blend.
 
+Frame boundaries, pairing and DROPPED
+=====================================
+
+Three runs of the testbench check the rules of Raiatea-TNR interface for
+frame starts (Sample streams), for the pairing of frames and lists (Frames
+and lists) and for ``STATUS.DROPPED`` (Registers). Like every run, they
+compare each output beat, its tlast and its tuser with the reference model,
+and they read STATUS over the ring.
+
+.. table:: Runs for frame boundaries, pairing and DROPPED
+
+   ===========  ==========================================  ==============================================
+   run          rule                                        stimulus and check
+   ===========  ==========================================  ==============================================
+   ``tuser``    a frame starts at the first beat with       frames 3 and 4 of 512 x 32 with no register
+                ``tuser[0]`` set after the last beat of     written and no list, where beat 100 of frame 4
+                the previous frame, and the tuser bits of   carries tuser 0b10011, must give
+                every other beat pass unchanged             ``FRAME_COUNT`` 2. After a core reset, three
+                                                            frames with random tuser bits on every beat but
+                                                            the first, each after its own list of 128
+                                                            features shifted by 0.75 and -0.5 samples, are
+                                                            passed, warped and warped, and ``FRAME_COUNT``
+                                                            reads 3
+   ``order``    frames and lists pair by number in any      with read data after 8 cycles, list 3 comes
+                order, and a held list is freed only when   15,000 cycles before list 2 and both before
+                a frame 0 to 7 ahead of its number starts   frames 2 and 3, and each frame must be warped
+                                                            with its own list. After a core reset, list
+                                                            a + 2 has no frame and keeps its slot while
+                                                            frames a + 10 (no list, passed), a + 11
+                                                            (passed, no history) and a + 12 (warped, a
+                                                            rotation of 2 degrees) go by
+   ``dropped``  ``DROPPED`` counts the features dropped     lists of 1, 512, 513, 767, 800, 600, 100,
+                from the latest list that took a slot, and  1,000, 700 and 2 features, each paired with a
+                a discarded list leaves ``DROPPED`` and     frame and with ENABLE clear. STATUS is read
+                ``FEATURE_OVERFLOW`` as they are            12 ``ring_clk`` cycles after the last feature
+                                                            of each list, and after a repeat of the number
+                                                            of the list of 700 and a list behind its frame
+   ===========  ==========================================  ==============================================
+
+The reference model finds frame boundaries as the interface gives them.
+``track_beat`` in ``tb/tnr_model_pkg.sv`` counts the rows of a frame by
+tlast from its first beat. The rows as long as the first are luma rows, a
+row of another length starts the chroma planes, and the frame ends with the
+row that brings the chroma rows to the number of luma rows. The scoreboard
+and the idle watch of ``tb/tnr_tb_assertions.sv`` take frame starts from
+it, and the scoreboard compares each beat's tuser with the one that was
+sent. ``count_feature`` gives the expected ``DROPPED`` and
+``FEATURE_OVERFLOW`` from the features of each list that takes a slot.
+
+.. table:: STATUS after each list of the ``dropped`` run
+
+   ====================================================  =========  ====================
+   list                                                  DROPPED    FEATURE_OVERFLOW
+   ====================================================  =========  ====================
+   1 feature, then 512                                   0          0
+   513 features                                          1          1
+   767 features, then 800                                255        1
+   600 features                                          88         1
+   100 features                                          0          1
+   1,000 features                                        255        1
+   700 features                                          188        1
+   600 features under the number of the list of 700      188        1
+   513 features of that number after its frame started   188        1
+   2 features                                            0          1
+   ====================================================  =========  ====================
+
+Last result
+-----------
+
+All three runs fail on the RTL of commit 2caa29a, and on the ECO 1 and
+revision copies of it, at their first check. The first error of each run
+is::
+
+   tuser:   %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 0 axi_error 0 overflow 0 dropped 0 frames 3, expected -1 0 0 0 2
+   order:   %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: output: frame 2 (list 2 late, warped) cycle 89031 beat 0: sample Y (0, 0) is 34, expected 23 (current 29; cell 0 at (12, -14)/32, taps x 0 1 y 0 0 f 12 18, previous 18 26 18 26)
+   dropped: %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 1 axi_error 0 overflow 1 dropped 255 frames 4, expected -1 0 1 88 -1
+
+A run stops at its first error, which each of them reaches within a second.
+The runs stay listed as misses until the RTL follows these rules.
+
 Coverage and mutants
 ====================
 

@@ -319,8 +319,8 @@ index 9e80d58..b408d00 100644
  
    initial begin
      string runs [$];
--    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
-+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "limit"};
+-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped"};
++    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped", "limit"};
      #(1ns);
      $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
      if (runs.find(name) with (name == test) .size() == 0) begin

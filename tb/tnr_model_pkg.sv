@@ -1042,6 +1042,76 @@ package tnr_model_pkg;
     return warp;
   endfunction
 
+  // frame boundaries of the sample stream, counted in rows
+  typedef struct packed {
+    bit open;
+    bit chroma;
+    int row_beats;
+    int luma_beats;
+    int luma_rows;
+    int chroma_rows;
+  } frame_track_t;
+
+  function automatic frame_track_t frame_track_reset();
+    return '0;
+  endfunction
+
+  // tuser[0] starts a frame only between frames
+  function automatic bit starts_frame(frame_track_t track, bit [4:0] user);
+    return !track.open && user[0];
+  endfunction
+
+  // call for every accepted beat; 0 means the beat lies outside any frame and is dropped.
+  // A row of another length than the first ends the luma plane, and the frame ends when
+  // its chroma rows reach the number of its luma rows
+  function automatic bit track_beat(inout frame_track_t track, input bit [4:0] user,
+                                    input bit last, output bit frame_end);
+    /* verilator no_inline_task */
+    frame_end = 1'b0;
+    if (!track.open) begin
+      if (!user[0]) begin
+        return 1'b0;
+      end
+      track = frame_track_reset();
+      track.open = 1'b1;
+    end
+    track.row_beats++;
+    if (last) begin
+      if (track.luma_rows == 0) begin
+        track.luma_beats = track.row_beats;
+      end
+      if (!track.chroma && track.row_beats == track.luma_beats) begin
+        track.luma_rows++;
+      end else begin
+        track.chroma = 1'b1;
+        track.chroma_rows++;
+      end
+      track.row_beats = 0;
+      if (track.chroma_rows == track.luma_rows) begin
+        frame_end = 1'b1;
+        track.open = 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // STATUS after feature index of a list; a list that takes a slot clears DROPPED, and a
+  // discarded list leaves DROPPED and FEATURE_OVERFLOW as they are
+  function automatic status_t count_feature(status_t status, bit kept, int index);
+    status_t next = status;
+    if (!kept) begin
+      return next;
+    end
+    if (index == 0) begin
+      next.dropped = 8'd0;
+    end
+    if (index >= MAX_FEATURES) begin
+      next.feature_overflow = 1'b1;
+      next.dropped = next.dropped == 8'hff ? 8'hff : next.dropped + 8'd1;
+    end
+    return next;
+  endfunction
+
   // previous frame image for the read port
   function automatic int line_words(int wp);
     return 4 * ((wp + 23) / 24);

@@ -374,7 +374,7 @@ module tnr_tb;
     if (record) begin
       u_scoreboard.push_frame(frame);
     end
-    frame_stream(frame.geometry, frame.current, frame.number, u_pix.beats);
+    frame_stream(frame.geometry, frame.current, frame.users, frame.number, u_pix.beats);
   endfunction
 
   // frames alternate between regions 0 and 1
@@ -1164,6 +1164,189 @@ module tnr_tb;
     end
   endtask
 
+  // 512 x 32 frame whose beats after the first carry random tuser bits if scramble is set
+  function automatic frame_record user_frame(string name, bit [3:0] frame_number, int seed,
+                                             int expect_warp, bit scramble);
+    frame_record frame;
+    last_store = 1 - last_store;
+    frame = make_frame(name, frame_number, 512, 32, seed, last_store);
+    frame.expect_warp = expect_warp;
+    frame.users = new[frame.beats()];
+    foreach (frame.users[b]) begin
+      frame.users[b] = b == 0 || !scramble ? beat_user(b, frame_number) : 5'($urandom_range(31));
+    end
+    return frame;
+  endfunction
+
+  function automatic int later_starts(frame_record frame);
+    int count = 0;
+    for (int b = 1; b < frame.beats(); b++) begin
+      bit [4:0] user = frame.user(b);
+      count += int'(user[0]);
+    end
+    return count;
+  endfunction
+
+  // tuser[0] on a later beat of a frame starts no frame
+  task automatic test_tuser();
+    frame_record plain;
+    frame_record marked;
+    config_t c;
+
+    // one marked beat in the first luma row, nothing programmed
+    start_clean();
+    plain = send_frame("plain", 4'd3, 512, 32, 1, 0);
+    marked = user_frame("marked", 4'd4, 2, 0, 1'b0);
+    marked.users[100] = 5'b10011;
+    queue_frame(marked);
+    wait_frame(marked, 60000);
+    expect_status(-1, 0, 0, 0, 2);
+
+    // random tuser bits on every beat but the first, warped frames
+    core_reset();
+    number = 4'd5;
+    c = list_config(512, 32);
+    configure(c);
+    lists[0] = send_list(number, shifted(c, 12, -8, 16, 8));
+    frames[0] = user_frame("scrambled", number, 3, 0, 1'b1);
+    queue_frame(frames[0]);
+    number++;
+    for (int k = 1; k < 3; k++) begin
+      c = list_config(512, 32);
+      wait_copy(lists[k - 1]);
+      configure(c);
+      lists[k] = send_list(number, shifted(c, 12, -8, 16, 8));
+      frames[k] = user_frame("scrambled", number, k + 3, 1, 1'b1);
+      queue_frame(frames[k]);
+      number++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      $display("tuser: frame %0d has tuser[0] set on %0d of its later beats", frames[k].number,
+               later_starts(frames[k]));
+      wait_frame(frames[k], 40000);
+    end
+    $display("tuser: frame %0d row 0 samples 0 to 3 expected %h", frames[2].number,
+             beat_data(frames[2].expected, 0));
+    expect_status(-1, 0, 0, 0, 3);
+  endtask
+
+  // frames and lists pair by number, whatever order the lists come in
+  task automatic test_order();
+    config_t c;
+
+    start_clean();
+    u_memory.latency = 8;
+
+    // list 3 ahead of list 2
+    number = 4'd0;
+    c = list_config(512, 32);
+    configure(c);
+    lists[0] = send_list(number, shifted(c, 8, 8, 10, 10));
+    frames[0] = send_frame("first", number, 512, 32, 1, 0);
+    number++;
+    c = list_config(512, 32);
+    warped("second", c, rotated(c, 1.0, 10, 10), 2, lists[0], frames[1], lists[1]);
+    wait_frame(frames[1], 100000);
+
+    // list 3 reads the output of frame 2, which goes to the other region
+    c = region_config(512, 32, 1 - last_store);
+    configure(c);
+    lists[3] = send_list(4'd3, shifted(c, -20, 8, 10, 10));
+    wait_copy(lists[3]);
+    cycles(15000);
+    c = list_config(512, 32);
+    configure(c);
+    lists[2] = send_list(4'd2, shifted(c, 12, -8, 10, 10));
+    wait_copy(lists[2]);
+    cycles(15000);
+    frames[2] = send_frame("list 2 late", 4'd2, 512, 32, 3, 1);
+    frames[3] = send_frame("list 3 early", 4'd3, 512, 32, 4, 1);
+    wait_frame(frames[2], 60000);
+    wait_frame(frames[3], 60000);
+
+    // a list whose frame never comes keeps its slot while later frames pass it by
+    core_reset();
+    number = 4'd4;
+    history(512, 32, frames[4], lists[4]);
+    c = list_config(512, 32);
+    warped("after history", c, rotated(c, -1.0), 6, lists[4], frames[5], lists[5]);
+    c = list_config(512, 32);
+    wait_copy(lists[5]);
+    configure(c);
+    lists[6] = send_list(number, rotated(c, 1.5));
+    wait_copy(lists[6]);
+    cycles(20000);
+
+    // 8 ahead of the held list, so it stays
+    number += 4'd8;
+    frames[6] = send_frame("no list", number, 512, 32, 7, 0);
+    number++;
+    c = list_config(512, 32);
+    configure(c);
+    lists[7] = send_list(number, shifted(c, 8, -8));
+    frames[7] = send_frame("no history", number, 512, 32, 8, 0);
+    number++;
+    c = list_config(512, 32);
+    warped("held beside", c, rotated(c, 2.0), 9, lists[7], frames[8], lists[8]);
+    wait_frame(frames[8], 200000);
+    $display("order: list %0d kept its slot through frames %0d to %0d", lists[6].number,
+             frames[6].number, frames[8].number);
+  endtask
+
+  // STATUS.DROPPED of the latest list and FEATURE_OVERFLOW, 12 ring cycles after the list
+  task automatic expect_dropped(list_record list);
+    longint start = cycle;
+    longint limit = allowance(60000);
+    string fate;
+    while (!(list.complete && u_feat.idle()) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (!list.complete) begin
+      fail($sformatf("list %0d of %0d features was not taken within %0d cycles", list.number,
+                     list.features.size(), limit));
+    end
+    fate = list.kept ? "kept" : "discarded";
+    $display("dropped: list %0d of %0d features %s, DROPPED %0d and FEATURE_OVERFLOW %b expected",
+             list.number, list.features.size(), fate,
+             u_scoreboard.status.dropped, u_scoreboard.status.feature_overflow);
+    expect_status(-1, 0, int'(u_scoreboard.status.feature_overflow),
+                  int'(u_scoreboard.status.dropped), -1);
+  endtask
+
+  task automatic test_dropped();
+    int lengths [10] = '{1, 512, 513, 767, 800, 600, 100, 1000, 700, 2};
+    list_record list;
+    frame_record frame;
+    config_t c;
+
+    start_clean();
+    c = list_config(512, 32);
+    c.enable = 1'b0;
+    configure(c);
+    foreach (lengths[k]) begin
+      list = send_list(number, shifted(c, 5, -3, lengths[k], 1));
+      expect_dropped(list);
+      if (int'(u_scoreboard.status.dropped) != dropped_features(lengths[k])) begin
+        fail($sformatf("bench: the model gives DROPPED %0d for a list of %0d features",
+                       u_scoreboard.status.dropped, lengths[k]));
+      end
+
+      // a repeat of a held number, then a list behind the frame that started, leave the status
+      if (k == 8) begin
+        list = send_list(number, shifted(c, 5, -3, 600, 1));
+        expect_dropped(list);
+        frame = send_frame("list", number, 512, 32, k + 1, 0);
+        wait_output_started(frame, 60000);
+        list = send_list(number, shifted(c, 5, -3, 513, 1));
+        expect_dropped(list);
+      end else begin
+        frame = send_frame("list", number, 512, 32, k + 1, 0);
+      end
+      number++;
+    end
+    wait_frame(frame, 100000);
+  endtask
+
   task automatic register_checks();
     bit [31:0] value;
     bit error;
@@ -1677,7 +1860,7 @@ module tnr_tb;
 
   initial begin
     string runs [$];
-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped"};
     #(1ns);
     $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
     if (runs.find(name) with (name == test) .size() == 0) begin
@@ -1837,6 +2020,30 @@ module tnr_tb;
     #(1ns);
     if (test == "static") begin
       test_static();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "tuser") begin
+      test_tuser();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "order") begin
+      test_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "dropped") begin
+      test_dropped();
       finish_run();
     end
   end

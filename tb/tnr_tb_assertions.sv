@@ -1,10 +1,13 @@
 // the block seen from its ports: idle_cycles counts the cycles for which no
 // frame, list or read has been in it
-module tnr_tb_idle_watch (
+module tnr_tb_idle_watch
+  import tnr_model_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       pix_tvalid,
   input  logic       pix_tready,
+  input  logic       pix_tlast,
   input  logic [4:0] pix_tuser,
   input  logic       feat_tvalid,
   input  logic       feat_tready,
@@ -33,6 +36,9 @@ module tnr_tb_idle_watch (
   int       since_drop;
   bit       idle;
   longint   idle_cycles;
+  frame_track_t track;
+  bit       first;
+  bit       frame_end;
 
   function automatic bit behind(bit [3:0] last, bit [3:0] list_number);
     return 4'(last - list_number) <= 4'd7;
@@ -48,6 +54,7 @@ module tnr_tb_idle_watch (
     last_frame = '0;
     since_drop = MESH_RUN;
     idle_cycles = 0;
+    track = frame_track_reset();
   end
 
   always_comb begin
@@ -67,6 +74,7 @@ module tnr_tb_idle_watch (
       started <= 1'b0;
       since_drop <= MESH_RUN;
       idle_cycles <= 0;
+      track = frame_track_reset();
     end else begin
       beats <= beats + longint'(pix_tvalid && pix_tready) - longint'(out_tvalid && out_tready);
       bursts <= bursts + longint'(arvalid && arready) - longint'(rvalid && rready && rlast);
@@ -82,8 +90,15 @@ module tnr_tb_idle_watch (
         end
       end
 
+      // frame starts, found by counting rows
+      first = 1'b0;
+      if (pix_tvalid && pix_tready) begin
+        first = starts_frame(track, pix_tuser);
+        void'(track_beat(track, pix_tuser, pix_tlast, frame_end));
+      end
+
       // a frame start takes its own list and drops those behind it, which may still be in the mesh
-      if (pix_tvalid && pix_tready && pix_tuser[0]) begin
+      if (first) begin
         started <= 1'b1;
         last_frame <= pix_tuser[4:1];
         for (int n = 0; n < 16; n++) begin
@@ -256,6 +271,7 @@ bind tnr_tb tnr_tb_idle_watch u_idle_watch (
   .rst_n       (rst_n),
   .pix_tvalid  (s_axis_pix_tvalid),
   .pix_tready  (s_axis_pix_tready),
+  .pix_tlast   (s_axis_pix_tlast),
   .pix_tuser   (s_axis_pix_tuser),
   .feat_tvalid (s_axis_feat_tvalid),
   .feat_tready (s_axis_feat_tready),

@@ -21,6 +21,8 @@ package tnr_tb_pkg;
     bit [4:0]  user;
   } stream_beat_t;
 
+  typedef bit [4:0] user_list_t [];
+
   int errors = 0;
 
   // cycle limits are set for two lanes, and one lane takes twice as long
@@ -251,14 +253,21 @@ package tnr_tb_pkg;
     return list;
   endfunction
 
-  function automatic void frame_stream(config_t c, const ref frame_t frame, input bit [3:0] number,
+  // tuser of a beat as sent, 0 past the first beat unless users holds other bits
+  function automatic bit [4:0] stream_user(const ref user_list_t users, input int beat,
+                                           input bit [3:0] number);
+    return beat < users.size() ? users[beat] : beat_user(beat, number);
+  endfunction
+
+  function automatic void frame_stream(config_t c, const ref frame_t frame,
+                                       const ref user_list_t users, input bit [3:0] number,
                                        ref stream_beat_t beats [$]);
     /* verilator no_inline_task */
     stream_beat_t beat;
     for (int b = 0; b < frame_beats(c); b++) begin
       beat.data = 64'(beat_data(frame, b));
       beat.last = beat_last(c, b);
-      beat.user = beat_user(b, number);
+      beat.user = stream_user(users, b, number);
       beats.push_back(beat);
     end
   endfunction
@@ -349,6 +358,7 @@ package tnr_tb_pkg;
     string      name;
     config_t    geometry;
     frame_t     current;
+    user_list_t users;
     frame_t     previous;
     bit         own_previous;
     bit         check_latency;
@@ -413,6 +423,10 @@ package tnr_tb_pkg;
 
     function automatic int samples();
       return frame_samples(geometry);
+    endfunction
+
+    function automatic bit [4:0] user(int beat);
+      return stream_user(users, beat, number);
     endfunction
   endclass
 

@@ -31,6 +31,8 @@ module tnr_tb_scoreboard
   // pairing state
   pairing_t    pairing;
   list_record  held [16];
+  frame_track_t track;
+  status_t     status;
 
   list_record  in_list;
   int          in_word;
@@ -50,6 +52,8 @@ module tnr_tb_scoreboard
 
   initial begin
     pairing = pairing_reset();
+    track = frame_track_reset();
+    status = '0;
     in_word = 0;
     in_beat = 0;
     first_beat_stalls = 0;
@@ -74,6 +78,8 @@ module tnr_tb_scoreboard
     frames.delete();
     started.delete();
     pairing = pairing_reset();
+    track = frame_track_reset();
+    status = '0;
     foreach (held[n]) begin
       held[n] = null;
     end
@@ -128,6 +134,7 @@ module tnr_tb_scoreboard
       dropped_words++;
       return;
     end
+    status = count_feature(status, in_list.kept, in_word);
     if (in_word >= in_list.features.size() || data !== 64'(in_list.features[in_word]) ||
         last !== (in_word == in_list.features.size() - 1)) begin
       fail($sformatf("bench: list %0d word %0d differs from its record", in_list.number, in_word));
@@ -140,11 +147,13 @@ module tnr_tb_scoreboard
 
   // pixel stream
   function automatic void take_beat(bit [39:0] data, bit last, bit [4:0] user);
-    if (user[0]) begin
-      if (in_frame != null && in_beat < in_frame.beats()) begin
-        fail($sformatf("bench: frame %0d ended after %0d of %0d beats", in_frame.number, in_beat,
-                       in_frame.beats()));
-      end
+    bit first = starts_frame(track, user);
+    bit frame_end;
+    if (!track_beat(track, user, last, frame_end)) begin
+      dropped_beats++;
+      return;
+    end
+    if (first) begin
       if (frames.size() == 0) begin
         fail($sformatf("bench: frame start %0d with no record", user[4:1]));
         in_frame = null;
@@ -170,16 +179,28 @@ module tnr_tb_scoreboard
       in_beat = 0;
       started.push_back(in_frame);
     end
-    if (in_frame == null || in_beat >= in_frame.beats()) begin
+    if (in_frame == null) begin
       dropped_beats++;
       return;
     end
+    if (in_beat >= in_frame.beats()) begin
+      if (in_beat == in_frame.beats()) begin
+        fail($sformatf("bench: frame %0d runs on past the %0d beats of its record", in_frame.number,
+                       in_frame.beats()));
+      end
+      in_beat++;
+      return;
+    end
     if (data !== beat_data(in_frame.current, in_beat) || last !== beat_last(in_frame.geometry, in_beat) ||
-        user !== beat_user(in_beat, in_frame.number)) begin
+        user !== in_frame.user(in_beat)) begin
       fail($sformatf("bench: frame %0d beat %0d differs from its record", in_frame.number, in_beat));
     end
     in_frame.in_cycles.push_back(cycle);
     in_beat++;
+    if (frame_end && in_beat < in_frame.beats()) begin
+      fail($sformatf("bench: frame %0d ended after %0d of %0d beats", in_frame.number, in_beat,
+                     in_frame.beats()));
+    end
   endfunction
 
   function automatic void prepare_expected(frame_record frame);
@@ -274,19 +295,15 @@ module tnr_tb_scoreboard
   function automatic void take_output(bit [39:0] data, bit last, bit [4:0] user);
     bit [39:0] want;
     int latency;
-    if (user[0]) begin
-      if (out_frame != null && out_beat < out_frame.beats()) begin
-        fail($sformatf("output: frame %0d ended after %0d of %0d beats", out_frame.number, out_beat,
-                       out_frame.beats()));
-      end
+    if (out_frame == null || out_beat >= out_frame.beats()) begin
       if (started.size() == 0) begin
-        fail($sformatf("output: frame %0d starts at cycle %0d, no frame is in flight", user[4:1], cycle));
+        fail($sformatf("output: beat %h tuser %h at cycle %0d, no frame is in flight", data, user, cycle));
         out_frame = null;
         return;
       end
       out_frame = started.pop_front();
-      if (out_frame.number != user[4:1]) begin
-        fail($sformatf("output: frame %0d starts, frame %0d was next", user[4:1], out_frame.number));
+      if (user !== {out_frame.number, 1'b1}) begin
+        fail($sformatf("output: frame %0d starts with tuser %h", out_frame.number, user));
       end
       prepare_expected(out_frame);
       out_frame.output_started = 1'b1;
@@ -294,14 +311,10 @@ module tnr_tb_scoreboard
       out_beat = 0;
       output_frames++;
     end
-    if (out_frame == null || out_beat >= out_frame.beats()) begin
-      fail($sformatf("output: beat %h at cycle %0d belongs to no frame", data, cycle));
-      return;
-    end
 
     want = beat_data(out_frame.expected, out_beat);
     if (data !== want || last !== beat_last(out_frame.geometry, out_beat) ||
-        user !== beat_user(out_beat, out_frame.number)) begin
+        user !== out_frame.user(out_beat)) begin
       if (out_frame.mismatches == 0) begin
         for (int k = 0; k < 4; k++) begin
           if (data[10 * k +: 10] !== want[10 * k +: 10]) begin
@@ -316,7 +329,7 @@ module tnr_tb_scoreboard
         if (data === want) begin
           fail($sformatf("output: frame %0d beat %0d has tlast %b tuser %h, expected %b %h",
                          out_frame.number, out_beat, last, user,
-                         beat_last(out_frame.geometry, out_beat), beat_user(out_beat, out_frame.number)));
+                         beat_last(out_frame.geometry, out_beat), out_frame.user(out_beat)));
         end
       end
       out_frame.mismatches++;
@@ -381,7 +394,7 @@ module tnr_tb_scoreboard
       if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
         take_beat(pix_tdata, pix_tlast, pix_tuser);
       end else if (pix_tvalid === 1'b1) begin
-        if (pix_tuser[0]) begin
+        if (starts_frame(track, pix_tuser)) begin
           first_beat_stalls++;
         end else if (in_frame != null && in_beat < in_frame.beats()) begin
           in_frame.stall_cycles++;

@@ -146,6 +146,11 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   slew without a limit in the constraints (runs/eco_timing.rst). ECO 2
   needs that mended before its whole sign-off. Release 1.0 is not named; the base's
   half of it stands while its 46 committed inputs are unchanged.
+- The bench runs `tuser`, `order` and `dropped` fail on the current RTL and
+  on both ECO copies. They check that a frame starts only at the first beat
+  with `tuser[0]` set after the previous frame, that frames pair with lists
+  that come out of frame order, and that `STATUS.DROPPED` counts the latest
+  list alone (doc/verification.rst).
 
 ## Revision 1
 
