@@ -91,7 +91,10 @@
       "+test=extreme",
       "+test=altbase",
       "+test=dense",
-      "+test=handover"
+      "+test=handover",
+      "+test=tuser",
+      "+test=order",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",
