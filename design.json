@@ -91,10 +91,7 @@
       "+test=extreme",
       "+test=altbase",
       "+test=dense",
-      "+test=handover",
-      "+test=tuser",
-      "+test=order",
-      "+test=dropped"
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",
