@@ -197,8 +197,8 @@ under a mesh translated by about 5.3 and -3.5 samples and rotated by
 All 288 positions match, and the 144 of the zero solution are 32 x and
 32 y. Its fault case adds 1/32 sample to C and must be reported.
 
-The sign-off bench ends the ``dense`` run with a static scene, because
-sign-off takes twelve runs at most. A history frame of 1024 x 32 is followed
+The ``dense`` run of the sign-off bench follows its own cases with a static
+scene, because sign-off takes twelve runs at most. A history frame of 1024 x 32 is followed
 by the same picture under 384 features of zero displacement, and a 1000 x 32
 frame (not a multiple of 24) with no features is warped over the same
 picture placed in memory. For every luma and chroma sample of both frames
@@ -212,16 +212,37 @@ sample off its place and 34,212 of 49,152 outputs changed by the blend.
 Frame boundaries, pairing and DROPPED
 =====================================
 
-Three runs of the testbench check the rules of Raiatea-TNR interface for
-frame starts (Sample streams), for the pairing of frames and lists (Frames
-and lists) and for ``STATUS.DROPPED`` (Registers). Like every run, they
-compare each output beat, its tlast and its tuser with the reference model,
-and they read STATUS over the ring.
+Three groups of cases check the rules of Raiatea-TNR interface for frame
+starts (Sample streams), for the pairing of frames and lists (Frames and
+lists) and for ``STATUS.DROPPED`` (Registers). Sign-off takes twelve runs at
+most, so each group ends the existing run whose subject is nearest to it.
+The group starts with a ring reset and a core reset, and with the frame
+numbers and regions of the bench as at the start of a run (``restart`` in
+``tb/tnr_tb.sv``), so that it sees the block as a run of its own would.
 
-.. table:: Runs for frame boundaries, pairing and DROPPED
+.. table:: Runs that hold the cases
+
+   ===========  ============  ==============================================================
+   cases        run           subject of the run that they share
+   ===========  ============  ==============================================================
+   ``tuser``    ``resets``    what the sample input takes as a frame: the run drops the rest
+                              of a frame that a core reset cut, and beats outside a frame are
+                              dropped on the same rule
+   ``order``    ``handover``  which list the walker serves: the run's aborts move the walker
+                              off a list that a later frame frees, and lists out of frame
+                              order fail when it serves the other slot than the frame's
+   ``dropped``  ``dense``     lists longer than the mesh takes: the run's lists of 513 and
+                              800 features set ``FEATURE_OVERFLOW`` and ``DROPPED``; the
+                              cases follow its static scene
+   ===========  ============  ==============================================================
+
+Like every case, they compare each output beat, its tlast and its tuser
+with the reference model, and they read STATUS over the ring.
+
+.. table:: Cases for frame boundaries, pairing and DROPPED
 
    ===========  ==========================================  ==============================================
-   run          rule                                        stimulus and check
+   cases        rule                                        stimulus and check
    ===========  ==========================================  ==============================================
    ``tuser``    a frame starts at the first beat with       frames 3 and 4 of 512 x 32 with no register
                 ``tuser[0]`` set after the last beat of     written and no list, where beat 100 of frame 4
@@ -258,7 +279,7 @@ it, and the scoreboard compares each beat's tuser with the one that was
 sent. ``count_feature`` gives the expected ``DROPPED`` and
 ``FEATURE_OVERFLOW`` from the features of each list that takes a slot.
 
-.. table:: STATUS after each list of the ``dropped`` run
+.. table:: STATUS after each list of the ``dropped`` cases
 
    ====================================================  =========  ====================
    list                                                  DROPPED    FEATURE_OVERFLOW
@@ -278,16 +299,19 @@ sent. ``count_feature`` gives the expected ``DROPPED`` and
 Last result
 -----------
 
-All three runs fail on the RTL of commit 2caa29a, and on the ECO 1 and
-revision copies of it, at their first check. The first error of each run
-is::
+On the RTL of commit 6fb4be6 the twelve runs pass with the cases in them,
+and so do the ECO 1 and revision copies (``make eco1-bench``, ``make
+rev-bench``). The cases add 0.439 ms of simulated time to the 2.128 ms of
+the twelve runs: ``resets`` goes from 0.179 to 0.269 ms, ``handover`` from
+0.433 to 0.613 ms and ``dense`` from 0.207 to 0.376 ms.
 
-   tuser:   %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 0 axi_error 0 overflow 0 dropped 0 frames 3, expected -1 0 0 0 2
-   order:   %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: output: frame 2 (list 2 late, warped) cycle 89031 beat 0: sample Y (0, 0) is 34, expected 23 (current 29; cell 0 at (12, -14)/32, taps x 0 1 y 0 0 f 12 18, previous 18 26 18 26)
-   dropped: %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 1 axi_error 0 overflow 1 dropped 255 frames 4, expected -1 0 1 88 -1
+With the RTL of commit 2caa29a in a copy of the checkout, each of the three
+runs passes its own cases and fails at the first check of the group that it
+ends with::
 
-A run stops at its first error, which each of them reaches within a second.
-The runs stay listed as misses until the RTL follows these rules.
+   resets:   %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 0 axi_error 0 overflow 0 dropped 0 frames 3, expected -1 0 0 0 2
+   handover: %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: output: frame 2 (list 2 late, warped) cycle 738476 beat 0: sample Y (0, 0) is 34, expected 23 (current 29; cell 0 at (12, -14)/32, taps x 0 1 y 0 0 f 12 18, previous 18 26 18 26)
+   dense:    %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 1 axi_error 0 overflow 1 dropped 255 frames 4, expected -1 0 1 88 -1
 
 Coverage and mutants
 ====================

@@ -224,7 +224,7 @@ index 9e80d58..b408d00 100644
      u_ring.write(REG_CTRL, 32'hffff_fffc, refused);
      u_ring.read(REG_CTRL, value, error);
 @@ -1649,6 +1653,91 @@ module tnr_tb;
-     pairing_cases();
+     phase = 4;
    endtask
  
 +  function automatic int changed_samples(frame_record frame);
@@ -319,8 +319,8 @@ index 9e80d58..b408d00 100644
  
    initial begin
      string runs [$];
--    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped"};
-+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped", "limit"};
+-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
++    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "limit"};
      #(1ns);
      $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
      if (runs.find(name) with (name == test) .size() == 0) begin

@@ -304,6 +304,15 @@ module tnr_tb;
     repeat (16) @(negedge clk);
   endtask
 
+  // both resets, frame numbers and regions as at the start of a run, for cases that a run
+  // takes on after its own
+  task automatic restart();
+    ring_reset();
+    core_reset();
+    number = 4'd1;
+    last_store = 1;
+  endtask
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -823,9 +832,10 @@ module tnr_tb;
     wait_frame(split, 200000);
     check_split_parts(split, 111);
 
-    // sign-off takes twelve runs at most, so the static scene follows here
+    // sign-off takes twelve runs at most, so the static scene and the DROPPED cases follow here
     core_reset();
     static_frames();
+    phase = 1;
   endtask
 
   // identity mesh on a static scene: every sample must blend with its co-located previous
@@ -1162,6 +1172,7 @@ module tnr_tb;
       fail($sformatf("bench: every abort frame waited at least %0d cycles, so no arrival came before the walker's take",
                      shortest));
     end
+    phase = 2;
   endtask
 
   // 512 x 32 frame whose beats after the first carry random tuser bits if scramble is set
@@ -1187,14 +1198,16 @@ module tnr_tb;
     return count;
   endfunction
 
-  // tuser[0] on a later beat of a frame starts no frame
-  task automatic test_tuser();
+  // tuser[0] on a later beat of a frame starts no frame, after the pairing cases
+  task automatic test_resets_tuser();
     frame_record plain;
     frame_record marked;
     config_t c;
 
+    wait (phase == 4);
+
     // one marked beat in the first luma row, nothing programmed
-    start_clean();
+    restart();
     plain = send_frame("plain", 4'd3, 512, 32, 1, 0);
     marked = user_frame("marked", 4'd4, 2, 0, 1'b0);
     marked.users[100] = 5'b10011;
@@ -1230,11 +1243,12 @@ module tnr_tb;
     expect_status(-1, 0, 0, 0, 3);
   endtask
 
-  // frames and lists pair by number, whatever order the lists come in
-  task automatic test_order();
+  // frames and lists pair by number, whatever order the lists come in, after the aborts
+  task automatic test_handover_order();
     config_t c;
 
-    start_clean();
+    wait (phase == 2);
+    restart();
     u_memory.latency = 8;
 
     // list 3 ahead of list 2
@@ -1313,13 +1327,15 @@ module tnr_tb;
                   int'(u_scoreboard.status.dropped), -1);
   endtask
 
-  task automatic test_dropped();
+  // DROPPED after lists of many lengths, after the static scene
+  task automatic test_dense_dropped();
     int lengths [10] = '{1, 512, 513, 767, 800, 600, 100, 1000, 700, 2};
     list_record list;
     frame_record frame;
     config_t c;
 
-    start_clean();
+    wait (phase == 1);
+    restart();
     c = list_config(512, 32);
     c.enable = 1'b0;
     configure(c);
@@ -1830,6 +1846,7 @@ module tnr_tb;
 
     // pairing and recovery
     pairing_cases();
+    phase = 4;
   endtask
 
   // watchdog and verdict
@@ -1860,7 +1877,7 @@ module tnr_tb;
 
   initial begin
     string runs [$];
-    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static", "tuser", "order", "dropped"};
+    runs = '{"workload", "latency", "conflicts", "misses", "resets", "ring", "wide", "b2b", "extreme", "altbase", "dense", "tall", "handover", "static"};
     #(1ns);
     $display("run %s, clk period %0.4f ns, %0d lanes", test, period_ns, lanes);
     if (runs.find(name) with (name == test) .size() == 0) begin
@@ -1927,6 +1944,13 @@ module tnr_tb;
     #(1ns);
     if (test == "resets") begin
       test_resets_sweep();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "resets") begin
+      test_resets_tuser();
       finish_run();
     end
   end
@@ -1989,6 +2013,13 @@ module tnr_tb;
     #(1ns);
     if (test == "dense") begin
       test_dense();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "dense") begin
+      test_dense_dropped();
       finish_run();
     end
   end
@@ -2004,6 +2035,13 @@ module tnr_tb;
     #(1ns);
     if (test == "handover") begin
       test_handover_aborts();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test == "handover") begin
+      test_handover_order();
       finish_run();
     end
   end
@@ -2020,30 +2058,6 @@ module tnr_tb;
     #(1ns);
     if (test == "static") begin
       test_static();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #(1ns);
-    if (test == "tuser") begin
-      test_tuser();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #(1ns);
-    if (test == "order") begin
-      test_order();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #(1ns);
-    if (test == "dropped") begin
-      test_dropped();
       finish_run();
     end
   end

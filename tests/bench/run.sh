@@ -6,7 +6,7 @@ cd "$root"
 
 build=build/h_tb
 binary=$build/obj/tnr_tb
-runs=(workload latency conflicts misses resets ring wide b2b extreme altbase dense handover tuser order dropped)
+runs=(workload latency conflicts misses resets ring wide b2b extreme altbase dense handover)
 selected=${1:-all}
 shift || true
 

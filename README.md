@@ -146,11 +146,13 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   slew without a limit in the constraints (runs/eco_timing.rst). ECO 2
   needs that mended before its whole sign-off. Release 1.0 is not named; the base's
   half of it stands while its 46 committed inputs are unchanged.
-- The bench runs `tuser`, `order` and `dropped` fail on the current RTL and
-  on both ECO copies. They check that a frame starts only at the first beat
-  with `tuser[0]` set after the previous frame, that frames pair with lists
-  that come out of frame order, and that `STATUS.DROPPED` counts the latest
-  list alone (doc/verification.rst).
+- The bench runs `resets`, `handover` and `dense` end with cases that check
+  that a frame starts only at the first beat with `tuser[0]` set after the
+  previous frame, that frames pair with lists that come out of frame order,
+  and that `STATUS.DROPPED` counts the latest list alone. They pass on the
+  RTL of commit 6fb4be6 and on both ECO copies of it, and fail on the RTL
+  before it, on which the sign-off records above were made; no sign-off has
+  run on the RTL of 6fb4be6 (doc/verification.rst).
 
 ## Revision 1
 
