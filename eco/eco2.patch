@@ -224,7 +224,7 @@ index 9e80d58..b408d00 100644
      u_ring.write(REG_CTRL, 32'hffff_fffc, refused);
      u_ring.read(REG_CTRL, value, error);
 @@ -1649,6 +1653,91 @@ module tnr_tb;
-     pairing_cases();
+     phase = 4;
    endtask
  
 +  function automatic int changed_samples(frame_record frame);
