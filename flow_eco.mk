@@ -19,6 +19,10 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ECO_LIB_DIR)/fakeram_256x64.lib $(ECO_LIB_DIR)/fakeram_256x128.lib
 
+# registers of ECO 2 whose enable no base gate carries; synthesis leaves them ungated,
+# so that they join an existing leaf of the frozen clock tree
+ECO2_UNGATED = eco/eco2_ungated.txt
+
 # the router's own repair settings for an ECO, and its last repair on the routed design,
 # kept with the tool layer
 ECO_REPAIR_SETTINGS = tools/eco_repair.tcl
@@ -123,9 +127,10 @@ $(ECO1)/final/tnr.def: $(call eco_results,$(ECO1))/5_4_eco.odb flow/scripts/fina
 	$(call eco_final,$(ECO1))
 	$(call eco_time,final,$(ECO1))
 
-$(ECO_REV)/synth/tnr.v: $(ECO_REV)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+$(ECO_REV)/synth/tnr.v: $(ECO_REV)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES) \
+                      $(ECO2_UNGATED)
 	$(call eco_start_time,$(ECO_REV))
-	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL))
+	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL),$(ECO2_UNGATED))
 	$(call eco_time,synth,$(ECO_REV))
 
 $(ECO_REV)/lanes.txt: $(ECO_REV)/synth/tnr.v
@@ -179,7 +184,8 @@ rev-moves: $(ECO_REV)/final/tnr.def
 	@python3 scripts/check_eco_moves.py $(ECO1)/final/tnr.def $< > $(ECO_REV)/moves_after_eco1.txt \
 	  || { cat $(ECO_REV)/moves_after_eco1.txt; exit 1; }
 
-# a copy of ECO 1's layout with 2% of the cells shifted by a site must fail the check
+# copies of ECO 1's layout with 2% of the cells shifted by a site, or with a clock gate
+# added, must fail the check
 eco-moves-fault: $(ECO1)/final/tnr.def
 	python3 scripts/check_eco_moves.py --shift 2 --out $(ECO1)/shifted.def $(ECO_BASE)/final/tnr.def $<
 	@if $(CHECK_ECO_MOVES) $(ECO1)/shifted.def > $(ECO1)/shifted.log 2>&1; then \
@@ -188,6 +194,13 @@ eco-moves-fault: $(ECO1)/final/tnr.def
 	@grep '^FAIL moved' $(ECO1)/shifted.log || { cat $(ECO1)/shifted.log; exit 1; }
 	@echo "shifted cells: failed as expected"
 	rm -f $(ECO1)/shifted.def
+	python3 scripts/check_eco_moves.py --add-gate --out $(ECO1)/gated.def $(ECO_BASE)/final/tnr.def $<
+	@if $(CHECK_ECO_MOVES) $(ECO1)/gated.def > $(ECO1)/gated.log 2>&1; then \
+	  cat $(ECO1)/gated.log; echo "check_eco_moves passed a layout with a clock gate added"; exit 1; \
+	fi
+	@grep '^FAIL clock tree' $(ECO1)/gated.log || { cat $(ECO1)/gated.log; exit 1; }
+	@echo "added clock gate: failed as expected"
+	rm -f $(ECO1)/gated.def
 
 # CI runs both ECOs on the database of its own flow, to their final DEFs without the GDS,
 # with the moves check, its fault case and the proof of each ECO's netlist

@@ -19,7 +19,7 @@ index afacf62..8b709e6 100644
      logic [12:0]  width;
      logic [12:0]  height;
 diff --git a/rtl/tnr_ring_node.sv b/rtl/tnr_ring_node.sv
-index 5d3e75f..a80bfd5 100644
+index 5d3e75f..8db3b64 100644
 --- a/rtl/tnr_ring_node.sv
 +++ b/rtl/tnr_ring_node.sv
 @@ -22,7 +22,8 @@ module tnr_ring_node
@@ -32,30 +32,49 @@ index 5d3e75f..a80bfd5 100644
    endfunction
  
    function automatic logic is_mapped(logic [11:0] addr);
-@@ -61,6 +62,7 @@ module tnr_ring_node
+@@ -46,6 +47,7 @@ module tnr_ring_node
+ 
+   // register file
+   cfg_t        regs;
++  logic [9:0]  blend_limit;
+   logic        ctrl_hold;
+   logic        read_open;
+   logic        write_open;
+@@ -61,6 +63,7 @@ module tnr_ring_node
    always_ff @(posedge ring_clk) begin
      if (ring_rst) begin
        regs <= '0;
-+      regs.blend_limit <= 10'd1023;
++      blend_limit <= 10'd1023;
        ctrl_hold <= 1'b0;
        read_open <= 1'b0;
        write_open <= 1'b0;
-@@ -94,6 +96,7 @@ module tnr_ring_node
+@@ -94,6 +97,7 @@ module tnr_ring_node
              regs.sweeps <= ring_in_data[4:0];
              regs.rigidity <= ring_in_data[31:16];
            end
-+          REG_BLEND_LIMIT: regs.blend_limit <= ring_in_data[9:0];
++          REG_BLEND_LIMIT: blend_limit <= ring_in_data[9:0];
            default: begin
              // each word has a constant offset, because a variable one can reach the
              // netlist as a shift by a negative amount, which Verilator gets wrong
-@@ -136,6 +139,7 @@ module tnr_ring_node
+@@ -136,6 +140,7 @@ module tnr_ring_node
          read_data[4:0] = regs.sweeps;
          read_data[31:16] = regs.rigidity;
        end
-+      REG_BLEND_LIMIT: read_data[9:0] = regs.blend_limit;
++      REG_BLEND_LIMIT: read_data[9:0] = blend_limit;
        REG_STATUS: begin
          read_data[0] = status.busy;
          read_data[1] = status.axi_error;
+@@ -187,6 +192,9 @@ module tnr_ring_node
+   // the data flit of the last accepted write and the next header is refused.
+   // a back-to-back write stream would otherwise keep the freeze off forever
+   assign hold = ctrl_hold_next || write_open_next;
+-  assign cfg = regs;
++  always_comb begin
++    cfg = regs;
++    cfg.blend_limit = blend_limit;
++  end
+ 
+ endmodule
 diff --git a/rtl/tnr_warp_lane.sv b/rtl/tnr_warp_lane.sv
 index 5b50b97..5ba9ab5 100644
 --- a/rtl/tnr_warp_lane.sv

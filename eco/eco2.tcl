@@ -23,16 +23,18 @@ eco_place
 eco_join
 eco_drop_empty_nets
 eco_report_chains
-eco_legalize [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
+set new_cells [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
+eco_spread $new_cells
+eco_legalize $new_cells 1
 
 # the touched nets are routed again
 eco_unroute
 global_route -end_incremental
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
-detailed_route {*}$route_args
+eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_drc.rpt
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_drc.rpt
 }
 
 tnr_extract eco_route
@@ -55,7 +57,7 @@ for {set round 1} {$round <= 8 && [eco_misses]} {incr round} {
   eco_legalize [eco_changed $masters]
   eco_unroute
   global_route -end_incremental
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args $::env(REPORTS_DIR)/eco_drc.rpt
   tnr_extract eco_repair
   tnr_report eco_repair_$round
   if {[worst_slack -max] < $before + 2} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Cells that an ECO added, removed, resized, moved and renamed, against the base
-layout's DEF. Fill cells are counted apart, since the final stage places them anew."""
+layout's DEF. Fill cells are counted apart, since the final stage places them anew.
+The clock tree is frozen, so an added or removed clock gate fails the check."""
 
 import argparse
 import re
@@ -107,15 +108,37 @@ def shift(path, out, share):
     print("shifted %d cells of %s by one site into %s" % (count, path, out))
 
 
+# a copy of the DEF with one clock gate added beside its first flip-flop
+def add_gate(path, out):
+    added = False
+    with open(path) as source, open(out, "w") as target:
+        for line in source:
+            match = COMPONENT.search(line)
+            if not added and match and match.group(2).startswith("SDFH") and PLACEMENT.search(line):
+                place = PLACEMENT.search(line)
+                target.write("    - planted_gate ICGx2_ASAP7_75t_R + PLACED ( %s %s ) %s ;\n" % place.groups()[1:])
+                added = True
+            elif line.startswith("COMPONENTS"):
+                count = int(line.split()[1]) + 1
+                line = "COMPONENTS %d ;\n" % count
+            target.write(line)
+    if not added:
+        raise SystemExit("no flip-flop in %s" % path)
+    print("added a clock gate to %s in %s" % (path, out))
+
+
+def is_gate(master):
+    return master.startswith("ICG")
+
+
 def write_except(path, eco, counts):
-    """Removed, moved and renamed cells, and the added flip-flops and clock gates, by
-    the names that sign-off prints (brackets without the DEF's escapes)."""
-    sequential = ("SDFH", "ICG")
+    """Removed, moved and renamed cells, and the added flip-flops, by the names that
+    sign-off prints (brackets without the DEF's escapes)."""
     names = counts["removed"] + counts["moved"] + counts.get("renamed_from", [])
-    names += [name for name in counts["renamed"] + counts["added"] if eco[name][0].startswith(sequential)]
+    names += [name for name in counts["renamed"] + counts["added"] if eco[name][0].startswith("SDFH")]
     with open(path, "w") as handle:
         handle.write("# written by scripts/check_eco_moves.py: the cells that the ECO removed, moved,\n")
-        handle.write("# renamed, and its new flip-flops and clock gates\n")
+        handle.write("# renamed, and its new flip-flops\n")
         handle.write("frozen.except = [\n")
         for name in sorted(set(name.replace("\\", "") for name in names)):
             handle.write('  "%s",\n' % name)
@@ -129,6 +152,7 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=1.0, help="moved cells, share of the base's cells")
     parser.add_argument("--list", type=int, default=10, help="names listed of each kind")
     parser.add_argument("--shift", type=float, help="write a copy of ECO with this share of cells shifted, to OUT")
+    parser.add_argument("--add-gate", action="store_true", help="write a copy of ECO with a clock gate added, to OUT")
     parser.add_argument("--out")
     parser.add_argument("--except-list", help="write the names that the frozen sign-off check will name, "
                         "as a TOML include of frozen.except")
@@ -136,6 +160,9 @@ def main():
 
     if args.shift is not None:
         shift(args.eco, args.out, args.shift)
+        return
+    if args.add_gate:
+        add_gate(args.eco, args.out)
         return
 
     base = read_components(args.base)
@@ -152,10 +179,21 @@ def main():
     print("fill cells added %d, removed %d" % (counts["fill_added"], counts["fill_removed"]))
     if args.except_list:
         write_except(args.except_list, eco, counts)
+    gates = sorted([name for name in counts["added"] if is_gate(eco[name][0])] +
+                   [name for name in counts["removed"] if is_gate(base[name][0])])
+    failed = False
+    if gates:
+        print("FAIL clock tree: %d clock gates added or removed, such as %s" % (len(gates), " ".join(gates[:4])))
+        failed = True
+    else:
+        print("PASS clock tree: no clock gate added or removed")
     if len(counts["moved"]) > limit:
         print("FAIL moved: %d cells moved, over %.1f%% of the base's %d" % (len(counts["moved"]), args.limit_pct, cells))
+        failed = True
+    else:
+        print("PASS moved")
+    if failed:
         sys.exit(1)
-    print("PASS moved")
 
 
 if __name__ == "__main__":

@@ -901,7 +901,6 @@ class Patch:
         self.new_cells = []
         self.connects = []
         self.new_registers = []
-        self.new_gates = []
         self.removals = []
         self.registers_removed = []
         self.port_connects = []
@@ -916,14 +915,13 @@ class Patch:
                 qn = self.revised.insts[inst].get("QN")
                 if qn is not None:
                     self.net_map[qn] = self.new_net(qn)
-        # revised clock gates with no equal in the layout are made anew
-        new_gate_names = {}
-        for gate in sorted(clocks.gates):
-            if not self.gate_equal.get(gate) and clocks.members[gate]:
-                new_gate_names[gate] = self.name(gate)
-                gclk = self.revised.insts[gate].get("GCLK")
-                self.net_map[gclk] = self.new_net(gclk)
-        self.new_gate_names = new_gate_names
+        # the clock tree is frozen: a revised clock gate with no equal in the layout has
+        # to be left out by the ECO's synthesis, so that its registers join existing leaves
+        unmatched = sorted(gate for gate in clocks.gates if not self.gate_equal.get(gate) and clocks.members[gate])
+        if unmatched:
+            raise SystemExit("clock gates with no equal in the layout, which would add to the frozen clock tree: "
+                             + ", ".join("%s (%s)" % (gate, " ".join(sorted(clocks.members[gate])[:4]))
+                                         for gate in unmatched))
 
         for key in self.changed + self.added:
             if key[0] == "register":
@@ -933,7 +931,7 @@ class Patch:
                 if key in self.changed:
                     self.connects.append((layout_clocks.registers[key[1]], "D", target))
                 else:
-                    self.new_register(inst, target, new_gate_names)
+                    self.new_register(inst, target)
             elif key[0] == "macro":
                 target = self.copy(self.found["revised"][key])
                 self.connects.append((key[1], key[2], target))
@@ -942,18 +940,13 @@ class Patch:
                 self.output(key[1], target)
         for gate, other in sorted(self.gate_rewired.items()):
             self.connects.append((other, "ENA", self.copy(self.revised.insts[gate].get("ENA"))))
-        for gate, name in sorted(new_gate_names.items()):
-            enable = self.copy(self.revised.insts[gate].get("ENA"))
-            parent = clocks.parent.get(gate)
-            self.new_gates.append((name, self.revised.masters[gate], enable, self.net_map[self.revised.insts[gate]["GCLK"]],
-                                   self.siblings(parent, new_gate_names)))
         for key in self.removed:
             if key[0] == "register":
                 self.registers_removed.append(layout_clocks.registers[key[1]])
         self.gates_removed = self.dead_gates + self.clock_buffers_below(self.dead_gates)
         for register in self.reclocked:
             inst = clocks.registers[register]
-            self.new_reclock(layout_clocks.registers[register], clocks.parent[inst], new_gate_names)
+            self.new_reclock(layout_clocks.registers[register], clocks.parent[inst])
 
     def match_nets(self):
         """Layout nets that carry a net of the copied cones, or its complement: a
@@ -1113,14 +1106,11 @@ class Patch:
         self.new_cells.append((self.name(name), "INVx1_ASAP7_75t_R", {"A": candidate, "Y": result}))
         return result
 
-    def siblings(self, parent, new_gate_names):
+    def siblings(self, parent):
         """Layout registers whose clock comes from a gate equal to the given revised
-        parent (or from its port), none of them about to leave; or the gated clock of a
-        new gate."""
+        parent (or from its port), none of them about to leave."""
         if parent is None:
             return []
-        if parent in new_gate_names:
-            return ["net:" + self.net_map[self.revised.insts[parent]["GCLK"]]]
         layout_clocks = self.clocks["layout"]
         targets = {parent} if parent.startswith("port:") else set(self.gate_equal.get(parent, ()))
         leaving = set(self.reclocked) | {key[1] for key in self.removed if key[0] == "register"}
@@ -1144,7 +1134,7 @@ class Patch:
                              if name in self.cells[self.layout.masters[inst]].outputs)
         return found
 
-    def new_register(self, inst, data, new_gate_names):
+    def new_register(self, inst, data):
         master = self.revised.masters[inst]
         match = re.match(r"DFFHQNx([123])_ASAP7_75t_(R|L|SL)$", master)
         if not match:
@@ -1152,10 +1142,10 @@ class Patch:
         scan = "SDFHx%s_ASAP7_75t_%s" % match.groups()
         qn = self.net_map.get(self.revised.insts[inst].get("QN"))
         parent = self.clocks["revised"].parent[inst]
-        self.new_registers.append((inst, scan, data, qn, self.siblings(parent, new_gate_names)))
+        self.new_registers.append((inst, scan, data, qn, self.siblings(parent)))
 
-    def new_reclock(self, inst, parent, new_gate_names):
-        self.lines.append(("reclock", inst, self.siblings(parent, new_gate_names)))
+    def new_reclock(self, inst, parent):
+        self.lines.append(("reclock", inst, self.siblings(parent)))
 
     def output(self, port, net):
         layout = self.layout
@@ -1186,7 +1176,7 @@ class Patch:
                     loads.setdefault(net, set()).add((name, pin))
         for inst, pin, net in self.connects:
             loads.setdefault(net, set()).add((inst, pin))
-        for entry in self.new_registers + self.new_gates:
+        for entry in self.new_registers:
             loads.setdefault(entry[2], set()).add((entry[0], "D"))
         removed = set(self.registers_removed) | set(self.gates_removed)
         for inst in removed:
@@ -1250,10 +1240,6 @@ class Patch:
         for name, master, pins in self.new_cells:
             out.append("eco_cell %s %s %s" % (brace(name), master, pin_list(pins)))
         out.append("")
-        out.append("# new clock gates: name, cell, enable, gated clock, siblings in the tree")
-        for name, master, enable, gclk, siblings in self.new_gates:
-            out.append("eco_clock_gate %s %s %s %s %s" % (brace(name), master, brace(enable), brace(gclk), names(siblings)))
-        out.append("")
         out.append("# new registers: name, scan cell, data, output, siblings in the tree")
         for name, master, data, qn, siblings in self.new_registers:
             out.append("eco_register %s %s %s %s %s" % (brace(name), master, brace(data), brace(qn), names(siblings)))
@@ -1294,7 +1280,6 @@ class Patch:
         lines.append("removed %d" % len(self.removed))
         lines.append("reclocked %d" % len(self.reclocked))
         lines.append("new registers %d" % len(self.new_registers))
-        lines.append("new clock gates %d" % len(self.new_gates))
         lines.append("clock gates with a new enable %d" % len(self.gate_rewired))
         lines.append("cells copied %d" % self.counts["cells copied"])
         lines.append("nets reused %d" % self.counts["nets reused"])

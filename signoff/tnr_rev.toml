@@ -1,5 +1,5 @@
-# the cells that the ECO removed, moved or renamed, and its new flip-flops and clock
-# gates, as make eco-moves lists them from the DEFs
+# the cells that the ECO removed, moved or renamed, and its new flip-flops, as make
+# eco-moves lists them from the DEFs
 include = ["signoff/tnr.limits.toml", "build/eco/rev/frozen_except.toml"]
 design = "build/eco/rev/design.json"
 # reading the whole RTL for the netlist checks takes yosys over 15 minutes and 18 GB
@@ -16,7 +16,7 @@ gds = "build/eco/rev/final/tnr.gds"
 start = "build/flow/final/tnr.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "a functional ECO on the signed-off base: new cells are placed around locked ones, the few that were resized may have moved, removed logic and renamed registers leave their names, and the supply straps on M8 and M9 stay"
+reason = "a functional ECO on the signed-off base: new cells are placed around locked ones, the few that were resized may have moved, removed logic and renamed registers leave their names, the new flip-flops join existing clock leaves, where the clock tree counts them as added sinks, and the supply straps on M8 and M9 stay"
 
 # at most 1% of the base's cells move, fill cells apart (147,696 in the base built from commit 72dc139)
 [[goal]]

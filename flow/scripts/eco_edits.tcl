@@ -57,17 +57,12 @@ proc eco_cell {name master pins} {
 
 # siblings are found now, since renames follow
 proc eco_siblings {names} {
-  return [lmap name $names {expr {[string match net:* $name] ? $name : [eco_find_inst $name]}}]
+  return [lmap name $names {eco_find_inst $name}]
 }
 
 proc eco_register {name master data output siblings} {
   set inst [eco_cell $name $master [list D $data QN $output]]
   lappend ::eco_pending [list register $inst [eco_siblings $siblings]]
-}
-
-proc eco_clock_gate {name master enable clock siblings} {
-  set inst [eco_cell $name $master [list ENA $enable GCLK $clock]]
-  lappend ::eco_pending [list gate $inst [eco_siblings $siblings]]
 }
 
 proc eco_reclock {name siblings} {
@@ -299,19 +294,13 @@ proc eco_stitch {inst} {
   utl::error FLW 976 "no scan chain of $domain for [$inst getName]"
 }
 
-# new registers and gates take the clock and scan enable nets of their nearest sibling
-# in the tree (a new gate's own clock where that is their parent); new registers then
-# join a scan chain
+# new registers take the clock leaf and scan enable net of their nearest sibling in the
+# tree, and then join a scan chain
 proc eco_join {} {
   foreach item $::eco_pending {
     lassign $item kind inst siblings
-    if {[string match net:* [lindex $siblings 0]]} {
-      set clock [eco_find_net [string range [lindex $siblings 0] 4 end]]
-      set neighbour [lindex [eco_flops_by_distance $inst] 0]
-    } else {
-      set neighbour [eco_nearest $inst $siblings]
-      set clock [[$neighbour findITerm CLK] getNet]
-    }
+    set neighbour [eco_nearest $inst $siblings]
+    set clock [[$neighbour findITerm CLK] getNet]
     set enable [[$neighbour findITerm SE] getNet]
     eco_attach [$inst findITerm CLK] $clock
     eco_attach [$inst findITerm SE] $enable
@@ -343,9 +332,24 @@ proc eco_unlock {} {
   set ::eco_locked {}
 }
 
-proc eco_legalize {free} {
+# the global placer spreads the new cells from their starting places, with every other
+# cell locked; from the middles of their neighbours alone the copied cones pile up
+proc eco_spread {free} {
   eco_lock $free
+  global_placement -incremental -density $::env(PLACE_DENSITY)
+  eco_unlock
+}
+
+# padding, in sites on each side, keeps room for the wires of a cluster of new cells
+proc eco_legalize {free {padding 0}} {
+  eco_lock $free
+  if {$padding > 0} {
+    set_placement_padding -instances [dict keys $free] -left $padding -right $padding
+  }
   detailed_placement
+  if {$padding > 0} {
+    set_placement_padding -instances [dict keys $free] -left 0 -right 0
+  }
   eco_unlock
   foreach inst [dict keys $free] {
     foreach iterm [$inst getITerms] {
@@ -439,4 +443,34 @@ proc eco_report_chains {} {
 proc eco_misses {} {
   return [expr {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN)
                 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
+
+# the detailed route goes on from its wires while violations are left and their count
+# falls, since one call stops once a round gains nothing
+proc eco_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc eco_detailed_route {route_args report} {
+  file delete $report
+  detailed_route {*}$route_args
+  set count [eco_violations $report]
+  for {set call 1} {$call < 4 && $count > 0} {incr call} {
+    utl::info FLW 979 "$count router violations left, the route goes on from its wires"
+    file delete $report
+    detailed_route {*}$route_args
+    set left [eco_violations $report]
+    if {$left >= $count} {
+      set count $left
+      break
+    }
+    set count $left
+  }
+  return $count
 }
