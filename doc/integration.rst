@@ -219,7 +219,7 @@ sent again. After both resets the ring master programs the block as below.
    ====  ======================  ==================================================
    step  packet                  purpose
    ====  ======================  ==================================================
-   1     read 0x021              ``ID`` reads 0x5452_0001, so node 0 answers
+   1     read 0x021              ``ID`` reads 0x5452_0002, so node 0 answers
    2     write 0x000 = 0x2       ``CTRL.HOLD`` set, so no snapshot is taken
                                  between the writes that follow
    3     write 0x001 to 0x003    frame size, cell reciprocals and cell sizes of

@@ -80,7 +80,15 @@ samples, RCP_CH 29 bits below 18 rows).
 
 The first beat of a frame has ``tuser[0]`` set and carries the frame's 4-bit
 number in ``tuser[4:1]``. The bits of ``tuser`` on other beats carry no
-meaning for the block. The output stream has one beat for every input beat,
+meaning for the block. The block finds the last beat of a frame from its
+rows, without a register: the frame's luma rows are the rows, from its
+first, that have as many beats as its first row, the first row of another
+length begins the Cb plane, and the frame ends with the tlast of the row
+that brings its chroma rows to the number of its luma rows. The next beat
+with ``tuser[0]`` set starts the next frame, and ``STATUS.FRAME_COUNT``
+counts a frame at its first output beat. Beats between a frame's last beat
+and the next frame start belong to no frame, and they are accepted and
+dropped as after a core reset. The output stream has one beat for every input beat,
 in the same order, with the same tlast and tuser. Each output sample is the
 blended sample, or the input sample where the frame or the sample is passed
 through.
@@ -90,7 +98,8 @@ Feature stream
 
 A feature list holds 1 to 512 features, one per transfer. Its first feature
 has ``tuser[0]`` set and carries the number of the frame it belongs to in
-``tuser[4:1]``, and its last feature has tlast set.
+``tuser[4:1]``, and its last feature has tlast set. ``tuser`` must be 0 on
+every feature but a list's first.
 
 .. table:: Feature word
 
@@ -106,7 +115,8 @@ has ``tuser[0]`` set and carries the number of the frame it belongs to in
 
 Features after the 512th of a list are accepted and dropped. Their number
 is reported in ``STATUS.DROPPED`` (saturating at 255), and
-``STATUS.FEATURE_OVERFLOW`` is set.
+``STATUS.FEATURE_OVERFLOW`` is set. A list that is discarded is not counted:
+DROPPED and FEATURE_OVERFLOW keep their values.
 
 Memory read port
 ================
@@ -210,7 +220,10 @@ the copy.
    0x009           CELL_RCP_Y.RCP_CH          27:0     rw      0      round(2^32 / CELL_H)
    0x010 + n       BLENDn, entry 4n + m       8m+7:8m  rw      0      weight of the previous sample for the index
                                                                       4n + m = \|cur - prev\| >> 5
-   0x020           STATUS.BUSY                0        ro      0      a unit of the core holds work
+   0x020           STATUS.BUSY                0        ro      0      clear from at most 13 ``clk`` cycles after
+                                                                      the block becomes idle (specification,
+                                                                      Clock gating and idle power), plus the
+                                                                      status crossing; free while it is not idle
    0x020           STATUS.AXI_ERROR           1        ro      0      a read response was not OKAY, sticky
    0x020           STATUS.FEATURE_OVERFLOW    2        ro      0      a list had more than 512 features, sticky
    0x020           STATUS.DROPPED             15:8     ro      0      features dropped from the latest list,
@@ -231,10 +244,12 @@ mesh). ID 0x5452_0002 marks these formats. The earlier block (ID
 
 AXI_ERROR and FEATURE_OVERFLOW stay set until a core reset. STATUS is
 carried from the core to the ring domain as a held word with a toggle
-handshake, so a read returns a recent whole word. A change of the core's
-status reaches STATUS within 7 ``ring_clk`` cycles and 3 ``clk`` cycles,
-and within 6.6 ``ring_clk`` cycles in the unit testbench at the nominal
-clocks.
+handshake, so a read returns a recent whole word. STATUS shows a change
+within 7 ``ring_clk`` cycles and 6 ``clk`` cycles of the transfer that
+changes it: the read beat with the error response, the 513th feature of a
+list, or a frame's first output beat, at which FRAME_COUNT counts the frame.
+In the unit testbench a change of the core's status reached STATUS within
+6.6 ``ring_clk`` cycles at the nominal clocks.
 
 Snapshots
 =========
@@ -255,7 +270,7 @@ acknowledge is still high four ``clk`` cycles after the copy. It then drops
 the request, and the ring side drops the acknowledge and unfreezes when it
 sees the request low. A snapshot takes 36 ``clk`` cycles from the list
 start at the nominal clocks when HOLD is clear, and the registers stay
-frozen for about 5 ``ring_clk`` cycles. Snapshots are taken in the order of
+frozen for at most 5 ``ring_clk`` cycles at the nominal clocks. Snapshots are taken in the order of
 the lists. The core asks for at most one snapshot per slot at a time, that
 is, a slot is not requested again before its snapshot has completed.
 
@@ -273,16 +288,21 @@ is, a slot is not requested again before its snapshot has completed.
    ===============================================  ==============================================
 
 Software can therefore make a group of writes atomic by setting HOLD, doing
-the writes, and clearing HOLD. While HOLD is set, lists still enter the
-block but no copy is taken, so the processing of a new list waits. HOLD
-itself is never copied.
+the writes, and clearing HOLD. While HOLD is set, one list enters the block
+but no copy is taken, so its processing waits. The feature input takes a
+list's first feature only while no snapshot is pending, so the next list
+waits at its first feature with ``s_axis_feat_tready`` low until HOLD is
+cleared and the earlier copy is taken. With HOLD clear that wait is the
+snapshot's 36 cycles. HOLD itself is never copied.
 
 Frames and lists
 ================
 
 Frames and lists are paired by frame number. A list takes one of two slots
 at its first feature, and the snapshot of its copy starts. The frame's first
-beat decides how the frame is processed. If a list of the same number has
+beat decides how the frame is processed. A list pairs with its frame if its
+first feature is accepted no later than the frame's first beat; a list that
+starts later may pair or be discarded, and the outcome is free. If a list of the same number has
 been accepted by then, the frame waits at its first beat until that list
 has been turned into transforms. It is then warped if the list's copy has
 ENABLE set and the block has history, and otherwise it is passed through
@@ -303,7 +323,9 @@ numbers lie behind a new frame are freed.
    frame whose list copy has ENABLE clear           passed through, its slot is freed
    first frame after a core reset                   passed through, since there is no history
    first frame after ENABLE rises                   passed through, since there is no history
-   both slots in use at a list start                ``s_axis_feat_tready`` low until one is free
+   both slots in use at a list start, or the        ``s_axis_feat_tready`` low until a slot is free
+   previous list's snapshot pending                 and that snapshot is taken (with HOLD set,
+                                                    until HOLD is cleared)
    list whose number a slot holds, that is, an      consumed at one feature per cycle and
    earlier list of that number took a slot that no  discarded, and the frame pairs with the
    frame start has paired or freed yet              earlier list. Its first feature waits as at
@@ -321,7 +343,8 @@ Back-pressure
 while a frame waits at its first beat for its list or while the output is
 stalled. A low ``m_axis_pix_tready`` stalls the output, and through the
 lanes the input, and no beat is lost.
-``s_axis_feat_tready`` is low while no slot is free. ``m_axi_arready`` low
+``s_axis_feat_tready`` is low while no slot is free, and at a list start
+while the previous list's snapshot is pending. ``m_axi_arready`` low
 delays the bursts. There is no back-pressure on the read data or on the
 ring.
 
@@ -355,11 +378,14 @@ Resets
 While a domain is in reset its ports accept nothing. ``s_axis_pix_tready``,
 ``s_axis_feat_tready``, ``m_axis_pix_tvalid``, ``m_axi_arvalid``,
 ``m_axi_rready`` and ``ring_out_valid`` are low, and the ring input is
-ignored. Both clocks must run during either reset.
+ignored. Both clocks must run during either reset. Either clock may run below its
+nominal frequency, with the ``ring_clk`` period from 1.5 to 20 ``clk``
+periods.
 
 A core reset alone returns every core register to reset. Slots, lists,
 transforms, shadow copies (to all zeros, so ENABLE is clear), history and
-cache tags are lost, and a snapshot in progress is abandoned. The ring side
+cache tags are lost, and no frame has started, so no list lies behind one
+until the next frame start. A snapshot in progress is abandoned. The ring side
 sees the request fall and unfreezes. The ring registers are untouched. After
 the reset, samples are dropped up to the next frame start and features up
 to the next list start. A first beat with ``tuser[0]`` set starts a frame,
@@ -367,8 +393,9 @@ and any other beat is accepted and dropped. A first feature with
 ``tuser[0]`` set starts a list. The ports accept transfers within 8 ``clk``
 cycles after ``rst_n`` rises, and the snapshot unit takes a list start from
 the third ``clk`` edge after it. STATUS keeps the word from before the reset
-while the core is in reset, and shows the core's status again from the third
-``ring_clk`` edge after ``rst_n`` rises at the nominal clocks. The root clock
+while the core is in reset, and shows the core's status again from the fourth
+``ring_clk`` edge after ``rst_n`` rises at the nominal clocks, so a read whose
+data flit arrives at the fifth edge or later sees it. The root clock
 gates pass every edge from the second cycle of the synchronized reset until
 two cycles after it ends.
 

@@ -528,6 +528,11 @@ interface document, and the models assume them.
 * The offer for a slot follows the end of the previous warped frame (the
   slot becomes the oldest), so prefetching a frame never overlaps the lanes
   of the one before. The toggle check in the walker is a second guard.
+* The model's slots are walks in the order they are offered. A walk or offer
+  that the feature input withdraws, because the frame pairs with the other
+  slot, ends as a slot freed unwarped does (rule "slot freed unwarped"), and
+  the withdrawn list is offered again later as a new walk. Lists out of
+  frame order therefore need no rule of their own in the model.
 * A part becomes ready only when every fill issued up to its confirmation is
   written, counted over all parts. Counting only a part's own fills lets
   part_ready overtake a part whose fill is still outstanding.

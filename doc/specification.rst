@@ -306,7 +306,8 @@ shadow copy s of the configuration. The vertex store is shared, since lists
 are processed one at a time.
 
 When the first word of a list (tuser[0]) is accepted, the list takes a free
-slot and the configuration snapshot of that slot is started. If no slot is
+slot, the configuration snapshot of that slot is started and the count of
+dropped features is cleared. If no slot is
 free, ``s_axis_feat_tready`` is low. A list whose number n lies behind the
 last frame that started (``(last - n) mod 16`` from 0 to 7), or whose number
 a slot already holds, is consumed and discarded. Features after the 512th
@@ -325,14 +326,18 @@ reset was paired with a list whose copy had ENABLE set.
 
 The prefetch walker may start on a frame before its first beat: when the
 oldest slot is ready, its copy has ENABLE set, the block has history and
-the previous frame's lanes are done, the slot is offered to the walker. If
-that slot is then freed without being warped, the walker is told to abort:
-it stops issuing, waits for its outstanding bursts, and clears the tags. A
-take that arrives after the offer was withdrawn counts as a take of the
-withdrawn slot and is answered with an abort. A frame whose decision frees
-the offered or walked slot is answered only after that handshake is
-complete, that is once the walker has taken the slot and been told to abort,
-or has not taken it and no longer sees the offer.
+the previous frame's lanes are done, the slot is offered to the walker.
+Lists need not arrive in frame order, so the next frame may pair with the
+other slot. From the decision to warp a frame until its last beat has left,
+only that frame's slot is offered, and a walk or offer of the other slot is
+withdrawn; that slot stays ready for its own frame. If the offered or walked
+slot is freed without being warped, or is withdrawn, the walker is told to
+abort: it stops issuing, waits for its outstanding bursts, and clears the
+tags. A take that arrives after the offer was withdrawn counts as a take of
+the withdrawn slot and is answered with an abort. A frame whose decision
+frees or withdraws the offered or walked slot is answered only after that
+handshake is complete, that is once the walker has taken the slot and been
+told to abort, or has not taken it and no longer sees the offer.
 No slot is offered while a frame that was passed through but gave the block
 history has not yet left the output port, because the walker would read
 the previous-frame buffer before that frame is written into it. The
@@ -429,6 +434,7 @@ Because an index holds two adjacent line rows, three consecutive input rows
 always fit, so such a part is one whose box spans more than three rows.
 The box of a single sample spans at most three rows, so at one lane no part
 is passed this way. Samples of a flagged cell are passed through as well.
+Whether lines are read for the samples of a flagged cell is free.
 
 For each line of a part the walker looks up the tag. A hit renews the
 line's last use to this part. A miss on a line that is invalid, or whose
@@ -500,9 +506,13 @@ below is for four lanes; at two and three lanes a beat puts two samples
 into one lane, which adds one cycle (21 in all). At one lane the four
 samples of a beat enter the lane in four consecutive cycles, which adds
 three, and the sample path takes the last sample of the beat straight from
-the lane instead of staging it, which saves one (22 in all). The first
-beats of a warped frame are not bound by it, since they wait for the front
-to start.
+the lane instead of staging it, which saves one (22 in all). The bound holds for every beat after a frame's first row, passed or warped;
+the first row waits for the frame's decision and, when warped, for the
+front. As a bound at the ports it is stated for one lane, the built
+configuration, where the latency run of the bench holds it with a beat
+offered every 12 cycles, read data returned 100 cycles after each request,
+the output always ready and the frame's walk started before its first beat.
+Other lane counts have the budget below but no bound at the ports.
 
 .. table:: Cycle budget of a beat
 
@@ -685,24 +695,35 @@ The formats were reviewed like the plan (design review document, formats
 review). Synthesis gives 110,271 cells with 34,165 registers, against
 108,025 and 33,904 before (runs/identity_mesh_formats.rst).
 
+Commit 6fb4be6 changes the RTL for three cases of the bench that failed on
+it (runs/frame_extent_slots.rst):
+
+- The sample input takes ``tuser[0]`` as a frame start only outside a frame.
+  It counts a frame's rows by tlast to find its last beat (interface,
+  Sample streams) and drops beats between frames. The frame's first beat is
+  marked in the meta entry, and the frame count and the history wait of the
+  feature input count that mark instead of the output's ``tuser[0]``.
+- A warp decision claims its slot, and a walk, take or offer of the other
+  slot is withdrawn (Lists and frames), since the oldest ready slot need not
+  be the frame's.
+- ``STATUS.DROPPED`` is cleared when a list takes a slot.
+
+Synthesis gives 108,877 cells with 34,224 registers.
+
 Netlist freeze
 --------------
 
 The netlist is frozen with the RTL, constraints and flow of commit
-e1afe19, whose number formats were the last base change. Its base
+6fb4be6, whose frame extent, slot claim and DROPPED count were the last base
+change. Its base
 database is ``build/flow/orfs/results/asap7/tnr/base/6_final.odb``, which
 ``make final`` builds from committed files at the flow's fixed eight
 threads (``NUM_CORES``), with its DEF, netlist, SPEF and GDS beside it in
 ``build/flow/final``. The ECO scripts of the revision start from it.
 
-Two builds of these inputs were compared with ``make compare-builds``: the
-flow of commit e1afe19 in a working checkout and the flow of the whole
-sign-off of commit 5c2dfe7 in a clean clone. The database, the DEF and both
-netlists are equal byte for byte, and the GDS record by record apart from
-the dates in its headers (runs/signoff_whole_r5.rst). The frozen netlist
-has 110,243 synthesized cells (34,165 registers) and 139,450 routed
-standard cells; sign-off gives setup +10.2 ps at SS, hold +9.4 ps at FF,
-a static IR drop of 2.50% and 225.0 mW at the typical corner.
+The frozen netlist has 108,877 synthesized cells (34,224 registers) and
+141,301 routed standard cells. Its figures are those of the README's targets
+table, which names the run of each.
 
 From the freeze on, the base's RTL, constraints and flow change only for a
 reason from a report, a review or a failing test, and the revision's
@@ -746,10 +767,10 @@ The models settle these rules, which the RTL follows:
   ``walk_frame`` differs from its ``frame_toggle``, since ``part_ready_any``
   falls a few cycles after the last lane finishes a frame and a lane can
   start the next frame in between.
-- The feature input answers a frame that frees the offered or walked slot
-  only after the take or abort handshake is complete. Otherwise a take in
-  flight could leave the walker on the freed slot while the lanes of the
-  next frame use its parts and pass bits.
+- The feature input answers a frame that frees or withdraws the offered or
+  walked slot only after the take or abort handshake is complete. Otherwise
+  a take in flight could leave the walker on that slot while the lanes of
+  the next frame use its parts and pass bits.
 
 Revision 1: ECO 1 and ECO 2
 ===========================
@@ -830,4 +851,8 @@ be in the lanes, and a freed slot may take a new list's copy before the last
 samples of its frame have left the lanes, which is why the lanes read only
 the frame copy. The existing copies have no spare bits, since every field is
 exactly as wide as its register field. The compare itself is combinational
-and adds no register.
+and adds no register. The ring register stands apart from the ring node's record of
+the other fields. Its write enable matches no clock gate of the base, and
+the clock tree is frozen, so it keeps that enable as a multiplexer and its
+flip-flops take an ungated ``ring_clk`` leaf; the copies join the gates of
+the copies they extend.
