@@ -22,6 +22,8 @@ eco_place
 eco_join
 eco_drop_empty_nets
 eco_report_chains
+# ECO 1's copied cones all start in the middle of the crossbar, so the global placer
+# spreads them before they are legalized
 set new_cells [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
 eco_spread $new_cells
 eco_legalize $new_cells 1

@@ -76,32 +76,47 @@ index 5d3e75f..8db3b64 100644
  
  endmodule
 diff --git a/rtl/tnr_warp_lane.sv b/rtl/tnr_warp_lane.sv
-index 5b50b97..5ba9ab5 100644
+index 5b50b97..288286a 100644
 --- a/rtl/tnr_warp_lane.sv
 +++ b/rtl/tnr_warp_lane.sv
-@@ -1168,12 +1168,20 @@ module tnr_warp_lane
+@@ -1168,12 +1168,35 @@ module tnr_warp_lane
      end
    end
  
 -  // weight, zero for a passed sample
 +  // weight, zero for a passed sample and for one further than the limit from its
 +  // predecessor. e_diff is prev - cur, and with its low bits inverted where it is
-+  // negative, |prev - cur| > limit is the carry out of those bits + ~limit + sign
-+  logic [10:0] e_margin;
++  // negative, |prev - cur| > limit is the carry out of those bits + ~limit + sign.
++  // the carry is taken by a tree of generate and propagate terms, so that the compare
++  // keeps four levels beside the weight look-up whatever time synthesis thinks it has
++  logic [9:0] e_abs;
 +  logic       e_cut;
    logic       f_valid;
    logic [9:0] f_cur;
    logic [10:0] f_diff;
    logic [7:0] f_weight;
  
-+  assign e_margin = {1'b0, e_diff[9:0] ^ {10{e_diff[10]}}} + {1'b0, ~frm_cfg.blend_limit} +
-+                    11'(e_diff[10]);
-+  assign e_cut = e_margin[10];
++  assign e_abs = e_diff[9:0] ^ {10{e_diff[10]}};
++
++  always_comb begin
++    logic [15:0] carry_gen;
++    logic [15:0] carry_prop;
++    carry_gen = {6'd0, e_abs & ~frm_cfg.blend_limit};
++    carry_prop = {6'h3f, e_abs | ~frm_cfg.blend_limit};
++    for (int span = 1; span < 16; span = span * 2) begin
++      for (int k = 0; k < 16; k = k + 2 * span) begin
++        carry_gen[k + 2 * span - 1] = carry_gen[k + 2 * span - 1] |
++                                      (carry_prop[k + 2 * span - 1] & carry_gen[k + span - 1]);
++        carry_prop[k + 2 * span - 1] = carry_prop[k + 2 * span - 1] & carry_prop[k + span - 1];
++      end
++    end
++    e_cut = carry_gen[15] | (carry_prop[15] & e_diff[10]);
++  end
 +
    always_ff @(posedge clk) begin
      if (rst) begin
        f_valid <= 1'b0;
-@@ -1186,7 +1194,7 @@ module tnr_warp_lane
+@@ -1186,7 +1209,7 @@ module tnr_warp_lane
      if (e_valid) begin
        f_cur <= e_cur;
        f_diff <= e_diff;

@@ -23,8 +23,9 @@ eco_place
 eco_join
 eco_drop_empty_nets
 eco_report_chains
+# ECO 2's cells stay at the middles of their neighbours along the blend path, because the
+# global placer moved them away from the lane's registers (runs/eco_timing.rst)
 set new_cells [dict create {*}[concat {*}[lmap inst $::eco_new {list $inst 1}]]]
-eco_spread $new_cells
 eco_legalize $new_cells 1
 
 # the touched nets are routed again

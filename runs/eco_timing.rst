@@ -234,3 +234,71 @@ constraints set no slew limit on clock pins and the project's clock-tree
 check judges slew only against the constraints' own limits. This is open:
 the new gate's flip-flops must sit on a net that meets 60 ps, by placing
 them beside the gate, by a stronger gate, or by a leaf buffer of its own.
+
+On the base of commit 6fb4be6
+-----------------------------
+
+The RTL change of commit 6fb4be6 (runs/frame_extent_slots.rst) gave a new
+base database, and both ECOs ran again on it with four threads. The scripts
+as they stood failed on it, and each step below was taken after reading the
+route log, the failing paths and the patch report of the run before.
+
+.. table:: ECO 1 on the new base, setup at SS in the flow's report (ps)
+
+   ==  =============================================  ========  =======  ========  ==============================
+   #   placement of the new cells                     route     rounds   routed    outcome
+                                                                         repair
+   ==  =============================================  ========  =======  ========  ==============================
+   0   middle of their neighbours (the scripts of     \-        \-       \-        290 cells legalized up to 16 um
+       commit 2caa29a)                                                             away, 2,135 router violations
+                                                                                   left, extraction stopped on 624
+                                                                                   shorts
+   1   as 0, one site of padding                      -627.0    -79.8    -100.6    routed clean; copied gates
+                                                                                   drive the SRAM address buses
+                                                                                   from the pile
+   2   as 0, the detailed route called again          -530.7    -177.2   not run   the second call closed the route
+                                                                         (stopped)
+   3   spread by the global placer with every other   -373.0    +0.3     +10.4     routed clean at the first call
+       cell locked, one site of padding
+   ==  =============================================  ========  =======  ========  ==============================
+
+Attempts 0 to 3 ran on the base of the RTL just before commit 6fb4be6, whose
+layout differs from the final base only where the sample input drops beats
+between frames. On the final base, attempt 3 routed clean and gave -371.7 ps
+after the route, -62.5, -9.9 and +0.2 ps after three repair rounds and +10.1
+ps after the routed repair; 23 cells of the base moved (0.015%).
+
+ECO 2 started from that result:
+
+.. table:: ECO 2 on the new base after ECO 1, setup at SS in the flow's report (ps)
+
+   ==  =============================================  ========  ========  ========  ==============================
+   #   change                                         route     rounds    routed    outcome
+                                                                          repair
+   ==  =============================================  ========  ========  ========  ==============================
+   0   the patch generator refuses a new clock gate;  \-        \-        \-        stopped at clockgate$_876:
+       synthesis told to leave the bits                                             synthesis names whole
+       ``u_ring_node.regs[516]`` to ``[525]`` ungated                               registers, not bits (SEQ-012)
+   1   ``BLEND_LIMIT`` in a register of its own,      -276.1    -275.5    -275.5    the limit's compare rippled
+       ungated; cells spread as in ECO 1                                            its carry through ten cells
+                                                                                    of the synthesized netlist
+   2   as 1, a synthesis-only ``set_max_delay`` on    -197.1    +1.3      +10.1     dropped: the exception kept
+       the compare into ``f_weight``                                                the enables of ``f_weight``
+                                                                                    out of their clock gate, and
+                                                                                    the ECO reclocked 8 base
+                                                                                    flip-flops
+   3   as 2, the exception from ``e_diff``, then      \-        \-        \-        dropped: 11 and then 19
+       from ``e_diff`` to ``f_weight``                                              flip-flops reclocked
+   4   as 1, the compare as a tree of generate and    -509.1    -376.3    -380.8    the copied weight look-up,
+       propagate terms in the patch                                                 of weak cells, spread away
+                                                                                    from the lane's registers
+   5   as 4, the global placer at a density of 0.95   -437.6    -374.4    -388.5    as 4
+   6   as 4, the cells at the middles of their        -445.1    +1.2      +10.0     routed clean at the first call
+       neighbours with one site of padding
+   ==  =============================================  ========  ========  ========  ==============================
+
+ECO 1's scripts keep the global placer, since its copied cones start in one
+spot, and ECO 2's keep the middles of the neighbours, since its cells lie
+along one lane's blend path. The compare of attempt 4 stays in the patch:
+it is the same function, and its depth no longer depends on the time that
+synthesis reckons the path has.
