@@ -47,26 +47,23 @@ of the netlist. It passes only if the run fails and names chain 7 alone.
 
 .. table:: Last result of ``make check-scan``
 
-   =========  ============  ========  ===========  ========================
-   chains     flip-flops    output    bits         result
-                                      compared
-   =========  ============  ========  ===========  ========================
-   0 to 14    2,512         as fed    258          pass (10 chains)
-   0 to 14    2,513         inverted  257          pass (5 chains)
-   15         577           inverted  2,193        pass
-   =========  ============  ========  ===========  ========================
+   ===========  ============  ========  ===========  ========================
+   chains       flip-flops    output    bits         result
+                                        compared
+   ===========  ============  ========  ===========  ========================
+   0, 5, 10     2,241         inverted  258          pass
+   other 0      2,242         as fed    257          pass (12 chains)
+   to 14
+   15           597           inverted  1,902        pass
+   ===========  ============  ========  ===========  ========================
 
-The run used the netlist written from the placed DEF of the flow at two
-lanes (38,262 scan flip-flops, DEF SHA-256 c0210f8a). The simulation took
-28 s on two threads, and writing the netlist 6 s. The fault case failed
-with::
+The run used the final netlist of the base of commit 6fb4be6, after its
+clock tree and routing (34,224 scan flip-flops). The simulation took 29 s on
+two threads. The fault case failed with::
 
-   chain  7: 2512 flip-flops, non-inverting, first known bit after 2512 shifts, 132 of 258 bits matched, first mismatch after 2512 shifts  FAIL
+   chain  7: 2242 flip-flops, non-inverting, first known bit after 2242 shifts, 124 of 257 bits matched, first mismatch after 2242 shifts  FAIL
    scan: 15 passed, 1 failed
    chains that do not shift: 7
-
-No clock tree had been built, so the 10 ps output delay has not yet been
-exercised against one.
 
 Outputs after reset
 ===================
@@ -106,24 +103,21 @@ output is listed with the number of cycles and the first time it was seen.
 The fault case, ``make check-xprop-fault``, removes the reset of
 ``m_axi_arvalid`` in a copy of the walker's fetch unit. It passes only if
 the run fails and lists ``m_axi_arvalid``. In the last run the output was
-unknown for the 2,021 idle cycles, and STATUS read back unknown twice::
+unknown for the 2,021 idle cycles::
 
    m_axi_arvalid unknown in 2021 cycles, first at 30015 ps  FAIL
-   ring_out_data unknown in 2 cycles, first at 1436300 ps  FAIL
-   unknown outputs after reset: m_axis_pix_tlast m_axis_pix_tuser m_axi_arvalid ring_out_data
+   unknown outputs after reset: m_axi_arvalid
 
 Last result
 -----------
 
-The check fails on the RTL of commit 89adcb5: 12 of 14 outputs pass over
-8,912 ``clk`` and 1,186 ``ring_clk`` cycles (2,021 and 267 of them idle),
-in under a second. ``m_axis_pix_tlast`` and
-``m_axis_pix_tuser`` are unknown for the first 2,131 ``clk`` cycles after
-reset, until the first output beat. Both are bits of the head register of
-the sample output buffer, which has no reset, so they hold no value while
-``m_axis_pix_tvalid`` is low. AXI4-Stream does not read them then, but this
-check asks for them in every cycle. The miss stays listed until the head
-register's last and user bits are reset.
+On the RTL of commit 6fb4be6 all 14 outputs pass over 8,979 ``clk`` and
+1,195 ``ring_clk`` cycles (2,021 and 267 of them idle after reset), with 48
+output beats of 48 and 8 ring flits of 8, in about a second. The head
+register of the sample output buffer has no reset, and ``m_axis_pix_tlast``
+and ``m_axis_pix_tuser`` are held low while ``m_axis_pix_tvalid`` is low. The
+fault case lists ``m_axi_arvalid`` alone, unknown in 2,021 cycles from
+30,015 ps.
 
 Random inputs (probe)
 =====================
