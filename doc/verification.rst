@@ -212,13 +212,14 @@ sample off its place and 34,212 of 49,152 outputs changed by the blend.
 Frame boundaries, pairing and DROPPED
 =====================================
 
-Three groups of cases check the rules of Raiatea-TNR interface for frame
-starts (Sample streams), for the pairing of frames and lists (Frames and
-lists) and for ``STATUS.DROPPED`` (Registers). Sign-off takes twelve runs at
-most, so each group ends the existing run whose subject is nearest to it.
-The group starts with a ring reset and a core reset, and with the frame
-numbers and regions of the bench as at the start of a run (``restart`` in
-``tb/tnr_tb.sv``), so that it sees the block as a run of its own would.
+Four groups of cases check the rules of Raiatea-TNR interface for frame
+starts and frame ends (Sample streams), for the pairing of frames and lists
+(Frames and lists) and for ``STATUS.DROPPED`` (Registers). Sign-off takes
+twelve runs at most, so each group is added at the end of the existing run
+whose subject is nearest to it. Each group starts with a ring reset and a
+core reset, and with the frame numbers and regions of the bench as at the
+start of a run (``restart`` in ``tb/tnr_tb.sv``), so that it sees the block
+as a run of its own would.
 
 .. table:: Runs that hold the cases
 
@@ -234,6 +235,7 @@ numbers and regions of the bench as at the start of a run (``restart`` in
    ``dropped``  ``dense``     lists longer than the mesh takes: the run's lists of 513 and
                               800 features set ``FEATURE_OVERFLOW`` and ``DROPPED``; the
                               cases follow its static scene
+   ``chroma``   ``resets``    the same as ``tuser``, whose cases it follows
    ===========  ============  ==============================================================
 
 Like every case, they compare each output beat, its tlast and its tuser
@@ -267,16 +269,26 @@ with the reference model, and they read STATUS over the ring.
                 ``FEATURE_OVERFLOW`` as they are            12 ``ring_clk`` cycles after the last feature
                                                             of each list, and after a repeat of the number
                                                             of the list of 700 and a list behind its frame
+   ``chroma``   every row after the first row of another    a 512 x 32 frame with no list whose luma rows
+                length is a chroma row, so a later chroma   have 128 beats and whose 32 chroma rows have
+                row as long as a luma row neither adds a    64 beats, but for the third (Cb row 2) of 128
+                luma row nor delays the frame's end         beats, then a plain 512 x 32 frame. Both
+                                                            frames must leave beat for beat as sent, and
+                                                            ``FRAME_COUNT`` reads 2
    ===========  ==========================================  ==============================================
 
 The reference model finds frame boundaries as the interface gives them.
 ``track_beat`` in ``tb/tnr_model_pkg.sv`` counts the rows of a frame by
 tlast from its first beat. The rows as long as the first are luma rows, a
 row of another length starts the chroma planes, and the frame ends with the
-row that brings the chroma rows to the number of luma rows. The scoreboard
-and the idle watch of ``tb/tnr_tb_assertions.sv`` take frame starts from
-it, and the scoreboard compares each beat's tuser with the one that was
-sent. ``count_feature`` gives the expected ``DROPPED`` and
+row that brings the chroma rows to the number of luma rows. Once a chroma
+row has come, every later row is a chroma row whatever its length, as the
+register ``chroma`` of ``tnr_pix_in`` keeps it. The scoreboard and the idle
+watch of ``tb/tnr_tb_assertions.sv`` take frame starts from it, and the
+scoreboard compares each beat's tuser with the one that was sent. A frame
+record whose ``row_beats`` is not empty is sent and checked with those rows
+instead of the rows of its geometry, and its output is not written into the
+previous-frame memory. ``count_feature`` gives the expected ``DROPPED`` and
 ``FEATURE_OVERFLOW`` from the features of each list that takes a slot.
 
 .. table:: STATUS after each list of the ``dropped`` cases
@@ -303,7 +315,9 @@ On the RTL of commit 6fb4be6 the twelve runs pass with the cases in them,
 and so do the ECO 1 and revision copies (``make eco1-bench``, ``make
 rev-bench``). The cases add 0.439 ms of simulated time to the 2.128 ms of
 the twelve runs: ``resets`` goes from 0.179 to 0.269 ms, ``handover`` from
-0.433 to 0.613 ms and ``dense`` from 0.207 to 0.376 ms.
+0.433 to 0.613 ms and ``dense`` from 0.207 to 0.376 ms. The ``chroma``
+case takes ``resets`` from 0.269 to 0.302 ms, and it passes in the ECO 1
+and revision copies as well.
 
 With the RTL of commit 2caa29a in a copy of the checkout, each of the three
 runs passes its own cases and fails at the first check of the group that it
@@ -447,6 +461,63 @@ the rows: the tall run (512 x 4320) fails at row 29, a 512 x 448 frame at
 row 256 and a 512 x 512 frame at row 178, while 512 x 64, 128 and 256
 pass. The ``extreme`` run therefore ends with the tall run's case at 448
 rows after a core reset, which adds about 3.3 s.
+
+The control draw of sign-off's mutant check on the RTL of commit 6fb4be6
+left two survivors, 98 and 103. Each was applied by hand to a copy of the
+checkout in the build folder, as above.
+
+.. table:: Survivors of the control draw on the RTL of commit 6fb4be6
+
+   ========  ========================================  ==========================================  ==========================================
+   survivor  mutant                                    effect at the ports                         caught by
+   ========  ========================================  ==========================================  ==========================================
+   98        ``chroma <= 1'b0`` at the tlast of a row  a later chroma row as long as a luma row    ``test=resets``, case ``chroma``, with or
+             that is not a luma row, so ``chroma``     counts as a luma row, the frame runs on     without the assertions, where
+             never sets (``tnr_pix_in``)               into the next one, and that frame is not    ``FRAME_COUNT`` reads 1. The other eleven
+                                                       counted                                     runs pass
+   103       ``plane_end = 1'b1 && last_row``          none in any stimulus that the interface     the walk end in ``make bench``, 12 of 12
+             (``tnr_walk_parts``), the plane end       allows                                      runs. No port-level check can catch it
+             mutant of the earlier draws
+   ========  ========================================  ==========================================  ==========================================
+
+The failing line of mutant 98::
+
+   chroma:     %Error: tnr_tb_pkg.sv:40: Assertion failed in tnr_tb_pkg.fail: ring: STATUS busy 0 axi_error 0 overflow 0 dropped 0 frames 1, expected -1 0 0 0 2
+
+Mutant 103 leaves the walker's parts as they are. ``tnr_walk_parts`` reads
+``plane_end`` for its row, plane, position and step registers only where
+``row_end`` is set, and there the mutant gives the same value, so the walker
+steps the same parts in the same order for every frame size, motion and
+lane count. The only register that changes is ``group_last``, which the
+mutant sets for every group of the last Cr row instead of its last group
+alone. That mark travels with the part through the part FIFO, the map, the
+box stage and the tag lookup, where it becomes ``confirm_last`` and nothing
+else, so no fetch, pass bit or ready part changes.
+
+``confirm_last`` moves the cache controller from WALK to FINISH at the
+confirmation of the first part of the last Cr row (part 3584 of a 512 x 32
+frame at one lane, instead of 4094). FINISH drives every output as WALK
+does, and differs from it only in its exit to CLEAR, which needs
+``lanes_done``. A lane of a warped frame issues each sample, passed and
+flagged ones included, only once ``part_ready`` has reached the sample's
+part. ``part_ready`` takes only confirmed part numbers, and the frame's last
+sample lies in its last part. So ``lanes_done`` cannot rise before the real
+last part is confirmed, by which time the unchanged controller is in
+FINISH as well, and both leave it in the same cycle.
+
+A copy of the bench without the assertions, with a scratch module that wrote
+every change of the block's outputs with its cycle, gave the same 3,152,803
+changes in ``clk`` and 2,994 in ``ring_clk`` for the unchanged and the
+mutated RTL over the twelve runs. The controller's 49 entries into FINISH
+came 258 to 4,418 cycles early (the most in the 7680 x 32 frame), and every
+other change of its state, each exit to CLEAR included, came in the same
+cycle, with the part generator idle. A lane ends a frame without its last
+sample only when a warped frame is shorter than the size of its copy, which
+the interface does not allow. Even then the outputs stayed the same. With
+the last Cr row of a warped 512 x 32 frame cut to 1, 2, 4, 8, 16, 24 or 30
+beats in the scratch copy, the walker ran through its remaining parts
+without a gap once the lanes were done, and the lookup's busy signal held
+the exit back until the last of them.
 
 The cache controller's bound of 7 cycles is set by an aborted walk whose
 last read beat comes after its frame has left, which no run of the bench

@@ -383,7 +383,7 @@ module tnr_tb;
     if (record) begin
       u_scoreboard.push_frame(frame);
     end
-    frame_stream(frame.geometry, frame.current, frame.users, frame.number, u_pix.beats);
+    frame_stream(frame, u_pix.beats);
   endfunction
 
   // frames alternate between regions 0 and 1
@@ -1189,6 +1189,27 @@ module tnr_tb;
     return frame;
   endfunction
 
+  // 512 x 32 frame whose chroma row long_row has as many beats as a luma row. Its samples
+  // repeat the picture from its start past the picture's end
+  function automatic frame_record long_chroma_frame(string name, bit [3:0] frame_number, int seed,
+                                                    int long_row);
+    frame_record frame;
+    frame_t picture_samples;
+    last_store = 1 - last_store;
+    frame = make_frame(name, frame_number, 512, 32, seed, last_store);
+    frame.expect_warp = 0;
+    frame.row_beats = new[64];
+    foreach (frame.row_beats[r]) begin
+      frame.row_beats[r] = r < 32 || r == 32 + long_row ? 128 : 64;
+    end
+    picture_samples = frame.current;
+    frame.current = new[frame.samples()];
+    foreach (frame.current[n]) begin
+      frame.current[n] = picture_samples[n % picture_samples.size()];
+    end
+    return frame;
+  endfunction
+
   function automatic int later_starts(frame_record frame);
     int count = 0;
     for (int b = 1; b < frame.beats(); b++) begin
@@ -1241,6 +1262,18 @@ module tnr_tb;
     $display("tuser: frame %0d row 0 samples 0 to 3 expected %h", frames[2].number,
              beat_data(frames[2].expected, 0));
     expect_status(-1, 0, 0, 0, 3);
+
+    // a later chroma row as long as a luma row is still a chroma row, no list
+    restart();
+    frames[0] = long_chroma_frame("long Cb row", number, 6, 2);
+    queue_frame(frames[0]);
+    number++;
+    frames[1] = send_frame("after long", number, 512, 32, 7, 0);
+    number++;
+    wait_frame(frames[1], 60000);
+    $display("chroma: frame %0d has %0d beats in %0d rows, frame %0d follows", frames[0].number,
+             frames[0].beats(), frames[0].row_beats.size(), frames[1].number);
+    expect_status(-1, 0, 0, 0, 2);
   endtask
 
   // frames and lists pair by number, whatever order the lists come in, after the aborts

@@ -259,19 +259,6 @@ package tnr_tb_pkg;
     return beat < users.size() ? users[beat] : beat_user(beat, number);
   endfunction
 
-  function automatic void frame_stream(config_t c, const ref frame_t frame,
-                                       const ref user_list_t users, input bit [3:0] number,
-                                       ref stream_beat_t beats [$]);
-    /* verilator no_inline_task */
-    stream_beat_t beat;
-    for (int b = 0; b < frame_beats(c); b++) begin
-      beat.data = 64'(beat_data(frame, b));
-      beat.last = beat_last(c, b);
-      beat.user = stream_user(users, b, number);
-      beats.push_back(beat);
-    end
-  endfunction
-
   function automatic void list_stream(const ref feature_list_t features, input bit [3:0] number,
                                       ref stream_beat_t beats [$]);
     /* verilator no_inline_task */
@@ -359,6 +346,7 @@ package tnr_tb_pkg;
     config_t    geometry;
     frame_t     current;
     user_list_t users;
+    int         row_beats [];
     frame_t     previous;
     bit         own_previous;
     bit         check_latency;
@@ -417,17 +405,49 @@ package tnr_tb_pkg;
       stats = '0;
     endfunction
 
+    // beats and tlast follow the geometry unless row_beats lists the rows
     function automatic int beats();
-      return frame_beats(geometry);
+      int count = 0;
+      if (row_beats.size() == 0) begin
+        return frame_beats(geometry);
+      end
+      foreach (row_beats[r]) begin
+        count += row_beats[r];
+      end
+      return count;
     endfunction
 
     function automatic int samples();
-      return frame_samples(geometry);
+      return row_beats.size() == 0 ? frame_samples(geometry) : 4 * beats();
+    endfunction
+
+    function automatic bit last(int beat);
+      int row_end = 0;
+      if (row_beats.size() == 0) begin
+        return beat_last(geometry, beat);
+      end
+      foreach (row_beats[r]) begin
+        row_end += row_beats[r];
+        if (beat < row_end) begin
+          return beat == row_end - 1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function automatic bit [4:0] user(int beat);
       return stream_user(users, beat, number);
     endfunction
   endclass
+
+  function automatic void frame_stream(frame_record frame, ref stream_beat_t beats [$]);
+    stream_beat_t beat;
+    for (int b = 0; b < frame.beats(); b++) begin
+      beat.data = 64'(beat_data(frame.current, b));
+      beat.last = frame.last(b);
+      beat.user = frame.user(b);
+      beats.push_back(beat);
+    end
+  endfunction
 
 endpackage

@@ -191,7 +191,7 @@ module tnr_tb_scoreboard
       in_beat++;
       return;
     end
-    if (data !== beat_data(in_frame.current, in_beat) || last !== beat_last(in_frame.geometry, in_beat) ||
+    if (data !== beat_data(in_frame.current, in_beat) || last !== in_frame.last(in_beat) ||
         user !== in_frame.user(in_beat)) begin
       fail($sformatf("bench: frame %0d beat %0d differs from its record", in_frame.number, in_beat));
     end
@@ -252,8 +252,11 @@ module tnr_tb_scoreboard
       int y = offset / wp;
       int x = offset % wp;
       frame.received[index] = data[10 * k +: 10];
-      store_sample(word_address(plane_base(c, plane), plane_stride(c, plane), y, x / WORD_SAMPLES),
-                   x % WORD_SAMPLES, data[10 * k +: 10]);
+      // a frame of another shape than its geometry has no place in the memory layout
+      if (frame.row_beats.size() == 0) begin
+        store_sample(word_address(plane_base(c, plane), plane_stride(c, plane), y, x / WORD_SAMPLES),
+                     x % WORD_SAMPLES, data[10 * k +: 10]);
+      end
     end
   endfunction
 
@@ -313,7 +316,7 @@ module tnr_tb_scoreboard
     end
 
     want = beat_data(out_frame.expected, out_beat);
-    if (data !== want || last !== beat_last(out_frame.geometry, out_beat) ||
+    if (data !== want || last !== out_frame.last(out_beat) ||
         user !== out_frame.user(out_beat)) begin
       if (out_frame.mismatches == 0) begin
         for (int k = 0; k < 4; k++) begin
@@ -329,7 +332,7 @@ module tnr_tb_scoreboard
         if (data === want) begin
           fail($sformatf("output: frame %0d beat %0d has tlast %b tuser %h, expected %b %h",
                          out_frame.number, out_beat, last, user,
-                         beat_last(out_frame.geometry, out_beat), out_frame.user(out_beat)));
+                         out_frame.last(out_beat), out_frame.user(out_beat)));
         end
       end
       out_frame.mismatches++;
