@@ -63,15 +63,15 @@ crossings). In the shift mode both clocks run at 100 MHz.
    ============  ==========  =======  ===========  =================  =================
    port          function    shift    uncertainty  insertion at SS    insertion at FF
    ============  ==========  =======  ===========  =================  =================
-   ``clk``       666.7 ps    10 ns    20 ps setup  362.8 to 459.0 ps  212.1 to 273.2 ps
-                                      8 ps hold    mean 381.0 ps      mean 225.1 ps
-   ``ring_clk``  5 ns        10 ns    20 ps setup  170.8 to 176.6 ps  97.0 to 103.6 ps
-                                      8 ps hold    mean 174.7 ps      mean 99.5 ps
+   ``clk``       666.7 ps    10 ns    20 ps setup  358.0 to 476.0 ps  209.1 to 276.9 ps
+                                      8 ps hold    mean 374.7 ps      mean 223.5 ps
+   ``ring_clk``  5 ns        10 ns    20 ps setup  169.9 to 175.3 ps  94.4 to 104.2 ps
+                                      8 ps hold    mean 173.4 ps      mean 99.4 ps
    ============  ==========  =======  ===========  =================  =================
 
 The insertion delays are those of the flip-flops on extracted parasitics
-(``make check-clock-tree``). The SRAM clock pins of ``clk`` lie at 358.1 to
-387.2 ps at SS. Most of the spread above the mean is useful skew, and the
+(``make check-clock-tree``). The SRAM clock pins of ``clk`` lie at 356.3 to
+377.3 ps at SS. Most of the spread above the mean is useful skew, and the
 registers on port paths lie within 30.8 ps of the mean at SS (sign-off
 clocks check, at most 33.3 ps). The timing views carry these delays in their
 arcs.
@@ -193,10 +193,10 @@ what entered it.
    ======================  ============  ==========  ========  ======
    chains                  clock         flip-flops  output    result
    ======================  ============  ==========  ========  ======
-   0, 5, 10                ``clk``       2,221       inverted  shifts
-   1 to 4, 6 to 9,         ``clk``       2,222       as fed    shifts
+   0, 5, 10                ``clk``       2,241       inverted  shifts
+   1 to 4, 6 to 9,         ``clk``       2,242       as fed    shifts
    11 to 14
-   15                      ``ring_clk``  577         inverted  shifts
+   15                      ``ring_clk``  597         inverted  shifts
    ======================  ============  ==========  ========  ======
 
 The shift simulation holds ``scan_en`` high and both resets low, drives
@@ -253,15 +253,15 @@ data and sets ``STATUS.AXI_ERROR``. The system must store each output frame
 in the tile word layout of the interface (Raiatea-TNR interface, Memory
 read port), since the block reads it as the next frame's previous frame.
 
-.. table:: Read traffic in the sign-off bench (whole run of ca22772)
+.. table:: Read traffic in the bench (``tests/bench/run.sh`` on the RTL of 6fb4be6)
 
    =====================================  ==============================================
    test                                   reads
    =====================================  ==============================================
-   workload, 1024 x 32 rotated 2 degrees  4,186 bursts (133,952 bytes) for 49,152
+   workload, 1024 x 32 rotated 2 degrees  4,174 bursts (133,568 bytes) for 49,152
                                           samples, 2.7 bytes a sample; at most 19
-                                          outstanding; 53,699 cycles
-   wide, 7680 x 32                        45,902 bursts for 15,360 line rows of the
+                                          outstanding; 53,698 cycles
+   wide, 7680 x 32                        46,042 bursts for 15,360 line rows of the
                                           previous frame
    =====================================  ==============================================
 
@@ -347,14 +347,15 @@ interface, Revision 1). ECO 2 adds BLEND_LIMIT at ring address 0x018 (bits
 sample further than the limit from its warped previous sample gets zero
 blend weight, and the reset value keeps the base's behaviour.
 
-The ECO scripts place only the new and resized cells (101 of the base's
-147,696 cells moved, 0.068%) and keep the base's setup slack in the flow's
-own timing: +7.3 ps at the slow corner, hold +7.5 ps at the fast one
-(runs/eco_timing.rst). ``make rev-views`` writes the revision's views as
-``make views`` writes the base's, beside its final database
-(build/eco/rev/orfs/results/asap7/tnr/base/views). Every own check of the
-base passes on the revised layout (idle power 5.3% of busy). The revision's
-views, timing and power are not yet signed off by a whole sign-off run.
+The ECO scripts place only the new and resized cells (27 of the base's
+149,547 cells moved, 0.018%), add no clock gate and keep the base's setup
+slack in the flow's own timing: +10.0 ps at the slow corner, hold +8.5 ps at
+the fast one (runs/eco_timing.rst, On the base of commit 6fb4be6). The ten
+``BLEND_LIMIT`` flip-flops keep their write enable as a multiplexer on
+ungated ``ring_clk`` leaves. ``make rev-views`` writes the revision's views
+as ``make views`` writes the base's, beside its final database
+(build/eco/rev/orfs/results/asap7/tnr/base/views). The revision's views,
+timing and power are not yet signed off by a whole sign-off run.
 
 Known limits
 ============

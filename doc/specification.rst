@@ -721,8 +721,11 @@ database is ``build/flow/orfs/results/asap7/tnr/base/6_final.odb``, which
 threads (``NUM_CORES``), with its DEF, netlist, SPEF and GDS beside it in
 ``build/flow/final``. The ECO scripts of the revision start from it.
 
-The frozen netlist has 108,877 synthesized cells (34,224 registers) and
-141,301 routed standard cells. Its figures are those of the README's targets
+Two builds of these inputs were compared with ``make compare-builds``: the
+flow in a working checkout and the flow of the whole sign-off of commit
+a5de8af in a clean clone. The database, the DEF, both netlists and the GDS
+are equal (runs/frame_extent_slots.rst). The frozen netlist has 108,877
+synthesized cells (34,224 registers) and 141,301 routed standard cells. Its figures are those of the README's targets
 table, which names the run of each.
 
 From the freeze on, the base's RTL, constraints and flow change only for a
@@ -824,7 +827,12 @@ predecessor blends to itself. A sample exactly at the limit keeps its weight.
 
 The limit is compared beside the weight look-up (cycle 15 of the cycle
 budget of a beat), from the signed difference that the blend already
-registers, so the latency does not change. It is snapshotted like every
+registers, so the latency does not change. The compare is the carry out of
+the difference's magnitude plus the limit's complement, taken by a tree of
+generate and propagate terms four levels deep: an ECO copies the logic as
+synthesis built it, and a carry that synthesis rippled through ten cells, as
+it may wherever it reckons the path has time, cannot be rebuilt on the
+routed base. It is snapshotted like every
 other frame-static register: written in the ring domain, copied into the
 shadow copy of a list's slot at the list start, and copied with the rest of
 that copy into the sample path's frame copy when the frame starts.
