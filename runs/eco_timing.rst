@@ -302,3 +302,28 @@ spot, and ECO 2's keep the middles of the neighbours, since its cells lie
 along one lane's blend path. The compare of attempt 4 stays in the patch:
 it is the same function, and its depth no longer depends on the time that
 synthesis reckons the path has.
+
+Both ECOs on the new base: setup +10.0 ps at SS and hold +8.5 ps at FF in the
+flow's report, 1,167 cells added, 1,041 removed, 89 resized, 27 moved
+(0.018%) and 516 renamed against the base, no clock gate added or removed
+(``make rev-moves``). BLEND_LIMIT's ten flip-flops took the ungated leaves
+``clknet_leaf_9_ring_clk`` and ``clknet_leaf_15_ring_clk`` of their nearest
+ungated siblings. Sign-off's frozen check on that layout (``signoff run
+signoff/tnr_rev.toml --only frozen``, 314 s) passed 9 of 9 items::
+
+   PASS  frozen       9 of 9 items passed, 314 s
+           note: placement: frozen.except allows 1584 changes
+           note: clock_tree: frozen.except allows 473 changes
+
+The exception list names removed, moved and renamed cells and new
+flip-flops only; the 473 clock-tree changes that it allows are clock pins of
+new, moved or renamed flip-flops, and no clock-tree cell is in it.
+
+The proof of ECO 1's final netlist against its patched RTL (``make
+equivalence-eco1``) ended INCONCLUSIVE at its 1,800 s budget, with 19 points
+of ``u_feat_accum.scaled_y`` left undecided by the hints. That multiplier is
+unchanged by the ECO, so the layout keeps the base's cells for it (793 in its
+fan-in), while the ECO's synthesis built it with 823; the hints describe the
+latter. With the hints of the base's synthesis alone, and with both sets, the
+proof found no relation between the registers within 900 s. The proof of the
+revision was not reached. CI leaves both proofs out; they stay open.

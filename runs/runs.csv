@@ -62,3 +62,6 @@ signoff_whole_r4,2026-12-25,commit ca22772 (idle power script with the register 
 identity_mesh_formats,2026-12-25,commit e1afe19 (24- and 28-bit cell reciprocals; positions rounded),final,7.3,0.0,9.5,0,0,,110271,identity_mesh_formats.rst
 signoff_whole_r5,2026-12-25,commit 5c2dfe7 (netlist of e1afe19; rtl check failed on a short write and passed alone),signoff,10.2,0.0,9.4,0,0,24163,139450,signoff_whole_r5.rst
 eco_first_runs,2026-12-25,commit 72dc139 base with ECO 1 and 2 (generator of aca0128),ECO final,-244.9,-2434.8,5.4,0,0,,,eco_first_runs.rst
+frame_extent_base,2026-12-26,rtl of 6fb4be6,final,9.4,0.0,8.6,0,0,24539,141301,frame_extent_slots.rst
+frame_extent_eco1,2026-12-26,ECO 1 on the base of 6fb4be6,ECO final,10.1,0.0,8.5,0,0,not kept,not kept,eco_timing.rst
+frame_extent_rev,2026-12-26,ECO 1 and 2 on the base of 6fb4be6,ECO final,10.0,0.0,8.5,0,0,not kept,not kept,eco_timing.rst

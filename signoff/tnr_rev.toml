@@ -18,10 +18,10 @@ keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "a functional ECO on the signed-off base: new cells are placed around locked ones, the few that were resized may have moved, removed logic and renamed registers leave their names, the new flip-flops join existing clock leaves, where the clock tree counts them as added sinks, and the supply straps on M8 and M9 stay"
 
-# at most 1% of the base's cells move, fill cells apart (147,696 in the base built from commit 72dc139)
+# at most 1% of the base's cells move, fill cells apart (149,547 in the base of commit 6fb4be6)
 [[goal]]
 figure = "cells_moved"
-max = 1476
+max = 1495
 
 [[mode]]
 name = "func"
