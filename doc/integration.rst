@@ -11,13 +11,11 @@ macros (20 ``fakeram_256x64`` and 8 ``fakeram_256x128``). Its function,
 ports and registers are given in the Raiatea-TNR specification and the
 Raiatea-TNR interface.
 
-Figures come from the whole sign-off run of commit 5c2dfe7 on the frozen
-netlist and from the project's own checks in that run, unless another
-source is named. That run passed every check but the rtl check, which
-failed on a short-written file and passed alone on the same build, so the
-block is not yet signed off in one run (README, Status). Figures marked
-ca22772 come from the earlier layout, before the number formats of commit
-e1afe19.
+Figures come from the whole sign-off run of commit a5de8af on a clean
+clone (runs/signoff_whole_r7.rst) and from the project's own checks on the
+same layout, unless another source is named. That run ended in SIGNOFF PASS.
+Its base database is built by ``make final`` from the RTL of commit 6fb4be6
+and is the same, byte for byte, in a working checkout.
 
 Outline and pins
 ================
@@ -72,7 +70,7 @@ crossings). In the shift mode both clocks run at 100 MHz.
 The insertion delays are those of the flip-flops on extracted parasitics
 (``make check-clock-tree``). The SRAM clock pins of ``clk`` lie at 356.3 to
 377.3 ps at SS. Most of the spread above the mean is useful skew, and the
-registers on port paths lie within 30.8 ps of the mean at SS (sign-off
+registers on port paths lie within 23.5 ps of the mean at SS (sign-off
 clocks check, at most 33.3 ps). The timing views carry these delays in their
 arcs.
 
@@ -164,13 +162,13 @@ Power and IR drop
    =====================================  =========================================  =================================
    figure                                 value                                      source
    =====================================  =========================================  =================================
-   power at TT, the workload's activity   225.0 mW, of which 189.3 mW is the         sign-off power, whole run of
-                                          SRAMs' stated power                        5c2dfe7
-   standard cells, busy and idle windows  68.3 and 3.617 mW (idle 5.3%, at most      ``make check-idle-power``,
-                                          15%)                                       whole run of 5c2dfe7
-   static drop on ``VDD``                 2.50% (17.5 mV), at most 3%                sign-off ir, whole run of
-                                                                                     5c2dfe7
-   static drop on ``VSS``                 1.86%, at most 3%                          as above
+   power at TT, the workload's activity   225.9 mW, of which 189.3 mW is the         sign-off power, whole run of
+                                          SRAMs' stated power                        a5de8af
+   standard cells, busy and idle windows  68.9 and 3.782 mW (idle 5.5%, at most      ``make check-idle-power``,
+                                          15%)                                       base of 6fb4be6
+   static drop on ``VDD``                 1.95% (13.7 mV), at most 3%                sign-off ir, whole run of
+                                                                                     a5de8af
+   static drop on ``VSS``                 1.36%, at most 3%                          as above
    =====================================  =========================================  =================================
 
 The workload is the 1024 x 32 frame rotated 2 degrees of the sign-off
@@ -276,10 +274,10 @@ SRAM views
 The 28 macros use the ASAP7 platform's fakeram views, which have a typical
 Liberty view only. That view serves the SS, TT and FF analyses alike, with
 a 10% derate on the macros' cell delays against 5% for the cells. Every
-timing figure of a path through an SRAM is therefore an estimate, among
-them the worst setup path of the sign-off (+10.2 ps at SS, from the read
-data of ``u_vertex_1`` to ``u_feat_accum.sum_x[37]``), and so are the arcs
-of the hand-off timing views that pass through a macro. The SRAMs' power is
+timing figure of a path through an SRAM is therefore an estimate, and so
+are the arcs of the hand-off timing views that pass through a macro. The
+worst setup path of the whole sign-off run (+13.7 ps at SS, from
+``u_cache_ctrl.u_map_first.s3_recip[7]`` to ``s4_y[59]``) touches no SRAM. The SRAMs' power is
 the power stated in the sign-off configuration, not a measured figure.
 
 Hand-off views
@@ -292,48 +290,49 @@ every arc. ``manifest.txt`` lists the SHA-256 of each file.
 ``make views VIEW_SOURCE=DIR`` writes the same set for another final
 database, such as the revision's.
 
-.. table:: Views (``make views`` on a copy of the layout of the whole run of ca22772)
+.. table:: Views (``make views`` on the base of commit 6fb4be6)
 
    =================  ================  =================================================
    file               bytes             content
    =================  ================  =================================================
-   ``tnr.lef``        5,492,042         abstract LEF
-   ``tnr.v``          18,789,241        netlist without physical-only cells
-   ``tnr.gds``        191,316,666       final layout
-   ``tnr.spef``       173,145,566       parasitics; the kit has one set of extraction
+   ``tnr.lef``        5,484,960         abstract LEF
+   ``tnr.v``          19,086,941        netlist without physical-only cells
+   ``tnr.gds``        198,385,950       final layout
+   ``tnr.spef``       179,904,238       parasitics; the kit has one set of extraction
                                         rules, so one file serves every corner
-   ``tnr_ss.lib``     1,233,641         timing view of the function mode at SS,
+   ``tnr_ss.lib``     1,244,725         timing view of the function mode at SS,
                                         0.63 V, 100 C
-   ``tnr_tt.lib``     1,233,935         the same at TT, 0.70 V, 25 C
-   ``tnr_ff.lib``     1,247,448         the same at FF, 0.77 V, 0 C
-   ``tnr_func.sdc``   171,367           function mode constraints as read on the layout
-   ``tnr_shift.sdc``  171,720           shift mode constraints as read on the layout
+   ``tnr_tt.lib``     1,234,826         the same at TT, 0.70 V, 25 C
+   ``tnr_ff.lib``     1,244,252         the same at FF, 0.77 V, 0 C
+   ``tnr_func.sdc``   172,539           function mode constraints as read on the layout
+   ``tnr_shift.sdc``  172,892           shift mode constraints as read on the layout
    =================  ================  =================================================
 
 The constraint files give the port budgets against a clock pin inside the
 block, at the mean arrival, so they serve a top level that times the block
 from its netlist and SPEF. The four
-sessions took 52 s on four threads. The late clock-to-output of the timing
-views orders SS above TT above FF for all 141 outputs with arcs. Some of
-them, at a clock slew of 20 ps and a load of 5 fF:
+sessions took 63 s on four threads. The late clock-to-output of the timing
+views orders SS above TT above FF for the outputs below, at a clock slew of
+20 ps and a load of 5 fF:
 
 .. table:: Clock to output in the timing views (ps, early and late)
 
    ========================  ===========  ===========  ===========
    output                    SS           TT           FF
    ========================  ===========  ===========  ===========
-   ``m_axis_pix_tvalid``     524.8 562.7  387.6 413.1  309.2 327.3
-   ``m_axis_pix_tdata[0]``   470.8 502.8  340.8 360.4  266.6 280.0
-   ``s_axis_pix_tready``     474.0 505.2  346.9 366.5  273.5 287.0
-   ``s_axis_feat_tready``    533.3 558.6  390.7 407.1  308.4 320.9
-   ``m_axi_arvalid``         500.9 531.6  370.2 390.0  295.3 309.9
-   ``m_axi_araddr[5]``       473.3 504.4  343.0 362.2  268.7 281.9
-   ``ring_out_valid``        263.0 278.7  188.2 197.9  145.2 151.6
-   ``scan_out[15]``          248.1 263.6  179.5 188.1  139.0 145.8
+   ``m_axis_pix_tvalid``     489.0 515.9  355.1 373.7  279.4 292.4
+   ``m_axis_pix_tdata[0]``   489.2 516.3  349.2 367.4  270.0 283.1
+   ``s_axis_pix_tready``     509.4 527.4  372.7 385.3  294.0 303.5
+   ``s_axis_feat_tready``    526.9 549.2  393.8 409.6  319.7 332.1
+   ``m_axi_arvalid``         487.3 518.1  356.1 377.3  281.5 297.1
+   ``m_axi_araddr[5]``       470.6 497.4  338.5 355.9  264.1 276.2
+   ``ring_out_valid``        266.9 283.0  190.1 200.7  146.2 153.9
+   ``scan_out[15]``          252.6 265.7  181.0 189.9  141.0 147.5
    ========================  ===========  ===========  ===========
 
-The SS and FF views equal those that the whole run wrote but for the
-library's name. The views have not been read by a top level yet.
+Each figure is the later of the rise and fall delays of the view's early and
+late arcs, interpolated in their tables. The views have not been read by a
+top level yet.
 
 Differences of the revision
 ===========================
@@ -365,12 +364,13 @@ Known limits
   build host.
 - Paths through the SRAMs are timed on typical views (SRAM views).
 - The DRC deck ran on 137 of the die's 684 windows.
-- The rtl check of the sign-off rests 268 of its 105,233 compare points on
+- The rtl check of the sign-off rests 539 of its 105,410 compare points on
   its random runs; those points rest on the project's equivalence proof and
   the bench on the final netlist.
-- Two mutants survive sign-off's mutant check with no port-level test that
-  can see them.
-- The RTL was changed three times after its freeze, with the reasons in the
+- Two mutants survive sign-off's mutant check: one that a white-box
+  assertion of the bench catches, and one that changes no output for any
+  stimulus that the interface allows (Raiatea-TNR verification).
+- The RTL was changed four times after its freeze, with the reasons in the
   specification (RTL freeze).
 - The drop was analysed with sign-off's default sources, not the chip's
   feed, and the timing views, which cover the function mode only, have not

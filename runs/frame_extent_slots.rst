@@ -88,7 +88,15 @@ chain 15), reset (14 of 14 outputs known), idle power (5.5%, 3.782 of
 ECOs on the new base
 --------------------
 
-Both ECO scripts ran on the new base (runs/eco_timing.rst, New base).
+Both ECO scripts ran on the new base (runs/eco_timing.rst, On the base of
+commit 6fb4be6).
+
+Sign-off
+--------
+
+The whole ``make signoff-tnr SIGNOFF_ARGS=--record`` of commit a5de8af on a
+clean clone ended in SIGNOFF PASS with 28 checks passed
+(runs/signoff_whole_r7.rst).
 
 The base flow of the whole sign-off of commit a5de8af, in a clean clone,
 built the same database as the working checkout (``make compare-builds``)::
