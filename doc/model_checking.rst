@@ -253,22 +253,24 @@ error responses and reset are not modelled.
 Runs
 ====
 
-Rumur 2025.02.02 with two verifier threads gives these results. Expected
-failures run with one thread, so that the first error found is the same on
-every run.
+Rumur 2025.02.02 with two verifier threads gives these results, from the
+last run of ``make -C model model -j2`` on commit f7782db (the models are
+unchanged since commit 8188905, and the state counts are those of the first
+run). Expected failures run with one thread, so that the first error found
+is the same on every run.
 
 .. table:: Passing runs
 
    ============  ================================================  ==========  ====
    run           size                                              states      s
    ============  ================================================  ==========  ====
-   cache_blocks  2 groups, blocks of 2 parts, liveness             1,302,288   91
-   cache_wrap    2 groups, parts from 6, epochs of 1 part,         1,857,156   138
+   cache_blocks  2 groups, blocks of 2 parts, liveness             1,302,288   98
+   cache_wrap    2 groups, parts from 6, epochs of 1 part,         1,857,156   142
                  liveness
-   cache_long    3 groups, epochs of 2 parts                       7,211,388   183
-   arb_two       2 channels, 2 addresses, 2 beats                  23,952      2
-   arb_deep      2 channels, 3 addresses, 4 beats                  367,360     84
-   arb_three     3 channels, 2 addresses, 2 beats                  245,024     93
+   cache_long    3 groups, epochs of 2 parts                       7,211,388   186
+   arb_two       2 channels, 2 addresses, 2 beats                  23,952      3
+   arb_deep      2 channels, 3 addresses, 4 beats                  367,360     90
+   arb_three     3 channels, 2 addresses, 2 beats                  245,024     96
    ============  ================================================  ==========  ====
 
 .. table:: Expected failures
@@ -303,8 +305,8 @@ every run.
    drain_bound             drain bound of 3 cycles           crossbar did not drain
    ======================  ================================  ========================================
 
-Every expected failure is found within 38 s. The whole target takes about
-13 minutes (792 s).
+Every expected failure is found within 40 s. The runs take 731 s in all,
+about 8 minutes at two jobs.
 
 Findings
 ========
