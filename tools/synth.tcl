@@ -72,11 +72,19 @@ if {[llength $ungated]} {
 # built for about 800 ps
 file mkdir $out_dir
 file delete -force $out_dir/hints
-synthesize -effort high -goal speed -stages $out_dir/hints
+# an ECO names in TNR_LIKE the choices of the synthesis before it, so that the
+# operators of unchanged text are built as the layout holds them; the hints of
+# its stages then fit the cells that the ECO keeps, and its proof decides
+set like {}
+if {[info exists ::env(TNR_LIKE)] && $::env(TNR_LIKE) ne ""} {
+  set like [list -like $::env(TNR_LIKE)]
+}
+synthesize -effort high -goal speed -stages $out_dir/hints {*}$like
 
 write_netlist $out_dir/tnr.v
 write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
+report_choices > $out_dir/choices.txt
 write_register_record -flat $out_dir/registers.tsv

@@ -4,10 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # synthesis of the whole design at the slow corner on eight threads, given the folder, the lanes,
-# the sources and, for an ECO, a file of registers that get no clock gate
+# the sources and, for an ECO, a file of registers that get no clock gate and the choices of
+# the synthesis before it (choices.txt, which every synthesis writes beside its netlist)
 define synthesize
 	mkdir -p $(1)
-	TNR_UNGATED=$(4) gatesyn tools/synth.tcl $(1) constraints/tnr_func.sdc $(2) $(3) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	TNR_UNGATED=$(4) TNR_LIKE=$(5) gatesyn tools/synth.tcl $(1) constraints/tnr_func.sdc $(2) $(3) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-9]' $(1)/synth.log > $(1)/summary.txt || true
 endef
 
