@@ -94,9 +94,12 @@ eco_time = @echo "$(1) $$(( $$(date +%s) - $$(cat $(2)/.start) )) s" >> $(2)/tim
 # the steps of both ECOs, each run again only when the content of an input changes. A
 # configuration's own sign-off checks (SIGNOFF_CONFIG) read what these built and make none of it.
 ifndef SIGNOFF_CONFIG
-$(ECO1)/synth/tnr.v: $(ECO1)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES)
+# each ECO's synthesis builds the operators of unchanged text as the synthesis before it
+# did (its choices.txt), so that they match the cells that the layout keeps
+$(ECO1)/synth/tnr.v: $(ECO1)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES) \
+                   $(ECO_BASE)/synth/tnr.v
 	$(call eco_start_time,$(ECO1))
-	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL))
+	$(call synthesize,$(@D),$(LANES),$(ECO1_RTL),,$(ECO_BASE)/synth/choices.txt)
 	$(call eco_time,synth,$(ECO1))
 
 # the lane count that the ECO's netlist was synthesized with, for its own checks
@@ -128,9 +131,9 @@ $(ECO1)/final/tnr.def: $(call eco_results,$(ECO1))/5_4_eco.odb flow/scripts/fina
 	$(call eco_time,final,$(ECO1))
 
 $(ECO_REV)/synth/tnr.v: $(ECO_REV)/src/.patched constraints/tnr_func.sdc tools/synth.tcl $(TNR_LANES) \
-                      $(ECO2_UNGATED)
+                      $(ECO2_UNGATED) $(ECO1)/synth/tnr.v
 	$(call eco_start_time,$(ECO_REV))
-	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL),$(ECO2_UNGATED))
+	$(call synthesize,$(@D),$(LANES),$(ECO_REV_RTL),$(ECO2_UNGATED),$(ECO1)/synth/choices.txt)
 	$(call eco_time,synth,$(ECO_REV))
 
 $(ECO_REV)/lanes.txt: $(ECO_REV)/synth/tnr.v
@@ -203,7 +206,5 @@ eco-moves-fault: $(ECO1)/final/tnr.def
 	rm -f $(ECO1)/gated.def
 
 # CI runs both ECOs on the database of its own flow, to their final DEFs without the GDS,
-# with the moves check and its fault cases. The proofs of the ECO netlists
-# (equivalence-eco1, equivalence-rev) are left out: on the base of commit 6fb4be6 they end
-# without an answer at their 1,800 s budget (runs/eco_timing.rst)
-flow-ci: eco1-moves rev-moves eco-moves-fault
+# with the moves check and its fault cases, and the proofs of both ECO netlists
+flow-ci: eco1-moves rev-moves eco-moves-fault equivalence-eco1 equivalence-rev

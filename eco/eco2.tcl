@@ -41,6 +41,11 @@ for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_anten
 tnr_extract eco_route
 tnr_report eco_route
 
+# the copied weight look-up of weak cells misses setup by about half the period on a few
+# ends, which the repair would leave alone: the new cells on those paths first take the
+# fastest threshold of their footprint (runs/eco_timing.rst)
+eco_fast_new_cells
+
 # incremental repair while the new logic misses setup, hold or a limit, up to eight
 # rounds and while a round gains 2 ps; the cells that it adds or resizes are the only ones
 # placed again

@@ -332,6 +332,49 @@ proc eco_unlock {} {
   set ::eco_locked {}
 }
 
+# new cells on paths that miss setup take the fastest threshold voltage of their
+# footprint, pass by pass until no such cell is left on them; each keeps its place and its
+# pins. The repair takes on no end that lies far behind all the others, and an ECO's
+# copied cone can leave a few such ends alone
+proc eco_fast_new_cells {} {
+  set new [dict create]
+  foreach inst $::eco_new {
+    dict set new [$inst getName] 1
+  }
+  set swapped 0
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $inst]
+        if {![dict exists $new $name]} {
+          continue
+        }
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+          continue
+        }
+        set faster [get_lib_cells -quiet */${stem}SL]
+        if {![llength $faster]} {
+          continue
+        }
+        replace_cell [get_cells $name] [lindex $faster 0]
+        incr count
+      }
+    }
+    incr swapped $count
+    if {!$count} {
+      break
+    }
+  }
+  puts "eco_fast_new_cells: $swapped new cells took the fastest threshold, setup [format %.1f [worst_slack -max]] ps"
+  return $swapped
+}
+
 # the global placer spreads the new cells from their starting places, with every other
 # cell locked; from the middles of their neighbours alone the copied cones pile up
 proc eco_spread {free} {
