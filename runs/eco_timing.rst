@@ -327,3 +327,53 @@ fan-in), while the ECO's synthesis built it with 823; the hints describe the
 latter. With the hints of the base's synthesis alone, and with both sets, the
 proof found no relation between the registers within 900 s. The proof of the
 revision was not reached. CI leaves both proofs out; they stay open.
+
+ECO syntheses like the synthesis before them
+--------------------------------------------
+
+Every synthesis now writes its operator choices beside its netlist, and an
+ECO's synthesis builds like the synthesis before it: ECO 1 like the base's,
+ECO 2 like ECO 1's (tools: ``TNR_LIKE``, commit 942c398). The base's netlist
+is byte for byte the same with the report, and its layout is the same
+database (``make final`` gave the same 6_final.odb, DEF and GDS).
+
+First, on the layouts above: ECO 1's patched RTL synthesized like the base
+built 258 of its 262 operators as the base did (108,683 cells, 34,226
+registers), and with the hints of that synthesis the ECO 1 netlist that had
+ended INCONCLUSIVE was proved EQUIVALENT in 75 s. Its multiplier
+``u_feat_accum.scaled_y`` has 741 cells in its fan-in there, against the
+base's 793, so the mapped cells still differ; it is the operators' form that
+the hints now share with the layout.
+
+Both ECOs then ran again from the base of commit 6fb4be6 with those
+syntheses (four threads):
+
+.. table:: Both ECOs from syntheses like the one before them
+
+   ==============================  ==========================  ==========================
+   figure                          ECO 1                       both ECOs
+   ==============================  ==========================  ==========================
+   synthesized cells (registers)   108,683 (34,226)            109,122 (34,266)
+   operators built as before       258 of 262                  257 of 262
+   edit list                       180 registers changed, 641  40 changed, 40 new, 435
+                                   cells copied, 714 removed   cells copied, 373 removed
+   setup at SS, hold at FF (flow)  +10.1 ps, +8.6 ps           +10.1 ps, +6.7 ps
+   cells of the base               736 added, 713 removed, 65  1,173 added, 1,015
+                                   resized, 21 moved           removed, 74 resized, 21
+                                   (0.014%), 1 renamed         moved (0.014%), 517 renamed
+   clock gates added or removed    0                           0
+   own proof (eqcheck)             EQUIVALENT, 77 s            EQUIVALENT, 81 s
+   ==============================  ==========================  ==========================
+
+ECO 2's first run on the new synthesis ended at -326.9 ps: after the route
+eight ends (``g_lane[0].u_warp_lane.f_weight``) missed by about half the
+period through the copied weight look-up of weak cells (an OR3x1 driving 11
+pins with 238 ps of slew), every other end met, and the repair rounds left
+those eight alone as lying far behind all the others, with no cell changed.
+The old synthesis had put the compare's ends beside them (30 failing ends
+at the first round), which the repair took on. ECO 2's script now gives the
+new cells on paths that miss setup the fastest threshold of their footprint
+before the rounds (``eco_fast_new_cells``, commit 0bef723): 124 cells in five
+passes took the setup to -67.1 ps, the first round's repair to +1.5 ps and
+the routed repair to +10.1 ps. The revision's proof ran on the layouts
+before and after that swap, EQUIVALENT in 85 s and 81 s.
