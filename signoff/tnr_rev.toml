@@ -62,10 +62,10 @@ reason = "four-phase request and acknowledge of the configuration snapshot and t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.cfg"]
+from = ["u_ring_node.cfg", "u_ring_node.blend_limit"]
 to = ["u_cfg_snap.cfg_copy"]
 modes = ["func"]
-reason = "ring registers are frozen from the snapshot acknowledge until the request drops, and the core copies them only on the synchronized acknowledge"
+reason = "ring registers, BLEND_LIMIT's own register among them, are frozen from the snapshot acknowledge until the request drops, and the core copies them only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
