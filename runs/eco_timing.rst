@@ -377,3 +377,17 @@ before the rounds (``eco_fast_new_cells``, commit 0bef723): 124 cells in five
 passes took the setup to -67.1 ps, the first round's repair to +1.5 ps and
 the routed repair to +10.1 ps. The revision's proof ran on the layouts
 before and after that swap, EQUIVALENT in 85 s and 81 s.
+
+Recorded figures of ECO 1 on the new base
+-----------------------------------------
+
+On the ECO 1 layout above (the working build, the same DEF as a clean clone
+of commit cbc0b54 builds), ``signoff run signoff/tnr_eco1.toml --record
+--only bench,size,placement,routing,power,slack,constrained,exceptions -j 2``
+passed its eight checks (SIGNOFF PARTIAL; 5,782 s beside the revision's
+whole run) and wrote its 22 figures to runs/signoff.csv in place of those of
+the old base: setup +14.6 ps at SS (``g_lane[0].u_warp_lane.u_map.s3_recip[7]``
+to ``s4_x[28]``), hold +8.7 ps at FF, 225.9 mW, 108,655 synthesized cells,
+24,548.8 um2 of cells, 1.162 m of wire, throughput 0.9153. The bench's
+twelve runs took 41 s. No whole sign-off of ``tnr_eco1`` has run on this
+base.

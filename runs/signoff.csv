@@ -30,19 +30,19 @@ tnr_eco1,bench_idle_end_ns,73446.8
 tnr_eco1,bench_idle_start_ns,71346.4
 tnr_eco1,bench_samples_per_lane_cycle,0.9153
 tnr_eco1,bench_wide_samples_per_lane_cycle,0.8875
-tnr_eco1,cell_area_um2,24188.9
+tnr_eco1,cell_area_um2,24548.8
 tnr_eco1,core_area_um2,63318
 tnr_eco1,die_area_um2,64475.1
 tnr_eco1,excepted_endpoints,4244
 tnr_eco1,exceptions,18
-tnr_eco1,hold_slack_ns,0.009441
+tnr_eco1,hold_slack_ns,0.008726
 tnr_eco1,max_delays_ns,15.6667
 tnr_eco1,period_ns,0.6667
-tnr_eco1,power_mw,225.063
-tnr_eco1,setup_slack_ns,0.010167
-tnr_eco1,synth_cells,109787
-tnr_eco1,timed_endpoints,146704
-tnr_eco1,wire_length_um,1.14768e+06
+tnr_eco1,power_mw,225.895
+tnr_eco1,setup_slack_ns,0.014603
+tnr_eco1,synth_cells,108655
+tnr_eco1,timed_endpoints,146952
+tnr_eco1,wire_length_um,1.16165e+06
 tnr_rev,bench_b2b_stall_cycles_1,99
 tnr_rev,bench_b2b_stall_cycles_2,105
 tnr_rev,bench_busy_end_ns,71303.1
