@@ -346,15 +346,18 @@ interface, Revision 1). ECO 2 adds BLEND_LIMIT at ring address 0x018 (bits
 sample further than the limit from its warped previous sample gets zero
 blend weight, and the reset value keeps the base's behaviour.
 
-The ECO scripts place only the new and resized cells (27 of the base's
-149,547 cells moved, 0.018%), add no clock gate and keep the base's setup
-slack in the flow's own timing: +10.0 ps at the slow corner, hold +8.5 ps at
-the fast one (runs/eco_timing.rst, On the base of commit 6fb4be6). The ten
+The ECO scripts place only the new and resized cells (21 of the base's
+149,547 cells moved, 0.014%), add no clock gate and keep the base's setup
+slack in the flow's own timing: +10.1 ps at the slow corner, hold +6.7 ps at
+the fast one (runs/eco_timing.rst, ECO syntheses like the synthesis before
+them). The ten
 ``BLEND_LIMIT`` flip-flops keep their write enable as a multiplexer on
 ungated ``ring_clk`` leaves. ``make rev-views`` writes the revision's views
 as ``make views`` writes the base's, beside its final database
 (build/eco/rev/orfs/results/asap7/tnr/base/views). The revision's views,
-timing and power are not yet signed off by a whole sign-off run.
+timing and power are not yet signed off: its whole sign-off run at commit
+cbc0b54 passed its slack, clocks, power and IR checks among 24 and was
+stopped before it ended (runs/signoff_rev_whole.rst).
 
 Known limits
 ============

@@ -41,14 +41,22 @@ SIGNOFF PASS (runs/signoff_whole_r7.rst): 28 checks passed, every figure written
 same, byte for byte, as the working checkout's (`make compare-builds`).
 signoff/pending is empty.
 
-Both ECOs ran again on the new base, and ECO 2 now adds no clock gate: its
-BLEND_LIMIT flip-flops keep their write enable as a multiplexer on ungated
-`ring_clk` leaves, the patch generator stops where a revised clock gate has
-no equal in the layout, and the frozen exception list names no clock-tree
-cell. Setup is +10.0 ps at SS and hold +8.5 ps at FF in the flow, with 27
-cells of the base moved (runs/eco_timing.rst). Revision 1 is not signed off:
-no whole sign-off of `tnr_rev` or `tnr_eco1` has run on the new base, and
-the project's proofs of the ECO netlists end without an answer (open list).
+Both ECOs ran again on the new base (`make eco1 rev` at commit 0bef723),
+each synthesized like the synthesis before it, so that operators of
+unchanged text are built as the layout holds them. ECO 2 adds no clock gate:
+its BLEND_LIMIT flip-flops keep their write enable as a multiplexer on
+ungated `ring_clk` leaves, the patch generator stops where a revised clock
+gate has no equal in the layout, and the frozen exception list names no
+clock-tree cell. Setup is +10.1 ps at SS and hold +6.7 ps at FF in the flow,
+with 21 cells of the base moved, and the project's proofs of both ECO
+netlists against their patched RTL are EQUIVALENT (77 s and 81 s) and run
+in CI again (runs/eco_timing.rst). Revision 1 is not signed off: a whole
+`make signoff-tnr_rev` of commit cbc0b54 on a clean clone passed 24 checks
+(frozen, equiv, rtl, crossings, slack, clocks, ir and the rest; setup +14.6
+ps at SS, hold +5.3 ps at FF) and was stopped before routing, gate-level
+simulation, DRC and mutants had ended (runs/signoff_rev_whole.rst). The
+figures of `tnr_eco1` in runs/signoff.csv are recorded on this base; no
+whole sign-off of `tnr_eco1` has run on it.
 Release 1.0 is not named.
 
 The RTL was frozen at commit 58841d6 and changed after freeze four times,
@@ -93,7 +101,7 @@ they name another run; flow figures name their run.
 | clock tree | root gates at the entry, SRAMs on the register tree | at SS: 33,627 flip-flops of `clk` at 358 to 476 ps (mean 375 ps, most of the spread useful skew), SRAM pins 356 to 377 ps; sign-off skew 112.4 ps, worst clock slew 24.8 ps at TT (at most 60) | `make check-clock-tree`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,241 to 2,242 flip-flops in chains 0 to 14, 597 in chain 15) | `make check-scan`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
-| ECOs | frozen macros, grid and clock tree; at most 1% of instances moved; new flops on existing leaves and chains; equal to the revised RTL | 27 of 149,547 cells moved (0.018%), no clock gate added or removed, BLEND_LIMIT on ungated `ring_clk` leaves; own proofs undecided, sign-off of the revision not run | `make eco1 rev`, runs/eco_timing.rst |
+| ECOs | frozen macros, grid and clock tree; at most 1% of instances moved; new flops on existing leaves and chains; equal to the revised RTL | 21 of 149,547 cells moved (0.014%), no clock gate added or removed, BLEND_LIMIT on ungated `ring_clk` leaves; own proofs of both ECO netlists EQUIVALENT; whole sign-off of the revision stopped after 24 passing checks (frozen 9 of 9) | `make eco1 rev equivalence-eco1 equivalence-rev` at 0bef723, runs/eco_timing.rst |
 
 ## Closed and open
 
@@ -101,7 +109,8 @@ Closed: the RTL of every unit with all 28 macros (frozen at commit 58841d6,
 changed after freeze at e611b9c, 77cffad, e1afe19 and 6fb4be6), the
 bit-exact reference model, the self-checking testbench with twelve sign-off
 runs and its white-box assertions, the unit benches with the identity sweep,
-the Murphi models of the tile-cache protocol and the arbitration pipeline,
+the Murphi models of the tile-cache protocol and the arbitration pipeline
+(run again on this machine at commit f7782db),
 the specification, interface and review documents, the constraints of both
 modes, and the flow from synthesis through clock tree, routing, routed
 repair, fill and GDS, with scan, clock gates, the SRAM clocks on the
@@ -109,8 +118,9 @@ register tree and useful skew. A whole `make signoff` from a clean checkout
 has run eight times to its end (commits df54940, e611b9c, 8a2f916, b5a0e02,
 ca22772, 5c2dfe7, 16c3689 and a5de8af). `make signoff` runs each sign-off
 configuration on its own (`make signoff-NAME`). CI runs the flow at full
-size through detailed routing, both ECOs on it with their moves checks, the
-equivalence proof of the routed netlist, coverage and mutants. The own
+size through detailed routing, both ECOs on it with their moves checks and
+the proofs of their netlists, the equivalence proof of the routed netlist,
+coverage and mutants. The own
 checks (floorplan, layout, cells and SLVT share, idle power, clock tree,
 scan shift, reset, ECO moves, build comparison) each fail on a planted fault
 or a differing build.
@@ -121,19 +131,20 @@ needed.
 Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
 - Revision 1 is not signed off. Both ECOs apply on the base of commit
-  6fb4be6 by their scripts: ECO 1 spreads its copied cones with the global
-  placer, ECO 2 keeps its cells at the middles of their neighbours and takes
-  its limit compare as a tree of generate and propagate terms, and together
-  they keep +10.0 ps at SS and +8.5 ps at FF in the flow with 27 cells moved
-  and no clock-tree cell added (runs/eco_timing.rst). The project's own
-  proof of ECO 1's netlist against its patched RTL ended INCONCLUSIVE at its
-  1,800 s budget: the ECO's synthesis built the unchanged multiplier of
-  `u_feat_accum.scaled_y` otherwise than the base's, whose cells the layout
-  keeps, so the hints of the ECO's synthesis do not fit there. CI therefore
-  leaves out `make equivalence-eco1 equivalence-rev`, which stay as targets
-  and fail. No whole sign-off of `tnr_eco1` or `tnr_rev` has run on the new
-  base, and runs/signoff.csv still holds their figures from the old base.
-  Release 1.0 is not named.
+  6fb4be6 by their scripts, each synthesized like the synthesis before it:
+  ECO 1 spreads its copied cones with the global placer, ECO 2 keeps its
+  cells at the middles of their neighbours, takes its limit compare as a
+  tree of generate and propagate terms and gives its new cells on paths
+  that miss setup the fastest threshold, and together they keep +10.1 ps
+  at SS and +6.7 ps at FF in the flow with 21 cells moved and no clock-tree
+  cell added; both ECO netlists are proved equal to their patched RTL
+  (runs/eco_timing.rst). The whole sign-off of `tnr_rev` at commit cbc0b54
+  passed 24 checks and was stopped, for the end of the working session,
+  before routing, gatesim, drc and mutants ended (runs/signoff_rev_whole.rst);
+  it gave no verdict and recorded no figure, so runs/signoff.csv still holds
+  the revision's figures from the old base. No whole sign-off of `tnr_eco1`
+  has run on the new base; its 22 figures are recorded on it. Release 1.0
+  is not named.
 - The rtl check rests 539 of its 105,410 compare points on its random
   runs, which never start a frame of this design (`make
   probe-random-inputs`); those points rest on the project's equivalence
@@ -178,11 +189,13 @@ runs/eco_revision.rst and runs/eco_timing.rst.
 
 | figure | base | ECO 1 | both ECOs |
 |---|---|---|---|
-| synthesized cells (registers) | 108,877 (34,224) | 108,789 (34,226) | 109,848 (34,266) |
-| cells of the base moved by the ECO | | 23 (0.015%) | 27 (0.018%) |
-| setup at SS, hold at FF (flow) | +9.4 ps, +8.6 ps | +10.1 ps, +8.5 ps | +10.0 ps, +8.5 ps |
+| synthesized cells (registers) | 108,877 (34,224) | 108,683 (34,226) | 109,122 (34,266) |
+| operators built as the synthesis before | | 258 of 262 | 257 of 262 |
+| cells of the base moved by the ECO | | 21 (0.014%) | 21 (0.014%) |
+| setup at SS, hold at FF (flow) | +9.4 ps, +8.6 ps | +10.1 ps, +8.6 ps | +10.1 ps, +6.7 ps |
 | clock gates added or removed | | 0 | 0 |
-| sign-off | SIGNOFF PASS, whole run of a5de8af | not run on this base | not run on this base |
+| own proof against the patched RTL | EQUIVALENT | EQUIVALENT (77 s) | EQUIVALENT (81 s) |
+| sign-off | SIGNOFF PASS, whole run of a5de8af | figures recorded (8 checks), no whole run | whole run of cbc0b54 stopped after 24 passing checks |
 
 ## Tools
 
@@ -203,8 +216,8 @@ detailed routing, with the early sign-off on the placed layout, the
 floorplan and layout checks and their fault cases, the equivalence proof of
 the routed netlist and its fault case, and the reset and scan simulations.
 Both ECOs then run on the database of that flow to their final DEFs, with the
-moves checks and their fault cases; the proofs of the ECO netlists are left
-out (open list). `.ci/run` calls it.
+moves checks and their fault cases and the proofs of both ECO netlists
+against their patched RTL. `.ci/run` calls it.
 
     make signoff
 
@@ -227,13 +240,13 @@ A run with `--release` compares its main figures with those that
 runs/signoff.csv holds for its configuration, and sign-off refuses
 `--record` and `--release` together, so a configuration's figures are
 recorded first in a run of their own. That run may leave out the checks
-that give no main figure: the figures of `tnr_eco1` and `tnr_rev` were
-recorded with
+that give no main figure: the figures of `tnr_eco1` were recorded with
 
-    signoff run signoff/tnr_rev.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions
+    signoff run signoff/tnr_eco1.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions
 
-on their layouts from the ECO scripts of commit 1952abf, on the base before
-commit 6fb4be6 (runs/eco_timing.rst).
+on its layout of commit cbc0b54's flow, on the base of commit 6fb4be6, and
+those of `tnr_rev` in the same way on its layout from the ECO scripts of
+commit 1952abf, on the base before commit 6fb4be6 (runs/eco_timing.rst).
 
 ### Sign-off configurations
 
@@ -306,9 +319,12 @@ took 52 s in all, and on the base of commit 6fb4be6 63 s.
 apply ECO 1 to the routed base, and ECO 2 to the result of ECO 1, each in a
 folder of its own (build/eco/eco1, build/eco/rev), from the base flow build
 (`ECO_BASE`, by default `FLOW_BUILD`). An ECO synthesizes its patched copy of
-the sources, compares that netlist with the one before it, copies the changed
+the sources like the synthesis before it (its operator choices, so that
+unchanged operators are built as the layout holds them), compares that
+netlist with the one before it, copies the changed
 logic into the database with every other cell locked (ECO 1's cells spread by
-the global placer, ECO 2's at the middles of their neighbours), joins each new
+the global placer, ECO 2's at the middles of their neighbours, and ECO 2's
+new cells on paths that miss setup at the fastest threshold), joins each new
 flip-flop to an existing clock leaf and scan chain without adding a clock gate,
 routes the touched nets again, repairs in rounds, ends with the router's repair on the routed design
 where setup keeps less than 10 ps (every cell that the ECO neither added nor
