@@ -8,7 +8,7 @@ ECO 1 and ECO 2 on it, each synthesized like the synthesis before it
 (runs/eco_timing.rst, ECO syntheses like the synthesis before them). The
 clone's base, ECO 1 and revision DEFs were byte for byte those of the
 working build. The sign-off started at 00:37 and was stopped at the end of
-the working session, 3 h 30 min in, while gate-level simulation, routing,
+the working session, 3 h 40 min in, while gate-level simulation, routing,
 DRC and mutants were still running. It gave no verdict and wrote no figure
 to runs/signoff.csv, so the revision is not signed off.
 
