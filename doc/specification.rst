@@ -506,13 +506,22 @@ below is for four lanes; at two and three lanes a beat puts two samples
 into one lane, which adds one cycle (21 in all). At one lane the four
 samples of a beat enter the lane in four consecutive cycles, which adds
 three, and the sample path takes the last sample of the beat straight from
-the lane instead of staging it, which saves one (22 in all). The bound holds for every beat after a frame's first row, passed or warped;
-the first row waits for the frame's decision and, when warped, for the
-front. As a bound at the ports it is stated for one lane, the built
-configuration, where the latency run of the bench holds it with a beat
-offered every 12 cycles, read data returned 100 cycles after each request,
-the output always ready and the frame's walk started before its first beat.
-Other lane counts have the budget below but no bound at the ports.
+the lane instead of staging it, which saves one (22 in all). The bound
+holds for every beat after a frame's first row, passed or warped; the first
+row waits for the frame's decision and, when warped, for the front. A tap
+that asks for a bank in the cycle of a forced fill write (Fills and
+arbitration) loses it and asks again in the next cycle. So at one lane, the
+built configuration, with the walker ahead, a beat after the first row
+leaves within 22 cycles plus one for each cycle in which a forced fill
+write holds back a tap of the beat or of a sample ahead of it in its lane.
+A fill write is forced when the fill buffer is full, which the timing of
+the read data decides, and no condition at the ports is stated under which
+it is never forced, so the block bounds the latency at the ports by no
+fixed number. The latency run of the bench (a beat offered every 12 cycles,
+read data returned 100 cycles after each request, the output always ready,
+the frame's walk started before its first beat) fails any beat after the
+first row that takes more than 22 cycles; it judges only the frame it
+draws. Other lane counts have the budget below and no figure at the ports.
 
 .. table:: Cycle budget of a beat
 

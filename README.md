@@ -85,7 +85,7 @@ they name another run; flow figures name their run.
 | throughput, 1024 x 32 rotated 2 degrees | 0.5 samples per lane and cycle | 0.9153 | bench `test=workload`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | 7680 x 32 frame | (R2) | 0.8875 samples per lane and cycle | bench `test=wide`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | 512 x 4320 frame | (R14) | 0.9313 samples per lane and cycle | `tests/tall/run.sh`, commit 19a0e41 |
-| latency of a conflict-free hit | at most 22 cycles | at most 22 cycles after a frame's first row at one lane (specification, Latency) | bench `test=latency` |
+| latency of a conflict-free hit | at most 22 cycles | at most 22 cycles for a beat after a frame's first row whose taps no forced fill write holds back, at one lane; each cycle that a forced fill write holds back a tap of the beat or of a sample ahead of it adds one, and no port conditions are stated that rule these writes out (specification, Latency) | bench `test=latency` (one drawn frame, not a bound) |
 | mesh pipeline, 512 features, 16 sweeps | within 12,288 cycles | 11,937 cycles | `tests/unit/mesh/run.sh` |
 | identity mesh | every sample within 1/8 sample of itself | all 12,512,448 luma and chroma positions of every allowed size exactly on their sample; a static scene blends every sample in place | `make check-identity-sweep`, bench `test=dense`, doc/verification.rst |
 | size | about 82,000 placed cells (ceiling 164,000) | 108,849 synthesized (34,224 registers); 141,301 standard cells routed at LANES = 1; 142,314 synthesized at LANES = 2 and 319,867 at LANES = 4 (earlier RTL) | sign-off `size`, `make check-cells`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
