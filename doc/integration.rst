@@ -354,10 +354,10 @@ them). The ten
 ``BLEND_LIMIT`` flip-flops keep their write enable as a multiplexer on
 ungated ``ring_clk`` leaves. ``make rev-views`` writes the revision's views
 as ``make views`` writes the base's, beside its final database
-(build/eco/rev/orfs/results/asap7/tnr/base/views). The revision's views,
-timing and power are not yet signed off: its whole sign-off run at commit
-cbc0b54 passed its slack, clocks, power and IR checks among 24 and was
-stopped before it ended (runs/signoff_rev_whole.rst).
+(build/eco/rev/orfs/results/asap7/tnr/base/views). The revision's whole
+sign-off run of commit 455d3bf ended in SIGNOFF PASS: setup +14.6 ps at the
+slow corner, hold +5.3 ps at the fast one, 225.9 mW on the workload at the
+typical corner and a static IR drop of 1.95% (runs/signoff_rev_whole.rst).
 
 Known limits
 ============

@@ -68,3 +68,4 @@ frame_extent_rev,2026-12-26,ECO 1 and 2 on the base of 6fb4be6,ECO final,10.0,0.
 like_eco1,2026-12-26,ECO 1 on the base of 6fb4be6 synthesized like the base (commit 0bef723),ECO final,10.1,0.0,8.6,0,0,24549,141324,eco_timing.rst
 like_rev,2026-12-26,ECO 1 and 2 on the base of 6fb4be6 each synthesized like the one before (commit 0bef723),ECO final,10.1,0.0,6.7,0,0,24572,141459,eco_timing.rst
 signoff_rev_whole,2026-12-27,commit cbc0b54 (revision: both ECOs on the base of 6fb4be6; stopped after 24 passing checks),signoff,14.6,0.0,5.3,0,not reached,24572,141459,signoff_rev_whole.rst
+signoff_rev_pass,2026-12-27,commit 455d3bf (revision: both ECOs on the base of 6fb4be6; whole run on a clean clone: SIGNOFF PASS),signoff,14.6,0.0,5.3,0,0,24572,141459,signoff_rev_whole.rst

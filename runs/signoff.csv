@@ -52,16 +52,16 @@ tnr_rev,bench_idle_end_ns,73446.8
 tnr_rev,bench_idle_start_ns,71346.4
 tnr_rev,bench_samples_per_lane_cycle,0.9153
 tnr_rev,bench_wide_samples_per_lane_cycle,0.8875
-tnr_rev,cell_area_um2,24214.9
+tnr_rev,cell_area_um2,24571.6
 tnr_rev,core_area_um2,63318
 tnr_rev,die_area_um2,64475.1
 tnr_rev,excepted_endpoints,4324
 tnr_rev,exceptions,18
-tnr_rev,hold_slack_ns,0.006749
+tnr_rev,hold_slack_ns,0.005336
 tnr_rev,max_delays_ns,15.6667
 tnr_rev,period_ns,0.6667
-tnr_rev,power_mw,225.076
-tnr_rev,setup_slack_ns,0.010169
-tnr_rev,synth_cells,111322
-tnr_rev,timed_endpoints,146866
-tnr_rev,wire_length_um,1.15284e+06
+tnr_rev,power_mw,225.931
+tnr_rev,setup_slack_ns,0.014603
+tnr_rev,synth_cells,109094
+tnr_rev,timed_endpoints,147112
+tnr_rev,wire_length_um,1.17459e+06

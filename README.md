@@ -50,13 +50,15 @@ gate has no equal in the layout, and the frozen exception list names no
 clock-tree cell. Setup is +10.1 ps at SS and hold +6.7 ps at FF in the flow,
 with 21 cells of the base moved, and the project's proofs of both ECO
 netlists against their patched RTL are EQUIVALENT (77 s and 81 s) and run
-in CI again (runs/eco_timing.rst). Revision 1 is not signed off: a whole
-`make signoff-tnr_rev` of commit cbc0b54 on a clean clone passed 24 checks
-(frozen, equiv, rtl, crossings, slack, clocks, ir and the rest; setup +14.6
-ps at SS, hold +5.3 ps at FF) and was stopped before routing, gate-level
-simulation, DRC and mutants had ended (runs/signoff_rev_whole.rst). The
-figures of `tnr_eco1` in runs/signoff.csv are recorded on this base; no
-whole sign-off of `tnr_eco1` has run on it.
+in CI again (runs/eco_timing.rst). Revision 1 is signed off: the whole
+`make signoff-tnr_rev SIGNOFF_ARGS=--record` of commit 455d3bf on a clean
+clone ended in SIGNOFF PASS, 29 checks passed (runs/signoff_rev_whole.rst):
+frozen with no clock-tree cell in its exception list, setup +14.6 ps at SS,
+hold +5.3 ps at FF, IR 1.95%, 225.9 mW, DRC 0, LVS, equiv, rtl, gate-level
+simulation, coverage and mutants (29 of 30, 19 of 20), and its 22 figures
+are in runs/signoff.csv. The figures of `tnr_eco1` in runs/signoff.csv are
+recorded on this base by a run of 8 checks; no whole sign-off of `tnr_eco1`
+has run on it.
 Release 1.0 is not named.
 
 The RTL was frozen at commit 58841d6 and changed after freeze four times,
@@ -116,7 +118,8 @@ modes, and the flow from synthesis through clock tree, routing, routed
 repair, fill and GDS, with scan, clock gates, the SRAM clocks on the
 register tree and useful skew. A whole `make signoff` from a clean checkout
 has run eight times to its end (commits df54940, e611b9c, 8a2f916, b5a0e02,
-ca22772, 5c2dfe7, 16c3689 and a5de8af). `make signoff` runs each sign-off
+ca22772, 5c2dfe7, 16c3689 and a5de8af), and the revision's `make
+signoff-tnr_rev` once, at commit 455d3bf, to SIGNOFF PASS. `make signoff` runs each sign-off
 configuration on its own (`make signoff-NAME`). CI runs the flow at full
 size through detailed routing, both ECOs on it with their moves checks and
 the proofs of their netlists, the equivalence proof of the routed netlist,
@@ -130,21 +133,12 @@ needed.
 
 Open, or weak, with nothing left in [signoff/pending](signoff/pending):
 
-- Revision 1 is not signed off. Both ECOs apply on the base of commit
-  6fb4be6 by their scripts, each synthesized like the synthesis before it:
-  ECO 1 spreads its copied cones with the global placer, ECO 2 keeps its
-  cells at the middles of their neighbours, takes its limit compare as a
-  tree of generate and propagate terms and gives its new cells on paths
-  that miss setup the fastest threshold, and together they keep +10.1 ps
-  at SS and +6.7 ps at FF in the flow with 21 cells moved and no clock-tree
-  cell added; both ECO netlists are proved equal to their patched RTL
-  (runs/eco_timing.rst). The whole sign-off of `tnr_rev` at commit cbc0b54
-  passed 24 checks and was stopped, for the end of the working session,
-  before routing, gatesim, drc and mutants ended (runs/signoff_rev_whole.rst);
-  it gave no verdict and recorded no figure, so runs/signoff.csv still holds
-  the revision's figures from the old base. No whole sign-off of `tnr_eco1`
-  has run on the new base; its 22 figures are recorded on it. Release 1.0
-  is not named.
+- ECO 1 alone (`tnr_eco1`) has no whole sign-off on the base of commit
+  6fb4be6: its 22 figures were recorded on it by a run of 8 checks
+  (runs/eco_timing.rst), and the whole run of the revision, which holds
+  ECO 1, passed (runs/signoff_rev_whole.rst). Release 1.0 is not named, and
+  no release run (`--release`) of `tnr` or `tnr_rev` has been made; a whole
+  run takes about 5.5 hours on this host at three cores.
 - The rtl check rests 539 of its 105,410 compare points on its random
   runs, which never start a frame of this design (`make
   probe-random-inputs`); those points rest on the project's equivalence
@@ -158,7 +152,9 @@ Open, or weak, with nothing left in [signoff/pending](signoff/pending):
   flag of the sample input never set (control draw), which a frame with an
   out-of-format chroma row at the end of the `resets` run catches since
   commit 2632012, after that run (doc/verification.rst, Coverage and
-  mutants). The bench's twelve runs took 47 s in that run, over the 40 s
+  mutants). The revision's whole run of 455d3bf left two of these, bit 111
+  of the pass bits (all draw) and `plane_end` forced to the last row alone
+  (control draw). The bench's twelve runs took 47 s in that run, over the 40 s
   that sign-off advises for gate-level simulation and mutants.
 - LANES is 1, below the 2 to 5 range, because sign-off fits about 110,000
   synthesized cells on this host (108,877 now); one lane carries 4K60, not
@@ -195,7 +191,7 @@ runs/eco_revision.rst and runs/eco_timing.rst.
 | setup at SS, hold at FF (flow) | +9.4 ps, +8.6 ps | +10.1 ps, +8.6 ps | +10.1 ps, +6.7 ps |
 | clock gates added or removed | | 0 | 0 |
 | own proof against the patched RTL | EQUIVALENT | EQUIVALENT (77 s) | EQUIVALENT (81 s) |
-| sign-off | SIGNOFF PASS, whole run of a5de8af | figures recorded (8 checks), no whole run | whole run of cbc0b54 stopped after 24 passing checks |
+| sign-off | SIGNOFF PASS, whole run of a5de8af | figures recorded (8 checks), no whole run | SIGNOFF PASS, whole run of 455d3bf (29 checks) |
 
 ## Tools
 
@@ -244,9 +240,9 @@ that give no main figure: the figures of `tnr_eco1` were recorded with
 
     signoff run signoff/tnr_eco1.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions
 
-on its layout of commit cbc0b54's flow, on the base of commit 6fb4be6, and
-those of `tnr_rev` in the same way on its layout from the ECO scripts of
-commit 1952abf, on the base before commit 6fb4be6 (runs/eco_timing.rst).
+on its layout of commit cbc0b54's flow, on the base of commit 6fb4be6
+(runs/eco_timing.rst). Those of `tnr_rev` come from its whole run of
+commit 455d3bf with `--record` (runs/signoff_rev_whole.rst).
 
 ### Sign-off configurations
 
