@@ -103,7 +103,7 @@ they name another run; flow figures name their run.
 | clock tree | root gates at the entry, SRAMs on the register tree | at SS: 33,627 flip-flops of `clk` at 358 to 476 ps (mean 375 ps, most of the spread useful skew), SRAM pins 356 to 377 ps; sign-off skew 112.4 ps, worst clock slew 24.8 ps at TT (at most 60) | `make check-clock-tree`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | scan | 16 chains, shift through every chain | all 16 chains shift on the final netlist (2,241 to 2,242 flip-flops in chains 0 to 14, 597 in chain 15) | `make check-scan`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
 | reset | no control output unknown after reset | 14 of 14 outputs known | `make check-xprop`, whole run of a5de8af (runs/signoff_whole_r7.rst) |
-| ECOs | frozen macros, grid and clock tree; at most 1% of instances moved; new flops on existing leaves and chains; equal to the revised RTL | 21 of 149,547 cells moved (0.014%), no clock gate added or removed, BLEND_LIMIT on ungated `ring_clk` leaves; own proofs of both ECO netlists EQUIVALENT; whole sign-off of the revision stopped after 24 passing checks (frozen 9 of 9) | `make eco1 rev equivalence-eco1 equivalence-rev` at 0bef723, runs/eco_timing.rst |
+| ECOs | frozen macros, grid and clock tree; at most 1% of instances moved; new flops on existing leaves and chains; equal to the revised RTL | 21 of 149,547 cells moved (0.014%) in the flow, no clock gate added or removed, BLEND_LIMIT on ungated `ring_clk` leaves; own proofs of both ECO netlists EQUIVALENT; whole sign-off of the revision SIGNOFF PASS (29 checks, frozen 9 of 9 with no clock-tree cell in its exceptions, cells_moved goal 537 of at most 1,495); ECO 1 alone has no whole sign-off | `make eco1 rev equivalence-eco1 equivalence-rev` at 0bef723, runs/eco_timing.rst; whole run of 455d3bf (runs/signoff_rev_whole.rst) |
 
 ## Closed and open
 
